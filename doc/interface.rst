@@ -1,0 +1,363 @@
+Possumhaw-USRX interface
+========================
+
+This document gives what is seen at the ports and registers of ``usrx``,
+fully enough to verify the block from. Port p is 0 or 1.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 117.5 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - APB clock, 50 MHz
+   * - ``presetn``
+     - in
+     - 1
+     - async
+     - APB reset, active low
+   * - ``phy<p>_data``
+     - in
+     - 16
+     - ``clk``
+     - PHY word, bit 15 received first
+   * - ``phy<p>_valid``
+     - in
+     - 1
+     - ``clk``
+     - word present
+   * - ``phy<p>_window``
+     - in
+     - 1
+     - ``clk``
+     - burst window
+   * - ``bwmap_valid``, ``bwmap_ready``
+     - in, out
+     - 1, 1
+     - ``clk``
+     - descriptor handshake
+   * - ``bwmap_port``
+     - in
+     - 1
+     - ``clk``
+     - PON port of the descriptor
+   * - ``bwmap_onu_id``
+     - in
+     - 8
+     - ``clk``
+     - ONU-ID
+   * - ``bwmap_alloc_id``
+     - in
+     - 12
+     - ``clk``
+     - Alloc-ID
+   * - ``bwmap_start``
+     - in
+     - 16
+     - ``clk``
+     - start time in bytes
+   * - ``bwmap_length``
+     - in
+     - 16
+     - ``clk``
+     - bytes after the delimiter, parity included
+   * - ``bwmap_flags``
+     - in
+     - 5
+     - ``clk``
+     - [4] PLSu, [3] PLOAMu, [2] FEC, [1:0] DBRu mode
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+     - ``pclk``
+     - APB control
+   * - ``apb_paddr``
+     - in
+     - 12
+     - ``pclk``
+     - byte address
+   * - ``apb_pwdata``, ``apb_prdata``
+     - in, out
+     - 32, 32
+     - ``pclk``
+     - APB data
+   * - ``apb_pready``, ``apb_pslverr``
+     - out
+     - 1, 1
+     - ``pclk``
+     - APB response
+   * - ``gem<p>_valid``
+     - out
+     - 2
+     - ``clk``
+     - bytes present, bit 0 for lane 0 (``gem<p>_data[7:0]``, the earlier byte)
+   * - ``gem<p>_data``
+     - out
+     - 16
+     - ``clk``
+     - corrected GEM payload
+   * - ``gem<p>_port_id``
+     - out
+     - 12
+     - ``clk``
+     - Port-ID of the frame
+   * - ``gem<p>_sof``
+     - out
+     - 1
+     - ``clk``
+     - the first valid byte starts a frame
+   * - ``gem<p>_eof``
+     - out
+     - 1
+     - ``clk``
+     - the last valid byte ends a frame
+   * - ``gem<p>_error``
+     - out
+     - 1
+     - ``clk``
+     - the last valid byte ends a failed codeword or a failed frame
+   * - ``dba<p>_valid``, ``dba<p>_ready``
+     - out, in
+     - 1, 1
+     - ``clk``
+     - message handshake
+   * - ``dba<p>_type``
+     - out
+     - 1
+     - ``clk``
+     - 0 PLOAMu, 1 DBRu
+   * - ``dba<p>_data``
+     - out
+     - 96
+     - ``clk``
+     - message
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1 each
+     -
+     - scan shift enable, test mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16, 16
+     -
+     - scan chains; ``scan_out`` is low in the RTL
+
+Outputs of the ``clk`` domain are driven from registers. When ``gem<p>_valid``
+is zero, every other GEM output of the port is zero. When ``dba<p>_valid`` is
+low, ``dba<p>_type`` and ``dba<p>_data`` are zero.
+
+PHY
+---
+
+``phy<p>_valid`` may be high in any cycle, and words outside a window are
+ignored. The window must rise at least 96 bits ahead of the burst's last
+delimiter bit, be low for at least one cycle between bursts, and stay high
+until the delimiter is found. Its fall has no effect once the delimiter has
+been found. The block takes one descriptor at every rising window.
+
+Bandwidth map
+-------------
+
+A descriptor is taken in a cycle with ``bwmap_valid`` and ``bwmap_ready``
+both high and goes to the queue of port ``bwmap_port``. ``bwmap_ready`` is
+high when the core is ready and the queue of the port that ``bwmap_port``
+names has room. Each queue holds 8 descriptors. Descriptors are paired with
+windows in order. ``bwmap_start`` is carried for integration and not used by
+the block.
+
+GEM output
+----------
+
+``gem<p>_valid[0]`` qualifies ``gem<p>_data[7:0]`` and ``gem<p>_valid[1]``
+``gem<p>_data[15:8]``. Only GEM payload bytes leave: PLOu, PLOAMu, PLSu,
+DBRu, headers, idle frames and parity do not. A word never holds bytes of two
+frames. ``gem<p>_sof`` marks the word with a frame's first byte, when the
+frame's first fragment begins. ``gem<p>_eof`` marks the word with a frame's
+last byte, when the fragment's PTI ends the frame, or when the burst ends
+inside the fragment. ``gem<p>_error`` is set on a word whose last valid byte
+is one of these:
+
+- the last data byte of an uncorrectable or late codeword;
+- the last byte of a frame that is longer than ``MAX_FRAME`` bytes over all
+  its fragments, or that holds a byte of an uncorrectable codeword;
+- the last byte of a fragment cut off by the end of the burst.
+
+A frame that ended earlier inside an uncorrectable codeword has already left
+without the flag. Every byte leaves exactly 237 cycles after the PHY word that
+carries its last bit.
+
+DBA output
+----------
+
+One transfer carries one message, taken when ``dba<p>_valid`` and
+``dba<p>_ready`` are both high. Messages leave in the order of their bursts,
+PLOAMu before DBRu within a burst.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - ``dba<p>_data``
+   * - 0, PLOAMu
+     - [95:0] the 12 message bytes without the CRC, ONU-ID in [95:88]
+   * - 1, DBRu
+     - [51:44] ONU-ID, [43:32] Alloc-ID, [31:0] report bytes, the first in
+       [7:0], unused bytes zero
+
+Registers
+---------
+
+Registers are 32 bits wide at word addresses. A write to an address not listed
+here, or a read of one, completes with ``apb_pslverr`` and changes nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x55535258
+     - block identifier
+   * - 0x004
+     - DELIMITER
+     - RW
+     - 0x00AB5983
+     - [23:0] delimiter pattern
+   * - 0x008
+     - THRESHOLD
+     - RW
+     - 0x2
+     - [2:0] largest Hamming distance accepted
+   * - 0x00C
+     - MAX_FRAME
+     - RW
+     - 0x2400
+     - [13:0] longest frame in bytes
+   * - 0x010
+     - STATUS
+     - RO
+     - 0x0
+     - [0] core ready, [1] MBIST running, [2] MBIST done, [3] MBIST failed
+   * - 0x014
+     - MBIST_CONTROL
+     - WO
+     -
+     - [0] write 1 to start
+   * - 0x018
+     - MBIST_RESULT
+     - RO
+     - 0x0
+     - [9:0] fail bit of each memory
+   * - 0x020
+     - COUNTER_SELECT
+     - RW
+     - 0x0
+     - [8] port, [7:0] ONU-ID; a write takes a snapshot
+   * - 0x024
+     - BIP_ERRORS
+     - RO
+     - 0x0
+     - [14:0] snapshot
+   * - 0x028
+     - CORRECTED
+     - RO
+     - 0x0
+     - [23:0] snapshot
+   * - 0x02C
+     - UNCORRECTABLE
+     - RO
+     - 0x0
+     - [15:0] snapshot
+   * - 0x030
+     - EVENT0
+     - RO
+     - 0x0
+     - [15:0] windows without a descriptor, [31:16] descriptors without a burst
+   * - 0x034
+     - EVENT1
+     - RO
+     - 0x0
+     - [15:0] uncorrectable GEM headers, [31:16] frames with a Port-ID above 1023
+   * - 0x038
+     - EVENT2
+     - RO
+     - 0x0
+     - [15:0] PLOAMu CRC errors, [31:16] DBRu CRC errors
+   * - 0x03C
+     - EVENT3
+     - RO
+     - 0x0
+     - [15:0] DBA messages dropped, [31:16] late codewords
+
+MBIST_RESULT bits 0 to 4 are port 0's delay banks 0 and 1, context banks 0
+and 1 and counter memory, and bits 5 to 9 port 1's in the same order. The
+memory is the order of the bits. Event counters count per port, saturate at
+0xFFFF and restart at zero after a ``clk`` reset. The snapshot registers show
+the port and ONU of the last COUNTER_SELECT write.
+
+A write to DELIMITER, THRESHOLD or MAX_FRAME completes at once and loads the
+core's copy through the handshake. A write to COUNTER_SELECT completes when the
+snapshot has been taken, which takes up to 40 ``pclk`` cycles. A write to
+COUNTER_SELECT or MBIST_CONTROL while the core is not ready completes with
+``apb_pslverr`` and changes nothing.
+
+Conflicts
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests that meet
+     - Outcome
+   * - APB snapshot and a counter update of the same ONU
+     - the snapshot holds the counts either before or after the whole update,
+       never part of it; the order is free
+   * - two GEM headers of one Port-ID back to back
+     - the second sees the state that the first wrote
+   * - BIP check of a burst and the next burst of the same ONU
+     - the next burst is checked against this burst's parity
+   * - a full DBA queue and a new message
+     - the new message is dropped whole and counted; waiting messages stay
+       unchanged
+   * - a window with no descriptor queued
+     - the window is ignored and counted
+   * - a descriptor whose window ends without a delimiter
+     - the descriptor is dropped and counted
+   * - a codeword whose syndromes are late (PHY slower than its bound)
+     - the codeword leaves uncorrected at the same latency and is counted as
+       uncorrectable and late
+   * - a configuration write during a burst
+     - the burst finishes with the old values; the next uses the new
+   * - ``rst_n`` alone during traffic
+     - as the specification's reset table; the first burst whose window rises
+       after the port is ready is received normally
+   * - ``presetn`` alone during traffic
+     - traffic goes on with the core's copy of the configuration, which is
+       reloaded with the reset values after the release
+   * - MBIST start during traffic
+     - bursts in flight are lost; the ports behave as after a ``clk`` reset,
+       except that the configuration is kept

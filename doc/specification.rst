@@ -1,0 +1,481 @@
+Possumhaw-USRX specification
+============================
+
+Possumhaw-USRX is the upstream burst receiver of a GPON OLT line card. One
+instance, the level ``usrx`` with top module ``usrx``, serves two PON ports.
+Each port takes 16-bit words from a burst-mode PHY on the core clock, finds
+each burst's delimiter, checks BIP-8, decodes shortened RS(255,239) codewords,
+extracts PLOAMu and DBRu for the DBA engine, and delineates GEM frames.
+Corrected GEM data leaves each port at a fixed latency of L = 237 cycles. An
+APB slave on its own clock configures the block and reads the per-ONU
+counters. The ports, registers and the outcome of every conflict seen at them
+are given in the interface document.
+
+The block is implemented flat in IHP SG13G2 at 117.5 MHz (8.51 ns) with
+OpenROAD-flow-scripts.
+
+Rates
+-----
+
+The PHY presents one word per 1.511 cycles (77.76 words per 117.5 cycles,
+1.24416 Gb/s). In any window of N cycles it presents at least
+floor(0.6617 N) - 1 words and at most ceil(0.6617 N) + 1. Every unit after
+the aligner accepts two bytes in every cycle, 1.51 times line rate, so no
+unit of the data path stalls and gaps in the input reappear unchanged at the
+output.
+
+Bursts are separated by at least 96 bits (6 words, about 9 cycles) of guard
+time, preamble and delimiter. The shortest burst that G.984.3 allows carries
+the PLOu alone, 3 bytes, which with FEC is one codeword of 19 bytes (10 words).
+The decoder itself accepts codewords of 17 to 255 bytes. Two codeword starts
+are therefore at least 15 words apart (9 words of a 17-byte codeword and the
+gap), which the PHY bound makes at least 21 cycles.
+
+Burst format
+------------
+
+Bits arrive most significant first: ``phy<p>_data[15]`` is the first bit of
+a word. After the delimiter a burst holds the bytes below, in this order. The
+descriptor's flags say which parts are present.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Bytes
+     - Present when
+   * - PLOu: BIP, ONU-ID, Ind
+     - 3
+     - always
+   * - PLOAMu: ONU-ID, Message-ID, 10 data bytes, CRC-8
+     - 13
+     - flag PLOAMu
+   * - PLSu
+     - 120
+     - flag PLSu (skipped)
+   * - DBRu: DBA report and CRC-8
+     - 2, 3 or 5
+     - DBRu mode 1, 2 or 3
+   * - GEM frames
+     - rest
+     - always
+
+With the FEC flag set, the bytes after the delimiter are cut into codewords
+of 255 bytes, 239 data bytes followed by 16 parity bytes, and the remainder
+forms a last codeword of ``length mod 255`` bytes, shortened to at least 17.
+A descriptor length whose remainder is 1 to 16 is outside this specification.
+``bwmap_length`` counts every byte after the delimiter, parity included.
+
+The code is RS(255,239) over GF(2^8) with the polynomial x^8+x^4+x^3+x^2+1
+and the generator with roots alpha^0 to alpha^15. The first byte of a
+codeword of n bytes is the coefficient of x^(n-1).
+
+BIP-8 is the XOR of every byte that an ONU sent after its previous BIP field,
+FEC parity included, and is checked against the BIP byte of the ONU's next
+burst, before correction. The CRC-8 of PLOAMu and DBRu has the polynomial
+x^8+x^2+x+1 with a zero start value.
+
+A GEM header is 40 bits: PLI (12), Port-ID (12), PTI (3) and HEC (13). The
+HEC is a BCH(39,12,2) check with the generator
+x^12+x^10+x^8+x^5+x^4+x^3+1 over the first 27 bits, followed by an even
+parity bit over the first 39 bits, and the whole header is sent XORed with
+0xB6AB31E055. The block corrects any single-bit error in the header. A header
+with PLI zero is idle.
+
+Data path
+---------
+
+The units of a port are listed in data-flow order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Function
+     - Memory
+   * - ``usrx_align``
+     - input register, delimiter search, bit alignment, codeword framing, BIP-8
+     -
+   * - ``usrx_syndrome``
+     - 16 syndromes at two bytes per cycle
+     -
+   * - ``usrx_kes``
+     - syndrome queue and the 25-element riBM solver
+     -
+   * - ``usrx_delay``
+     - fixed delay of the aligned stream
+     - 2 x 256x32
+   * - ``usrx_chien``
+     - Chien search, Forney correction, parity-position root count
+     -
+   * - ``usrx_burst``
+     - PLOAMu and DBRu extraction, CRC-8, DBA stream
+     -
+   * - ``usrx_gem``
+     - HEC correction, delineation, fragment state, GEM output
+     - 2 x 512x64
+   * - ``usrx_counters``
+     - per-ONU counters, memory sweep
+     - 1 x 256x64
+   * - ``usrx_desc_queue``
+     - descriptors of this port, in burst order
+     -
+
+The shared logic holds ``usrx_apb`` (APB slave and registers, ``pclk``),
+``usrx_cdc`` (request and acknowledge between ``pclk`` and ``clk``),
+``usrx_bwmap`` (descriptor intake, steered by ``bwmap_port``) and
+``usrx_mbist`` (March C- over all ten memories).
+
+Streams
+~~~~~~~
+
+Units pass two-lane streams. Lane 0 is the earlier byte. Every field is
+registered at the unit that drives it, and a lane's marks are zero when the
+lane is not valid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stream
+     - Driver
+     - Cycle of a byte
+     - Per lane
+   * - A (aligned)
+     - ``usrx_align``
+     - t + 3
+     - valid, data, burst_first, burst_last, cw_first, cw_last, parity,
+       cw_data_last, burst_data_last
+   * - X (delayed)
+     - ``usrx_delay``
+     - A + 219
+     - valid, data, burst_first, cw_first, parity, cw_data_last, burst_data_last
+   * - Y (corrected)
+     - ``usrx_chien``
+     - X + 7
+     - valid (data bytes only), data, burst_first, burst_data_last, error
+   * - P (payload)
+     - ``usrx_burst``
+     - Y + 1
+     - valid (GEM bytes only), data, payload_first, payload_last, error
+   * - GEM output
+     - ``usrx_gem``
+     - P + 7
+     - see the interface document
+
+t is the cycle in which the PHY word that carries the byte's last bit is
+presented. burst_first marks a burst's first byte (the BIP byte),
+burst_last its last byte, cw_first and cw_last a codeword's first and last
+byte, parity the 16 parity bytes, cw_data_last a codeword's last data byte,
+and burst_data_last the burst's last data byte. Without FEC no byte carries
+a codeword mark. In Y, error is set on the last data byte of an uncorrectable
+codeword. In P, payload_first and payload_last mark the first and last GEM
+byte of the burst.
+
+Alignment
+~~~~~~~~~
+
+A rising ``phy<p>_window`` takes the next descriptor of the port. With the
+queue empty the window is ignored and counted. The aligner then searches each
+valid word for the delimiter (24 bits, ``DELIMITER``) ending at any of its 16
+bit positions, over the last three words, and locks on the earliest position
+whose Hamming distance is at most ``THRESHOLD``. The delimiter and threshold
+are sampled when the window rises, so a configuration change applies from the
+next burst. If the window falls before a lock, the descriptor is dropped and
+counted. After the lock the burst runs for ``bwmap_length`` bytes whatever the
+window does, and words after the last byte are ignored until the window falls.
+
+Bytes are paired by the word that completes them. If the delimiter leaves 8 to
+15 bits of its word, that word completes only the burst's first byte, which
+then travels in lane 1. A burst with an odd byte count ends in lane 0. An odd
+codeword length puts every second codeword boundary between the lanes of one
+word, and every unit handles the end of one codeword and the start of the next
+in one cycle.
+
+Decoder
+~~~~~~~
+
+Times below count from a0, the A cycle of a codeword's first byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Cycle
+   * - last byte of a full codeword, at the slowest PHY
+     - a0 + 194
+   * - syndromes complete
+     - last byte + 2, at most a0 + 196
+   * - solver load
+     - a0 + 201
+   * - 16 iterations
+     - a0 + 202 to a0 + 217
+   * - result registered and held
+     - a0 + 219 to the next result
+   * - first byte on X
+     - a0 + 219
+   * - first byte on Y, corrected
+     - a0 + 226
+
+The syndrome unit evaluates r(alpha^j) for j = 0 to 15 by Horner's rule at
+two bytes per cycle, and passes the codeword's length n with them. Each
+codeword takes a queue entry at its first byte, stamped with the cycle, and
+the solver loads it exactly 201 cycles later, whether or not it is the
+codeword's last. A codeword whose syndromes are not complete by then (a PHY
+slower than its bound) is passed uncorrected and counted as uncorrectable
+and late. The queue holds the codewords started in the last 201 cycles, at
+most ceil(201 / 21) = 10, so it has 10 entries.
+
+The solver is the reformulated inversionless Berlekamp-Massey algorithm (riBM)
+with 3t + 1 = 25 processing elements. Each iteration updates every element
+with the discrepancy delta_0, so the discrepancy register's fanout is the
+critical loop and is not pipelined. After 16 iterations the locator
+Lambda_0..8 and the evaluator Omega_0..7 are registered with the BM length
+L = (16 - k) / 2. A codeword is uncorrectable when L exceeds 8, or when the
+roots of Lambda at the codeword's positions differ in number from L. With
+all syndromes zero the codeword has no error.
+
+The Chien unit evaluates Lambda, its derivative and Omega at alpha^-p for the
+byte at position p, stepping by the lanes that are valid. For a codeword of n
+bytes its registers start at Lambda_i alpha^(-i(n-1)). The powers of
+alpha^-(n-1) are computed from n between the solver's load and its result, and
+applied when the codeword's first byte reaches X. A separate evaluator counts
+the roots at the 16 parity positions, four a cycle, so the count is final when
+the last data byte is judged. The correction is the Forney error value,
+added to the byte in the correction register. Parity bytes are dropped from
+Y. With L above 8 or a late codeword no byte is changed.
+
+Latency
+~~~~~~~
+
+Every byte leaves the port exactly L = 237 cycles after the PHY word that
+carries its last bit was presented.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycles
+   * - input register and bit alignment
+     - 3
+   * - arrival of a full codeword, first byte to last
+     - 194
+   * - syndrome completion
+     - 2
+   * - headroom before the solver load
+     - 5
+   * - key equation: load, 16 iterations, result register
+     - 18
+   * - Chien and Forney to the first error value
+     - 6
+   * - correction register
+     - 1
+   * - PLOAMu and DBRu removal
+     - 1
+   * - GEM header correction, context read, output register
+     - 7
+   * - L
+     - 237
+
+The 5 cycles of headroom wait in the delay line and the syndrome queue. A
+pipeline stage added during closure takes one of them, so L does not change.
+
+Overhead, GEM and counters
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``usrx_burst`` parses the data bytes of Y with the flags of the burst's
+descriptor. A PLOAMu or DBRu whose CRC-8 checks is queued for the DBA port;
+one that fails is dropped and counted. The queue holds 4 messages. The fastest
+source of messages is a train of bursts that each carry a PLOAMu and a DBRu
+(18 data bytes, 34 with parity, 23 words with the gap, about 35 cycles), so
+the queue covers a DBA stall of 70 cycles. When it is full, a new message is
+dropped whole and counted, and the waiting ones stay unchanged.
+
+``usrx_gem`` delineates the GEM bytes of P. It corrects the header, reads the
+fragment context of Port-IDs 0 to 1023, and writes it back two cycles later. A
+header of the same Port-ID that arrives before the write-back takes the pending
+state. Frames with a Port-ID above 1023 are delineated by PLI and discarded
+without a context access. A header that the HEC cannot correct ends the
+delineation for the rest of the burst, and is counted. The context holds
+whether a frame is open, its length so far and a sticky error.
+
+``usrx_counters`` keeps, per ONU, the stored BIP-8 and the counts below. The
+input side reads and writes the BIP fields once per burst, at its end. The
+output side adds the decode counts once per burst, after its last codeword.
+Each write uses the bit mask for its own fields, so the two users never
+overwrite each other. APB reads take the free cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Owner
+   * - 7:0
+     - stored BIP-8
+     - input side
+   * - 8
+     - stored BIP valid
+     - input side
+   * - 23:9
+     - BIP errors (bits), saturating
+     - input side
+   * - 47:24
+     - corrected symbols, saturating
+     - output side
+   * - 63:48
+     - uncorrectable codewords, saturating
+     - output side
+
+Memories
+--------
+
+All memories are single-port IHP macros with a one-cycle read, ``A_DLY`` tied
+high, and a wrapper that registers the read data at the macro's pins, so a
+read issued in cycle c is available in c + 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance (per port)
+     - Macro
+     - Use
+   * - ``u_delay_ram0``, ``u_delay_ram1``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - delay line, banks written on alternate cycles
+   * - ``u_context_ram0``, ``u_context_ram1``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - fragment context, banked by Port-ID bit 0
+   * - ``u_counter_ram``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - per-ONU counters
+
+A delay-line word holds the two data bytes and six marks for each lane. After a
+``clk`` reset or an MBIST run the delay line's output is masked for 219 cycles,
+and the context and counter memories are cleared by a sweep of 512 cycles,
+during which the port is not ready.
+
+The BIST port of every macro is driven by ``usrx_mbist`` over one command bus
+(hold, enable, valid, write, a 9-bit address and a 2-bit background) to each
+wrapper's collar, which expands the background, compares the read data and
+keeps a sticky fail bit. Addresses beyond a macro's depth are skipped. The
+hold signal keeps functional enables low from one cycle before ``A_BIST_EN``
+changes to one cycle after, as the macro's datasheet requires.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``clk``
+     - 117.5 MHz (8.51 ns)
+     - 250 ps
+     - 50 ps
+   * - ``pclk``
+     - 50 MHz (20 ns)
+     - 600 ps
+     - 50 ps
+
+The two clocks are asynchronous. Configuration lives in the ``pclk`` domain
+and is loaded into ``clk`` by a request and acknowledge handshake, which also
+carries counter reads and the MBIST start. A ready flag, set in ``clk`` when
+the sweep has ended and the configuration is loaded, reaches ``pclk`` through
+a synchronizer. Every crossing is bounded by a maximum delay of 8.5 ns.
+
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Each
+is asserted asynchronously and released through ``usrx_reset_sync``. A reset
+of one domain alone has the effects below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``rst_n`` alone
+     - bursts in flight are lost, outputs are idle, ``bwmap_ready`` is low
+       and windows are ignored until the sweep ends and the configuration is
+       loaded again; core accesses end with ``apb_pslverr`` until then;
+       counters restart at zero
+   * - ``presetn`` alone
+     - ``apb_pready`` is low; registers return to their reset values; after
+       the release the configuration is loaded again, and APB accesses wait
+       until the load is acknowledged; the core applies it from the next burst
+       of each port
+
+In the ``func`` mode both clocks run at their rates. In ``shift`` both run at
+25 MHz, ``test_mode`` and ``scan_en`` are 1, every clock gate is open through
+its test enable, and the reset synchronizers are bypassed. Full scan covers
+every flip-flop in 16 chains of at most 650, and no chain mixes the two clocks
+or ends on the first stage of a synchronizer. Clock gates are
+``sg13g2_slgcp_1`` behind ``usrx_clock_gate``, one each for the solver, the
+Chien unit, the GEM unit, the counter unit and MBIST.
+
+Floorplan
+---------
+
+The die is a rectangle of 1.6 to 1, long side east-west, sized for a starting
+utilization of 53% (standard-cell area after scan over the core area less the
+macros and their halos). Port 0 takes the south half and port 1 the north
+half, as mirror images, and data flows west to east in each. Every macro has
+its pins on one long edge, which faces its logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros of port 0
+     - Place
+     - Orientation
+   * - context banks 0 and 1
+     - on the south core edge, east-justified, 40 um apart
+     - MX, pins north
+   * - delay-line banks 0 and 1
+     - below the center line, west of center
+     - R0, pins south
+   * - counter memory
+     - below the center line, east-justified
+     - R0, pins south
+
+Port 1's macros are mirrored about the center line. The delay-line and counter
+macros of both ports form a double strip along the center line, cut by a west
+channel of about 150 um and a channel of about 220 um west of the counter
+memories. The shared logic sits in the north-west corner beside the APB and
+bandwidth-map pins. Macros have a halo of 20 um on the pin edge and 10 um
+elsewhere. Signals route on Metal1 to Metal5, and Metal5 is the only signal
+layer over a macro.
+
+Power grid
+----------
+
+VDD and VSS each enter at five TopMetal2 taps: three on the north edge at one
+sixth, one half and five sixths of the width, and two on the south edge at one
+third and two thirds. Each VSS tap is 30 um east of its VDD tap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Use
+   * - TopMetal2
+     - east-west
+     - edge straps carrying the taps, and straps across the core
+   * - TopMetal1
+     - north-south
+     - straps over the full height
+   * - Metal5
+     - east-west
+     - straps over each macro, crossing its Metal4 supply pins
+   * - Metal1
+     - east-west
+     - standard-cell rails
+
+The static drop must stay within 2% of the supply at 1.25 times the peak
+workload's power, which is 1.6% (19.2 mV) at the workload's own power, since
+static drop is linear in current. The current density of every supply segment
+and via must stay under 70% of the technology LEF's DC limit at 1.25 times the
+workload's current. The peak workload is both ports at line rate with minimum
+gaps, eight symbol errors in every codeword and random payload.
