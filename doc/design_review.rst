@@ -1,0 +1,149 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases
+through it. Each row gives the failing case, its severity, the fix or the
+reason for none, and the bench run or flow run that covers it. Bench runs are
+described in the verification document.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A train of DBRu-only bursts at 96-bit gaps starts a codeword about every
+       25 cycles, and each result waits about 180 cycles for the fixed
+       latency, so a single result register is overwritten before use.
+     - serious
+     - Syndrome queue of 10 entries; the solver loads each codeword exactly 201
+       cycles after its first byte.
+     - bench run ``short_bursts``
+   * - R2
+     - A full codeword with nine errors gives a locator of degree 8 with seven
+       roots, and the root count was final only at the last parity byte, after
+       the last data byte had left.
+     - serious
+     - A separate evaluator counts roots at the 16 parity positions while the
+       data bytes pass; ``gem<p>_error`` marks the last data byte.
+     - bench run ``uncorrectable``
+   * - R3
+     - The stored BIP-8 was written with decode counts that finish about 220
+       cycles after the burst, so with ONUs 5, 7, 5 at minimum gaps the second
+       burst of ONU 5 was checked against older parity.
+     - serious
+     - The input side reads and writes the stored BIP-8 once per burst, at its
+       end; the output side adds decode counts with its own bit mask.
+     - bench run ``bip``
+   * - R4
+     - Fixed byte pairing gave two latencies for 8 of the 16 delimiter offsets.
+     - serious
+     - Bytes are paired by the word that completes them, so a burst can start
+       in either lane.
+     - bench runs ``offsets`` and ``workload``
+   * - R5
+     - Memory contents survived reset and MBIST, and delay-line accesses broke
+       the macro's rule around ``A_BIST_EN`` changes.
+     - serious
+     - Delay-line output masked for 219 cycles; context and counter memories
+       swept; functional enables held low around every ``A_BIST_EN`` change.
+     - bench runs ``core_reset`` and ``mbist``, four-state reset simulation
+   * - R6
+     - A reset of ``clk`` alone left an APB counter read waiting for ever, and
+       ``bwmap_ready`` high with the reset delimiter.
+     - serious
+     - A ready flag crosses to ``pclk``; core accesses end with
+       ``apb_pslverr`` and ``bwmap_ready`` stays low until it is set.
+     - bench run ``core_reset``
+   * - R7
+     - Macro input hold at the slow corner (1.05 ns against about 0.3 ns of
+       clock-to-output) was not budgeted on some 2,300 macro inputs.
+     - serious
+     - Hold signed off at slow and fast; macro clock pins run about 0.7 ns
+       ahead of their registers.
+     - hold report at slow on the macro pins after the clock tree (open)
+   * - R8
+     - The solver estimate was below the cost of its 50 multipliers.
+     - minor
+     - Solver at 7,800 cells, plan estimate 39,600.
+     - cell count by module at the first synthesis
+   * - R9
+     - A full codeword can take 194 cycles at the PHY bound, not 193.
+     - minor
+     - The latency table uses 194.
+     - bench run ``slow_phy``
+   * - R10
+     - The minimum gap was read as 96 bits plus preamble and delimiter.
+     - minor
+     - The gap is 96 bits in all.
+     - every back-to-back run uses exactly 96 bits
+   * - R11
+     - Scan chains of 500 cannot hold the flip-flops with ``pclk`` on its own
+       chain.
+     - minor
+     - 16 chains of at most 650.
+     - scan shift simulation (open)
+   * - R12
+     - The ceiling of 62,000 cells lets a netlist of 93,000 pass the size
+       check.
+     - minor
+     - None in the limits, which are fixed. The planned size is held by the
+       cell report by module at each synthesis.
+     - cell report in runs/
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - After a core reset or MBIST run the source can hold a descriptor whose
+       burst has passed while the port was not ready. Pairing by order then
+       puts every later burst one descriptor behind, with no recovery.
+     - serious
+     - Open. A fix needs a frame-time reference at the block's ports, so that
+       descriptors whose start time has passed are discarded, and that is a
+       change of the port list.
+     - none yet
+   * - S2
+     - A full descriptor queue of a port whose PHY is down holds
+       ``bwmap_ready`` low, and the other port's descriptors wait behind it.
+     - serious
+     - Open. A fix needs per-port flow control on the bandwidth-map stream or a
+       drop rule for a full queue.
+     - none yet
+   * - S3
+     - 12-bit Port-IDs share 1,024 contexts with no rule, so IDs 5 and 1029
+       could corrupt each other's fragment state.
+     - serious
+     - Port-IDs 0 to 1023 have a context; frames with a higher Port-ID are
+       delineated by PLI and discarded without a context access, and counted.
+     - bench run ``fragments``
+   * - S4
+     - PLOAMu and DBRu had no storage or overflow rule under DBA backpressure.
+     - serious
+     - A queue of 4 messages covers a stall of 70 cycles; beyond that new
+       messages are dropped whole and counted, and waiting ones stay unchanged.
+     - bench run ``dba``
+   * - S5
+     - The effect of a ``presetn`` reset alone on the running configuration was
+       undefined.
+     - serious
+     - Releasing ``presetn`` reloads the core's configuration, which the core
+       applies from the next burst; APB accesses wait until the load is
+       acknowledged.
+     - bench run ``apb_reset``
