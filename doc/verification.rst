@@ -1,0 +1,239 @@
+Possumhaw-USRX verification
+===========================
+
+The block is verified by one testbench, ``usrx_tb`` in ``tb/usrx_tb.sv``,
+which drives ``usrx`` from case files written by the reference model
+(``model/generate.py``) and checks every output against them. The bench is
+built once with Verilator (``--binary --timing``) and run once for each case,
+from the repository's root, as ``+test=<name>``. It reads the case from
+``tests/cases/<name>/`` with ``$readmemh`` and writes no files. The design
+stands as instance ``dut`` with its parameters as written. ``scan_en``,
+``test_mode`` and ``scan_in`` are held at zero.
+
+A run passes when its last line is ``BENCH PASS``. Every error is printed with
+its cycle, the expected record and the record seen, and the run goes on
+counting errors until 20 have been found, then ends with ``BENCH FAIL``.
+
+Clocks and timing
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - First rising edge
+   * - ``clk``
+     - ``+period_ns`` (8.51 ns if not given)
+     - 2.0 ns
+   * - ``pclk``
+     - 20 ns
+     - 7.3 ns
+
+The clocks are unrelated, so their phase drifts through every value during a
+run. Inputs of cycle c are driven 1 ns after rising edge c, and outputs of
+cycle c are sampled 0.5 ns before rising edge c + 1. Both resets are driven
+low at 0.5 ns, before the first clock edge, so that an event-driven simulator
+sees an asserting edge. ``presetn`` is then held low for the first 4 ``pclk``
+cycles, and ``rst_n`` follows the stimulus.
+
+Case files
+----------
+
+A case is seven ``$readmemh`` files. The first value of each is the number of
+records that follow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Record
+     - Use
+   * - ``stimulus.hex``
+     - one per ``clk`` cycle, 40 bits: PHY data, valid and window of both ports,
+       ``rst_n``, ``dba0_ready``, ``dba1_ready``
+     - driven in its cycle
+   * - ``bwmap.hex``
+     - one per descriptor, 96 bits: the ``bwmap_*`` fields and the earliest
+       cycle
+     - presented in order, each held until ``bwmap_ready``
+   * - ``gem0.hex``, ``gem1.hex``
+     - one per GEM output word, 64 bits: data, valid, Port-ID, sof, eof,
+       error, and the cycle of the PHY word that carries the bytes
+     - compared in order
+   * - ``dba0.hex``, ``dba1.hex``
+     - one per DBA message, 100 bits: data and type
+     - compared in order
+   * - ``apb.hex``
+     - one per APB operation, 112 bits: data, compare mask, address, write,
+       expected ``apb_pslverr``, reset, poll, and the earliest ``pclk`` cycle
+     - run in order
+
+After the last stimulus record the bench drives the windows, valids and PHY
+data low and holds ``rst_n`` and the DBA readies at their last values.
+
+An APB operation is one of three kinds. A normal operation is one transfer,
+a setup cycle and access cycles until ``apb_pready``, which checks
+``apb_pslverr`` and, for a read, the read data under the mask. A reset
+operation holds ``presetn`` low for 4 ``pclk`` cycles. A poll repeats reads
+of one address until the masked data matches, and checks ``apb_pslverr`` on
+the matching read only. The next operation starts no earlier than the cycle
+after the previous one has finished.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - When
+   * - GEM word equals the next record of its port in valid, data of the valid
+       lanes, Port-ID, sof, eof and error
+     - every cycle with ``gem<p>_valid`` not zero
+   * - latency of the word, its output cycle less the PHY cycle of its record,
+       is 237
+     - every GEM word
+   * - all other GEM outputs are zero
+     - ``gem<p>_valid`` zero and ``rst_n`` high
+   * - DBA message equals the next record of its port in type and data
+     - every transfer (``dba<p>_valid`` and ``dba<p>_ready`` high)
+   * - ``dba<p>_type`` and ``dba<p>_data`` are zero
+     - ``dba<p>_valid`` low and ``rst_n`` high
+   * - ``dba<p>_type`` and ``dba<p>_data`` are unchanged
+     - ``dba<p>_valid`` high in a cycle after one with valid high and ready low
+   * - APB read data under the mask, and ``apb_pslverr``
+     - end of every normal operation
+   * - every GEM word, DBA message and APB operation of the case seen, and
+       every descriptor taken
+     - end of the run
+
+Data in a lane whose valid bit is low is not compared, because the interface
+makes it zero only when both valid bits are low. The zero checks are left out
+while ``rst_n`` is low, when the interface asks only that the outputs are
+idle. ``scan_out`` is not checked, because in a netlist with scan it shows the
+last flip-flop of each chain.
+
+Assertions stop a Verilator run at once and name the cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Assertion
+     - Rule
+   * - no unknown value on any output of the ``clk`` domain after the first
+       release of ``rst_n``, and on the APB outputs after the first release of
+       ``presetn``
+     - outputs are driven from registers with a reset (four-state simulators
+       only)
+   * - ``bwmap_ready`` low while ``rst_n`` is low
+     - reset table of the specification
+   * - ``gem<p>_valid`` and ``dba<p>_valid`` low while ``rst_n`` is low
+     - reset table of the specification, outputs idle
+   * - ``apb_pready`` low while ``presetn`` is low
+     - reset table of the specification
+
+End of a run
+------------
+
+The run ends 400 ``clk`` cycles after the stimulus is exhausted and every
+expected record has been seen, so that an extra word or message after the
+last one is still caught. A GEM word counts as missing once it is more than
+400 cycles overdue. A watchdog ends the run 40,000 ``clk`` cycles after the
+last scheduled event (the last stimulus cycle, descriptor or APB operation),
+which leaves room for an MBIST run of about 10,800 cycles behind a poll. At
+the end the bench prints one summary line per port with the GEM words and DBA
+messages seen against those expected, one for the descriptors and one for the
+APB operations, then the figures and the verdict.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run
+     - Value
+   * - ``latency_cycles``
+     - every run with GEM output
+     - the latency of the run's GEM words, printed when all are equal
+   * - ``line_mbps``
+     - ``workload``
+     - the lower over the two ports of 16 x (cycles with window and valid
+       high) / (cycles with window high x period) in Mb/s, with two decimals
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Drives
+     - Covers
+   * - ``workload``
+     - both ports at line rate with minimum gaps, FEC with correctable errors
+       in every codeword, random payload, bursts at every delimiter offset
+     - latency of 237 for every byte, line rate, R4
+   * - ``short_bursts``
+     - trains of the shortest FEC bursts (PLOu alone, or DBRu only) at the
+       96-bit gap
+     - syndrome queue of 10 entries, R1 and R10
+   * - ``uncorrectable``
+     - codewords with more errors than the code corrects, including a locator
+       of degree 8 with seven roots
+     - ``gem<p>_error`` on the last data byte of the codeword, R2
+   * - ``bip``
+     - BIP-8 errors for ONUs 5, 7 and 5 at minimum gaps, read back through
+       ``COUNTER_SELECT``
+     - stored BIP-8 per ONU and the snapshot registers, R3
+   * - ``offsets``
+     - delimiters ending at each of the 16 bit positions, odd and even burst
+       lengths, delimiters at and above ``THRESHOLD``
+     - byte pairing by the completing word, R4
+   * - ``core_reset``
+     - ``rst_n`` alone during traffic and during an APB counter read
+     - reset table, ``apb_pslverr`` on core accesses, ``bwmap_ready`` low
+       until ready, R5 and R6
+   * - ``apb_reset``
+     - ``presetn`` alone during traffic and configuration writes
+     - reload of the configuration after the release, S5
+   * - ``mbist``
+     - MBIST start during traffic, poll of ``STATUS``, read of
+       ``MBIST_RESULT``
+     - behaviour after MBIST with the configuration kept, R5
+   * - ``fragments``
+     - GEM frames fragmented over bursts, headers of one Port-ID back to back,
+       Port-IDs above 1023, frames longer than ``MAX_FRAME``, header errors
+     - fragment context and its write-back, S3
+   * - ``dba``
+     - PLOAMu and DBRu under DBA backpressure, beyond the queue of 4, CRC
+       errors
+     - stable messages under backpressure, drop of whole messages, S4
+   * - ``slow_phy``
+     - a PHY at and below its rate bound
+     - late codewords leave uncorrected at the same latency, R9
+   * - ``descriptors``
+     - windows without a descriptor, descriptors without a burst, a full
+       queue of 8
+     - descriptor pairing in order, ``bwmap_ready`` and ``EVENT0``
+
+Running the bench
+-----------------
+
+The bench is run by the sign-off tool (``make bench``). By hand, from the
+repository's root::
+
+    SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+    CELLS=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+    verilator --binary --timing -Wno-fatal -DFUNCTIONAL --top-module usrx_tb \
+        -Mdir build/bench -o usrx_tb tb/usrx_tb.sv rtl/usrx_gf_pkg.sv \
+        $(ls rtl/*.sv | grep -v usrx_gf_pkg) \
+        $SRAM/RM_IHPSG13_1P_256x32_c2_bm_bist.v $SRAM/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+        $SRAM/RM_IHPSG13_1P_256x64_c2_bm_bist.v $SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+        $CELLS/sg13g2_stdcell.v $CELLS/sg13g2_udp.v
+    build/bench/usrx_tb +test=workload +period_ns=8.51
+
+The bench also runs in Icarus Verilog (``-g2012``), where the unknown-value
+assertions take effect.
