@@ -273,7 +273,6 @@ module usrx_port (
     .kes_omega         (kes_omega),
     .kes_degree        (kes_degree),
     .kes_fail          (kes_fail),
-    .kes_late          (kes_late),
     .kes_zero          (kes_zero),
     .y_valid           (y_valid),
     .y_data            (y_data),
