@@ -1,0 +1,170 @@
+module usrx_desc_queue (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        clear,
+  input  logic        push_valid,
+  output logic        push_ready,
+  input  logic [7:0]  push_onu,
+  input  logic [11:0] push_alloc,
+  input  logic [15:0] push_length,
+  input  logic [4:0]  push_flags,
+  output logic        desc_valid,
+  input  logic        desc_take,
+  output logic [15:0] current_length,
+  output logic [4:0]  current_flags,
+  output logic [7:0]  current_onu,
+  input  logic        desc_commit,
+  input  logic        desc_drop,
+  output logic        out_valid,
+  output logic [7:0]  out_onu,
+  output logic [11:0] out_alloc,
+  output logic [4:0]  out_flags,
+  input  logic        out_pop
+);
+
+  localparam int WAITING_DEPTH = 8;
+  localparam int RING_DEPTH    = 11;
+
+  typedef struct packed {
+    logic [7:0]  onu;
+    logic [11:0] alloc;
+    logic [15:0] length;
+    logic [4:0]  flags;
+  } waiting_t;
+
+  typedef struct packed {
+    logic [7:0]  onu;
+    logic [11:0] alloc;
+    logic [4:0]  flags;
+  } flight_t;
+
+  waiting_t [WAITING_DEPTH-1:0] waiting;
+  logic [2:0]                   waiting_write;
+  logic [2:0]                   waiting_read;
+  logic [3:0]                   waiting_count;
+  logic [3:0]                   waiting_count_next;
+  logic                         push;
+  logic                         take;
+
+  logic [11:0]                  current_alloc;
+  logic                         current_held;
+
+  flight_t [RING_DEPTH-1:0]     ring;
+  logic [3:0]                   ring_write;
+  logic [3:0]                   ring_read;
+  logic [3:0]                   ring_count;
+  logic                         pop;
+  logic                         commit;
+  logic                         refill;
+  logic                         head_load;
+  logic                         ring_push;
+
+  function automatic logic [3:0] ring_next(input logic [3:0] index);
+    return (index == 4'(RING_DEPTH - 1)) ? 4'd0 : index + 4'd1;
+  endfunction
+
+  // waiting list
+  assign push_ready = ~waiting_count[3];
+  assign push       = push_valid && push_ready;
+  assign take       = desc_take && desc_valid;
+
+  assign waiting_count_next = waiting_count + 4'(push) - 4'(take);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      waiting_write <= '0;
+      waiting_read  <= '0;
+      waiting_count <= '0;
+      desc_valid    <= 1'b0;
+    end else if (clear) begin
+      waiting_write <= '0;
+      waiting_read  <= '0;
+      waiting_count <= '0;
+      desc_valid    <= 1'b0;
+    end else begin
+      waiting_write <= waiting_write + 3'(push);
+      waiting_read  <= waiting_read + 3'(take);
+      waiting_count <= waiting_count_next;
+      desc_valid    <= waiting_count_next != 4'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      waiting[waiting_write] <= '{onu: push_onu, alloc: push_alloc, length: push_length, flags: push_flags};
+    end
+  end
+
+  // current descriptor
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      current_held <= 1'b0;
+    end else if (clear) begin
+      current_held <= 1'b0;
+    end else if (take) begin
+      current_held <= 1'b1;
+    end else if (desc_commit || desc_drop) begin
+      current_held <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      current_onu    <= waiting[waiting_read].onu;
+      current_alloc  <= waiting[waiting_read].alloc;
+      current_length <= waiting[waiting_read].length;
+      current_flags  <= waiting[waiting_read].flags;
+    end
+  end
+
+  // in-flight list, head register and ring
+  // a commit into a full list is lost, since window pairing cannot stall
+  assign pop       = out_pop && out_valid;
+  assign commit    = desc_commit && current_held && !(out_valid && (ring_count == 4'(RING_DEPTH)) && !pop);
+  assign refill    = pop && (ring_count != 4'd0);
+  assign head_load = commit && (!out_valid || (pop && (ring_count == 4'd0)));
+  assign ring_push = commit && !head_load;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ring_write <= '0;
+      ring_read  <= '0;
+      ring_count <= '0;
+      out_valid  <= 1'b0;
+    end else if (clear) begin
+      ring_write <= '0;
+      ring_read  <= '0;
+      ring_count <= '0;
+      out_valid  <= 1'b0;
+    end else begin
+      if (ring_push) begin
+        ring_write <= ring_next(ring_write);
+      end
+      if (refill) begin
+        ring_read <= ring_next(ring_read);
+      end
+      ring_count <= ring_count + 4'(ring_push) - 4'(refill);
+      if (refill || head_load) begin
+        out_valid <= 1'b1;
+      end else if (pop) begin
+        out_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ring_push) begin
+      ring[ring_write] <= '{onu: current_onu, alloc: current_alloc, flags: current_flags};
+    end
+    if (refill) begin
+      out_onu   <= ring[ring_read].onu;
+      out_alloc <= ring[ring_read].alloc;
+      out_flags <= ring[ring_read].flags;
+    end else if (head_load) begin
+      out_onu   <= current_onu;
+      out_alloc <= current_alloc;
+      out_flags <= current_flags;
+    end
+  end
+
+endmodule
