@@ -166,58 +166,81 @@ Figures
 Runs
 ----
 
+Every run starts with ``rst_n`` low for 8 cycles and ends with reads of the
+per-ONU counters and event registers after the traffic has left. Unless noted,
+bursts carry FEC and random GEM frames, and the PHY follows the nominal rate.
+
 .. list-table::
    :header-rows: 1
+   :widths: 14 56 30
 
    * - Run
      - Drives
      - Covers
    * - ``workload``
-     - both ports at line rate with minimum gaps, FEC with correctable errors
-       in every codeword, random payload, bursts at every delimiter offset
-     - latency of 237 for every byte, line rate, R4
+     - Both ports for 26,000 cycles at minimum gaps, random bursts of six ONUs
+       each with PLOAMu, DBRu and PLSu, eight symbol errors in every codeword
+       and random delimiter offsets.
+     - latency of 237, line rate, R4
    * - ``short_bursts``
-     - trains of the shortest FEC bursts (PLOu alone, or DBRu only) at the
-       96-bit gap
-     - syndrome queue of 10 entries, R1 and R10
+     - One full burst, then 24 bursts of 19 bytes (PLOu alone, one shortened
+       codeword with eight errors) per port at the 96-bit gap, over three
+       ONUs.
+     - syndrome queue, R1 and R10
    * - ``uncorrectable``
-     - codewords with more errors than the code corrects, including a locator
-       of degree 8 with seven roots
-     - ``gem<p>_error`` on the last data byte of the codeword, R2
+     - Codewords with 9 to 16 errors in payload and parity, frames that end at
+       and inside failed codewords, a fragment holding a failed codeword's
+       last byte and closed in the next burst, and failed and correctable
+       codewords alternating on port 1.
+     - ``gem<p>_error`` rules, UNCORRECTABLE, R2
    * - ``bip``
-     - BIP-8 errors for ONUs 5, 7 and 5 at minimum gaps, read back through
-       ``COUNTER_SELECT``
-     - stored BIP-8 per ONU and the snapshot registers, R3
+     - ONUs 5, 7, 5 on port 0 and 5, 5 on port 1 at minimum gaps, in four
+       rounds: clean, with symbol errors, without FEC with line errors, and
+       with corrupted BIP fields. Counters are read after each round.
+     - stored BIP-8 per ONU, BIP_ERRORS, R3
    * - ``offsets``
-     - delimiters ending at each of the 16 bit positions, odd and even burst
-       lengths, delimiters at and above ``THRESHOLD``
-     - byte pairing by the completing word, R4
+     - A delimiter ending at each of the 16 bit positions per port with 0 to 2
+       bit errors, one with 3 errors that must not lock, FEC on alternate
+       bursts, then a DELIMITER write and bursts with the new pattern.
+     - byte pairing, ``THRESHOLD``, configuration change between bursts, R4
    * - ``core_reset``
-     - ``rst_n`` alone during traffic and during an APB counter read
-     - reset table, ``apb_pslverr`` on core accesses, ``bwmap_ready`` low
-       until ready, R5 and R6
+     - ``rst_n`` low for 16 cycles with a long burst in flight on port 0 and a
+       fragment open on port 1, a COUNTER_SELECT write that starts one
+       ``pclk`` cycle before the reset, traffic without descriptors until the
+       core is ready, a poll of STATUS, then normal traffic.
+     - reset table, ``apb_pslverr`` on core accesses, ``bwmap_ready``, R5 and
+       R6
    * - ``apb_reset``
-     - ``presetn`` alone during traffic and configuration writes
-     - reload of the configuration after the release, S5
+     - THRESHOLD set to 1, bursts with 0 to 2 delimiter bit errors, a
+       ``presetn`` reset during long bursts, reads of the reset values, then
+       bursts with 2 bit errors, which lock again under the reset value.
+     - configuration reload after ``presetn``, S5
    * - ``mbist``
-     - MBIST start during traffic, poll of ``STATUS``, read of
-       ``MBIST_RESULT``
-     - behaviour after MBIST with the configuration kept, R5
+     - Reads of the reset values, accesses to unlisted addresses, an MBIST run
+       polled to its end, MBIST_RESULT and THRESHOLD read back, then traffic.
+     - MBIST, ``apb_pslverr`` on unlisted addresses, R5
    * - ``fragments``
-     - GEM frames fragmented over bursts, headers of one Port-ID back to back,
-       Port-IDs above 1023, frames longer than ``MAX_FRAME``, header errors
-     - fragment context and its write-back, S3
+     - MAX_FRAME set to 120, fragments over bursts, idle frames, Port-IDs 1023,
+       1024 and 1500, headers with one and two bit errors, one Port-ID in
+       back-to-back headers, frames of 120 and 121 bytes, a PLI that runs past
+       the end of the burst, and random fragments over Port-IDs 1020 to 1027
+       on port 1.
+     - fragment context and write-back, ``gem<p>_eof`` and ``gem<p>_error``
+       rules, EVENT1, S3
    * - ``dba``
-     - PLOAMu and DBRu under DBA backpressure, beyond the queue of 4, CRC
-       errors
-     - stable messages under backpressure, drop of whole messages, S4
+     - 40 bursts with PLOAMu and DBRu in modes 1 to 3 on port 0, with CRC
+       errors and ``dba0_ready`` stalls over 3, 4 and 10 messages, and line
+       errors in unprotected PLOAMu and DBRu with short stalls on port 1.
+     - message order and stability under backpressure, drop of whole
+       messages, EVENT2 and EVENT3, S4
    * - ``slow_phy``
-     - a PHY at and below its rate bound
-     - late codewords leave uncorrected at the same latency, R9
+     - The slowest PHY pattern within the bound on port 0, with a pause of 24
+       bits inside one codeword, and a nominal PHY on port 1.
+     - late codeword passed uncorrected at the same latency, R9
    * - ``descriptors``
-     - windows without a descriptor, descriptors without a burst, a full
-       queue of 8
-     - descriptor pairing in order, ``bwmap_ready`` and ``EVENT0``
+     - Windows without a descriptor, descriptors whose window holds no burst,
+       idle stretches and a long empty window.
+     - descriptor pairing in order, EVENT0
 
 Running the bench
 -----------------

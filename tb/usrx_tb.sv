@@ -4,11 +4,11 @@ module usrx_tb;
 
   localparam int LATENCY = 237;
   localparam int ERROR_LIMIT = 20;
-  localparam int STIMULUS_DEPTH = 1 << 21;
-  localparam int GEM_DEPTH = 1 << 20;
-  localparam int DBA_DEPTH = 1 << 16;
-  localparam int BWMAP_DEPTH = 1 << 16;
-  localparam int APB_DEPTH = 1 << 14;
+  localparam int STIMULUS_DEPTH = 1 << 18;
+  localparam int GEM_DEPTH = 1 << 17;
+  localparam int DBA_DEPTH = 1 << 14;
+  localparam int BWMAP_DEPTH = 1 << 14;
+  localparam int APB_DEPTH = 1 << 12;
   localparam int WATCHDOG_CYCLES = 40000;
   localparam int DRAIN_CYCLES = 400;
   localparam int PRESETN_CYCLES = 4;
@@ -198,6 +198,14 @@ module usrx_tb;
     check_count("dba1.hex", dba_count[1], DBA_DEPTH);
     check_count("apb.hex", apb_count, APB_DEPTH);
 
+    // line rate of the stimulus
+    for (int cycle = 1; cycle <= stimulus_count; cycle++) begin
+      window_cycles[0] += stimulus[cycle][17];
+      window_cycles[1] += stimulus[cycle][35];
+      word_cycles[0] += stimulus[cycle][17] & stimulus[cycle][16];
+      word_cycles[1] += stimulus[cycle][35] & stimulus[cycle][34];
+    end
+
     // watchdog after the last scheduled event
     last_event = stimulus_count;
     if (descriptor_count > 0 && int'(descriptors[descriptor_count][95:64]) > last_event)
@@ -349,10 +357,6 @@ module usrx_tb;
       rst_n = word[36];
       dba0_ready = word[37];
       dba1_ready = word[38];
-      window_cycles[0] += word[17];
-      window_cycles[1] += word[35];
-      word_cycles[0] += word[17] & word[16];
-      word_cycles[1] += word[35] & word[34];
     end else begin
       phy0_data = '0;
       phy0_valid = 1'b0;
