@@ -1,0 +1,876 @@
+from dataclasses import dataclass, field
+
+import gpon
+import reed_solomon
+
+CLOCK_PERIOD = 8.51
+APB_PERIOD = 20.0
+LATENCY = 237
+SWEEP = 512
+READY_AFTER_RELEASE = (2 + SWEEP, 2 + SWEEP + 150)
+MBIST_CYCLES = (10240, 14000)
+DESCRIPTOR_DEPTH = 8
+DBA_DEPTH = 4
+LOAD_WAIT = 40
+SNAPSHOT_WAIT = 45
+
+# offsets from the cycle of the PHY word that carries the byte
+MESSAGE_DELAY = 231
+HEADER_DELAY = 231
+COUNT_DELAY = 230
+BIP_DELAY = 4
+LATE_DELAY = 222
+TOLERANCE = 8
+
+ADDRESSES = {
+    0x000: "ID",
+    0x004: "DELIMITER",
+    0x008: "THRESHOLD",
+    0x00C: "MAX_FRAME",
+    0x010: "STATUS",
+    0x014: "MBIST_CONTROL",
+    0x018: "MBIST_RESULT",
+    0x020: "COUNTER_SELECT",
+    0x024: "BIP_ERRORS",
+    0x028: "CORRECTED",
+    0x02C: "UNCORRECTABLE",
+    0x030: "EVENT0",
+    0x034: "EVENT1",
+    0x038: "EVENT2",
+    0x03C: "EVENT3",
+}
+ADDRESS_OF = {name: address for address, name in ADDRESSES.items()}
+WIDTH = {"DELIMITER": 0xFFFFFF, "THRESHOLD": 0x7, "MAX_FRAME": 0x3FFF, "COUNTER_SELECT": 0x1FF}
+RESET_VALUES = {"DELIMITER": 0xAB5983, "THRESHOLD": 2, "MAX_FRAME": 0x2400, "COUNTER_SELECT": 0}
+IDENTIFIER = 0x55535258
+CONFIGURATION = ("DELIMITER", "THRESHOLD", "MAX_FRAME")
+SNAPSHOT_REGISTERS = ("BIP_ERRORS", "CORRECTED", "UNCORRECTABLE", "EVENT0", "EVENT1", "EVENT2", "EVENT3")
+
+COUNTER_LIMITS = {"bip": 0x7FFF, "corrected": 0xFFFFFF, "uncorrectable": 0xFFFF}
+EVENT_FIELDS = {
+    "no_descriptor": (0, 0),
+    "no_burst": (0, 16),
+    "header": (1, 0),
+    "port_range": (1, 16),
+    "ploam_crc": (2, 0),
+    "dbru_crc": (2, 16),
+    "dba_drop": (3, 0),
+    "late": (3, 16),
+}
+
+
+def clk_of_pclk(pclk):
+    return int(pclk * APB_PERIOD / CLOCK_PERIOD)
+
+
+def pclk_of_clk(cycle):
+    return int(cycle * CLOCK_PERIOD / APB_PERIOD) + 1
+
+
+@dataclass
+class Descriptor:
+    port: int
+    onu: int
+    alloc: int
+    start: int
+    length: int
+    flags: int
+    earliest: int
+    early: int | None = None
+    late: int | None = None
+
+    @property
+    def fec(self):
+        return bool(self.flags >> 2 & 1)
+
+
+@dataclass
+class ApbOperation:
+    address: int = 0
+    write: bool = False
+    data: int = 0
+    mask: int = 0xFFFFFFFF
+    error: bool = False
+    reset: bool = False
+    poll: bool = False
+    earliest: int = 0
+    fill: bool = True
+    start: tuple = (0, 0)
+    end: tuple = (0, 0)
+
+
+@dataclass
+class Stimulus:
+    cycles: int
+    data: list
+    valid: list
+    window: list
+    reset_n: list
+    dba_ready: list
+
+
+@dataclass
+class Outage:
+    first: tuple
+    ready: tuple
+    kind: str
+
+
+@dataclass
+class Received:
+    value: int
+    t: int
+    lane: int
+
+
+@dataclass
+class Burst:
+    port: int
+    descriptor: Descriptor
+    configuration: dict
+    rise: int
+    lock_cycle: int = 0
+    lock_bit: int = 0
+    distance: int = 0
+    bytes: list = field(default_factory=list)
+    truncated: bool = False
+    codewords: list = field(default_factory=list)
+
+
+@dataclass
+class DataByte:
+    value: int
+    t: int
+    lane: int
+    mark: bool
+
+
+@dataclass
+class OutputByte:
+    t: int
+    lane: int
+    value: int
+    port_id: int
+    sof: bool = False
+    eof: bool = False
+    error: bool = False
+
+
+@dataclass
+class Context:
+    open: bool = False
+    length: int = 0
+    error: bool = False
+
+
+@dataclass
+class Fragment:
+    port_id: int
+    pti: int
+    remaining: int
+    first: bool
+    length: int
+    error: bool
+    started: bool = False
+
+
+@dataclass
+class Snapshot:
+    port: int
+    onu: int
+    window: tuple
+    values: dict = field(default_factory=dict)
+
+
+class Backend:
+    def __init__(self, model, port):
+        self.model = model
+        self.port = port
+        self.contexts = {}
+        self.parity = {}
+        self.outputs = []
+        self.messages = []
+        self.events = []
+        self.clears = []
+
+    def event(self, time, name, onu=None, value=1):
+        self.events.append((time, name, onu, value))
+
+    def clear(self, cycle):
+        self.events = [item for item in self.events if item[0] < cycle]
+        self.event(cycle, "clear")
+        for arrival, _, _ in self.messages:
+            if abs(arrival - cycle) <= TOLERANCE:
+                self.model.doubt("port %d: DBA message at %d is too close to the clear at %d" % (self.port, arrival, cycle))
+        self.messages = [item for item in self.messages if item[0] < cycle]
+        self.clears.append(cycle)
+        self.contexts = {}
+        self.parity = {}
+
+    def process(self, burst):
+        descriptor = burst.descriptor
+        received = burst.bytes
+        onu = descriptor.onu
+        data = []
+        corrected = 0
+        failed = 0
+        if descriptor.fec:
+            offset = 0
+            for size in reed_solomon.codeword_lengths(descriptor.length):
+                if offset + size > len(received):
+                    break
+                chunk = received[offset:offset + size]
+                span = chunk[-1].t - chunk[0].t
+                if span == reed_solomon.LATE_LIMIT + 1:
+                    self.model.doubt("port %d: codeword spans %d cycles" % (self.port, span))
+                result = reed_solomon.decode([item.value for item in chunk], span > reed_solomon.LATE_LIMIT)
+                burst.codewords.append((size, span, result))
+                if result.late:
+                    self.event(chunk[0].t + LATE_DELAY, "late")
+                last = size - reed_solomon.PARITY - 1
+                for index in range(last + 1):
+                    item = chunk[index]
+                    data.append(DataByte(result.codeword[index], item.t, item.lane, result.failed and index == last))
+                corrected += result.corrected
+                failed += result.failed
+                offset += size
+        else:
+            data = [DataByte(item.value, item.t, item.lane, False) for item in received]
+
+        if not burst.truncated:
+            computed = gpon.bip8(item.value for item in received[1:])
+            if onu in self.parity:
+                errors = bin(received[0].value ^ self.parity[onu]).count("1")
+                self.event(received[-1].t + BIP_DELAY, "bip", onu, errors)
+            self.parity[onu] = computed
+            if descriptor.fec:
+                time = data[-1].t + COUNT_DELAY
+                self.event(time, "corrected", onu, corrected)
+                self.event(time, "uncorrectable", onu, failed)
+
+        index = self._overhead(burst, data)
+        self._gem(burst, data[index:])
+
+    def _overhead(self, burst, data):
+        descriptor = burst.descriptor
+        flags = descriptor.flags
+        index = 3
+        if flags >> 3 & 1:
+            message = data[index:index + gpon.PLOAM_BYTES + 1]
+            index += gpon.PLOAM_BYTES + 1
+            if len(message) == gpon.PLOAM_BYTES + 1:
+                body = [item.value for item in message[:-1]]
+                time = message[-1].t + MESSAGE_DELAY
+                if gpon.crc8(body) == message[-1].value:
+                    self.messages.append((time, 0, int.from_bytes(bytes(body), "big")))
+                else:
+                    self.event(time, "ploam_crc")
+        if flags >> 4 & 1:
+            index += gpon.PLS_BYTES
+        mode = flags & 3
+        if mode:
+            size = gpon.DBRU_REPORT[mode]
+            report = data[index:index + size + 1]
+            index += size + 1
+            if len(report) == size + 1:
+                body = [item.value for item in report[:-1]]
+                time = report[-1].t + MESSAGE_DELAY
+                if gpon.crc8(body) == report[-1].value:
+                    value = int.from_bytes(bytes(body), "little")
+                    value |= descriptor.alloc << 32 | descriptor.onu << 44
+                    self.messages.append((time, 1, value))
+                else:
+                    self.event(time, "dbru_crc")
+        return index
+
+    def _gem(self, burst, data):
+        maximum = burst.configuration["MAX_FRAME"]
+        state = "header"
+        collected = []
+        fragment = None
+        skip = 0
+        outputs = []
+        for item in data:
+            if state == "dead":
+                continue
+            if state == "header":
+                if item.mark:
+                    self.model.doubt("port %d: a failed codeword ends in a GEM header at %d" % (self.port, item.t))
+                collected.append(item)
+                if len(collected) < 5:
+                    continue
+                header = gpon.header_decode(int.from_bytes(bytes(entry.value for entry in collected), "big"))
+                time = item.t + HEADER_DELAY
+                collected = []
+                if header is None:
+                    self.event(time, "header")
+                    state = "dead"
+                elif header.pli == 0:
+                    pass
+                elif header.port_id > 1023:
+                    self.event(time, "port_range")
+                    skip = header.pli
+                    state = "skip"
+                else:
+                    context = self.contexts.get(header.port_id, Context())
+                    fragment = Fragment(header.port_id, header.pti, header.pli, not context.open,
+                                        context.length + header.pli, context.error)
+                    state = "payload"
+                continue
+            if state == "skip":
+                skip -= 1
+                if skip == 0:
+                    state = "header"
+                continue
+
+            output = OutputByte(item.t, item.lane, item.value, fragment.port_id, error=item.mark)
+            if item.mark:
+                fragment.error = True
+            output.sof = fragment.first and not fragment.started
+            fragment.started = True
+            fragment.remaining -= 1
+            if fragment.remaining == 0:
+                if fragment.pti & 1:
+                    output.eof = True
+                    output.error |= fragment.error or fragment.length > maximum
+                    self.contexts[fragment.port_id] = Context()
+                else:
+                    self.contexts[fragment.port_id] = Context(True, fragment.length, fragment.error)
+                state = "header"
+            outputs.append(output)
+
+        if not burst.truncated and state == "payload":
+            if not fragment.started:
+                self.model.doubt("port %d: burst ends right after a GEM header" % self.port)
+            else:
+                outputs[-1].eof = True
+                outputs[-1].error = True
+                self.contexts[fragment.port_id] = Context()
+        self.outputs += outputs
+
+    def snapshot(self, onu, window):
+        first, last = window
+        counters = {"bip": 0, "corrected": 0, "uncorrectable": 0}
+        events = {name: 0 for name in EVENT_FIELDS}
+        for time, name, owner, value in sorted(self.events, key=lambda item: item[0]):
+            if time >= last + TOLERANCE:
+                break
+            if name == "clear":
+                if time >= first - TOLERANCE:
+                    self.model.doubt("port %d: snapshot meets a clear at %d" % (self.port, time))
+                counters = dict.fromkeys(counters, 0)
+                events = dict.fromkeys(events, 0)
+                continue
+            relevant = name in events or owner == onu
+            if time >= first - TOLERANCE:
+                if relevant and value:
+                    self.model.doubt("port %d: snapshot %s meets %s at %d" % (self.port, window, name, time))
+                continue
+            if name in events:
+                events[name] = min(events[name] + value, 0xFFFF)
+            elif owner == onu:
+                counters[name] = min(counters[name] + value, COUNTER_LIMITS[name])
+        words = [0, 0, 0, 0]
+        for name, (register, shift) in EVENT_FIELDS.items():
+            words[register] |= events[name] << shift
+        values = {
+            "BIP_ERRORS": counters["bip"],
+            "CORRECTED": counters["corrected"],
+            "UNCORRECTABLE": counters["uncorrectable"],
+        }
+        for register in range(4):
+            values["EVENT%d" % register] = words[register]
+        return values
+
+
+class Aligner:
+    def __init__(self, model, port):
+        self.model = model
+        self.port = port
+        self.state = "idle"
+        self.previous_window = False
+        self.burst = None
+        self.stream = 0
+        self.stream_bits = 0
+        self.line_history = 0
+        self.window_history = 0
+        self.histories = ()
+        self.byte_value = 0
+        self.byte_bits = 0
+
+    def reset(self, cycle):
+        if self.burst is not None:
+            self.burst.truncated = True
+            self.model.finish(self.burst, cycle)
+        self.burst = None
+        self.state = "idle"
+        self.previous_window = False
+
+    def step(self, cycle, data, valid, window):
+        model = self.model
+        rise = window and not self.previous_window
+        self.previous_window = window
+
+        if rise:
+            if self.state == "burst":
+                model.doubt("port %d: window rises at %d during a burst" % (self.port, cycle))
+            ready = model.ready_state(cycle)
+            if ready == "unknown":
+                model.doubt("port %d: window rises at %d while readiness is unknown" % (self.port, cycle))
+            if self.state != "burst":
+                if ready == "no":
+                    self.state = "ignore"
+                else:
+                    descriptor = model.take_descriptor(self.port, cycle)
+                    if descriptor is None:
+                        model.backends[self.port].event(cycle, "no_descriptor")
+                        self.state = "ignore"
+                    else:
+                        self.burst = Burst(self.port, descriptor, model.configuration(cycle), cycle)
+                        self.state = "search"
+                        self.stream = 0
+                        self.stream_bits = 0
+                        self.histories = (0, self.line_history, self.window_history)
+
+        if self.state == "search":
+            if not window:
+                model.backends[self.port].event(cycle, "no_burst")
+                model.dropped.append((self.port, self.burst.descriptor, cycle))
+                self.burst = None
+                self.state = "idle"
+            elif valid:
+                self._search(cycle, data)
+        elif self.state == "burst":
+            if valid:
+                self._collect(cycle, data, 0)
+        elif self.state in ("drain", "ignore"):
+            if not window:
+                self.state = "idle"
+
+        if valid:
+            self.line_history = (self.line_history << 16 | data) & 0xFFFFFFFF
+            if window:
+                self.window_history = (self.window_history << 16 | data) & 0xFFFFFFFF
+
+    def _search(self, cycle, data):
+        configuration = self.burst.configuration
+        delimiter = configuration["DELIMITER"]
+        threshold = configuration["THRESHOLD"]
+        self.stream = (self.stream << 16 | data) & ((1 << 48) - 1)
+        self.stream_bits += 16
+        for position in range(16):
+            shift = 15 - position
+            if self.stream_bits - shift < 24:
+                # the three-word history may hold bits from before the window
+                for history in self.histories:
+                    candidate = ((history << self.stream_bits | self.stream) >> shift) & 0xFFFFFF
+                    if bin(candidate ^ delimiter).count("1") <= threshold:
+                        self.model.doubt("port %d: delimiter match at %d uses bits from before the window"
+                                         % (self.port, cycle))
+                continue
+            candidate = (self.stream >> shift) & 0xFFFFFF
+            distance = bin(candidate ^ delimiter).count("1")
+            if distance <= threshold:
+                self.burst.lock_cycle = cycle
+                self.burst.lock_bit = position
+                self.burst.distance = distance
+                self.model.locks.append(self.burst)
+                self.state = "burst"
+                self.byte_value = 0
+                self.byte_bits = 0
+                self._collect(cycle, data, position + 1)
+                return
+
+    def _collect(self, cycle, data, first):
+        burst = self.burst
+        completed = []
+        for position in range(first, 16):
+            self.byte_value = self.byte_value << 1 | (data >> (15 - position) & 1)
+            self.byte_bits += 1
+            if self.byte_bits == 8:
+                completed.append(self.byte_value)
+                self.byte_value = 0
+                self.byte_bits = 0
+                if len(burst.bytes) + len(completed) == burst.descriptor.length:
+                    break
+        if len(completed) == 2:
+            lanes = [0, 1]
+        elif completed and not burst.bytes:
+            lanes = [1]
+        else:
+            lanes = [0]
+        for value, lane in zip(completed, lanes):
+            burst.bytes.append(Received(value, cycle, lane))
+        if len(burst.bytes) == burst.descriptor.length:
+            self.model.finish(burst, cycle)
+            self.burst = None
+            self.state = "drain" if self.previous_window else "idle"
+
+
+class Model:
+    def __init__(self, stimulus, descriptors, operations):
+        self.stimulus = stimulus
+        self.descriptors = descriptors
+        self.operations = operations
+        self.doubts = []
+        self.locks = []
+        self.dropped = []
+        self.finished = []
+        self.outages = []
+        self.changes = []
+        self.snapshots = []
+        self.readers = []
+        self.backends = [Backend(self, port) for port in range(2)]
+        self.aligners = [Aligner(self, port) for port in range(2)]
+        self.gem = [[], []]
+        self.dba = [[], []]
+        self.dba_drops = [0, 0]
+
+    def doubt(self, message):
+        self.doubts.append(message)
+
+    # readiness of the core
+
+    def _reset_outages(self):
+        reset_n = self.stimulus.reset_n
+        cycle = 0
+        while cycle < len(reset_n):
+            if reset_n[cycle]:
+                cycle += 1
+                continue
+            first = cycle
+            while cycle < len(reset_n) and not reset_n[cycle]:
+                cycle += 1
+            self.outages.append(Outage((first, first), (cycle + READY_AFTER_RELEASE[0], cycle + READY_AFTER_RELEASE[1]),
+                                       "reset"))
+
+    def ready_state(self, cycle):
+        state = "yes"
+        for outage in self.outages:
+            if outage.first[1] <= cycle < outage.ready[0]:
+                return "no"
+            if outage.first[0] <= cycle < outage.first[1] or outage.ready[0] <= cycle < outage.ready[1]:
+                state = "unknown"
+        return state
+
+    def _ready_range(self, cycle):
+        # earliest and latest cycle from which the core is ready
+        low = high = cycle
+        for outage in sorted(self.outages, key=lambda item: item.first[0]):
+            if outage.first[0] <= high and outage.ready[1] > low:
+                low = max(low, outage.ready[0])
+                high = max(high, outage.ready[1])
+        return low, high
+
+    # configuration
+
+    def configuration(self, cycle):
+        values = {}
+        for low, high, name, value in self.changes:
+            if high <= cycle:
+                values[name] = value
+        for low, high, name, value in self.changes:
+            if low <= cycle < high and values.get(name) != value:
+                self.doubt("window at %d meets a load of %s" % (cycle, name))
+        return values
+
+    # descriptors
+
+    def _waiting(self, port):
+        return [item for item in self.queues[port][self.heads[port]:] if item.late is not None]
+
+    def take_descriptor(self, port, cycle):
+        queue = self.queues[port]
+        if self.heads[port] >= len(queue):
+            return None
+        descriptor = queue[self.heads[port]]
+        if descriptor.early is None or descriptor.early > cycle:
+            return None
+        if descriptor.late is None or descriptor.late + 2 > cycle:
+            self.doubt("port %d: descriptor acceptance near the window at %d" % (port, cycle))
+        self.heads[port] += 1
+        return descriptor
+
+    def _bandwidth_map(self, cycle):
+        descriptors = self.descriptors
+        if self.next_early < len(descriptors):
+            descriptor = descriptors[self.next_early]
+            if cycle >= max(descriptor.earliest, self.last_early + 1) and self.ready_state(cycle) != "no":
+                descriptor.early = cycle
+                self.last_early = cycle
+                self.next_early += 1
+        if self.next_late < len(descriptors):
+            descriptor = descriptors[self.next_late]
+            if cycle >= max(descriptor.earliest, self.last_late + 2) and self.ready_state(cycle) == "yes":
+                if len(self._waiting(descriptor.port)) >= DESCRIPTOR_DEPTH - 1:
+                    self.doubt("port %d: descriptor queue nearly full at %d" % (descriptor.port, cycle))
+                descriptor.late = cycle
+                self.last_late = cycle
+                self.next_late += 1
+
+    def _clear_descriptors(self, port, cycle):
+        queue = self.queues[port]
+        while self.heads[port] < len(queue):
+            descriptor = queue[self.heads[port]]
+            if descriptor.late is not None and descriptor.late < cycle:
+                self.lost.append(descriptor)
+                self.heads[port] += 1
+                continue
+            if descriptor.early is not None and descriptor.early < cycle:
+                self.doubt("port %d: descriptor accepted near the clear at %d" % (port, cycle))
+            break
+
+    # APB
+
+    def _schedule_apb(self):
+        end = (4, 4)
+        waiting = True
+        ready_since = None
+        registers = dict(RESET_VALUES)
+        uncertain = set()
+        snapshot = {name: 0 for name in SNAPSHOT_REGISTERS}
+        for name in CONFIGURATION:
+            self.changes.append((0, 0, name, RESET_VALUES[name]))
+        for operation in self.operations:
+            start = (max(operation.earliest, end[0]), max(operation.earliest, end[1]))
+            extra = LOAD_WAIT if waiting else 0
+            operation.start = start
+            if operation.reset:
+                end = (start[0] + 4, start[1] + 5)
+                operation.end = end
+                registers = dict(RESET_VALUES)
+                uncertain = set()
+                snapshot = {name: 0 for name in SNAPSHOT_REGISTERS}
+                for name in CONFIGURATION:
+                    self.changes.append((clk_of_pclk(start[0]), clk_of_pclk(end[1] + LOAD_WAIT), name,
+                                         RESET_VALUES[name]))
+                waiting = True
+                continue
+            waiting = False
+            name = ADDRESSES.get(operation.address)
+            low = clk_of_pclk(start[0])
+            high = clk_of_pclk(start[1] + 3 + extra)
+            end = (start[0] + 2, start[1] + 3 + extra)
+
+            if name is None or (operation.write and name not in WIDTH and name != "MBIST_CONTROL") \
+                    or (not operation.write and name == "MBIST_CONTROL"):
+                operation.error = True
+                if not operation.write:
+                    operation.mask = 0
+                operation.end = end
+                continue
+
+            if operation.poll:
+                ready_low, ready_high = self._poll_range(name, operation, low)
+                end = (max(end[0], pclk_of_clk(ready_low) + 2), max(end[1], pclk_of_clk(ready_high) + 6))
+                operation.end = end
+                if name == "STATUS" and operation.mask & operation.data & 1:
+                    ready_since = low
+                continue
+
+            if operation.write and name in CONFIGURATION:
+                registers[name] = operation.data & WIDTH[name]
+                self.changes.append((low, clk_of_pclk(start[1] + 3 + extra + LOAD_WAIT), name, registers[name]))
+            elif operation.write and name in ("COUNTER_SELECT", "MBIST_CONTROL"):
+                high = clk_of_pclk(start[1] + SNAPSHOT_WAIT + extra)
+                end = (start[0] + 2, start[1] + SNAPSHOT_WAIT + extra)
+                outcome = self._core_access(low, high, start, ready_since)
+                operation.error = outcome != "done"
+                if outcome == "done" and name == "COUNTER_SELECT":
+                    registers[name] = operation.data & WIDTH[name]
+                    uncertain = set()
+                    capture = Snapshot(operation.data >> 8 & 1, operation.data & 0xFF, (low, high))
+                    self.snapshots.append(capture)
+                    snapshot = capture
+                elif outcome == "done":
+                    self._start_mbist(low, high)
+                elif outcome == "lost" and name == "COUNTER_SELECT":
+                    uncertain.add(name)
+                    uncertain.update(SNAPSHOT_REGISTERS)
+            elif operation.write:
+                operation.error = True
+            elif operation.fill:
+                self._fill_read(operation, name, registers, uncertain, snapshot)
+            operation.end = end
+
+    def _fill_read(self, operation, name, registers, uncertain, snapshot):
+        if name in uncertain:
+            self.doubt("read of %s after an access lost to a reset" % name)
+        if name == "ID":
+            operation.data = IDENTIFIER
+        elif name in registers:
+            operation.data = registers[name]
+        elif name == "MBIST_RESULT":
+            operation.data = 0
+        elif name in SNAPSHOT_REGISTERS:
+            if isinstance(snapshot, Snapshot):
+                self.readers.append((operation, snapshot, name))
+            else:
+                operation.data = snapshot[name]
+        else:
+            self.doubt("read of %s needs an explicit value" % name)
+
+    def _core_access(self, low, high, start, ready_since):
+        # an outage that begins as the access starts takes the request with it
+        for outage in self.outages:
+            if low - 30 <= outage.first[0] <= clk_of_pclk(start[1] + 2):
+                return "lost"
+            if low - 30 <= outage.first[1] and outage.first[0] <= high:
+                self.doubt("core access at %d..%d meets an outage" % (low, high))
+                return "lost"
+        before = self.ready_state(low)
+        if ready_since is not None and not any(ready_since <= outage.first[1] for outage in self.outages):
+            # a poll of STATUS has seen the core ready since then
+            return "done"
+        if before == "yes":
+            return "done"
+        if before == "no" and self.ready_state(high) == "no":
+            return "refused"
+        self.doubt("core access at %d while readiness is unknown" % low)
+        return "refused"
+
+    def _start_mbist(self, low, high):
+        self.outages.append(Outage((low, high),
+                                   (low + MBIST_CYCLES[0] + SWEEP, high + MBIST_CYCLES[1] + SWEEP + 60), "mbist"))
+
+    def _poll_range(self, name, operation, cycle):
+        if name != "STATUS":
+            return cycle, cycle
+        if operation.mask & 4 and operation.data & 4:
+            for outage in reversed(self.outages):
+                if outage.kind == "mbist" and outage.first[0] <= cycle + 100:
+                    return outage.first[0] + MBIST_CYCLES[0], outage.first[1] + MBIST_CYCLES[1]
+            self.doubt("poll for MBIST done without a run")
+        if operation.mask & 1 and operation.data & 1:
+            return self._ready_range(cycle)
+        return cycle, cycle
+
+    # bursts
+
+    def finish(self, burst, cycle):
+        self.finished.append(burst)
+        self.backends[burst.port].process(burst)
+
+    def _clear(self, cycle):
+        for port in range(2):
+            self.aligners[port].reset(cycle)
+            self.backends[port].clear(cycle)
+            self._clear_descriptors(port, cycle)
+
+    def run(self):
+        self._reset_outages()
+        self._schedule_apb()
+        self.queues = [[item for item in self.descriptors if item.port == port] for port in range(2)]
+        self.heads = [0, 0]
+        self.lost = []
+        self.next_early = self.next_late = 0
+        self.last_early = self.last_late = -10
+        clears = {outage.first[0] for outage in self.outages}
+        stimulus = self.stimulus
+        for cycle in range(stimulus.cycles):
+            if cycle in clears:
+                self._clear(cycle)
+            for outage in self.outages:
+                if outage.first[0] < cycle <= outage.first[1] and outage.kind == "mbist":
+                    for port in range(2):
+                        if self.aligners[port].state != "idle" or stimulus.window[port][cycle]:
+                            self.doubt("port %d: traffic while MBIST may start at %d" % (port, cycle))
+            if not stimulus.reset_n[cycle]:
+                for aligner in self.aligners:
+                    aligner.previous_window = False
+                    aligner.state = "idle"
+                self._bandwidth_map(cycle)
+                continue
+            self._bandwidth_map(cycle)
+            for port in range(2):
+                self.aligners[port].step(cycle, stimulus.data[port][cycle], stimulus.valid[port][cycle],
+                                         stimulus.window[port][cycle])
+        for port in range(2):
+            if self.aligners[port].state in ("burst", "search"):
+                self.doubt("port %d: stimulus ends inside a burst" % port)
+        for descriptor in self.descriptors:
+            if descriptor.late is None:
+                self.doubt("descriptor for port %d never accepted" % descriptor.port)
+        for port in range(2):
+            self._queue_messages(port)
+            self._collect_gem(port)
+        for snapshot in self.snapshots:
+            snapshot.values = self.backends[snapshot.port].snapshot(snapshot.onu, snapshot.window)
+        for operation, snapshot, name in self.readers:
+            operation.data = snapshot.values[name]
+        return self
+
+    # outputs
+
+    def _collect_gem(self, port):
+        clears = self.backends[port].clears
+        words = {}
+        for item in self.backends[port].outputs:
+            if any(item.t < cycle <= item.t + LATENCY for cycle in clears):
+                continue
+            words.setdefault(item.t, []).append(item)
+        records = []
+        for t in sorted(words):
+            items = words[t]
+            record = {"t": t, "data": 0, "valid": 0, "port_id": items[0].port_id,
+                      "sof": False, "eof": False, "error": False}
+            for item in items:
+                if item.port_id != record["port_id"]:
+                    self.doubt("port %d: word at %d holds two frames" % (port, t))
+                record["data"] |= item.value << (8 * item.lane)
+                record["valid"] |= 1 << item.lane
+                record["sof"] |= item.sof
+                record["eof"] |= item.eof
+                record["error"] |= item.error
+            records.append(record)
+        self.gem[port] = records
+
+    def _queue_messages(self, port):
+        outcomes = []
+        for early, gap in ((-3, 1), (5, 2)):
+            outcomes.append(self._simulate_queue(port, early, gap))
+        if outcomes[0] != outcomes[1]:
+            self.doubt("port %d: DBA queue outcome depends on timing" % port)
+        transferred, drops = outcomes[1]
+        self.dba[port] = transferred
+        for time in drops:
+            self.backends[port].event(time, "dba_drop")
+        self.dba_drops[port] = len(drops)
+
+    def _simulate_queue(self, port, delay, gap):
+        ready = self.stimulus.dba_ready[port]
+        messages = sorted(self.backends[port].messages, key=lambda item: item[0])
+        clears = self.backends[port].clears
+        queue = []
+        transferred = []
+        drops = []
+        pending = list(messages)
+        cycle = min([item[0] + delay for item in messages], default=0)
+        allowed = cycle
+        while pending or queue:
+            if cycle in clears:
+                queue = []
+            early = delay < 0
+            if early:
+                allowed = self._transfer(queue, transferred, ready, cycle, allowed, gap)
+            while pending and pending[0][0] + delay == cycle:
+                arrival, kind, value = pending.pop(0)
+                if len(queue) < DBA_DEPTH:
+                    queue.append((cycle, kind, value))
+                else:
+                    drops.append(arrival)
+            if not early:
+                allowed = self._transfer(queue, transferred, ready, cycle, allowed, gap)
+            cycle += 1
+            if cycle > len(ready) + 100000:
+                break
+        return transferred, drops
+
+    @staticmethod
+    def _transfer(queue, transferred, ready, cycle, allowed, gap):
+        level = ready[min(cycle, len(ready) - 1)]
+        if queue and cycle >= allowed and level:
+            _, kind, value = queue.pop(0)
+            transferred.append((kind, value))
+            return cycle + gap
+        return allowed
