@@ -1,0 +1,94 @@
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+REPO_DIR := $(abspath $(FLOW_DIR)/..)
+FLOW_HOME ?= /opt/orfs/flow
+WORK_HOME ?= $(REPO_DIR)/build/flow
+NUM_CORES ?= 8
+PYTHON ?= python3
+export FLOW_HOME
+
+RESULTS = $(WORK_HOME)/results/ihp-sg13g2/usrx/base
+LOGS = $(WORK_HOME)/logs/ihp-sg13g2/usrx/base
+REPORTS = $(WORK_HOME)/reports/ihp-sg13g2/usrx/base
+FLOORPLAN_DIR = $(WORK_HOME)/floorplan
+CI_DIR = $(WORK_HOME)/ci
+
+# the platform list without sg13g2_slgcp_1, which the RTL instantiates as its clock gate
+DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+
+ORFS_VARS = DESIGN_CONFIG=$(FLOW_DIR)/config.mk FLOW_HOME=$(FLOW_HOME) \
+            WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
+ifdef RTL_FILES
+ORFS_VARS += RTL_FILES="$(RTL_FILES)"
+endif
+ORFS = mkdir -p $(WORK_HOME) && cd $(WORK_HOME) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(ORFS_VARS)
+
+# flow inputs that ORFS does not track, by the first result they change
+STAGE_INPUTS.2_1_floorplan.odb = $(FLOW_DIR)/config.mk $(wildcard $(FLOW_DIR)/constraints/*.sdc) \
+  $(FLOW_DIR)/hooks/post_floorplan.tcl $(FLOW_DIR)/hooks/make_tracks.tcl \
+  $(FLOW_DIR)/hooks/fastroute.tcl
+STAGE_INPUTS.2_2_floorplan_macro.odb = $(FLOORPLAN_DIR)/macros.tcl $(FLOORPLAN_DIR)/halos.tcl
+STAGE_INPUTS.2_4_floorplan_pdn.odb = $(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/hooks/post_pdn.tcl
+STAGE_INPUTS.4_1_cts.odb = $(FLOW_DIR)/hooks/post_cts.tcl
+
+define drop_stale
+	@for input in $(STAGE_INPUTS.$(1)); do \
+	  if [ -e $(RESULTS)/$(1) ] && [ $$input -nt $(RESULTS)/$(1) ]; then \
+	    echo "$$input changed: $(1) is built again"; rm -f $(RESULTS)/$(1); break; \
+	  fi; \
+	done
+endef
+
+.PHONY: synth floorplan floorplan-files place cts route final ci cells check sources clean
+
+synth:
+	$(ORFS) synth
+
+floorplan-files: synth
+	$(PYTHON) $(FLOW_DIR)/floorplan.py --netlist $(RESULTS)/1_2_yosys.v --out $(FLOORPLAN_DIR)
+
+floorplan: floorplan-files
+	$(call drop_stale,2_1_floorplan.odb)
+	$(call drop_stale,2_2_floorplan_macro.odb)
+	$(call drop_stale,2_4_floorplan_pdn.odb)
+	$(ORFS) floorplan
+
+# global placement, resizing and detailed placement, each saved as 3_*.odb
+place: floorplan
+	$(ORFS) place
+
+cts: place
+	$(call drop_stale,4_1_cts.odb)
+	$(ORFS) cts
+
+route: cts
+	$(ORFS) route
+
+final: route
+	$(ORFS) finish
+
+cells: synth
+	$(PYTHON) $(REPO_DIR)/scripts/cell_report.py $(RESULTS)/1_2_yosys.v
+
+check: place
+	$(PYTHON) $(REPO_DIR)/scripts/check_floorplan.py --odb $(RESULTS)/3_place.odb --config $(FLOW_DIR)/config.mk
+
+sources: floorplan
+	cp $(FLOORPLAN_DIR)/usrx.power.toml $(FLOW_DIR)/usrx.power.toml
+
+# through global placement, then constraints, supplies and macros
+ci: floorplan
+	$(ORFS) $(RESULTS)/3_3_place_gp.odb
+	mkdir -p $(CI_DIR)
+	status=0; for mode in func shift flow; do \
+	  USRX_MODE=$$mode USRX_ODB=$(RESULTS)/3_3_place_gp.odb USRX_CONSTRAINTS=$(FLOW_DIR)/constraints \
+	    openroad -no_init -exit -threads $(NUM_CORES) $(FLOW_DIR)/ci_check.tcl > $(CI_DIR)/ci_$$mode.log 2>&1 || status=1; \
+	  grep '^ci:' $(CI_DIR)/ci_$$mode.log; \
+	done; \
+	$(PYTHON) $(FLOW_DIR)/ci_logs.py $(LOGS) $(CI_DIR) || status=1; \
+	$(PYTHON) $(REPO_DIR)/scripts/check_floorplan.py --odb $(RESULTS)/3_3_place_gp.odb \
+	  --config $(FLOW_DIR)/config.mk --centers || status=1; \
+	exit $$status
+
+clean:
+	rm -rf $(WORK_HOME)/results $(WORK_HOME)/logs $(WORK_HOME)/reports $(WORK_HOME)/objects \
+	  $(FLOORPLAN_DIR) $(CI_DIR)

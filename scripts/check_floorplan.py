@@ -1,0 +1,386 @@
+#!/usr/bin/env python3
+"""Checks the floorplan of usrx on a placed database and the flow settings.
+
+Prints one line per check and exits non-zero on any failure, on a missing
+input or on a settings line that cannot be read.
+"""
+
+import argparse
+import os
+import re
+import subprocess
+import sys
+import tempfile
+
+SITE_X = 0.48
+ROW_Y = 3.78
+HALO_PIN = 20.0
+HALO_OTHER = 10.0
+TOLERANCE = 0.005
+
+ROLES = {
+    "RM_IHPSG13_1P_256x32_c2_bm_bist": "delay",
+    "RM_IHPSG13_1P_512x64_c2_bm_bist": "context",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist": "counter",
+}
+
+# interface: port pattern, die edge, half of the edge (None for either)
+PIN_SIDES = [
+    ("PHY port 0", r"phy0_.*", "west", "south"),
+    ("PHY port 1", r"phy1_.*", "west", "north"),
+    ("clock and reset", r"clk|rst_n", "west", None),
+    ("GEM and DBA port 0", r"(gem0|dba0)_.*", "east", "south"),
+    ("GEM and DBA port 1", r"(gem1|dba1)_.*", "east", "north"),
+    ("bandwidth map and APB", r"bwmap_.*|apb_.*|pclk|presetn", "north", "west"),
+    ("scan", r"scan_.*|test_mode", "south", "west"),
+]
+SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
+
+DUMP_TCL = r"""
+set output [open $::env(CHECK_DUMP) w]
+if {[info exists ::env(CHECK_ODB)]} {
+  read_db $::env(CHECK_ODB)
+} else {
+  foreach lef $::env(CHECK_LEFS) { read_lef $lef }
+  read_def $::env(CHECK_DEF)
+}
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+proc um {value} { global dbu; return [format %.3f [expr {$value / $dbu}]] }
+proc box {b} { return "[um [$b xMin]] [um [$b yMin]] [um [$b xMax]] [um [$b yMax]]" }
+puts $output "die [box [$block getDieArea]]"
+puts $output "core [box [$block getCoreArea]]"
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set enable [$inst findITerm SCE]
+  set enable_net [expr {$enable eq "NULL" || [$enable getNet] eq "NULL" ? "-" : [[$enable getNet] getName]}]
+  puts $output "inst [$inst getName] [$master getName] [$master getType] [$inst getOrient] [$inst getPlacementStatus] [box [$inst getBBox]] $enable_net"
+}
+foreach blockage [$block getBlockages] {
+  puts $output "blockage [box [$blockage getBBox]] [$blockage isSoft]"
+}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach b [$bpin getBoxes] {
+      puts $output "pin [$bterm getName] [$bterm getSigType] [[$b getTechLayer] getName] [box $b]"
+    }
+  }
+}
+close $output
+"""
+
+
+class Report:
+    def __init__(self):
+        self.failed = 0
+
+    def line(self, name, ok, detail=""):
+        self.failed += not ok
+        print(f"{'pass' if ok else 'FAIL'}  {name}{': ' + detail if detail else ''}")
+
+
+def read_settings(path, report):
+    """Variables of an ORFS config.mk; any line not understood fails."""
+    settings = {}
+    with open(path) as handle:
+        lines = handle.read().split("\n")
+    pending = ""
+    unreadable = []
+    for number, raw in enumerate(lines, 1):
+        line = pending + raw.strip()
+        if line.endswith("\\"):
+            pending = line[:-1] + " "
+            continue
+        pending = ""
+        if not line or line.startswith("#"):
+            continue
+        match = re.fullmatch(r"(?:export\s+)?([A-Za-z_][A-Za-z0-9_]*)\s*(\?=|:=|\+=|=)\s*(.*)", line)
+        if match:
+            name, operator, value = match.groups()
+            settings[name] = (settings.get(name, "") + " " + value).strip() if operator == "+=" else value.strip()
+        elif not re.fullmatch(r"-?include\s+\S+|export\s+[A-Za-z_][A-Za-z0-9_]*", line):
+            unreadable.append(f"line {number}: {raw.strip()}")
+    report.line("settings readable", not unreadable, "; ".join(unreadable))
+    return settings
+
+
+def dump_database(args):
+    with tempfile.TemporaryDirectory() as folder:
+        script = os.path.join(folder, "dump.tcl")
+        dump = os.path.join(folder, "dump.txt")
+        with open(script, "w") as handle:
+            handle.write(DUMP_TCL)
+        env = dict(os.environ, CHECK_DUMP=dump)
+        if args.odb:
+            env["CHECK_ODB"] = args.odb
+        else:
+            platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2", "lef")
+            sram = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lef")
+            lefs = [os.path.join(platform, "sg13g2_tech.lef"), os.path.join(platform, "sg13g2_stdcell.lef")]
+            lefs += [os.path.join(sram, f"{master}.lef") for master in ROLES]
+            env["CHECK_LEFS"] = " ".join(lefs)
+            env["CHECK_DEF"] = args.def_file
+        result = subprocess.run(["openroad", "-no_init", "-exit", script], env=env,
+                                capture_output=True, text=True)
+        if result.returncode != 0 or not os.path.exists(dump):
+            sys.stdout.write(result.stdout[-2000:] + result.stderr[-2000:])
+            return None
+        with open(dump) as handle:
+            return handle.read().splitlines()
+
+
+def parse_dump(lines):
+    design = {"insts": [], "blockages": [], "pins": []}
+    for line in lines:
+        fields = line.split()
+        kind = fields[0]
+        if kind in ("die", "core"):
+            design[kind] = tuple(map(float, fields[1:5]))
+        elif kind == "inst":
+            name, master, mtype, orient, status = fields[1:6]
+            box = tuple(map(float, fields[6:10]))
+            design["insts"].append({"name": name, "master": master, "type": mtype, "orient": orient,
+                                    "status": status, "box": box, "enable": fields[10]})
+        elif kind == "blockage":
+            design["blockages"].append({"box": tuple(map(float, fields[1:5])), "soft": fields[5] == "1"})
+        elif kind == "pin":
+            design["pins"].append({"name": fields[1], "type": fields[2], "layer": fields[3],
+                                   "box": tuple(map(float, fields[4:8]))})
+        else:
+            raise ValueError(f"unreadable database line: {line}")
+    return design
+
+
+def area(box):
+    return max(0.0, box[2] - box[0]) * max(0.0, box[3] - box[1])
+
+
+def intersect(a, b):
+    return (max(a[0], b[0]), max(a[1], b[1]), min(a[2], b[2]), min(a[3], b[3]))
+
+
+def on_grid(value, origin, pitch):
+    steps = (value - origin) / pitch
+    return abs(steps - round(steps)) * pitch < TOLERANCE
+
+
+def halo_box(macro, core):
+    """Pins face south in R0 and north in MX; the pin edge has the wider halo."""
+    west = east = HALO_OTHER
+    south = HALO_PIN if macro["orient"] == "R0" else HALO_OTHER
+    north = HALO_PIN if macro["orient"] == "MX" else HALO_OTHER
+    x1, y1, x2, y2 = macro["box"]
+    return intersect((x1 - west, y1 - south, x2 + east, y2 + north), core)
+
+
+def check_macros(design, report):
+    core = design["core"]
+    center = (core[1] + core[3]) / 2
+    macros = [inst for inst in design["insts"] if inst["type"] == "BLOCK"]
+    report.line("macros found by master", len(macros) == 10 and all(m["master"] in ROLES for m in macros),
+                f"{len(macros)} macros")
+
+    wrong = []
+    off_grid = []
+    for macro in macros:
+        role = ROLES.get(macro["master"], "unknown")
+        port = re.search(r"(?:^|/)u_port(\d+)/", macro["name"])
+        port = int(port.group(1)) if port else -1
+        x1, y1, x2, y2 = macro["box"]
+        if role == "context":
+            want = "MX" if port == 0 else "R0"
+            placed = abs(y1 - core[1]) < TOLERANCE if port == 0 else core[3] - y2 < ROW_Y
+        else:
+            want = "R0" if port == 0 else "MX"
+            placed = y2 <= center + TOLERANCE if port == 0 else y1 >= center - TOLERANCE
+        if macro["orient"] != want or not placed or macro["status"] not in ("FIRM", "LOCKED", "COVER"):
+            wrong.append(f"{macro['name']} {macro['orient']} {macro['status']}")
+        if not (on_grid(x1, design["die"][0], SITE_X) and on_grid(y1, core[1], ROW_Y)):
+            off_grid.append(macro["name"])
+        if x1 < core[0] - TOLERANCE or y1 < core[1] - TOLERANCE or x2 > core[2] + TOLERANCE or y2 > core[3] + TOLERANCE:
+            wrong.append(f"{macro['name']} outside the core")
+    report.line("macro orientation and place (pins face the logic)", not wrong, "; ".join(wrong[:4]))
+    report.line("macros on the placement grid", not off_grid, " ".join(off_grid[:4]))
+
+    for port in (0, 1):
+        banks = sorted((m for m in macros if ROLES.get(m["master"]) == "context"
+                        and re.search(rf"(?:^|/)u_port{port}/", m["name"])), key=lambda m: m["box"][0])
+        if len(banks) == 2:
+            gap = banks[1]["box"][0] - banks[0]["box"][2]
+            justified = core[2] - banks[1]["box"][2] < SITE_X + TOLERANCE
+            report.line(f"context banks of port {port} east-justified, 40 um apart",
+                        justified and abs(gap - 40.0) < SITE_X, f"gap {gap:.2f} um")
+        else:
+            report.line(f"context banks of port {port} east-justified, 40 um apart", False, f"{len(banks)} banks")
+
+    overlaps = []
+    for index, first in enumerate(macros):
+        for second in macros[index + 1:]:
+            if area(intersect(halo_box(first, core), second["box"])) > 0:
+                overlaps.append(f"{first['name']} {second['name']}")
+    report.line("macros clear of each other's halos", not overlaps, "; ".join(overlaps[:3]))
+    return macros
+
+
+def check_keepouts(design, macros, report, centers):
+    core = design["core"]
+    hard = [b["box"] for b in design["blockages"] if not b["soft"]]
+    uncovered = []
+    for macro in macros:
+        halo = halo_box(macro, core)
+        covered = sum(area(intersect(halo, b)) for b in hard)
+        if covered < area(halo) - 1.0:
+            uncovered.append(macro["name"])
+    report.line("macro halos held by placement blockages", not uncovered, " ".join(uncovered[:4]))
+
+    inside = []
+    halos = [(macro["name"], halo_box(macro, core)) for macro in macros]
+    for inst in design["insts"]:
+        if inst["type"] == "BLOCK" or inst["status"] == "NONE":
+            continue
+        x1, y1, x2, y2 = inst["box"]
+        probe = ((x1 + x2) / 2, (y1 + y2) / 2, (x1 + x2) / 2, (y1 + y2) / 2) if centers else inst["box"]
+        for name, halo in halos:
+            if centers:
+                hit = halo[0] < probe[0] < halo[2] and halo[1] < probe[1] < halo[3]
+            else:
+                overlap = intersect(probe, halo)
+                hit = overlap[2] - overlap[0] > TOLERANCE and overlap[3] - overlap[1] > TOLERANCE
+            if hit:
+                inside.append(f"{inst['name']} in the halo of {name}")
+                break
+    report.line("no cell inside a macro halo", not inside, f"{len(inside)} cells, first {inside[0]}" if inside else "")
+
+
+def check_utilization(design, macros, report, band):
+    core = design["core"]
+    halos = sum(area(halo_box(macro, core)) for macro in macros)
+    cells = sum(area(inst["box"]) for inst in design["insts"]
+                if inst["type"] not in ("BLOCK",) and not inst["master"].startswith(("sg13g2_fill", "sg13g2_decap")))
+    free = area(core) - halos
+    utilization = cells / free if free > 0 else 1.0
+    report.line(f"utilization {100 * band[0]:.0f} to {100 * band[1]:.0f}% of the core less macros and halos",
+                band[0] <= utilization <= band[1], f"{100 * utilization:.1f}%")
+
+
+def check_pins(design, macros, report):
+    die = design["die"]
+    middle_y = (die[1] + die[3]) / 2
+    signal = [p for p in design["pins"] if p["type"] not in ("POWER", "GROUND")]
+
+    def edge_of(box):
+        if abs(box[0] - die[0]) < TOLERANCE:
+            return "west"
+        if abs(box[2] - die[2]) < TOLERANCE:
+            return "east"
+        if abs(box[1] - die[1]) < TOLERANCE:
+            return "south"
+        if abs(box[3] - die[3]) < TOLERANCE:
+            return "north"
+        return "inside"
+
+    def west_limit(edge):
+        core = design["core"]
+        touching = [m["box"][0] for m in macros
+                    if (edge == "south" and abs(m["box"][1] - core[1]) < TOLERANCE)
+                    or (edge == "north" and core[3] - m["box"][3] < ROW_Y)]
+        return min(touching) if touching else (die[0] + die[2]) / 2
+
+    unplaced = [p["name"] for p in signal if p["box"][2] - p["box"][0] <= 0]
+    grouped = set()
+    for label, pattern, edge, half in PIN_SIDES:
+        members = [p for p in signal if re.fullmatch(pattern, p["name"].split("[")[0])]
+        grouped.update(p["name"] for p in members)
+        wrong = []
+        for pin in members:
+            box = pin["box"]
+            side = edge_of(box)
+            x = (box[0] + box[2]) / 2
+            y = (box[1] + box[3]) / 2
+            if side != edge:
+                wrong.append(f"{pin['name']} on {side}")
+            elif half == "south" and y > middle_y or half == "north" and y < middle_y:
+                wrong.append(f"{pin['name']} in the wrong half")
+            elif half == "west" and x > west_limit(edge):
+                wrong.append(f"{pin['name']} east of the shared logic")
+        report.line(f"pins of {label} on the {edge} edge", members and not wrong,
+                    "; ".join(wrong[:3]) if members else "no pins")
+    strays = sorted(set(p["name"] for p in signal) - grouped)
+    report.line("every signal pin belongs to an interface", not strays and not unplaced, " ".join((strays + unplaced)[:5]))
+
+    layers = sorted({p["layer"] for p in signal} - set(SIGNAL_LAYERS))
+    return layers
+
+
+def check_taps(design, report):
+    die = design["die"]
+    width = die[2] - die[0]
+    ok = True
+    details = []
+    for net, shift in (("VDD", 0.0), ("VSS", 30.0)):
+        pins = [p for p in design["pins"] if p["name"] == net]
+        north = sorted((p["box"][0] + p["box"][2]) / 2 for p in pins if (p["box"][1] + p["box"][3]) / 2 > (die[1] + die[3]) / 2)
+        south = sorted((p["box"][0] + p["box"][2]) / 2 for p in pins if (p["box"][1] + p["box"][3]) / 2 < (die[1] + die[3]) / 2)
+        want_north = [die[0] + width * k / 6 + shift for k in (1, 3, 5)]
+        want_south = [die[0] + width * k / 6 + shift for k in (2, 4)]
+        layers = {p["layer"] for p in pins}
+        good = (len(north) == 3 and len(south) == 2 and layers == {"TopMetal2"}
+                and all(abs(a - b) < 0.5 for a, b in zip(north + south, want_north + want_south)))
+        ok &= good
+        details.append(f"{net} {len(north)} north, {len(south)} south on {'/'.join(sorted(layers)) or 'none'}")
+    report.line("supply taps on TopMetal2 at 1/6, 1/2, 5/6 (north) and 1/3, 2/3 (south)", ok, "; ".join(details))
+
+
+def check_scan(design, report):
+    flops = [i for i in design["insts"] if re.match(r"sg13g2_s?df", i["master"])]
+    scan = [i for i in flops if i["master"].startswith("sg13g2_sdf")]
+    enabled = [i for i in scan if i["enable"] == "scan_en"]
+    report.line("every flip-flop is a scan flop", flops and len(scan) == len(flops),
+                f"{len(scan)} of {len(flops)}")
+    report.line("scan enables on scan_en", len(enabled) == len(scan), f"{len(enabled)} of {len(scan)}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    source = parser.add_mutually_exclusive_group(required=True)
+    source.add_argument("--odb")
+    source.add_argument("--def", dest="def_file")
+    parser.add_argument("--config", required=True, help="the flow's config.mk")
+    parser.add_argument("--band", nargs=2, type=float, default=(0.48, 0.65), metavar=("LOW", "HIGH"))
+    parser.add_argument("--centers", action="store_true", help="judge cells by their centres (global placement)")
+    args = parser.parse_args()
+
+    report = Report()
+    missing = [path for path in (args.odb or args.def_file, args.config) if not os.path.isfile(path)]
+    report.line("inputs present", not missing, " ".join(missing))
+    if missing:
+        return 1
+
+    settings = read_settings(args.config, report)
+    top = settings.get("MAX_ROUTING_LAYER", "missing")
+    report.line("MAX_ROUTING_LAYER is Metal5", top == "Metal5", top)
+
+    lines = dump_database(args)
+    if lines is None:
+        report.line("database readable", False, args.odb or args.def_file)
+        return 1
+    try:
+        design = parse_dump(lines)
+    except ValueError as error:
+        report.line("database readable", False, str(error))
+        return 1
+
+    macros = check_macros(design, report)
+    check_keepouts(design, macros, report, args.centers)
+    check_utilization(design, macros, report, args.band)
+    layers = check_pins(design, macros, report)
+    report.line("signal pins on Metal1 to Metal5", not layers, " ".join(layers))
+    check_taps(design, report)
+    check_scan(design, report)
+
+    print(f"{'FAIL' if report.failed else 'pass'}  floorplan: {report.failed} checks failed")
+    return 1 if report.failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
