@@ -2,13 +2,34 @@
   "top": "usrx",
   "files": [
     "rtl/usrx_gf_pkg.sv",
-    "rtl/usrx_sync.sv",
-    "rtl/usrx_reset_sync.sv",
-    "rtl/usrx_clock_gate.sv",
+    "rtl/usrx.sv",
+    "rtl/usrx_align.sv",
+    "rtl/usrx_apb.sv",
     "rtl/usrx_bist_collar.sv",
+    "rtl/usrx_burst.sv",
+    "rtl/usrx_bwmap.sv",
+    "rtl/usrx_cdc.sv",
+    "rtl/usrx_chien.sv",
+    "rtl/usrx_chien_parity.sv",
+    "rtl/usrx_chien_start.sv",
+    "rtl/usrx_clock_gate.sv",
+    "rtl/usrx_counters.sv",
+    "rtl/usrx_delay.sv",
+    "rtl/usrx_desc_queue.sv",
+    "rtl/usrx_gem.sv",
+    "rtl/usrx_gem_hec.sv",
+    "rtl/usrx_gf_inverse.sv",
+    "rtl/usrx_kes.sv",
+    "rtl/usrx_kes_element.sv",
+    "rtl/usrx_kes_queue.sv",
+    "rtl/usrx_mbist.sv",
+    "rtl/usrx_port.sv",
+    "rtl/usrx_reset_sync.sv",
     "rtl/usrx_sram_256x32.sv",
+    "rtl/usrx_sram_256x64.sv",
     "rtl/usrx_sram_512x64.sv",
-    "rtl/usrx_sram_256x64.sv"
+    "rtl/usrx_sync.sv",
+    "rtl/usrx_syndrome.sv"
   ],
   "inc": [],
   "clocks": [
@@ -61,7 +82,7 @@
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "model/usrx_model.py",
+  "model": "model/usrx.py",
   "macros": [
     "RM_IHPSG13_1P_256x32_c2_bm_bist",
     "RM_IHPSG13_1P_512x64_c2_bm_bist",

@@ -99,7 +99,7 @@ module usrx_chien
 
   usrx_clock_gate u_search_gate (
     .clk         (clk),
-    .enable      (search_enable),
+    .enable      (search_enable | ~rst_n),
     .test_enable (test_mode),
     .gated_clk   (search_clk)
   );

@@ -661,7 +661,7 @@ module usrx_gem (
 
   usrx_clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (clock_enable),
+    .enable      (clock_enable | ~rst_n),
     .test_enable (test_mode),
     .gated_clk   (gated_clk)
   );

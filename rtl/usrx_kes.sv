@@ -44,7 +44,7 @@ module usrx_kes #(
 
   usrx_clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (gate_enable),
+    .enable      (gate_enable | ~rst_n),
     .test_enable (test_mode),
     .gated_clk   (solver_clk)
   );
