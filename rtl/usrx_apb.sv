@@ -1,0 +1,266 @@
+module usrx_apb (
+  input  logic         pclk,
+  input  logic         presetn,
+  input  logic         apb_psel,
+  input  logic         apb_penable,
+  input  logic         apb_pwrite,
+  input  logic [11:0]  apb_paddr,
+  input  logic [31:0]  apb_pwdata,
+  output logic [31:0]  apb_prdata,
+  output logic         apb_pready,
+  output logic         apb_pslverr,
+  output logic         request_toggle,
+  output logic [1:0]   request_kind,
+  output logic [40:0]  request_data,
+  input  logic         acknowledge_toggle,
+  input  logic         response_ok,
+  input  logic         config_loaded,
+  input  logic         core_ready,
+  input  logic         mbist_running,
+  input  logic         mbist_done,
+  input  logic [9:0]   mbist_fail,
+  input  logic [63:9]  snap0_word,
+  input  logic [127:0] snap0_events,
+  input  logic [63:9]  snap1_word,
+  input  logic [127:0] snap1_events
+);
+
+  localparam logic [1:0] REQUEST_NONE     = 2'd0;
+  localparam logic [1:0] REQUEST_CONFIG   = 2'd1;
+  localparam logic [1:0] REQUEST_SNAPSHOT = 2'd2;
+  localparam logic [1:0] REQUEST_MBIST    = 2'd3;
+
+  localparam logic [3:0] INDEX_ID             = 4'd0;
+  localparam logic [3:0] INDEX_DELIMITER      = 4'd1;
+  localparam logic [3:0] INDEX_THRESHOLD      = 4'd2;
+  localparam logic [3:0] INDEX_MAX_FRAME      = 4'd3;
+  localparam logic [3:0] INDEX_STATUS         = 4'd4;
+  localparam logic [3:0] INDEX_MBIST_CONTROL  = 4'd5;
+  localparam logic [3:0] INDEX_MBIST_RESULT   = 4'd6;
+  localparam logic [3:0] INDEX_UNLISTED       = 4'd7;
+  localparam logic [3:0] INDEX_COUNTER_SELECT = 4'd8;
+  localparam logic [3:0] INDEX_BIP_ERRORS     = 4'd9;
+  localparam logic [3:0] INDEX_CORRECTED      = 4'd10;
+  localparam logic [3:0] INDEX_UNCORRECTABLE  = 4'd11;
+
+  logic         acknowledge_seen;
+  logic         config_loaded_seen;
+  logic         core_ready_seen;
+  logic         mbist_running_seen;
+  logic         mbist_done_seen;
+
+  logic [3:0]   settle_count;
+  logic         settled;
+  logic         load_pending;
+  logic         wait_for_load;
+
+  logic [23:0]  delimiter;
+  logic [2:0]   threshold;
+  logic [13:0]  max_frame;
+  logic [8:0]   counter_select;
+  logic [14:0]  bip_errors;
+  logic [23:0]  corrected;
+  logic [15:0]  uncorrectable;
+  logic [127:0] events;
+  logic [9:0]   mbist_result;
+  logic         mbist_done_held;
+
+  logic [3:0]   register_index;
+  logic         address_listed;
+  logic         config_write;
+  logic         snapshot_write;
+  logic         mbist_write;
+  logic         core_write;
+  logic         launch_needed;
+  logic         access_open;
+  logic         hold_off;
+  logic         access_now;
+  logic         access_error;
+  logic         complete_now;
+  logic         channel_free;
+  logic         response;
+  logic         complete_response;
+  logic         load_needed;
+  logic         launch_load;
+  logic         launch_access;
+  logic [31:0]  read_value;
+
+  // clk status
+  usrx_sync #(
+    .WIDTH (5)
+  ) u_status_sync (
+    .clk      (pclk),
+    .rst_n    (presetn),
+    .async_in ({acknowledge_toggle, config_loaded, core_ready, mbist_running, mbist_done}),
+    .sync_out ({acknowledge_seen, config_loaded_seen, core_ready_seen, mbist_running_seen, mbist_done_seen})
+  );
+
+  // launches wait 15 cycles after reset so that a request cut off by the reset drains in clk
+  assign settled = &settle_count;
+
+  always_ff @(posedge pclk or negedge presetn) begin
+    if (!presetn) begin
+      settle_count <= 4'd0;
+    end else if (!settled) begin
+      settle_count <= settle_count + 4'd1;
+    end
+  end
+
+  // address decode
+  assign register_index = apb_paddr[5:2];
+  assign address_listed = (apb_paddr[11:6] == 6'd0) & (apb_paddr[1:0] == 2'd0) & (register_index != INDEX_UNLISTED);
+  assign config_write   = apb_pwrite & address_listed
+                        & ((register_index == INDEX_DELIMITER) | (register_index == INDEX_THRESHOLD)
+                           | (register_index == INDEX_MAX_FRAME));
+  assign snapshot_write = apb_pwrite & address_listed & (register_index == INDEX_COUNTER_SELECT);
+  assign mbist_write    = apb_pwrite & address_listed & (register_index == INDEX_MBIST_CONTROL);
+  assign core_write     = snapshot_write | mbist_write;
+  assign launch_needed  = snapshot_write | (mbist_write & apb_pwdata[0]);
+
+  // access sequencing
+  assign access_open  = apb_psel & ~apb_pready & ~request_kind[1];
+  assign hold_off     = ~settled | (wait_for_load & core_ready_seen);
+  assign access_now   = access_open & ~hold_off;
+  assign access_error = ~address_listed | (core_write & ~core_ready_seen);
+  assign complete_now = access_now & ~(launch_needed & core_ready_seen);
+
+  // request channel
+  assign channel_free      = (request_kind == REQUEST_NONE) & (acknowledge_seen == request_toggle) & settled;
+  assign response          = (request_kind != REQUEST_NONE) & (acknowledge_seen == request_toggle);
+  assign complete_response = response & request_kind[1];
+  assign load_needed       = load_pending | ~config_loaded_seen;
+  assign launch_load       = channel_free & load_needed;
+  assign launch_access     = channel_free & ~load_needed & access_now & launch_needed & core_ready_seen;
+
+  always_ff @(posedge pclk or negedge presetn) begin
+    if (!presetn) begin
+      request_toggle <= 1'b0;
+      request_kind   <= REQUEST_NONE;
+      load_pending   <= 1'b1;
+      wait_for_load  <= 1'b1;
+    end else begin
+      if (launch_load) begin
+        request_toggle <= ~request_toggle;
+        request_kind   <= REQUEST_CONFIG;
+      end else if (launch_access) begin
+        request_toggle <= ~request_toggle;
+        request_kind   <= snapshot_write ? REQUEST_SNAPSHOT : REQUEST_MBIST;
+      end else if (response) begin
+        request_kind <= REQUEST_NONE;
+      end
+
+      // a write in the launch cycle is not in the launched copy, so it keeps the load pending
+      if (complete_now && config_write) begin
+        load_pending <= 1'b1;
+      end else if (launch_load) begin
+        load_pending <= 1'b0;
+      end
+
+      if (response && request_kind == REQUEST_CONFIG) begin
+        wait_for_load <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge pclk) begin
+    if (launch_load) begin
+      request_data <= {delimiter, threshold, max_frame};
+    end else if (launch_access) begin
+      request_data[8:0] <= apb_pwdata[8:0];
+    end
+  end
+
+  // apb response
+  always_ff @(posedge pclk or negedge presetn) begin
+    if (!presetn) begin
+      apb_pready  <= 1'b0;
+      apb_pslverr <= 1'b0;
+    end else if (apb_psel && apb_penable && apb_pready) begin
+      apb_pready  <= 1'b0;
+      apb_pslverr <= 1'b0;
+    end else if (complete_now) begin
+      apb_pready  <= 1'b1;
+      apb_pslverr <= access_error;
+    end else if (complete_response) begin
+      apb_pready  <= 1'b1;
+      apb_pslverr <= ~response_ok;
+    end
+  end
+
+  always_comb begin
+    case (register_index)
+      INDEX_ID:             read_value = 32'h55535258;
+      INDEX_DELIMITER:      read_value = {8'd0, delimiter};
+      INDEX_THRESHOLD:      read_value = {29'd0, threshold};
+      INDEX_MAX_FRAME:      read_value = {18'd0, max_frame};
+      INDEX_STATUS:         read_value = {28'd0, |mbist_result, mbist_done_seen, mbist_running_seen, core_ready_seen};
+      INDEX_MBIST_RESULT:   read_value = {22'd0, mbist_result};
+      INDEX_COUNTER_SELECT: read_value = {23'd0, counter_select};
+      INDEX_BIP_ERRORS:     read_value = {17'd0, bip_errors};
+      INDEX_CORRECTED:      read_value = {8'd0, corrected};
+      INDEX_UNCORRECTABLE:  read_value = {16'd0, uncorrectable};
+      4'd12:                read_value = events[31:0];
+      4'd13:                read_value = events[63:32];
+      4'd14:                read_value = events[95:64];
+      4'd15:                read_value = events[127:96];
+      default:              read_value = 32'd0;
+    endcase
+  end
+
+  always_ff @(posedge pclk) begin
+    if (complete_now && !apb_pwrite) begin
+      apb_prdata <= read_value;
+    end
+  end
+
+  // configuration registers
+  always_ff @(posedge pclk or negedge presetn) begin
+    if (!presetn) begin
+      delimiter <= 24'hAB5983;
+      threshold <= 3'd2;
+      max_frame <= 14'h2400;
+    end else if (complete_now && config_write) begin
+      case (register_index)
+        INDEX_DELIMITER: delimiter <= apb_pwdata[23:0];
+        INDEX_THRESHOLD: threshold <= apb_pwdata[2:0];
+        default:         max_frame <= apb_pwdata[13:0];
+      endcase
+    end
+  end
+
+  // snapshot registers, taken from the port named by the request
+  always_ff @(posedge pclk or negedge presetn) begin
+    if (!presetn) begin
+      counter_select <= 9'd0;
+      bip_errors     <= 15'd0;
+      corrected      <= 24'd0;
+      uncorrectable  <= 16'd0;
+      events         <= 128'd0;
+    end else if (complete_response && request_kind == REQUEST_SNAPSHOT && response_ok) begin
+      counter_select <= request_data[8:0];
+      if (request_data[8]) begin
+        {uncorrectable, corrected, bip_errors} <= snap1_word;
+        events                                 <= snap1_events;
+      end else begin
+        {uncorrectable, corrected, bip_errors} <= snap0_word;
+        events                                 <= snap0_events;
+      end
+    end
+  end
+
+  // mbist result, taken when the synchronized done rises
+  always_ff @(posedge pclk or negedge presetn) begin
+    if (!presetn) begin
+      mbist_done_held <= 1'b0;
+      mbist_result    <= 10'd0;
+    end else begin
+      mbist_done_held <= mbist_done_seen;
+      if (!mbist_done_seen) begin
+        mbist_result <= 10'd0;
+      end else if (!mbist_done_held) begin
+        mbist_result <= mbist_fail;
+      end
+    end
+  end
+
+endmodule
