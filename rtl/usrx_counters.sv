@@ -96,7 +96,7 @@ module usrx_counters (
 
   usrx_clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (clock_enable),
+    .enable      (clock_enable | ~rst_n),
     .test_enable (test_mode),
     .gated_clk   (gated_clk)
   );

@@ -38,7 +38,7 @@ module usrx_mbist (
   // clock gate
   usrx_clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (mbist_start | mbist_running | port_clear),
+    .enable      (mbist_start | mbist_running | port_clear | ~rst_n),
     .test_enable (test_mode),
     .gated_clk   (gated_clk)
   );
