@@ -72,13 +72,13 @@ records that follow.
 After the last stimulus record the bench drives the windows, valids and PHY
 data low and holds ``rst_n`` and the DBA readies at their last values.
 
-An APB operation is one of three kinds. A normal operation is one transfer,
-a setup cycle and access cycles until ``apb_pready``, which checks
+An APB operation is one of three kinds. A normal operation is one transfer (a
+setup cycle, then access cycles until ``apb_pready``), and it checks
 ``apb_pslverr`` and, for a read, the read data under the mask. A reset
 operation holds ``presetn`` low for 4 ``pclk`` cycles. A poll repeats reads
 of one address until the masked data matches, and checks ``apb_pslverr`` on
-the matching read only. The next operation starts no earlier than the cycle
-after the previous one has finished.
+the matching read only. Each operation starts at its earliest cycle, or later
+if the previous operation is still running.
 
 Checks
 ------
@@ -114,7 +114,8 @@ while ``rst_n`` is low, when the interface asks only that the outputs are
 idle. ``scan_out`` is not checked, because in a netlist with scan it shows the
 last flip-flop of each chain.
 
-Assertions stop a Verilator run at once and name the cycle.
+Assertions stop a Verilator run at once and name the cycle. In a simulator
+that goes on after ``$error`` they count as errors.
 
 .. list-table::
    :header-rows: 1
@@ -124,8 +125,7 @@ Assertions stop a Verilator run at once and name the cycle.
    * - no unknown value on any output of the ``clk`` domain after the first
        release of ``rst_n``, and on the APB outputs after the first release of
        ``presetn``
-     - outputs are driven from registers with a reset (four-state simulators
-       only)
+     - outputs are driven from registers (four-state simulators only)
    * - ``bwmap_ready`` low while ``rst_n`` is low
      - reset table of the specification
    * - ``gem<p>_valid`` and ``dba<p>_valid`` low while ``rst_n`` is low
@@ -258,5 +258,5 @@ repository's root::
         $CELLS/sg13g2_stdcell.v $CELLS/sg13g2_udp.v
     build/bench/usrx_tb +test=workload +period_ns=8.51
 
-The bench also runs in Icarus Verilog (``-g2012``), where the unknown-value
-assertions take effect.
+The unknown-value assertions take effect only in a four-state simulator. The
+bench itself also compiles in Icarus Verilog (``-g2012``) for that purpose.
