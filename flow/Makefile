@@ -6,17 +6,18 @@ NUM_CORES ?= 8
 PYTHON ?= python3
 export FLOW_HOME
 
-RESULTS = $(WORK_HOME)/results/ihp-sg13g2/usrx/base
-LOGS = $(WORK_HOME)/logs/ihp-sg13g2/usrx/base
-REPORTS = $(WORK_HOME)/reports/ihp-sg13g2/usrx/base
-FLOORPLAN_DIR = $(WORK_HOME)/floorplan
+VARIANT ?= base
+RESULTS = $(WORK_HOME)/results/ihp-sg13g2/usrx/$(VARIANT)
+LOGS = $(WORK_HOME)/logs/ihp-sg13g2/usrx/$(VARIANT)
+FLOORPLAN_DIR = $(WORK_HOME)/floorplan/$(VARIANT)
 CI_DIR = $(WORK_HOME)/ci
 
 # the platform list without sg13g2_slgcp_1, which the RTL instantiates as its clock gate
 DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 
-ORFS_VARS = DESIGN_CONFIG=$(FLOW_DIR)/config.mk FLOW_HOME=$(FLOW_HOME) \
-            WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
+ORFS_VARS = DESIGN_CONFIG=$(FLOW_DIR)/config.mk FLOW_HOME=$(FLOW_HOME) FLOW_VARIANT=$(VARIANT) \
+            WORK_HOME=$(WORK_HOME) FLOORPLAN_DIR=$(FLOORPLAN_DIR) NUM_CORES=$(NUM_CORES) \
+            DONT_USE_CELLS="$(DONT_USE)" $(CI_VARS)
 ifdef RTL_FILES
 ORFS_VARS += RTL_FILES="$(RTL_FILES)"
 endif
@@ -27,7 +28,9 @@ STAGE_INPUTS.2_1_floorplan.odb = $(FLOW_DIR)/config.mk $(wildcard $(FLOW_DIR)/co
   $(FLOW_DIR)/hooks/post_floorplan.tcl $(FLOW_DIR)/hooks/make_tracks.tcl \
   $(FLOW_DIR)/hooks/fastroute.tcl
 STAGE_INPUTS.2_2_floorplan_macro.odb = $(FLOORPLAN_DIR)/macros.tcl $(FLOORPLAN_DIR)/halos.tcl
+STAGE_INPUTS.2_3_floorplan_tapcell.odb = $(FLOW_DIR)/hooks/tapcell.tcl
 STAGE_INPUTS.2_4_floorplan_pdn.odb = $(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/hooks/post_pdn.tcl
+STAGE_INPUTS.3_3_place_gp.odb = $(FLOW_DIR)/hooks/connect_supplies.tcl
 STAGE_INPUTS.4_1_cts.odb = $(FLOW_DIR)/hooks/post_cts.tcl
 
 define drop_stale
@@ -38,7 +41,7 @@ define drop_stale
 	done
 endef
 
-.PHONY: synth floorplan floorplan-files place cts route final ci cells check sources clean
+.PHONY: synth floorplan floorplan-files place cts route final ci ci-checks cells check sources clean
 
 synth:
 	$(ORFS) synth
@@ -49,11 +52,13 @@ floorplan-files: synth
 floorplan: floorplan-files
 	$(call drop_stale,2_1_floorplan.odb)
 	$(call drop_stale,2_2_floorplan_macro.odb)
+	$(call drop_stale,2_3_floorplan_tapcell.odb)
 	$(call drop_stale,2_4_floorplan_pdn.odb)
 	$(ORFS) floorplan
 
 # global placement, resizing and detailed placement, each saved as 3_*.odb
 place: floorplan
+	$(call drop_stale,3_3_place_gp.odb)
 	$(ORFS) place
 
 cts: place
@@ -75,8 +80,13 @@ check: place
 sources: floorplan
 	cp $(FLOORPLAN_DIR)/usrx.power.toml $(FLOW_DIR)/usrx.power.toml
 
-# through global placement, then constraints, supplies and macros
-ci: floorplan
+# A variant of its own, placed without timing, goes through global placement;
+# then constraints, supplies, macros and pins are checked.
+ci:
+	$(MAKE) --no-print-directory -f $(FLOW_DIR)/Makefile VARIANT=ci CI_VARS="GPL_TIMING_DRIVEN=0" ci-checks
+
+ci-checks: floorplan
+	$(call drop_stale,3_3_place_gp.odb)
 	$(ORFS) $(RESULTS)/3_3_place_gp.odb
 	mkdir -p $(CI_DIR)
 	status=0; for mode in func shift flow; do \
@@ -86,9 +96,9 @@ ci: floorplan
 	done; \
 	$(PYTHON) $(FLOW_DIR)/ci_logs.py $(LOGS) $(CI_DIR) || status=1; \
 	$(PYTHON) $(REPO_DIR)/scripts/check_floorplan.py --odb $(RESULTS)/3_3_place_gp.odb \
-	  --config $(FLOW_DIR)/config.mk --centers || status=1; \
+	  --config $(FLOW_DIR)/config.mk --global-placement || status=1; \
 	exit $$status
 
 clean:
 	rm -rf $(WORK_HOME)/results $(WORK_HOME)/logs $(WORK_HOME)/reports $(WORK_HOME)/objects \
-	  $(FLOORPLAN_DIR) $(CI_DIR)
+	  $(WORK_HOME)/floorplan $(CI_DIR)

@@ -27,7 +27,9 @@ set setup_text [sta::redirect_string_end]
 
 # Scan data inputs stay open until the chains are stitched, and the
 # asynchronous resets carry a maximum delay instead of an input delay.
+# In func the scan inputs reach only the scan multiplexers that case analysis disables.
 set asynchronous_inputs {rst_n presetn}
+set unused_inputs [expr {$mode eq "func" ? "scan_in*" : ""}]
 set section ""
 set findings {}
 set open_scan_inputs 0
@@ -47,7 +49,8 @@ foreach line [split $setup_text "\n"] {
       continue
     }
   }
-  if {[string match "input port*missing set_input_delay" $section] && $item in $asynchronous_inputs} {
+  if {[string match "input port*missing set_input_delay" $section]
+      && ($item in $asynchronous_inputs || ($unused_inputs ne "" && [string match $unused_inputs $item]))} {
     continue
   }
   lappend findings "$section: $item"

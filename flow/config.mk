@@ -4,7 +4,7 @@ export DESIGN_NICKNAME = usrx
 
 FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 REPO_DIR := $(abspath $(FLOW_DIR)/..)
-FLOORPLAN_DIR ?= $(WORK_HOME)/floorplan
+FLOORPLAN_DIR ?= $(WORK_HOME)/floorplan/$(FLOW_VARIANT)
 export FLOW_DIR
 
 # macros
@@ -46,6 +46,7 @@ export MACRO_PLACE_HALO = 10 10
 export POST_MACRO_PLACE_TCL = $(FLOORPLAN_DIR)/halos.tcl
 export IO_CONSTRAINTS = $(FLOORPLAN_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/hooks/post_floorplan.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/hooks/tapcell.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/hooks/post_pdn.tcl
 export USRX_TAPS_TOML = $(FLOORPLAN_DIR)/usrx.power.toml
@@ -54,6 +55,9 @@ export FASTROUTE_TCL = $(FLOW_DIR)/hooks/fastroute.tcl
 
 # placement
 export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/hooks/connect_supplies.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/hooks/connect_supplies.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/hooks/connect_supplies.tcl
 
 # clock tree
 export CTS_CLUSTER_SIZE = 8

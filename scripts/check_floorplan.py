@@ -50,10 +50,38 @@ proc um {value} { global dbu; return [format %.3f [expr {$value / $dbu}]] }
 proc box {b} { return "[um [$b xMin]] [um [$b yMin]] [um [$b xMax]] [um [$b yMax]]" }
 puts $output "die [box [$block getDieArea]]"
 puts $output "core [box [$block getCoreArea]]"
+# the port behind a net, through the buffers that repair inserts
+proc root {net} {
+  global roots
+  set start $net
+  while {![info exists roots($net)]} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms]} {
+      set roots($net) [[lindex $bterms 0] getName]
+      break
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      set roots($net) -
+      break
+    }
+    set input [[$driver getInst] findITerm A]
+    if {[$input getNet] eq "NULL"} {
+      set roots($net) -
+      break
+    }
+    set net [$input getNet]
+  }
+  set roots($start) $roots($net)
+  return $roots($net)
+}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set enable [$inst findITerm SCE]
-  set enable_net [expr {$enable eq "NULL" || [$enable getNet] eq "NULL" ? "-" : [[$enable getNet] getName]}]
+  set enable_net [expr {$enable eq "NULL" || [$enable getNet] eq "NULL" ? "-" : [root [$enable getNet]]}]
   puts $output "inst [$inst getName] [$master getName] [$master getType] [$inst getOrient] [$inst getPlacementStatus] [box [$inst getBBox]] $enable_net"
 }
 foreach blockage [$block getBlockages] {
@@ -222,7 +250,7 @@ def check_macros(design, report):
     return macros
 
 
-def check_keepouts(design, macros, report, centers):
+def check_keepouts(design, macros, report, unlegalized):
     core = design["core"]
     hard = [b["box"] for b in design["blockages"] if not b["soft"]]
     uncovered = []
@@ -238,18 +266,17 @@ def check_keepouts(design, macros, report, centers):
     for inst in design["insts"]:
         if inst["type"] == "BLOCK" or inst["status"] == "NONE":
             continue
-        x1, y1, x2, y2 = inst["box"]
-        probe = ((x1 + x2) / 2, (y1 + y2) / 2, (x1 + x2) / 2, (y1 + y2) / 2) if centers else inst["box"]
         for name, halo in halos:
-            if centers:
-                hit = halo[0] < probe[0] < halo[2] and halo[1] < probe[1] < halo[3]
-            else:
-                overlap = intersect(probe, halo)
-                hit = overlap[2] - overlap[0] > TOLERANCE and overlap[3] - overlap[1] > TOLERANCE
+            overlap = intersect(inst["box"], halo)
+            hit = overlap[2] - overlap[0] > TOLERANCE and overlap[3] - overlap[1] > TOLERANCE
             if hit:
                 inside.append(f"{inst['name']} in the halo of {name}")
                 break
-    report.line("no cell inside a macro halo", not inside, f"{len(inside)} cells, first {inside[0]}" if inside else "")
+    detail = f"{len(inside)} cells, first {inside[0]}" if inside else ""
+    if unlegalized:
+        print(f"note  cells over a macro halo before legalization: {len(inside)}")
+    else:
+        report.line("no cell inside a macro halo", not inside, detail)
 
 
 def check_utilization(design, macros, report, band):
@@ -347,7 +374,8 @@ def main():
     source.add_argument("--def", dest="def_file")
     parser.add_argument("--config", required=True, help="the flow's config.mk")
     parser.add_argument("--band", nargs=2, type=float, default=(0.48, 0.65), metavar=("LOW", "HIGH"))
-    parser.add_argument("--centers", action="store_true", help="judge cells by their centres (global placement)")
+    parser.add_argument("--global-placement", action="store_true",
+                        help="cells are not legalized yet: cells in halos are counted, not judged")
     args = parser.parse_args()
 
     report = Report()
@@ -371,7 +399,7 @@ def main():
         return 1
 
     macros = check_macros(design, report)
-    check_keepouts(design, macros, report, args.centers)
+    check_keepouts(design, macros, report, args.global_placement)
     check_utilization(design, macros, report, args.band)
     layers = check_pins(design, macros, report)
     report.line("signal pins on Metal1 to Metal5", not layers, " ".join(layers))

@@ -56,11 +56,19 @@ set_input_delay {*}$pclk_outside -min 0.0 [get_ports -filter "direction == input
 set_output_delay {*}$pclk_outside -max 9.0 [get_ports -filter "direction == output" apb_*]
 set_output_delay {*}$pclk_outside -min 0.0 [get_ports -filter "direction == output" apb_*]
 
-# scan ports have no functional budget: half a clk period keeps them timed
-set_input_delay {*}$clk_outside -max 4.0 [get_ports {scan_in* scan_en test_mode}]
-set_input_delay {*}$clk_outside -min 0.0 [get_ports {scan_in* scan_en test_mode}]
-set_output_delay {*}$clk_outside -max 4.0 [get_ports scan_out*]
-set_output_delay {*}$clk_outside -min 0.0 [get_ports scan_out*]
+# test pins
+if {[info exists ::usrx_test_pins_free]} {
+  # The flow times the scan paths with half a clk period at the scan ports. test_mode and
+  # scan_en are static in every mode, so their trees get the whole period.
+  set_input_delay {*}$clk_outside 0.0 [get_ports {test_mode scan_en}]
+  set_input_delay {*}$clk_outside -max 4.0 [get_ports scan_in*]
+  set_input_delay {*}$clk_outside -min 0.0 [get_ports scan_in*]
+  set_output_delay {*}$clk_outside -max 4.0 [get_ports scan_out*]
+  set_output_delay {*}$clk_outside -min 0.0 [get_ports scan_out*]
+} else {
+  # scan_out shows the last flop of a chain, which is observed in shift only
+  set_false_path -to [get_ports scan_out*]
+}
 
 # The request, acknowledge and ready synchronizers carry every pclk/clk crossing.
 # Each is bounded to one clk period so that a handshake settles within its two stages.

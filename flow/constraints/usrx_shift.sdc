@@ -29,8 +29,8 @@ set clk_outside [at_mean_arrival clk]
 set pclk_outside [at_mean_arrival pclk]
 
 # scan chains, all timed against clk until the chains are stitched
-set_input_delay {*}$clk_outside -max 10.0 [get_ports {scan_in* scan_en test_mode}]
-set_input_delay {*}$clk_outside -min 0.0 [get_ports {scan_in* scan_en test_mode}]
+set_input_delay {*}$clk_outside -max 10.0 [get_ports -filter "direction == input" scan_*]
+set_input_delay {*}$clk_outside -min 0.0 [get_ports -filter "direction == input" scan_*]
 set_output_delay {*}$clk_outside -max 10.0 [get_ports scan_out*]
 set_output_delay {*}$clk_outside -min 0.0 [get_ports scan_out*]
 
