@@ -286,12 +286,13 @@ module usrx_align (
   assign window_low_seen = ((state == BURST) && window_fell) || !line_window;
   assign search_lost     = (state == SEARCH) && !lock && !line_window;
 
+  // the casts keep a conditional of two states typed as state_t, which Icarus requires
   always_comb begin
     state_next = state;
     case (state)
       IDLE: begin
         if (line_window) begin
-          state_next = desc_take ? SEARCH : WAIT_LOW;
+          state_next = state_t'(desc_take ? SEARCH : WAIT_LOW);
         end
       end
       SEARCH: begin
@@ -311,7 +312,7 @@ module usrx_align (
       end
     endcase
     if (burst_end) begin
-      state_next = window_low_seen ? IDLE : WAIT_LOW;
+      state_next = state_t'(window_low_seen ? IDLE : WAIT_LOW);
     end
   end
 

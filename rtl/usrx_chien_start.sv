@@ -25,14 +25,14 @@ module usrx_chien_start
   localparam logic [4:0] LOAD_PHASE   = 5'd18;
   localparam logic [4:0] LAST_PHASE   = 5'd21;
 
-  function automatic logic [15:0][7:0] power_table(input int stride);
+  function automatic logic [127:0] power_table(input int stride);
     for (int k = 0; k < 16; k++) begin
-      power_table[k] = gf_alpha_power(stride * k);
+      power_table[8 * k +: 8] = gf_alpha_power(stride * k);
     end
   endfunction
 
-  localparam logic [15:0][7:0] HIGH_POWERS = power_table(-16);
-  localparam logic [15:0][7:0] LOW_POWERS  = power_table(-1);
+  localparam logic [127:0] HIGH_POWERS = power_table(-16);
+  localparam logic [127:0] LOW_POWERS  = power_table(-1);
 
   logic [4:0]  phase;
   logic [7:0]  chain [16];
@@ -80,8 +80,8 @@ module usrx_chien_start
     end
     if (!loading) begin
       if (phase == BASE_PHASE) begin
-        multiplicand[0] = HIGH_POWERS[distance[7:4]];
-        multiplier[0]   = LOW_POWERS[distance[3:0]];
+        multiplicand[0] = HIGH_POWERS[8 * distance[7:4] +: 8];
+        multiplier[0]   = LOW_POWERS[8 * distance[3:0] +: 8];
       end else if (phase == SQUARE_PHASE) begin
         multiplicand[0] = chain[15];
         multiplier[0]   = chain[15];

@@ -91,7 +91,7 @@ module usrx_desc_queue (
 
   always_ff @(posedge clk) begin
     if (push) begin
-      waiting[waiting_write] <= '{onu: push_onu, alloc: push_alloc, length: push_length, flags: push_flags};
+      waiting[waiting_write] <= {push_onu, push_alloc, push_length, push_flags};
     end
   end
 
@@ -154,7 +154,7 @@ module usrx_desc_queue (
 
   always_ff @(posedge clk) begin
     if (ring_push) begin
-      ring[ring_write] <= '{onu: current_onu, alloc: current_alloc, flags: current_flags};
+      ring[ring_write] <= {current_onu, current_alloc, current_flags};
     end
     if (refill) begin
       out_onu   <= ring[ring_read].onu;

@@ -5,13 +5,9 @@ module usrx_gf_inverse (
 
   // The inverse is taken in GF((2^4)^2) with z^4 + z + 1 and y^2 + y + 0xF, which is
   // far smaller than a table. Each row gives the input bits whose parity forms one
-  // output bit. Zero maps to zero.
-  localparam logic [7:0] TO_COMPOSITE [8] = '{
-    8'h2B, 8'h92, 8'h80, 8'h42, 8'h90, 8'h1A, 8'h64, 8'h20
-  };
-  localparam logic [7:0] FROM_COMPOSITE [8] = '{
-    8'hB5, 8'h12, 8'hDA, 8'h26, 8'h14, 8'h80, 8'h1A, 8'h04
-  };
+  // output bit, row 0 in the lowest byte. Zero maps to zero.
+  localparam logic [63:0] TO_COMPOSITE   = {8'h20, 8'h64, 8'h1A, 8'h90, 8'h42, 8'h80, 8'h92, 8'h2B};
+  localparam logic [63:0] FROM_COMPOSITE = {8'h04, 8'h1A, 8'h80, 8'h14, 8'h26, 8'hDA, 8'h12, 8'hB5};
   localparam logic [3:0] NORM_SCALE = 4'hF;
 
   function automatic logic [3:0] nibble_multiply(input logic [3:0] a, input logic [3:0] b);
@@ -62,7 +58,7 @@ module usrx_gf_inverse (
 
   always_comb begin
     for (int r = 0; r < 8; r++) begin
-      composite[r] = ^(value & TO_COMPOSITE[r]);
+      composite[r] = ^(value & TO_COMPOSITE[8 * r +: 8]);
     end
   end
 
@@ -74,7 +70,7 @@ module usrx_gf_inverse (
 
   always_comb begin
     for (int r = 0; r < 8; r++) begin
-      inverse[r] = ^(result & FROM_COMPOSITE[r]);
+      inverse[r] = ^(result & FROM_COMPOSITE[8 * r +: 8]);
     end
   end
 
