@@ -3,7 +3,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/usrx.toml
 FLOW := $(MAKE) -C flow
 
-.PHONY: cases bench mutants coverage synth floorplan place cts route final early check-floorplan ci signoff clean
+.PHONY: four-state cases bench mutants coverage synth floorplan place cts route final early check-floorplan ci signoff clean
 
 # bench cases from the reference model
 cases:
@@ -17,6 +17,10 @@ mutants:
 
 coverage:
 	$(SIGNOFF) run $(CONFIG) --only coverage --out build/signoff/coverage
+
+# four-state reset check in Icarus
+four-state:
+	$(PYTHON) scripts/four_state_check.py
 
 # implementation stages
 synth floorplan place cts route final:
