@@ -15,8 +15,11 @@ set core_height [expr {double([$core dy]) / $dbu}]
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 10.0 -spacing 4.0 -pitch 90.0 -offset 20.0
-# TopMetal2 wider than 5 um needs 5 um of spacing
-add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -spacing 6.0 -pitch 120.0 -offset 90.0
+# The straps across the core stop 10 um short of the north edge straps.
+# TopMetal2 wider than 5 um needs 5 um of spacing.
+set across_count [expr {int(floor(($core_height - 46.0 - 10.0 - 21.0 - 90.0) / 120.0)) + 1}]
+add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -spacing 6.0 -pitch 120.0 -offset 90.0 \
+  -number_of_straps $across_count
 
 # edge straps along the south and north core edges, which carry the taps
 set edge_width 20.0

@@ -351,10 +351,13 @@ def check_taps(design, report):
         want_north = [die[0] + width * k / 6 + shift for k in (1, 3, 5)]
         want_south = [die[0] + width * k / 6 + shift for k in (2, 4)]
         layers = {p["layer"] for p in pins}
-        good = (len(north) == 3 and len(south) == 2 and layers == {"TopMetal2"}
+        near_edges = all((p["box"][1] + p["box"][3]) / 2 > die[3] - 60.0 or (p["box"][1] + p["box"][3]) / 2 < die[1] + 60.0
+                         for p in pins)
+        good = (len(north) == 3 and len(south) == 2 and layers == {"TopMetal2"} and near_edges
                 and all(abs(a - b) < 0.5 for a, b in zip(north + south, want_north + want_south)))
         ok &= good
-        details.append(f"{net} {len(north)} north, {len(south)} south on {'/'.join(sorted(layers)) or 'none'}")
+        details.append(f"{net} {len(north)} north, {len(south)} south on {'/'.join(sorted(layers)) or 'none'}"
+                       + ("" if near_edges else ", off the edge straps"))
     report.line("supply taps on TopMetal2 at 1/6, 1/2, 5/6 (north) and 1/3, 2/3 (south)", ok, "; ".join(details))
 
 

@@ -7,3 +7,8 @@ repair_timing_helper
 detailed_placement
 check_placement -verbose
 global_connect
+
+# slack after the repair on the built tree
+report_worst_slack -max
+report_worst_slack -min
+report_tns

@@ -23,6 +23,9 @@ proc usrx_edge_strap {net edge} {
       }
     }
   }
+  if {$best eq "" || [lindex $best 0] > 50 * [[ord::get_db_block] getDbUnitsPerMicron]} {
+    return {}
+  }
   return [lrange $best 1 2]
 }
 
