@@ -182,7 +182,7 @@ class Case:
 
     def read(self, name, earliest=0, data=None, mask=0xFFFFFFFF):
         if data is None:
-            return self.operation(name, earliest=earliest)
+            return self.operation(name, mask=mask, earliest=earliest)
         return self.operation(name, data=data, mask=mask, earliest=earliest, fill=False)
 
     def poll(self, name, data, mask, earliest=0):
@@ -380,6 +380,33 @@ def workload(case):
             raise SystemExit("workload: port %d has %d window cycles at %.2f Mb/s" % (port, window, rate))
 
 
+def data_end(case, plan):
+    size = reed_solomon.data_length(plan.burst.length, plan.burst.fec)
+    return case.lines[plan.port].cycle_of_bit(plan.placement.delimiter_end + 8 * size)
+
+
+def timed_train(case, port, bursts, offsets, at_end=False, repeat=False):
+    # each gap is the shortest that puts the delimiter, or the last byte, at a wanted offset after the last
+    # data byte of an earlier burst
+    line = case.lines[port]
+    ends = []
+    wanted = set(offsets)
+    for burst in bursts:
+        chosen = 96
+        for gap in range(96, 480, 16):
+            mark = len(line.bits) + gap - 1 + (8 * burst.length if at_end else 0)
+            hits = {line.cycle_of_bit(mark) - end for end in ends} & wanted
+            if hits:
+                chosen = gap
+                if not repeat:
+                    wanted -= hits
+                break
+        plan = case.send(port, burst, errors=case.rng.randint(0, 8), gap=chosen)
+        ends.append(data_end(case, plan))
+    if not repeat and wanted:
+        raise SystemExit("%s: port %d train misses offsets %s" % (case.name, port, sorted(wanted)))
+
+
 def short_bursts(case):
     rng = case.rng
     onus = [[9, 10, 11], [40, 41, 42]]
@@ -389,6 +416,11 @@ def short_bursts(case):
         case.send(port, make_burst(rng, onus[port][0], 255, ploam=True, dbru=2), errors=8)
         for index in range(24):
             case.send(port, make_burst(rng, onus[port][index % 3], 19), errors=8)
+
+        # delimiters meeting earlier burst ends
+        bursts = [make_burst(rng, onus[port][index % 3], rng.randint(19, 70), ploam=index % 3 == 0, dbru=index % 4,
+                             largest=30) for index in range(40)]
+        timed_train(case, port, bursts, range(216, 237))
     earliest = case.after_traffic()
     for port in range(2):
         case.counters(port, onus[port], earliest if port == 0 else 0)
@@ -470,6 +502,14 @@ def bip(case):
         case.counters(0, [5, 7], earliest, events=number == len(rounds) - 1)
         case.counters(1, [5], 0, events=number == len(rounds) - 1)
         case.idle_until(clk_of_pclk(earliest) + 500)
+
+    # snapshots while counter updates meet
+    first = case.cycle(0)
+    bursts = [make_burst(rng, 9, rng.randint(19, 30)) for _ in range(90)]
+    timed_train(case, 0, bursts, (225, 226, 227), at_end=True, repeat=True)
+    earliest = pclk_of_clk(first + 300)
+    for index in range((pclk_of_clk(case.last_end()) - earliest) // 28):
+        case.counters(0, [5, 7], earliest if index == 0 else 0, events=False)
     case.build()
 
 
@@ -589,18 +629,30 @@ def mbist(case):
     case.read("ID", 10)
     case.read("DELIMITER")
     case.read("MAX_FRAME")
+    case.read("COUNTER_SELECT")
     case.read(0x01C, 0, data=0, mask=0).error = True
     case.operation(0x040, True, 5).error = True
     case.write("THRESHOLD", 1, 40)
     case.read("THRESHOLD")
     case.poll("STATUS", 1, 1, 60)
     case.read("STATUS", 0, data=1, mask=0xF)
-    case.write("MBIST_CONTROL", 1)
+    case.write("COUNTER_SELECT", 0x1A5)
+    case.read("COUNTER_SELECT")
+
+    # run length from fixed STATUS reads
+    start = 400
+    case.write("MBIST_CONTROL", 1, start)
+    case.read("COUNTER_SELECT")
+    case.write("COUNTER_SELECT", 0x003, start + 150).error = True
+    case.read("COUNTER_SELECT")
+    case.read("STATUS", start + 4200, mask=0xE)
+    case.read("STATUS", start + 4520, mask=0xE)
     case.poll("STATUS", 4, 4)
     case.read("STATUS", 0, data=4, mask=0xE)
     case.poll("STATUS", 1, 1)
     case.read("MBIST_RESULT")
     case.read("THRESHOLD")
+    case.read("COUNTER_SELECT")
 
     start = 15500
     case.idle_until(start)
@@ -753,6 +805,17 @@ def slow_phy(case):
                 later.end = case.lines[later.port].cycle_of_bit(later.placement.last_bit)
         else:
             case.send(0, burst, errors=8)
+
+    # codeword ending at the late limit
+    burst = make_burst(rng, 90, 255 * 2 + 120, ploam=True)
+    timely = case.send(0, burst, errors=8, roles={"payload"})
+    first_byte = timely.placement.delimiter_end + 8
+    span = line.cycle_of_bit(first_byte + 8 * 254) - line.cycle_of_bit(first_byte)
+    line.pause(timely.placement.delimiter_end + 1 + 8 * 128, reed_solomon.LATE_LIMIT - span)
+    if line.cycle_of_bit(first_byte + 8 * 254) - line.cycle_of_bit(first_byte) != reed_solomon.LATE_LIMIT:
+        raise SystemExit("slow_phy: codeword span not at the limit")
+    timely.end = line.cycle_of_bit(timely.placement.last_bit)
+
     case.idle_until(START + 19, ports=(1,))
     for index in range(6):
         case.send(1, make_burst(rng, 95, 255 * 2 + rng.randint(17, 200)), errors=8)

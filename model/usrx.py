@@ -8,7 +8,9 @@ APB_PERIOD = 20.0
 LATENCY = 237
 SWEEP = 512
 READY_AFTER_RELEASE = (2 + SWEEP, 2 + SWEEP + 150)
-MBIST_CYCLES = (10240, 14000)
+MBIST_RUN = 10244
+MBIST_CYCLES = (MBIST_RUN, MBIST_RUN + 20)
+STATUS_DELAY = 10
 DESCRIPTOR_DEPTH = 8
 DBA_DEPTH = 4
 LOAD_WAIT = 40
@@ -690,14 +692,16 @@ class Model:
             elif operation.write:
                 operation.error = True
             elif operation.fill:
-                self._fill_read(operation, name, registers, uncertain, snapshot)
+                self._fill_read(operation, name, registers, uncertain, snapshot, (low, high))
             operation.end = end
 
-    def _fill_read(self, operation, name, registers, uncertain, snapshot):
+    def _fill_read(self, operation, name, registers, uncertain, snapshot, window):
         if name in uncertain:
             self.doubt("read of %s after an access lost to a reset" % name)
         if name == "ID":
             operation.data = IDENTIFIER
+        elif name == "STATUS":
+            operation.data = self._status(operation.mask, window)
         elif name in registers:
             operation.data = registers[name]
         elif name == "MBIST_RESULT":
@@ -728,6 +732,36 @@ class Model:
             return "refused"
         self.doubt("core access at %d while readiness is unknown" % low)
         return "refused"
+
+    def _status(self, mask, window):
+        low, high = window
+        value = 0
+        unknown = 0
+
+        # core ready
+        states = {self.ready_state(cycle) for cycle in range(low, high + 1)}
+        if states == {"yes"}:
+            value |= 1
+        elif states != {"no"}:
+            unknown |= 1
+
+        # running and done of the last run
+        runs = [outage for outage in self.outages if outage.kind == "mbist" and outage.first[0] <= high]
+        if runs:
+            first, last = runs[-1].first
+            cleared = any(outage.kind == "reset" and first <= outage.first[0] <= high for outage in self.outages)
+            if cleared:
+                unknown |= 6
+            elif low >= last + STATUS_DELAY and high < first + MBIST_RUN:
+                value |= 2
+            elif low >= last + MBIST_RUN + STATUS_DELAY:
+                value |= 4
+            else:
+                unknown |= 6
+
+        if unknown & mask:
+            self.doubt("read of STATUS at %d..%d while bits %x may change" % (low, high, unknown & mask))
+        return value
 
     def _start_mbist(self, low, high):
         self.outages.append(Outage((low, high),
