@@ -313,6 +313,9 @@ here, or a read of one, completes with ``apb_pslverr`` and changes nothing.
      - 0x0
      - [15:0] DBA messages dropped, [31:16] late codewords
 
+An MBIST run takes 10,244 ``clk`` cycles from its start in the core to MBIST
+done, and the ports are then swept and made ready as after a ``clk`` reset.
+
 MBIST_RESULT bits 0 to 4 are port 0's delay banks 0 and 1, context banks 0
 and 1 and counter memory, and bits 5 to 9 port 1's in the same order. The
 memory is the order of the bits. Event counters count per port, saturate at

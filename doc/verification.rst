@@ -185,8 +185,10 @@ bursts carry FEC and random GEM frames, and the PHY follows the nominal rate.
    * - ``short_bursts``
      - One full burst, then 24 bursts of 19 bytes (PLOu alone, one shortened
        codeword with eight errors) per port at the 96-bit gap, over three
-       ONUs.
-     - syndrome queue, R1 and R10
+       ONUs, then 40 single-codeword bursts of 19 to 70 bytes per port with
+       GEM frames, PLOAMu, DBRu and 0 to 8 errors, whose delimiters fall 216
+       to 236 cycles after an earlier burst's last data byte.
+     - syndrome queue, in-flight descriptor list, R1 and R10
    * - ``uncorrectable``
      - Codewords with 9 to 16 errors in payload and parity, frames that end at
        and inside failed codewords, a fragment holding a failed codeword's
@@ -196,8 +198,10 @@ bursts carry FEC and random GEM frames, and the PHY follows the nominal rate.
    * - ``bip``
      - ONUs 5, 7, 5 on port 0 and 5, 5 on port 1 at minimum gaps, in four
        rounds: clean, with symbol errors, without FEC with line errors, and
-       with corrupted BIP fields. Counters are read after each round.
-     - stored BIP-8 per ONU, BIP_ERRORS, R3
+       with corrupted BIP fields. Counters are read after each round. Then
+       ONUs 5 and 7 are selected alternately while bursts of ONU 9 pass, so
+       that snapshots meet other ONUs' BIP and decode-count updates.
+     - stored BIP-8 per ONU, BIP_ERRORS, snapshots, R3
    * - ``offsets``
      - A delimiter ending at each of the 16 bit positions per port with 0 to 2
        bit errors, one with 3 errors that must not lock, FEC on alternate
@@ -216,9 +220,11 @@ bursts carry FEC and random GEM frames, and the PHY follows the nominal rate.
        bursts with 2 bit errors, which lock again under the reset value.
      - configuration reload after ``presetn``, S5
    * - ``mbist``
-     - Reads of the reset values, accesses to unlisted addresses, an MBIST run
-       polled to its end, MBIST_RESULT and THRESHOLD read back, then traffic.
-     - MBIST, ``apb_pslverr`` on unlisted addresses, R5
+     - Reads of the reset values, accesses to unlisted addresses, COUNTER_SELECT
+       read back, an MBIST run with STATUS read at fixed times inside its
+       running and done windows and a COUNTER_SELECT write refused during
+       it, MBIST_RESULT and THRESHOLD read back, then traffic.
+     - MBIST and its run length, ``apb_pslverr`` on unlisted addresses, R5
    * - ``fragments``
      - MAX_FRAME set to 120, fragments over bursts, idle frames, Port-IDs 1023,
        1024 and 1500, headers with one and two bit errors, one Port-ID in
@@ -235,7 +241,9 @@ bursts carry FEC and random GEM frames, and the PHY follows the nominal rate.
        messages, EVENT2 and EVENT3, S4
    * - ``slow_phy``
      - The slowest PHY pattern within the bound on port 0, with a pause of 24
-       bits inside one codeword, and a nominal PHY on port 1.
+       bits inside one codeword, a codeword whose last byte arrives in the
+       last cycle that still meets the solver load, and a nominal PHY on
+       port 1.
      - late codeword passed uncorrected at the same latency, R9
    * - ``descriptors``
      - Windows without a descriptor, descriptors whose window holds no burst,
