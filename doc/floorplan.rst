@@ -145,7 +145,7 @@ Power grid
    * - TopMetal2
      - east-west
      - 10 um, 6 um apart, 120 um pitch
-     - straps across the core
+     - straps across the core, clear of the edge straps by at least 10 um
    * - TopMetal1
      - north-south
      - 10 um, 4 um apart, 90 um pitch

@@ -8,6 +8,7 @@ FLOORPLAN_DIR ?= $(WORK_HOME)/floorplan/$(FLOW_VARIANT)
 export FLOW_DIR
 
 # macros
+PDK_ROOT ?= /opt/pdk
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM_MACROS = RM_IHPSG13_1P_256x32_c2_bm_bist \
               RM_IHPSG13_1P_512x64_c2_bm_bist \

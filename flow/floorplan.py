@@ -1,9 +1,8 @@
 #!/usr/bin/env python3
 """Die, macro placement and pin placement of usrx from its synthesized netlist.
 
-Writes into --out: usrx.mk (DIE_AREA, CORE_AREA), macros.tcl, halos.tcl (placement
-blockages), pins.tcl and floorplan.json.  A file is rewritten only when its content changes, so the
-flow reruns the floorplan only when the floorplan moved.
+A generated file is rewritten only when its content changes, so that the flow
+reruns the floorplan only when the floorplan moved.
 """
 
 import argparse
@@ -38,7 +37,7 @@ ROLES = {
 }
 SCAN_TWIN = re.compile(r"sg13g2_(df\w+)")
 
-# pins by interface: (pattern, edge, band); bands are named below
+# pins by interface: port pattern, die edge and stretch of that edge
 PIN_GROUPS = [
     (r"phy0_.*", "west", "port0"),
     (r"phy1_.*", "west", "port1"),
