@@ -224,8 +224,8 @@ Scan
 ``scan_replace`` swaps every flip-flop for its scan twin in the floorplan
 hook, before the grid, because it crashes on IHP once the grid exists. The
 same hook joins every scan enable to ``scan_en``. The scan data inputs stay
-open until the chains are stitched by location after global placement
-(``POST_GLOBAL_PLACE_TCL``). ``usrx_shift.sdc`` times all sixteen scan ports
+open until the chains are stitched by location after global placement, in
+``flow/hooks/post_global_place.tcl``. ``usrx_shift.sdc`` times all sixteen scan ports
 against ``clk``, so a chain in the ``pclk`` domain needs its ports timed
 against ``pclk`` once the chains are known.
 

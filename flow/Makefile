@@ -30,7 +30,7 @@ STAGE_INPUTS.2_1_floorplan.odb = $(FLOW_DIR)/config.mk $(wildcard $(FLOW_DIR)/co
 STAGE_INPUTS.2_2_floorplan_macro.odb = $(FLOORPLAN_DIR)/macros.tcl $(FLOORPLAN_DIR)/halos.tcl
 STAGE_INPUTS.2_3_floorplan_tapcell.odb = $(FLOW_DIR)/hooks/tapcell.tcl
 STAGE_INPUTS.2_4_floorplan_pdn.odb = $(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/hooks/post_pdn.tcl
-STAGE_INPUTS.3_3_place_gp.odb = $(FLOW_DIR)/hooks/connect_supplies.tcl
+STAGE_INPUTS.3_3_place_gp.odb = $(FLOW_DIR)/hooks/post_global_place.tcl
 STAGE_INPUTS.4_1_cts.odb = $(FLOW_DIR)/hooks/post_cts.tcl
 
 define drop_stale

@@ -56,7 +56,9 @@ export FASTROUTE_TCL = $(FLOW_DIR)/hooks/fastroute.tcl
 
 # placement
 export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/hooks/connect_supplies.tcl
+# Flops become scan flops in the floorplan hook. Chains are stitched by location
+# after global placement, in the hook below, once their order is settled.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/hooks/post_global_place.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/hooks/connect_supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/hooks/connect_supplies.tcl
 

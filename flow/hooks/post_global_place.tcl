@@ -1,0 +1,2 @@
+# port buffers added by global placement join the supplies
+global_connect
