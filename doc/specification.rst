@@ -126,6 +126,18 @@ The shared logic holds ``usrx_apb`` (APB slave and registers, ``pclk``),
 ``usrx_bwmap`` (descriptor intake, steered by ``bwmap_port``) and
 ``usrx_mbist`` (March C- over all ten memories).
 
+Size
+~~~~
+
+The plan estimated 18,300 cells a port and 39,600 for the block. The first
+synthesis gave 34,800 logic cells a port and 71,500 for the block (buffers and
+ties aside), and the planned size is corrected to 72,000. Most of the excess is
+storage, because SG13G2 has no flip-flop with an enable and every held bit of
+the syndrome queue, the descriptor lists, the DBA queue and the counter
+snapshot costs a flip-flop and a multiplexer. The rest is the aligner's 16
+parallel delimiter comparators. The count by module is kept in the run
+records.
+
 Streams
 ~~~~~~~
 
