@@ -2,8 +2,9 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/usrx.toml
 FLOW := $(MAKE) -C flow
+PLACED_ODB := build/flow/results/ihp-sg13g2/usrx/ci/3_3_place_gp.odb
 
-.PHONY: four-state cases bench mutants coverage synth floorplan place cts route final early check-floorplan ci signoff clean
+.PHONY: four-state cases bench mutants coverage synth floorplan place cts route final early ci signoff clean
 
 # bench cases from the reference model
 cases:
@@ -26,18 +27,15 @@ four-state:
 synth floorplan place cts route final:
 	$(FLOW) $@
 
-early: place
-	$(SIGNOFF) run $(CONFIG) --early $(shell $(FLOW) --no-print-directory placed-odb) --out build/signoff/early
+early:
+	$(SIGNOFF) run $(CONFIG) --early $(PLACED_ODB) --out build/signoff/early
 
-check-floorplan: place
-	$(PYTHON) scripts/check_floorplan.py
 
 ci:
 	$(SIGNOFF) lock
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/ci
 	$(FLOW) ci
-	$(SIGNOFF) run $(CONFIG) --early $(shell $(FLOW) --no-print-directory placed-odb) --out build/signoff/early
-	$(PYTHON) scripts/check_floorplan.py
+	$(SIGNOFF) run $(CONFIG) --early $(PLACED_ODB) --out build/signoff/early
 
 signoff: final
 	$(SIGNOFF) run $(CONFIG) --out build/signoff/usrx

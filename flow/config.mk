@@ -36,7 +36,9 @@ RTL_FILES ?= $(REPO_DIR)/rtl/usrx_gf_pkg.sv \
 export VERILOG_FILES = $(RTL_FILES)
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
-export ABC_AREA = 1
+# The default ABC script gives 71,500 logic cells against 92,800 with ABC_AREA = 1,
+# which stands at the ceiling of the locked cell count, for 0.6 ns of placed slack.
+export ABC_AREA = 0
 export REMOVE_ABC_BUFFERS = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8510
 

@@ -1,0 +1,41 @@
+Runs
+====
+
+Every run of the flow that decided something, newest last. Timing is setup at
+the slow corner in ``func`` with scan flip-flops, clock gates, 5% OCV and
+250 ps of uncertainty, from the flow's own report at that stage (ideal clocks
+before the tree). Area is standard-cell area after placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Area (mm2)
+     - Record
+   * - ``base``, ``ABC_AREA = 1``
+     - 33bd3f8
+     - detailed placement
+     - +0.48
+     - 0
+     - not judged
+     - not routed
+     - not routed
+     - 1.644
+     - trial synthesis
+   * - ``abc0``, default ABC script
+     - 33bd3f8
+     - detailed placement
+     - -0.10
+     - -0.10
+     - not judged
+     - not routed
+     - not routed
+     - 1.587
+     - trial synthesis, first placement
