@@ -98,6 +98,14 @@ Plan review
        cell report by module at each synthesis.
      - cell report in runs/
 
+   * - R13
+     - The first synthesis has 11,603 flip-flops, and 16 chains of at most
+       650 hold 10,400.
+     - minor
+     - Chains of at most 760: the pclk flip-flops on chain 0 and the clk
+       flip-flops balanced over the other 15. Shift time grows by a sixth.
+     - scan shift simulation reports each chain's length
+
 Second review
 -------------
 

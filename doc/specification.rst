@@ -421,7 +421,8 @@ of one domain alone has the effects below.
 In the ``func`` mode both clocks run at their rates. In ``shift`` both run at
 25 MHz, ``test_mode`` and ``scan_en`` are 1, every clock gate is open through
 its test enable, and the reset synchronizers are bypassed. Full scan covers
-every flip-flop in 16 chains of at most 650, and no chain mixes the two clocks
+every flip-flop in 16 chains of at most 760 (the ``pclk`` flip-flops on
+chain 0), and no chain mixes the two clocks
 or ends on the first stage of a synchronizer. Clock gates are
 ``sg13g2_slgcp_1`` behind ``usrx_clock_gate``, one each for the solver, the
 Chien unit, the GEM unit, the counter unit and MBIST.
