@@ -82,15 +82,79 @@ module usrx_counters (
   logic [16:0]  uncorrectable_total;
   logic [63:0]  updated_word;
 
+  logic         staged_clear;
+  logic         staged_bip_valid;
+  logic [7:0]   staged_bip_onu;
+  logic [7:0]   staged_bip_received;
+  logic [7:0]   staged_bip_computed;
+  logic         staged_cw_stats_valid;
+  logic [3:0]   staged_cw_corrected;
+  logic         staged_cw_uncorrectable;
+  logic         staged_burst_done;
+  logic [7:0]   staged_burst_onu;
+  logic         staged_snap_request;
+  logic [7:0]   staged_snap_onu;
+  logic         staged_event_no_descriptor;
+  logic         staged_event_no_burst;
+  logic         staged_event_hec;
+  logic         staged_event_port_range;
+  logic         staged_event_ploam_crc;
+  logic         staged_event_dbru_crc;
+  logic         staged_event_dba_drop;
+  logic         staged_event_late;
   logic [7:0]   event_pulse;
   logic [15:0]  event_count [8];
 
-  // clock gate
-  assign event_pulse = {event_late, event_dba_drop, event_dbru_crc, event_ploam_crc,
-                        event_port_range, event_hec, event_no_burst, event_no_descriptor};
+  // Every input is registered on the free clock first, so that the gate
+  // enable comes from flip-flops of this unit and not from units across the port.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      staged_clear               <= 1'b0;
+      staged_bip_valid           <= 1'b0;
+      staged_cw_stats_valid      <= 1'b0;
+      staged_burst_done          <= 1'b0;
+      staged_snap_request        <= 1'b0;
+      staged_event_no_descriptor <= 1'b0;
+      staged_event_no_burst      <= 1'b0;
+      staged_event_hec           <= 1'b0;
+      staged_event_port_range    <= 1'b0;
+      staged_event_ploam_crc     <= 1'b0;
+      staged_event_dbru_crc      <= 1'b0;
+      staged_event_dba_drop      <= 1'b0;
+      staged_event_late          <= 1'b0;
+    end else begin
+      staged_clear               <= clear;
+      staged_bip_valid           <= bip_valid;
+      staged_cw_stats_valid      <= cw_stats_valid;
+      staged_burst_done          <= burst_done;
+      staged_snap_request        <= snap_request;
+      staged_event_no_descriptor <= event_no_descriptor;
+      staged_event_no_burst      <= event_no_burst;
+      staged_event_hec           <= event_hec;
+      staged_event_port_range    <= event_port_range;
+      staged_event_ploam_crc     <= event_ploam_crc;
+      staged_event_dbru_crc      <= event_dbru_crc;
+      staged_event_dba_drop      <= event_dba_drop;
+      staged_event_late          <= event_late;
+    end
+  end
 
-  assign clock_enable = clear | ~sweep_done | snap_done
-                      | bip_valid | cw_stats_valid | burst_done | snap_request | (|event_pulse)
+  always_ff @(posedge clk) begin
+    staged_bip_onu          <= bip_onu;
+    staged_bip_received     <= bip_received;
+    staged_bip_computed     <= bip_computed;
+    staged_cw_corrected     <= cw_corrected;
+    staged_cw_uncorrectable <= cw_uncorrectable;
+    staged_burst_onu        <= burst_onu;
+    staged_snap_onu         <= snap_onu;
+  end
+
+  // clock gate
+  assign event_pulse = {staged_event_late, staged_event_dba_drop, staged_event_dbru_crc, staged_event_ploam_crc,
+                        staged_event_port_range, staged_event_hec, staged_event_no_burst, staged_event_no_descriptor};
+
+  assign clock_enable = staged_clear | ~sweep_done | snap_done
+                      | staged_bip_valid | staged_cw_stats_valid | staged_burst_done | staged_snap_request | (|event_pulse)
                       | input_pending | output_pending | snap_pending
                       | (|read_stage1) | (|read_stage2);
 
@@ -101,12 +165,12 @@ module usrx_counters (
     .gated_clk   (gated_clk)
   );
 
-  // sweep after reset and clear
+  // sweep after reset and staged_clear
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       sweep_done    <= 1'b0;
       sweep_address <= 8'd0;
-    end else if (clear) begin
+    end else if (staged_clear) begin
       sweep_done    <= 1'b0;
       sweep_address <= 8'd0;
     end else if (!sweep_done) begin
@@ -131,7 +195,7 @@ module usrx_counters (
     if (!rst_n) begin
       read_stage1 <= ACCESS_NONE;
       read_stage2 <= ACCESS_NONE;
-    end else if (clear) begin
+    end else if (staged_clear) begin
       read_stage1 <= ACCESS_NONE;
       read_stage2 <= ACCESS_NONE;
     end else begin
@@ -152,9 +216,9 @@ module usrx_counters (
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       input_pending <= 1'b0;
-    end else if (clear) begin
+    end else if (staged_clear) begin
       input_pending <= 1'b0;
-    end else if (bip_valid) begin
+    end else if (staged_bip_valid) begin
       input_pending <= 1'b1;
     end else if (read_input) begin
       input_pending <= 1'b0;
@@ -162,10 +226,10 @@ module usrx_counters (
   end
 
   always_ff @(posedge gated_clk) begin
-    if (bip_valid) begin
-      input_onu      <= bip_onu;
-      input_received <= bip_received;
-      input_computed <= bip_computed;
+    if (staged_bip_valid) begin
+      input_onu      <= staged_bip_onu;
+      input_received <= staged_bip_received;
+      input_computed <= staged_bip_computed;
     end
   end
 
@@ -175,29 +239,29 @@ module usrx_counters (
       output_pending    <= 1'b0;
       corrected_sum     <= 12'd0;
       uncorrectable_sum <= 9'd0;
-    end else if (clear) begin
+    end else if (staged_clear) begin
       output_pending    <= 1'b0;
       corrected_sum     <= 12'd0;
       uncorrectable_sum <= 9'd0;
     end else begin
-      if (burst_done) begin
+      if (staged_burst_done) begin
         output_pending <= 1'b1;
       end else if (read_output) begin
         output_pending <= 1'b0;
       end
       if (write_output) begin
-        corrected_sum     <= cw_stats_valid ? 12'(cw_corrected) : 12'd0;
-        uncorrectable_sum <= cw_stats_valid ? 9'(cw_uncorrectable) : 9'd0;
-      end else if (cw_stats_valid) begin
-        corrected_sum     <= corrected_sum + 12'(cw_corrected);
-        uncorrectable_sum <= uncorrectable_sum + 9'(cw_uncorrectable);
+        corrected_sum     <= staged_cw_stats_valid ? 12'(staged_cw_corrected) : 12'd0;
+        uncorrectable_sum <= staged_cw_stats_valid ? 9'(staged_cw_uncorrectable) : 9'd0;
+      end else if (staged_cw_stats_valid) begin
+        corrected_sum     <= corrected_sum + 12'(staged_cw_corrected);
+        uncorrectable_sum <= uncorrectable_sum + 9'(staged_cw_uncorrectable);
       end
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    if (burst_done) begin
-      output_onu <= burst_onu;
+    if (staged_burst_done) begin
+      output_onu <= staged_burst_onu;
     end
   end
 
@@ -205,9 +269,9 @@ module usrx_counters (
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       snap_pending <= 1'b0;
-    end else if (clear) begin
+    end else if (staged_clear) begin
       snap_pending <= 1'b0;
-    end else if (snap_request) begin
+    end else if (staged_snap_request) begin
       snap_pending <= 1'b1;
     end else if (read_snapshot) begin
       snap_pending <= 1'b0;
@@ -215,8 +279,8 @@ module usrx_counters (
   end
 
   always_ff @(posedge gated_clk) begin
-    if (snap_request) begin
-      snap_address <= snap_onu;
+    if (staged_snap_request) begin
+      snap_address <= staged_snap_onu;
     end
   end
 
@@ -281,7 +345,7 @@ module usrx_counters (
       for (int index = 0; index < 8; index++) begin
         event_count[index] <= 16'd0;
       end
-    end else if (clear) begin
+    end else if (staged_clear) begin
       for (int index = 0; index < 8; index++) begin
         event_count[index] <= 16'd0;
       end
@@ -298,7 +362,7 @@ module usrx_counters (
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       snap_done <= 1'b0;
-    end else if (clear) begin
+    end else if (staged_clear) begin
       snap_done <= 1'b0;
     end else begin
       snap_done <= read_stage2 == ACCESS_SNAPSHOT;

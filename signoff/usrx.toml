@@ -99,3 +99,50 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops and chains are added by the flow; the RTL declares the ports and ties scan_out low"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no register is wider than 24 bits, so the top byte of a write is ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["bwmap_start"]
+reason = "descriptors are paired with windows in order and the block has no frame-time reference to compare the start with (design review S1)"
+
+# handshake toggles and status flags
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request_toggle", "u_cdc.acknowledge_toggle", "u_cdc.config_loaded", "u_cdc.core_ready", "u_mbist.mbist_done", "u_mbist.mbist_running"]
+reason = "each passes through a two-stage usrx_sync; the toggles carry the request and acknowledge, the flags are levels"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2"]
+modes = ["func"]
+reason = "asserted asynchronously, released through usrx_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset.stage1", "u_apb_reset.stage2"]
+modes = ["func"]
+reason = "asserted asynchronously, released through usrx_reset_sync"
+
+# data held by the handshake
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.request_data", "u_apb.request_kind"]
+reason = "held in pclk from the request toggle until the acknowledge returns, and taken in clk only after the synchronized toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.response_ok", "u_port0.u_counters.snap_word", "u_port1.u_counters.snap_word", "u_port0.u_counters.snap_events", "u_port1.u_counters.snap_events"]
+reason = "held in clk from the acknowledge toggle until the next request, and taken in pclk only after the synchronized acknowledge changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_port0.u_delay.u_delay_ram0.u_collar.bist_fail", "u_port0.u_delay.u_delay_ram1.u_collar.bist_fail", "u_port1.u_delay.u_delay_ram0.u_collar.bist_fail", "u_port1.u_delay.u_delay_ram1.u_collar.bist_fail", "u_port0.u_gem.u_context_ram0.u_collar.bist_fail", "u_port0.u_gem.u_context_ram1.u_collar.bist_fail", "u_port1.u_gem.u_context_ram0.u_collar.bist_fail", "u_port1.u_gem.u_context_ram1.u_collar.bist_fail", "u_port0.u_counters.u_counter_ram.u_collar.bist_fail", "u_port1.u_counters.u_counter_ram.u_collar.bist_fail"]
+reason = "static while MBIST done is high, and taken in pclk when the synchronized done rises"
