@@ -35,15 +35,15 @@ lies on both grids.
    * - Figure (estimate)
      - Value
    * - standard cells, without ABC buffers
-     - 1,323,920 um2
-   * - scan allowance, 11,603 flip-flops
-     - 168,420 um2
+     - 1,267,794 um2
+   * - scan allowance, 11,719 flip-flops
+     - 170,104 um2
    * - macros and halos inside the core
      - 1,174,641 um2
    * - core
-     - 2527.20 x 1580.04 um
+     - 2494.08 x 1561.14 um
    * - die
-     - 2547.36 x 1602.72 um
+     - 2514.24 x 1583.82 um
    * - utilization as defined above
      - 52.9%
 
@@ -81,8 +81,8 @@ north edge and its strip macros MX. The two strips are at least 20 um apart,
 and their halo blockages meet at the center line.
 
 The west channel is 150 um. The channel west of the counter memories takes the
-rest of the width, about 740 um at the present size, where the plan expected
-about 220 um. The logic came out about 2.4 times larger than planned, which
+rest of the width, about 700 um at the present size, where the plan expected
+about 220 um. The logic came out about 1.8 times larger than planned, which
 widened the die by about 500 um.
 
 Pins
@@ -165,6 +165,8 @@ on the south edge at 1/3 and 2/3. Each VSS tap is 30 um east of its VDD tap.
 The post-grid hook writes the tap centers as ``[power]`` sources for
 sign-off into ``build/flow/floorplan/<variant>/usrx.power.toml``, and
 ``make -C flow sources`` copies that file to ``flow/usrx.power.toml``.
+``make -C flow check`` fails while the committed file and the layout differ,
+which happens whenever the die moves.
 
 The straps are sized for the peak current first. The power is an estimate:
 OpenROAD gives 285 mW at the typical corner with vectorless activity of 0.2

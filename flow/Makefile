@@ -4,6 +4,7 @@ FLOW_HOME ?= /opt/orfs/flow
 WORK_HOME ?= $(REPO_DIR)/build/flow
 NUM_CORES ?= 8
 PYTHON ?= python3
+SHELL := /bin/bash
 export FLOW_HOME
 
 VARIANT ?= base
@@ -24,6 +25,7 @@ endif
 ORFS = mkdir -p $(WORK_HOME) && cd $(WORK_HOME) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(ORFS_VARS)
 
 # flow inputs that ORFS does not track, by the first result they change
+STAGE_INPUTS.1_2_yosys.v = $(FLOW_DIR)/config.mk
 STAGE_INPUTS.2_1_floorplan.odb = $(FLOW_DIR)/config.mk $(wildcard $(FLOW_DIR)/constraints/*.sdc) \
   $(FLOW_DIR)/hooks/post_floorplan.tcl $(FLOW_DIR)/hooks/make_tracks.tcl \
   $(FLOW_DIR)/hooks/fastroute.tcl
@@ -44,6 +46,7 @@ endef
 .PHONY: synth floorplan floorplan-files place cts route final ci ci-checks cells check sources clean
 
 synth:
+	$(call drop_stale,1_2_yosys.v)
 	$(ORFS) synth
 
 floorplan-files: synth
@@ -75,7 +78,8 @@ cells: synth
 	$(PYTHON) $(REPO_DIR)/scripts/cell_report.py $(RESULTS)/1_2_yosys.v
 
 check: place
-	$(PYTHON) $(REPO_DIR)/scripts/check_floorplan.py --odb $(RESULTS)/3_place.odb --config $(FLOW_DIR)/config.mk
+	$(PYTHON) $(REPO_DIR)/scripts/check_floorplan.py --odb $(RESULTS)/3_place.odb --config $(FLOW_DIR)/config.mk \
+	  --sources $(FLOW_DIR)/usrx.power.toml
 
 sources: floorplan
 	cp $(FLOORPLAN_DIR)/usrx.power.toml $(FLOW_DIR)/usrx.power.toml
@@ -91,9 +95,10 @@ ci-checks: floorplan
 	mkdir -p $(CI_DIR)
 	status=0; for mode in func shift flow; do \
 	  USRX_MODE=$$mode USRX_ODB=$(RESULTS)/3_3_place_gp.odb USRX_CONSTRAINTS=$(FLOW_DIR)/constraints \
-	    openroad -no_init -exit -threads $(NUM_CORES) $(FLOW_DIR)/ci_check.tcl > $(CI_DIR)/ci_$$mode.log 2>&1 || status=1; \
-	  grep '^ci:' $(CI_DIR)/ci_$$mode.log; \
+	    openroad -no_init -exit -threads 2 $(FLOW_DIR)/ci_check.tcl > $(CI_DIR)/ci_$$mode.log 2>&1 & \
 	done; \
+	for job in 1 2 3; do wait -n || status=1; done; \
+	for mode in func shift flow; do grep '^ci:' $(CI_DIR)/ci_$$mode.log; done; \
 	$(PYTHON) $(FLOW_DIR)/ci_logs.py $(LOGS) $(CI_DIR) || status=1; \
 	$(PYTHON) $(REPO_DIR)/scripts/check_floorplan.py --odb $(RESULTS)/3_3_place_gp.odb \
 	  --config $(FLOW_DIR)/config.mk --global-placement || status=1; \

@@ -361,6 +361,20 @@ def check_taps(design, report):
     report.line("supply taps on TopMetal2 at 1/6, 1/2, 5/6 (north) and 1/3, 2/3 (south)", ok, "; ".join(details))
 
 
+def check_sources(design, path, report):
+    """The [power] sources that sign-off reads must be the taps of this layout."""
+    with open(path) as handle:
+        text = handle.read()
+    wanted = set()
+    for net, points in re.findall(r"sources\.(\w+)\s*=\s*\[(.*)\]", text):
+        for x, y in re.findall(r'\[\s*"TopMetal2"\s*,\s*([0-9.]+)\s*,\s*([0-9.]+)\s*\]', points):
+            wanted.add((net, round(float(x), 2), round(float(y), 2)))
+    found = {(p["name"], round((p["box"][0] + p["box"][2]) / 2, 2), round((p["box"][1] + p["box"][3]) / 2, 2))
+             for p in design["pins"] if p["type"] in ("POWER", "GROUND")}
+    report.line(f"power sources in {os.path.basename(path)} are the taps", wanted and wanted == found,
+                "" if wanted == found else "refresh them with make -C flow sources")
+
+
 def check_scan(design, report):
     flops = [i for i in design["insts"] if re.match(r"sg13g2_s?df", i["master"])]
     scan = [i for i in flops if i["master"].startswith("sg13g2_sdf")]
@@ -376,13 +390,15 @@ def main():
     source.add_argument("--odb")
     source.add_argument("--def", dest="def_file")
     parser.add_argument("--config", required=True, help="the flow's config.mk")
+    parser.add_argument("--sources", help="the [power] sources file that sign-off reads")
     parser.add_argument("--band", nargs=2, type=float, default=(0.48, 0.65), metavar=("LOW", "HIGH"))
     parser.add_argument("--global-placement", action="store_true",
                         help="cells are not legalized yet: cells in halos are counted, not judged")
     args = parser.parse_args()
 
     report = Report()
-    missing = [path for path in (args.odb or args.def_file, args.config) if not os.path.isfile(path)]
+    missing = [path for path in (args.odb or args.def_file, args.config, args.sources)
+               if path and not os.path.isfile(path)]
     report.line("inputs present", not missing, " ".join(missing))
     if missing:
         return 1
@@ -407,6 +423,8 @@ def main():
     layers = check_pins(design, macros, report)
     report.line("signal pins on Metal1 to Metal5", not layers, " ".join(layers))
     check_taps(design, report)
+    if args.sources:
+        check_sources(design, args.sources, report)
     check_scan(design, report)
 
     print(f"{'FAIL' if report.failed else 'pass'}  floorplan: {report.failed} checks failed")
