@@ -39,3 +39,13 @@ before the tree). Area is standard-cell area after placement.
      - not routed
      - 1.587
      - trial synthesis, first placement
+   * - ``base`` (first pass), ``ABC_AREA = 1``, chains not stitched
+     - before cb6ca3f
+     - GDS, whole sign-off run ``full1``
+     - -1.53
+     - -1.53
+     - -0.28 at slow, -0.17 at fast
+     - 0
+     - 0 (router)
+     - 1.644
+     - first sign-off
