@@ -32,7 +32,7 @@ STAGE_INPUTS.2_1_floorplan.odb = $(FLOW_DIR)/config.mk $(wildcard $(FLOW_DIR)/co
 STAGE_INPUTS.2_2_floorplan_macro.odb = $(FLOORPLAN_DIR)/macros.tcl $(FLOORPLAN_DIR)/halos.tcl
 STAGE_INPUTS.2_3_floorplan_tapcell.odb = $(FLOW_DIR)/hooks/tapcell.tcl
 STAGE_INPUTS.2_4_floorplan_pdn.odb = $(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/hooks/post_pdn.tcl
-STAGE_INPUTS.3_3_place_gp.odb = $(FLOW_DIR)/hooks/post_global_place.tcl
+STAGE_INPUTS.3_3_place_gp.odb = $(FLOW_DIR)/hooks/scan_chains.tcl $(FLOW_DIR)/scan_stitch.tcl
 STAGE_INPUTS.4_1_cts.odb = $(FLOW_DIR)/hooks/post_cts.tcl
 
 define drop_stale
@@ -43,7 +43,7 @@ define drop_stale
 	done
 endef
 
-.PHONY: synth floorplan floorplan-files place cts route final ci ci-checks cells check sources clean
+.PHONY: synth floorplan floorplan-files place cts grt route final ci ci-checks cells check sources clean
 
 synth:
 	$(call drop_stale,1_2_yosys.v)
@@ -67,6 +67,10 @@ place: floorplan
 cts: place
 	$(call drop_stale,4_1_cts.odb)
 	$(ORFS) cts
+
+# global routing alone, to judge a run before detailed routing
+grt: cts
+	$(ORFS) $(RESULTS)/5_1_grt.odb
 
 route: cts
 	$(ORFS) route

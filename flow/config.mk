@@ -60,13 +60,22 @@ export FASTROUTE_TCL = $(FLOW_DIR)/hooks/fastroute.tcl
 export PLACE_DENSITY = 0.60
 # Flops become scan flops in the floorplan hook. Chains are stitched by location
 # after global placement, in the hook below, once their order is settled.
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/hooks/post_global_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/hooks/scan_chains.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/hooks/connect_supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/hooks/connect_supplies.tcl
+# Long nets over the macros and the antenna diodes added after repair came out up to
+# 43% above the flow's estimate of capacitance, so repair aims that far below the limits.
+export SLEW_MARGIN = 35
+export CAP_MARGIN = 35
 
 # clock tree
+# The cluster size is held to the fanout limit of 8. A buffer every 200 um takes
+# 0.5 ns off the insertion delay against 100 um.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 200
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+                  -distance_between_buffers $(CTS_BUF_DISTANCE) -delay_buffer_derate 0
+export USRX_MACRO_CLOCK_ADVANCE = 0.7
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/hooks/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.03
