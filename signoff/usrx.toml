@@ -146,3 +146,7 @@ reason = "held in clk from the acknowledge toggle until the next request, and ta
 scheme = "qualified"
 from = ["u_port0.u_delay.u_delay_ram0.u_collar.bist_fail", "u_port0.u_delay.u_delay_ram1.u_collar.bist_fail", "u_port1.u_delay.u_delay_ram0.u_collar.bist_fail", "u_port1.u_delay.u_delay_ram1.u_collar.bist_fail", "u_port0.u_gem.u_context_ram0.u_collar.bist_fail", "u_port0.u_gem.u_context_ram1.u_collar.bist_fail", "u_port1.u_gem.u_context_ram0.u_collar.bist_fail", "u_port1.u_gem.u_context_ram1.u_collar.bist_fail", "u_port0.u_counters.u_counter_ram.u_collar.bist_fail", "u_port1.u_counters.u_counter_ram.u_collar.bist_fail"]
 reason = "static while MBIST done is high, and taken in pclk when the synchronized done rises"
+
+# the block has over 10,000 cells, so the extra rules are left to the release run
+[decks]
+extra_rules = false
