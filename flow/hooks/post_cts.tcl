@@ -3,38 +3,31 @@ set ::clock_tree_built 1
 source $::env(USRX_FLOW_SDC)
 estimate_parasitics -placement
 
-# mean register clock arrival
-set total 0.0
-set count 0
-foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
-  if {![string match sg13g2_* [get_property [get_cells -of_objects $pin] ref_name]]} {
-    continue
+# mean register clock arrivals
+foreach clock {clk pclk} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    if {![string match sg13g2_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival]} {
+      set total [expr {$total + $arrival}]
+      incr count
+    }
   }
-  set arrival [get_property $pin arrival_max_rise]
-  if {[string is double -strict $arrival]} {
-    set total [expr {$total + $arrival}]
-    incr count
-  }
+  dict set register_arrival $clock [expr {$total / $count}]
 }
-set register_arrival [expr {$total / $count}]
-set macro_target [expr {$register_arrival - $::env(USRX_MACRO_CLOCK_ADVANCE)}]
+set macro_target [expr {[dict get $register_arrival clk] - $::env(USRX_MACRO_CLOCK_ADVANCE)}]
 utl::info FLW 930 [format "mean register clock arrival %.3f ns, macro clock target %.3f ns" \
-  $register_arrival $macro_target]
+  [dict get $register_arrival clk] $macro_target]
 
-# macro clocks ahead of their registers
-# Macro inputs need about 1 ns of hold at the slow corner. Each macro clock pin is
-# moved to the tree net near it whose arrival is closest to the target, which the
-# tree builder cannot aim for, and buffers left without loads are removed.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set macro_clock_pins {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend macro_clock_pins [$inst findITerm A_CLK]
-  }
-}
-
-foreach clock_pin $macro_clock_pins {
+# A clock pin moves to the net of its own tree near it whose arrival is closest to
+# the target, among nets with room under the fanout limit. Buffers left without
+# loads are removed.
+proc usrx_move_clock_pin {clock_pin targets max_distance} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set old_net [$clock_pin getNet]
   lassign [$clock_pin getAvgXY] found pin_x pin_y
 
@@ -43,6 +36,10 @@ foreach clock_pin $macro_clock_pins {
   while {[set driver [$root getFirstOutput]] ne "NULL"
          && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
     set root [[[$driver getInst] findITerm A] getNet]
+  }
+  set target [dict get $targets clk]
+  if {[dict exists $targets [$root getName]]} {
+    set target [dict get $targets [$root getName]]
   }
   set nets [list $root]
   set best ""
@@ -69,29 +66,25 @@ foreach clock_pin $macro_clock_pins {
     set driver_inst [$driver getInst]
     lassign [$driver_inst getLocation] x y
     set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-    if {$distance > 400} {
+    if {$distance > $max_distance} {
       continue
     }
     set arrival [get_property [get_pins [$driver_inst getName]/X] arrival_max_rise]
-    set cost [expr {abs($arrival - $macro_target) + $distance / 2000.0}]
+    set cost [expr {abs($arrival - $target) + $distance / 2000.0}]
     if {$best eq "" || $cost < [lindex $best 0]} {
       set best [list $cost $net $arrival $distance]
     }
   }
   if {$best eq ""} {
-    utl::warn FLW 931 "no tree net near [[$clock_pin getInst] getName]"
-    continue
+    return ""
   }
   lassign $best cost new_net arrival distance
   if {$new_net eq $old_net} {
-    continue
+    return ""
   }
   $clock_pin disconnect
   $clock_pin connect $new_net
-  utl::info FLW 932 [format "%s/A_CLK to %s, %.3f ns at its driver, %.0f um away" \
-    [[$clock_pin getInst] getName] [$new_net getName] $arrival $distance]
 
-  # buffers without loads
   set net $old_net
   while {[llength [$net getITerms]] == 1 && [set driver [$net getFirstOutput]] ne "NULL"} {
     set driver_inst [$driver getInst]
@@ -100,12 +93,62 @@ foreach clock_pin $macro_clock_pins {
     odb::dbNet_destroy $net
     set net $input_net
   }
+  return [format "%s/%s to %s, %.3f ns at its driver, %.0f um away" [[$clock_pin getInst] getName] \
+    [[$clock_pin getMTerm] getName] [$new_net getName] $arrival $distance]
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# clock pins far from their drivers
+# The tree builder hangs a few registers on upper tree nets with some hundred um of
+# wire, which gave 0.42 ns of clock slew at sign-off. They move to leaf nets nearby
+# that reach them near the mean arrival of their clock.
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_*df* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [set net [$clock_pin getNet]] eq "NULL"
+      || [set driver [$net getFirstOutput]] eq "NULL"} {
+    continue
+  }
+  lassign [$clock_pin getAvgXY] found pin_x pin_y
+  lassign [[$driver getInst] getLocation] x y
+  if {abs($x - $pin_x) + abs($y - $pin_y) > 150 * $dbu} {
+    set moved [usrx_move_clock_pin $clock_pin $register_arrival 200]
+    if {$moved ne ""} {
+      utl::info FLW 931 $moved
+    }
+  }
+}
+
+# macro clocks ahead of their registers
+# Macro inputs need about 1 ns of hold at the slow corner, and the tree builder
+# cannot aim a sink ahead of the rest.
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_clock_pins [$inst findITerm A_CLK]
+  }
+}
+foreach clock_pin $macro_clock_pins {
+  set moved [usrx_move_clock_pin $clock_pin [list clk $macro_target] 400]
+  if {$moved ne ""} {
+    utl::info FLW 932 $moved
+  }
 }
 estimate_parasitics -placement
 
 foreach clock_pin $macro_clock_pins {
   set name [[$clock_pin getInst] getName]/A_CLK
   utl::info FLW 933 [format "%s at %.3f ns" $name [get_property [get_pins $name] arrival_max_rise]]
+}
+foreach pin [all_registers -clock_pins] {
+  set slew [get_property $pin slew_max_rise]
+  if {$slew > 0.2} {
+    utl::info FLW 934 [format "%s has a clock slew of %.3f ns" [get_full_name $pin] $slew]
+  }
 }
 
 repair_timing_helper
