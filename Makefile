@@ -4,7 +4,7 @@ CONFIG := signoff/usrx.toml
 FLOW := $(MAKE) -C flow
 PLACED_ODB := build/flow/results/ihp-sg13g2/usrx/ci/3_3_place_gp.odb
 
-.PHONY: four-state cases bench mutants coverage synth floorplan place cts route final early ci signoff clean
+.PHONY: current-density port-registers scan-shift four-state cases bench mutants coverage synth floorplan place cts route final early ci signoff clean
 
 # bench cases from the reference model
 cases:
@@ -22,6 +22,20 @@ coverage:
 # four-state reset check in Icarus
 four-state:
 	$(PYTHON) scripts/four_state_check.py
+
+OPENROAD ?= openroad
+
+# supply current density from the sign-off IR currents
+current-density:
+	$(OPENROAD) -python -no_init -no_splash -exit scripts/current_density.py --ir build/signoff/usrx/ir
+
+# clock arrival at the port registers, and utilization, on the routed layout
+port-registers:
+	$(PYTHON) scripts/port_registers.py
+
+# shift through every scan chain of the stitched netlist
+scan-shift:
+	$(PYTHON) scripts/scan_shift_check.py
 
 # implementation stages
 synth floorplan place cts route final:

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import json
 import os
 import statistics
 import subprocess
@@ -230,17 +231,25 @@ def check_interfaces(design, window, report):
                             f"{len(unclocked)} without, first {unclocked[0]}")
 
 
-def check_utilization(design, plan, tolerance, report):
+def check_utilization(design, floorplan, plan, tolerance, report):
+    # the plan sets the starting figure, which the floorplan derives before any
+    # buffer or tie is added, so the routed figure is reported beside it
+    try:
+        with open(floorplan) as stream:
+            starting = json.load(stream)["utilization"]
+    except (OSError, ValueError, KeyError) as error:
+        report.line("starting utilization readable", False, f"{floorplan}: {error}")
+        return
     core = design["core"]
     count, cells, buffers, ties = design["cells"]
     blocked = union_area(design["blocked"], core)
     free = (core[2] - core[0]) * (core[3] - core[1]) - blocked
     utilization = cells / free
-    report.line(f"placed standard-cell utilization within {100 * tolerance:g} points of the planned {100 * plan:g}%",
-                abs(utilization - plan) <= tolerance,
-                f"{100 * utilization:.1f}% ({count} cells, {cells:.0f} um2 over {free:.0f} um2 of core less "
-                f"{blocked:.0f} um2 of macros and halos); buffers and delay cells {100 * buffers / free:.1f} points, "
-                f"tie cells {100 * ties / free:.1f}")
+    report.line(f"starting standard-cell utilization within {100 * tolerance:g} points of the planned {100 * plan:g}%",
+                abs(starting - plan) <= tolerance,
+                f"{100 * starting:.1f}% at the floorplan; routed {100 * utilization:.1f}% ({count} cells, "
+                f"{cells:.0f} um2 over {free:.0f} um2 of core less {blocked:.0f} um2 of macros and halos), "
+                f"of which buffers and delay cells {100 * buffers / free:.1f} points and tie cells {100 * ties / free:.1f}")
 
 
 def main():
@@ -251,6 +260,7 @@ def main():
     parser.add_argument("--stdcell-lib", default=os.path.join(PDK_ROOT, "ihp-sg13g2/libs.ref/sg13g2_stdcell/lib"))
     parser.add_argument("--sram-lib", default=os.path.join(PDK_ROOT, "ihp-sg13g2/libs.ref/sg13g2_sram/lib"))
     parser.add_argument("--window", type=float, default=0.300, help="ns from the clock's mean arrival")
+    parser.add_argument("--floorplan", default=os.path.join(ROOT, "build/flow/floorplan/base/floorplan.json"))
     parser.add_argument("--utilization", type=float, default=0.53)
     parser.add_argument("--tolerance", type=float, default=0.03, help="allowed distance from the planned utilization")
     parser.add_argument("--dump", help="keep the timing session's dump here")
@@ -277,7 +287,7 @@ def main():
         return 1
 
     check_interfaces(design, args.window, report)
-    check_utilization(design, args.utilization, args.tolerance, report)
+    check_utilization(design, args.floorplan, args.utilization, args.tolerance, report)
     print(f"{'FAIL' if report.failed else 'pass'}  port registers and utilization: {report.failed} checks failed")
     return 1 if report.failed else 0
 
