@@ -69,7 +69,7 @@ proc usrx_move_clock_pin {clock_pin targets max_distance} {
     if {$distance > $max_distance} {
       continue
     }
-    set arrival [get_property [get_pins [$driver_inst getName]/X] arrival_max_rise]
+    set arrival [get_property [get_pins [$driver_inst getName]/[[$driver getMTerm] getName]] arrival_max_rise]
     set cost [expr {abs($arrival - $target) + $distance / 2000.0}]
     if {$best eq "" || $cost < [lindex $best 0]} {
       set best [list $cost $net $arrival $distance]
