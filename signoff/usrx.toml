@@ -55,6 +55,21 @@ name = "scan_en"
 driver = "sg13g2_buf_4"
 load_ff = 10
 
+# scan ports in func, at half a clk period as in the flow
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 4.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
 # functional ports keep their functional budgets in shift
 [[timing.port]]
 name = "phy*"

@@ -56,18 +56,24 @@ set_input_delay {*}$pclk_outside -min 0.0 [get_ports -filter "direction == input
 set_output_delay {*}$pclk_outside -max 9.0 [get_ports -filter "direction == output" apb_*]
 set_output_delay {*}$pclk_outside -min 0.0 [get_ports -filter "direction == output" apb_*]
 
-# test pins
+# scan ports
+# Chain 0 holds the pclk flip-flops and chains 1 to 15 the clk ones. The ports are
+# timed at half a clk period in every functional setting, as in the flow, so that
+# each chain link keeps its check without an exception.
+set_input_delay {*}$pclk_outside -max 4.0 [get_ports {scan_in[0]}]
+set_input_delay {*}$pclk_outside -min 0.0 [get_ports {scan_in[0]}]
+set_output_delay {*}$pclk_outside -max 4.0 [get_ports {scan_out[0]}]
+set_output_delay {*}$pclk_outside -min 0.0 [get_ports {scan_out[0]}]
+foreach chain {1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} {
+  set_input_delay {*}$clk_outside -max 4.0 [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$clk_outside -min 0.0 [get_ports "scan_in\[$chain\]"]
+  set_output_delay {*}$clk_outside -max 4.0 [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$clk_outside -min 0.0 [get_ports "scan_out\[$chain\]"]
+}
+
+# test_mode and scan_en are static in every mode, so the flow gives their trees the whole period
 if {[info exists ::usrx_test_pins_free]} {
-  # The flow times the scan paths with half a clk period at the scan ports. test_mode and
-  # scan_en are static in every mode, so their trees get the whole period.
   set_input_delay {*}$clk_outside 0.0 [get_ports {test_mode scan_en}]
-  set_input_delay {*}$clk_outside -max 4.0 [get_ports scan_in*]
-  set_input_delay {*}$clk_outside -min 0.0 [get_ports scan_in*]
-  set_output_delay {*}$clk_outside -max 4.0 [get_ports scan_out*]
-  set_output_delay {*}$clk_outside -min 0.0 [get_ports scan_out*]
-} else {
-  # scan_out shows the last flop of a chain, which is observed in shift only
-  set_false_path -to [get_ports scan_out*]
 }
 
 # The request, acknowledge and ready synchronizers carry every pclk/clk crossing.

@@ -28,11 +28,19 @@ source /opt/signoff/sdc.tcl
 set clk_outside [at_mean_arrival clk]
 set pclk_outside [at_mean_arrival pclk]
 
-# scan chains, all timed against clk until the chains are stitched
-set_input_delay {*}$clk_outside -max 10.0 [get_ports -filter "direction == input" scan_*]
-set_input_delay {*}$clk_outside -min 0.0 [get_ports -filter "direction == input" scan_*]
-set_output_delay {*}$clk_outside -max 10.0 [get_ports scan_out*]
-set_output_delay {*}$clk_outside -min 0.0 [get_ports scan_out*]
+# scan chains: chain 0 on pclk, chains 1 to 15 on clk
+set_input_delay {*}$clk_outside -max 10.0 [get_ports scan_en]
+set_input_delay {*}$clk_outside -min 0.0 [get_ports scan_en]
+set_input_delay {*}$pclk_outside -max 10.0 [get_ports {scan_in[0]}]
+set_input_delay {*}$pclk_outside -min 0.0 [get_ports {scan_in[0]}]
+set_output_delay {*}$pclk_outside -max 10.0 [get_ports {scan_out[0]}]
+set_output_delay {*}$pclk_outside -min 0.0 [get_ports {scan_out[0]}]
+foreach chain {1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} {
+  set_input_delay {*}$clk_outside -max 10.0 [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$clk_outside -min 0.0 [get_ports "scan_in\[$chain\]"]
+  set_output_delay {*}$clk_outside -max 10.0 [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$clk_outside -min 0.0 [get_ports "scan_out\[$chain\]"]
+}
 
 # functional ports keep their functional budgets
 set_input_delay {*}$clk_outside -max 3.4 [get_ports phy*]
