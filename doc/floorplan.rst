@@ -225,11 +225,16 @@ Scan
 
 ``scan_replace`` swaps every flip-flop for its scan twin in the floorplan
 hook, before the grid, because it crashes on IHP once the grid exists. The
-same hook joins every scan enable to ``scan_en``. The scan data inputs stay
-open until the chains are stitched by location after global placement, in
-``flow/hooks/post_global_place.tcl``. ``usrx_shift.sdc`` times all sixteen scan ports
-against ``clk``, so a chain in the ``pclk`` domain needs its ports timed
-against ``pclk`` once the chains are known.
+same hook joins every scan enable to ``scan_en``. After global placement,
+``flow/hooks/scan_chains.tcl`` stitches 16 chains by location with
+``flow/scan_stitch.tcl``. Chain 0 holds the 340 ``pclk`` flip-flops, and the
+``clk`` flip-flops are cut by x into 15 strips of equal count (755 or 756
+each), each ordered along a serpentine. The first stage of every synchronizer
+is placed right ahead of its second stage, so no chain ends on one. The chain
+lengths and order are written to ``scan_chains.txt`` in the results folder.
+Scan ports of chain 0 are timed against ``pclk`` and the others against
+``clk``, at half a ``clk`` period in ``func`` and at the scan budget of 10 ns
+in ``shift``.
 
 Flow
 ----
