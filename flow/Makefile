@@ -43,7 +43,7 @@ define drop_stale
 	done
 endef
 
-.PHONY: synth floorplan floorplan-files place cts grt route final ci ci-checks cells check sources clean
+.PHONY: synth floorplan floorplan-files place cts grt route final eco ci ci-checks cells check sources clean
 
 synth:
 	$(call drop_stale,1_2_yosys.v)
@@ -77,6 +77,24 @@ route: cts
 
 final: route
 	$(ORFS) finish
+
+# Repair on the routed layout of VARIANT, with the parasitics of each corner, written
+# to a variant of its own and finished there as usual.
+ECO_VARIANT ?= $(VARIANT)_eco
+ECO_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/usrx/$(ECO_VARIANT)
+ECO_SPEF_SLOW ?= $(RESULTS)/6_final.spef
+ECO_SPEF_FAST ?= $(RESULTS)/6_final.spef
+ECO_ORFS = mkdir -p $(WORK_HOME) && cd $(WORK_HOME) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  $(filter-out FLOW_VARIANT=%,$(ORFS_VARS)) FLOW_VARIANT=$(ECO_VARIANT)
+
+eco:
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/1_2_yosys.v $(ECO_RESULTS)/
+	rm -f $(ECO_RESULTS)/6_*
+	$(ECO_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco USRX_ECO_SOURCE=$(RESULTS) \
+	  USRX_ECO_SPEF_slow=$(abspath $(ECO_SPEF_SLOW)) USRX_ECO_SPEF_fast=$(abspath $(ECO_SPEF_FAST))
+	test -e $(ECO_RESULTS)/6_1_fill.odb
+	$(ECO_ORFS) do-6_report do-gds
 
 cells: synth
 	$(PYTHON) $(REPO_DIR)/scripts/cell_report.py $(RESULTS)/1_2_yosys.v
