@@ -68,7 +68,9 @@ Plan review
      - serious
      - Hold signed off at slow and fast; macro clock pins run about 0.7 ns
        ahead of their registers.
-     - hold report at slow on the macro pins after the clock tree (open)
+     - hold report on the macro pins after the clock tree (met at slow and
+       fast in the flow); after extraction 5 pins miss by up to 56 ps at slow
+       and 20 by up to 81 ps at fast (run ``full2``, open)
    * - R8
      - The solver estimate was below the cost of its 50 multipliers.
      - minor
@@ -89,7 +91,7 @@ Plan review
        chain.
      - minor
      - 16 chains of at most 650.
-     - scan shift simulation (open)
+     - scan shift simulation through all 16 chains (``make scan-shift``)
    * - R12
      - The ceiling of 62,000 cells lets a netlist of 93,000 pass the size
        check.

@@ -3,8 +3,7 @@ First placement at 117.5 MHz
 
 Run ``abc0`` took the RTL of commit 33bd3f8 through synthesis (default ABC
 script), the floorplan of the specification, the power grid, scan replacement
-and detailed placement, with both corners loaded. It is the run of the
-layout picture in the README.
+and detailed placement, with both corners loaded.
 
 .. list-table::
    :header-rows: 1

@@ -49,3 +49,13 @@ before the tree). Area is standard-cell area after placement.
      - 0 (router)
      - 1.644
      - first sign-off
+   * - ``base``, committed configuration, chains stitched
+     - cb6ca3f
+     - GDS, whole sign-off run ``full2``
+     - +0.239
+     - 0
+     - -0.056 at slow, -0.081 at fast
+     - 0
+     - 0 (router)
+     - 1.738
+     - second sign-off
