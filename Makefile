@@ -44,15 +44,26 @@ synth floorplan place cts route final:
 early:
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_ODB) --out build/signoff/early
 
-
 ci:
 	$(SIGNOFF) lock
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/ci
 	$(FLOW) ci
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_ODB) --out build/signoff/early
 
+# the whole sign-off, then the project's own checks; each runs, and any failure fails the target
+# The ECO stage repairs the routed layout on sign-off's own parasitics, which are
+# about 12% heavier than the flow's at the slow corner.
 signoff: final
-	$(SIGNOFF) run $(CONFIG) --out build/signoff/usrx
+	$(SIGNOFF) run $(CONFIG) -D variant=base --only parasitics --out build/signoff/extraction
+	$(FLOW) eco ECO_SPEF_SLOW=$(CURDIR)/build/signoff/extraction/parasitics/slow_1p08V_125C.spef \
+	  ECO_SPEF_FAST=$(CURDIR)/build/signoff/extraction/parasitics/fast_1p32V_m40C.spef
+	status=0; \
+	$(SIGNOFF) run $(CONFIG) --out build/signoff/usrx || status=1; \
+	$(MAKE) --no-print-directory four-state || status=1; \
+	$(MAKE) --no-print-directory scan-shift || status=1; \
+	$(MAKE) --no-print-directory current-density || status=1; \
+	$(MAKE) --no-print-directory port-registers || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/flow build/signoff

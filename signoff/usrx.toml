@@ -2,10 +2,14 @@ include = ["signoff/usrx.limits.toml", "flow/usrx.power.toml"]
 design = "design.json"
 patience = 4
 
+# the routed layout after the ECO stage; the stage reads the extraction of "base"
+[vars]
+variant = "base_eco"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/usrx/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/usrx/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/usrx/base/6_final.gds"
+synth = "build/flow/results/ihp-sg13g2/usrx/$variant/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/usrx/$variant/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/usrx/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

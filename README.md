@@ -29,9 +29,9 @@ table names another run.
 | Setup, every mode and corner | slack at least 0 | met (worst +0.239 ns) | `full2` |
 | Hold, slow and fast | slack at least 0 | -0.056 ns at slow (5 endpoints), -0.081 ns at fast (20), all at SRAM inputs | `full2`, open |
 | Starting utilization | 53% | 52.9% (59.8% routed) | `base` |
-| Static IR drop, 1.25 times peak power | 2% per rail (1.6% at the workload) | see `signoff/pending` and `runs/` | `full2` |
-| Supply current density, 1.25 times peak | under 70% of the DC limit | worst 65% of that target (Metal1 rail), first layout | `scripts/current_density.py` on `full1` |
-| Routing | 0 DRC markers, no overflow | 0 router violations, 0 antenna, no overflow | `base` |
+| Static IR drop, 1.25 times peak power | 2% per rail (1.6% at the workload) | 0.47% on VDD, 0.49% on VSS at the workload's 136 mW | `full2` |
+| Supply current density, 1.25 times peak | under 70% of the DC limit | worst 79% of that target (a Metal1 rail of VSS); grid straps and vias under 15% | `make current-density` on `full2` |
+| Routing, DRC, LVS | clean, no overflow | no overflow, 0 router violations, 0 antenna; DRC (main rules) and LVS pass | `base`, `full2` |
 | Line and branch coverage | 90% | passed | `full2` |
 | Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | `full2` |
 | Cells, synthesized | planned 39,600, corrected to 72,000; ceiling 93,000 logic cells | 71,661 logic cells | `base` |
@@ -48,8 +48,11 @@ location, and an ECO stage; setup in every mode and corner.
 
 Open, each listed in `signoff/pending` with its figure: SRAM input hold at
 slow and fast on a few pins, slew and capacitance on a few long nets, clock
-slew on two pins of the MBIST branch, and the checks that the run had not
-finished when this was written. Review cases S1 and S2 in
+slew on two pins of the MBIST branch, 32 registers of the two Chien units
+that the comparison of the final netlist with the RTL finds different while
+the bench passes on both netlists, and one GEM port register 349 ps ahead of
+the mean clock arrival. The kit's extra DRC rules and the density rules were
+not run. Review cases S1 and S2 in
 `doc/design_review.rst` are open. RTL freeze is not declared, because the
 crossing at the counter unit's snapshot register calls for one more RTL
 change.
