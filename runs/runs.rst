@@ -59,3 +59,13 @@ before the tree). Area is standard-cell area after placement.
      - 0 (router)
      - 1.738
      - second sign-off
+   * - ``base_eco``, ECO stage on ``base``
+     - cb6ca3f
+     - GDS, whole sign-off run ``full4``
+     - +0.235
+     - 0
+     - +0.037 at slow, -0.031 at fast
+     - 0
+     - 0 (router)
+     - 1.740
+     - ECO stage

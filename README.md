@@ -9,7 +9,7 @@ SG13G2 at 117.5 MHz with ten SRAM macros and a peak-load power grid.
 
 ![routed layout](runs/usrx_routed.png)
 
-The routed layout of run `base` (see below): context memories on the north
+The routed layout of run `base`: context memories on the north
 and south edges, delay-line and counter memories along the center line,
 standard cells shaded by density, the red edge of each macro facing its
 logic, and the supply taps on the north and south edges.
@@ -18,16 +18,17 @@ logic, and the supply taps on the north and south edges.
 
 The design is not signed off. The figures come from run `base` of the RTL
 of commit cb6ca3f and the flow of commit b8e8eb1, judged by the whole
-sign-off run `full2` (`runs/2026-12-20-second-signoff.rst`), unless the
-table names another run.
+sign-off run `full2` (`runs/2026-12-20-second-signoff.rst`), and from the
+same layout after the ECO stage, judged by `full4`
+(`runs/2026-12-20-eco.rst`), as the table says.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Latency, fixed for every byte | at most 240 cycles | 237 in all 12 bench runs | bench, `full2` |
 | Line rate per port in bursts | at least 1,244 Mb/s | 1,246.2 Mb/s | bench run `workload` |
-| Setup, slow, `func` | slack at least 0 | +0.239 ns | `full2` |
-| Setup, every mode and corner | slack at least 0 | met (worst +0.239 ns) | `full2` |
-| Hold, slow and fast | slack at least 0 | -0.056 ns at slow (5 endpoints), -0.081 ns at fast (20), all at SRAM inputs | `full2`, open |
+| Setup, slow, `func` | slack at least 0 | +0.235 ns | `full4` |
+| Setup, every mode and corner | slack at least 0 | met (worst +0.235 ns) | `full4` |
+| Hold, slow and fast | slack at least 0 | +0.037 ns at slow; -0.031 ns at fast on 2 SRAM BIST inputs | `full4`, open |
 | Starting utilization | 53% | 52.9% (59.8% routed) | `base` |
 | Static IR drop, 1.25 times peak power | 2% per rail (1.6% at the workload) | 0.47% on VDD, 0.49% on VSS at the workload's 136 mW | `full2` |
 | Supply current density, 1.25 times peak | under 70% of the DC limit | worst 79% of that target (a Metal1 rail of VSS); grid straps and vias under 15% | `make current-density` on `full2` |
@@ -46,9 +47,8 @@ coverage and mutants; constraints for `func` and `shift`; the flow to GDS with
 the floorplan and power grid of the specification, scan chains stitched by
 location, and an ECO stage; setup in every mode and corner.
 
-Open, each listed in `signoff/pending` with its figure: SRAM input hold at
-slow and fast on a few pins, slew and capacitance on a few long nets, clock
-slew on two pins of the MBIST branch, 32 registers of the two Chien units
+Open, each listed in `signoff/pending` with its figure: hold at the fast
+corner on two SRAM BIST inputs, clock slew on two pins of the MBIST branch, 32 registers of the two Chien units
 that the comparison of the final netlist with the RTL finds different while
 the bench passes on both netlists, and one GEM port register 349 ps ahead of
 the mean clock arrival. The kit's extra DRC rules and the density rules were
