@@ -96,6 +96,7 @@ module usrx (
   // descriptors to the ports
   logic [1:0]   push_valid;
   logic [1:0]   push_ready;
+  logic [1:0]   push_expired;
   logic [7:0]   push_onu;
   logic [11:0]  push_alloc;
   logic [15:0]  push_length;
@@ -182,7 +183,8 @@ module usrx (
     .push_onu       (push_onu),
     .push_alloc     (push_alloc),
     .push_length    (push_length),
-    .push_flags     (push_flags)
+    .push_flags     (push_flags),
+    .push_expired   (push_expired)
   );
 
   usrx_mbist u_mbist (
@@ -219,6 +221,7 @@ module usrx (
     .cfg_max_frame (cfg_max_frame),
     .push_valid    (push_valid[0]),
     .push_ready    (push_ready[0]),
+    .push_expired  (push_expired[0]),
     .push_onu      (push_onu),
     .push_alloc    (push_alloc),
     .push_length   (push_length),
@@ -263,6 +266,7 @@ module usrx (
     .cfg_max_frame (cfg_max_frame),
     .push_valid    (push_valid[1]),
     .push_ready    (push_ready[1]),
+    .push_expired  (push_expired[1]),
     .push_onu      (push_onu),
     .push_alloc    (push_alloc),
     .push_length   (push_length),

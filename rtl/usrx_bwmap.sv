@@ -14,20 +14,33 @@ module usrx_bwmap (
   output logic [7:0]  push_onu,
   output logic [11:0] push_alloc,
   output logic [15:0] push_length,
-  output logic [4:0]  push_flags
+  output logic [4:0]  push_flags,
+  output logic [1:0]  push_expired
 );
 
-  logic       accept;
-  logic [1:0] buffer_next;
+  // A descriptor that its port's queue has not taken within one upstream frame
+  // (125 us, 14,688 cycles) is dropped, so that a port whose PHY is down holds
+  // the other port's descriptors for one frame at most.
+  localparam logic [13:0] WAIT_LIMIT = 14'd14687;
+
+  logic        accept;
+  logic        stalled;
+  logic        expire;
+  logic [13:0] wait_count;
+  logic [1:0]  buffer_next;
 
   // one buffer, steered by port
-  assign accept = bwmap_valid & bwmap_ready;
+  assign accept  = bwmap_valid & bwmap_ready;
+  assign stalled = |(push_valid & ~push_ready);
+  assign expire  = stalled & (wait_count == WAIT_LIMIT);
 
   always_comb begin
     if (!core_ready) begin
       buffer_next = 2'b00;
     end else if (accept) begin
       buffer_next = {bwmap_port, ~bwmap_port};
+    end else if (expire) begin
+      buffer_next = 2'b00;
     end else begin
       buffer_next = push_valid & ~push_ready;
     end
@@ -35,11 +48,15 @@ module usrx_bwmap (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      push_valid  <= 2'b00;
-      bwmap_ready <= 1'b0;
+      push_valid   <= 2'b00;
+      bwmap_ready  <= 1'b0;
+      wait_count   <= 14'd0;
+      push_expired <= 2'b00;
     end else begin
-      push_valid  <= buffer_next;
-      bwmap_ready <= core_ready & (buffer_next == 2'b00);
+      push_valid   <= buffer_next;
+      bwmap_ready  <= core_ready & (buffer_next == 2'b00);
+      wait_count   <= (stalled & ~expire & core_ready) ? wait_count + 14'd1 : 14'd0;
+      push_expired <= (expire & core_ready) ? push_valid : 2'b00;
     end
   end
 

@@ -146,7 +146,13 @@ module usrx_counters (
     staged_cw_corrected     <= cw_corrected;
     staged_cw_uncorrectable <= cw_uncorrectable;
     staged_burst_onu        <= burst_onu;
-    staged_snap_onu         <= snap_onu;
+  end
+
+  // The ONU number is held by the APB handshake and taken with the synchronized request.
+  always_ff @(posedge clk) begin
+    if (snap_request) begin
+      staged_snap_onu <= snap_onu;
+    end
   end
 
   // clock gate

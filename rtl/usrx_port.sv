@@ -16,6 +16,7 @@ module usrx_port (
 
   input  logic         push_valid,
   output logic         push_ready,
+  input  logic         push_expired,
   input  logic [7:0]   push_onu,
   input  logic [11:0]  push_alloc,
   input  logic [15:0]  push_length,
@@ -124,6 +125,8 @@ module usrx_port (
   logic [7:0]   burst_onu;
   logic         event_no_descriptor;
   logic         event_no_burst;
+  logic         expired_pending;
+  logic         event_lost_descriptor;
   logic         event_hec;
   logic         event_port_range;
   logic         event_ploam_crc;
@@ -133,6 +136,20 @@ module usrx_port (
   logic         counter_sweep_done;
 
   assign sweep_done = gem_sweep_done & counter_sweep_done;
+
+  // A descriptor dropped at intake is counted as a descriptor without a burst.
+  // In the rare cycle where the aligner counts one too, the drop waits a cycle.
+  assign event_lost_descriptor = event_no_burst | push_expired | expired_pending;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      expired_pending <= 1'b0;
+    end else if (clear) begin
+      expired_pending <= 1'b0;
+    end else begin
+      expired_pending <= event_no_burst & (push_expired | expired_pending);
+    end
+  end
 
   usrx_desc_queue u_desc_queue (
     .clk            (clk),
@@ -359,7 +376,7 @@ module usrx_port (
     .burst_done          (burst_done),
     .burst_onu           (burst_onu),
     .event_no_descriptor (event_no_descriptor),
-    .event_no_burst      (event_no_burst),
+    .event_no_burst      (event_lost_descriptor),
     .event_hec           (event_hec),
     .event_port_range    (event_port_range),
     .event_ploam_crc     (event_ploam_crc),

@@ -150,15 +150,6 @@ to = ["u_apb_reset.stage1", "u_apb_reset.stage2"]
 modes = ["func"]
 reason = "asserted asynchronously, released through usrx_reset_sync"
 
-# The counter unit registers the snapshot's ONU every cycle, and uses it only in the
-# cycle after the request, which the synchronized toggle makes at least two cycles
-# after the ONU settled in pclk, so a sample taken while it changes is never used.
-[[crossing]]
-scheme = "other"
-from = ["u_apb.request_data"]
-to = ["u_port0.u_counters.staged_snap_onu", "u_port1.u_counters.staged_snap_onu"]
-reason = "held by the handshake and used only one cycle after the synchronized request; the register takes it without an enable"
-
 # data held by the handshake
 [[crossing]]
 scheme = "qualified"
