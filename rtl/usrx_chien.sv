@@ -61,7 +61,7 @@ module usrx_chien
   logic [1:0]    stage_in_cw [1:SEARCH_STAGE];
   logic [1:0]    stage_first [1:SEARCH_STAGE + 1];
 
-  logic [7:0]    term [16];
+  logic [15:0][7:0] term;
   logic [7:0]    term_next1 [16];
   logic [7:0]    term_next2 [16];
   logic [7:0]    start_term [16];

@@ -35,7 +35,7 @@ module usrx_chien_start
   localparam logic [127:0] LOW_POWERS  = power_table(-1);
 
   logic [4:0]  phase;
-  logic [7:0]  chain [16];
+  logic [15:0][7:0] chain;
   logic [7:0]  base;
 
   logic [7:0]  distance;

@@ -123,6 +123,40 @@ foreach inst [$block getInsts] {
   }
 }
 
+# port registers near the mean arrival
+# Port budgets are set against the mean arrival, and the tree builder left a GEM
+# output register 0.35 ns ahead of it. Registers one stage from a port move to a
+# net of their own tree that reaches them within 0.2 ns of the mean.
+set port_registers {}
+foreach port [get_ports -quiet {phy* bwmap_* dba* gem* apb_*}] {
+  if {[get_property $port direction] eq "input"} {
+    set pins [get_fanout -from $port -endpoints_only -flat -trace_arcs enabled]
+  } else {
+    set pins [get_fanin -to $port -startpoints_only -flat -trace_arcs enabled]
+  }
+  foreach pin $pins {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {$inst ne "NULL" && [string match sg13g2_*df* [[$inst getMaster] getName]]} {
+      dict set port_registers [$inst getName] [list $inst [$pin instance]]
+    }
+  }
+}
+dict for {name register} $port_registers {
+  lassign $register inst sta_inst
+  set clock_pin [$inst findITerm CLK]
+  set clock [expr {[string match *u_apb* $name] ? "pclk" : "clk"}]
+  set arrival [get_property [$sta_inst find_pin CLK] arrival_max_rise]
+  if {![string is double -strict $arrival]
+      || abs($arrival - [dict get $register_arrival $clock]) < 0.2} {
+    continue
+  }
+  set moved [usrx_move_clock_pin $clock_pin [list clk [dict get $register_arrival $clock]] 200]
+  if {$moved ne ""} {
+    utl::info FLW 935 "port register $moved"
+  }
+}
+estimate_parasitics -placement
+
 # macro clocks ahead of their registers
 # Macro inputs need about 1 ns of hold at the slow corner, and the tree builder
 # cannot aim a sink ahead of the rest.
