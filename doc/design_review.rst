@@ -133,9 +133,10 @@ Second review
      - A full descriptor queue of a port whose PHY is down holds
        ``bwmap_ready`` low, and the other port's descriptors wait behind it.
      - serious
-     - Open. A fix needs per-port flow control on the bandwidth-map stream or a
-       drop rule for a full queue.
-     - none yet
+     - A descriptor that its port's full queue has not taken within one
+       upstream frame (14,688 cycles) is dropped and counted as a descriptor
+       without a burst, so the other port waits one frame at most.
+     - bench run ``descriptors``
    * - S3
      - 12-bit Port-IDs share 1,024 contexts with no rule, so IDs 5 and 1029
        could corrupt each other's fragment state.

@@ -179,10 +179,16 @@ Bandwidth map
 
 A descriptor is taken in a cycle with ``bwmap_valid`` and ``bwmap_ready``
 both high and goes to the queue of port ``bwmap_port``. ``bwmap_ready`` is
-high when the core is ready and the queue of the port that ``bwmap_port``
-names has room. Each queue holds 8 descriptors. Descriptors are paired with
+high when the core is ready and the one-entry intake buffer is empty. Each
+queue holds 8 descriptors. Descriptors are paired with
 windows in order. ``bwmap_start`` is carried for integration and not used by
 the block.
+
+A taken descriptor waits in the intake buffer until its port's queue has
+room. If the queue has no room for 14,688 cycles (one 125 us upstream
+frame), the descriptor is dropped and counted as a descriptor without a burst
+in that port's EVENT0, and ``bwmap_ready`` rises again. A port whose PHY is
+down therefore holds the other port's descriptors for one frame at most.
 
 GEM output
 ----------
@@ -350,6 +356,9 @@ Conflicts
      - the window is ignored and counted
    * - a descriptor whose window ends without a delimiter
      - the descriptor is dropped and counted
+   * - a descriptor for a port whose queue stays full for 14,688 cycles
+     - the descriptor is dropped and counted as a descriptor without a burst,
+       and later descriptors are taken again
    * - a codeword whose syndromes are late (PHY slower than its bound)
      - the codeword leaves uncorrected at the same latency and is counted as
        uncorrectable and late

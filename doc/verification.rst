@@ -54,8 +54,8 @@ records that follow.
        ``rst_n``, ``dba0_ready``, ``dba1_ready``
      - driven in its cycle
    * - ``bwmap.hex``
-     - one per descriptor, 96 bits: the ``bwmap_*`` fields and the earliest
-       cycle
+     - one per descriptor, 96 bits: the ``bwmap_*`` fields, whether it is
+       dropped at intake, and the earliest cycle
      - presented in order, each held until ``bwmap_ready``
    * - ``gem0.hex``, ``gem1.hex``
      - one per GEM output word, 64 bits: data, valid, Port-ID, sof, eof,
@@ -104,6 +104,10 @@ Checks
      - ``dba<p>_valid`` high in a cycle after one with valid high and ready low
    * - APB read data under the mask, and ``apb_pslverr``
      - end of every normal operation
+   * - ``bwmap_ready`` low for 14,687 to 14,690 cycles after taking a
+       descriptor that is dropped at intake, and for at most 14,690 after
+       any other
+     - every handshake, until ``rst_n`` falls
    * - every GEM word, DBA message and APB operation of the case seen, and
        every descriptor taken
      - end of the run
@@ -113,6 +117,10 @@ makes it zero only when both valid bits are low. The zero checks are left out
 while ``rst_n`` is low, when the interface asks only that the outputs are
 idle. ``scan_out`` is not checked, because in a netlist with scan it shows the
 last flip-flop of each chain.
+
+The intake wait of 14,688 cycles may appear one cycle shorter, when the
+handshake cycle counts as the first, or up to two cycles longer for registers
+between the full queue and ``bwmap_ready``.
 
 Assertions stop a Verilator run at once and name the cycle. In a simulator
 that goes on after ``$error`` they count as errors.
@@ -143,8 +151,9 @@ last one is still caught. A GEM word counts as missing once it is more than
 last scheduled event (the last stimulus cycle, descriptor or APB operation),
 which leaves room for an MBIST run of about 10,800 cycles behind a poll. At
 the end the bench prints one summary line per port with the GEM words and DBA
-messages seen against those expected, one for the descriptors and one for the
-APB operations, then the figures and the verdict.
+messages seen against those expected, two for the descriptors taken and
+dropped at intake, one for the APB operations, then the figures and the
+verdict.
 
 Figures
 -------
@@ -247,8 +256,12 @@ bursts carry FEC and random GEM frames, and the PHY follows the nominal rate.
      - late codeword passed uncorrected at the same latency, R9
    * - ``descriptors``
      - Windows without a descriptor, descriptors whose window holds no burst,
-       idle stretches and a long empty window.
-     - descriptor pairing in order, EVENT0
+       idle stretches and a long empty window. Then port 1 has no windows
+       while ten descriptors arrive for it among five for port 0, so the last
+       two wait a frame each and are dropped, and port 0 bursts arrive during
+       and after the waits. Port 1 then returns with nine empty windows, of
+       which the last finds no descriptor.
+     - descriptor pairing in order, EVENT0, intake drop after one frame
 
 Running the bench
 -----------------

@@ -7,8 +7,8 @@ from dataclasses import dataclass
 import gpon
 import reed_solomon
 from line import DELIMITER, Line, NominalPattern, SlowestPattern, check_bound
-from usrx import (ADDRESS_OF, CLOCK_PERIOD, LATENCY, ApbOperation, Descriptor, Model, Stimulus, clk_of_pclk,
-                  pclk_of_clk)
+from usrx import (ADDRESS_OF, CLOCK_PERIOD, DESCRIPTOR_DEPTH, FRAME_CYCLES, LATENCY, ApbOperation, Descriptor,
+                  Model, Stimulus, clk_of_pclk, pclk_of_clk)
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 CASES = os.path.join(os.path.dirname(HERE), "tests", "cases")
@@ -126,6 +126,7 @@ class Case:
             patterns = [NominalPattern(self.rng.randrange(11750)) for _ in range(2)]
         self.lines = [Line(pattern) for pattern in patterns]
         self.plans = []
+        self.unpaired = []
         self.parity = {}
         self.operations = []
         self.resets = []
@@ -165,6 +166,11 @@ class Case:
                     None)
         self.plans.append(plan)
         return plan
+
+    def descriptor_only(self, port, onu, earliest, expires=False):
+        entry = Descriptor(port, onu, alloc_of(onu), self.rng.getrandbits(16), 40, 0, earliest)
+        self.unpaired.append((entry, expires))
+        return entry
 
     def last_end(self):
         return max(plan.end for plan in self.plans)
@@ -237,6 +243,7 @@ class Case:
             if descriptor.earliest < 0:
                 descriptor.earliest = max(rise - self.lead, blocked[plan.port] + 3, 0)
             descriptors.append(descriptor)
+        descriptors += [entry for entry, _ in self.unpaired]
         descriptors.sort(key=lambda item: item.earliest)
         self.stimulus = Stimulus(cycles, [item[0] for item in rendered], [item[1] for item in rendered],
                                  [item[2] for item in rendered], reset_n, dba_ready)
@@ -246,6 +253,7 @@ class Case:
     def run(self):
         for descriptor in self.descriptors:
             descriptor.early = descriptor.late = None
+            descriptor.expires = False
         operations = [ApbOperation(**{key: value for key, value in vars(item).items()})
                       for item in self.operations]
         self.model = Model(self.stimulus, self.descriptors, operations).run()
@@ -278,6 +286,10 @@ class Case:
                             problems.append("port %d: %d errors miscorrected at %d" % (plan.port, count, plan.end))
             elif burst is not None or id(plan.descriptor) not in dropped:
                 problems.append("port %d: window at %d was expected to miss" % (plan.port, plan.placement.rise))
+        for descriptor, expires in self.unpaired:
+            if descriptor.expires != expires:
+                problems.append("port %d: descriptor at %d was %sexpected to expire"
+                                % (descriptor.port, descriptor.earliest, "" if expires else "not "))
         for intended, operation in zip(self.operations, model.operations):
             if intended.error and not operation.error:
                 problems.append("APB access to %03x was expected to fail" % operation.address)
@@ -314,7 +326,7 @@ class Case:
         records = []
         for item in self.descriptors:
             records.append(item.flags | item.length << 5 | item.start << 21 | item.alloc << 37 | item.onu << 49
-                           | item.port << 57 | item.earliest << 64)
+                           | item.port << 57 | item.expires << 58 | item.earliest << 64)
         emit("bwmap.hex", 24, records)
 
         for port in range(2):
@@ -348,7 +360,8 @@ class Case:
                          % (port, len(bursts), len(codewords), sum(result.failed for result in codewords),
                             sum(result.late for result in codewords), sum(result.corrected for result in codewords),
                             len(model.gem[port]), len(model.dba[port]), model.dba_drops[port], window, rate))
-        lines.append("  %d descriptors, %d APB operations" % (len(self.descriptors), len(model.operations)))
+        lines.append("  %d descriptors (%d dropped at intake), %d APB operations"
+                     % (len(self.descriptors), len(model.expired), len(model.operations)))
         return "\n".join(lines)
 
     def line_rate(self, port):
@@ -851,6 +864,35 @@ def descriptors(case):
     earliest = case.after_traffic()
     case.counters(0, [40], earliest)
     case.counters(1, [41], 0)
+
+    # port 1 down while ten descriptors arrive for it among five for port 0, so its last two wait a frame each
+    start = clk_of_pclk(earliest + 300)
+    order = [1, 1, 1, 1, 0, 1, 1, 1, 1, 0, 1, 0, 1, 0, 0]
+    held = [index for index, port in enumerate(order) if port][DESCRIPTOR_DEPTH:]
+    bursts = []
+    for index, port in enumerate(order):
+        if port:
+            case.descriptor_only(1, 41, start + index, expires=index in held)
+        else:
+            bursts.append((start + index, random_burst(rng, 40, largest=300)))
+
+    # port 0 bursts: two during the first wait, one after it, two after the second
+    taken = start + 2 * held[0]
+    for resume, count in zip((start + 100, taken + FRAME_CYCLES + 100, taken + 2 * FRAME_CYCLES + 100), (2, 1, 2)):
+        case.idle_until(resume, ports=(0,))
+        for _ in range(count):
+            offered, burst = bursts.pop(0)
+            case.send(0, burst, errors=4, earliest=offered)
+    earliest = case.after_traffic()
+    case.counters(0, [40], earliest)
+    case.counters(1, [41], 0)
+
+    # port 1 back: eight windows find the queued descriptors and the ninth none
+    case.idle_until(clk_of_pclk(earliest + 300), ports=(1,))
+    for _ in range(DESCRIPTOR_DEPTH + 1):
+        case.empty_window(1, 200, descriptor=False)
+    earliest = case.after_traffic()
+    case.counters(1, [41], earliest)
     case.build()
 
 

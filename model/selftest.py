@@ -7,6 +7,7 @@ import gpon
 import reed_solomon
 from generate import Case, make_burst
 from galois import alpha, evaluate, multiply
+from usrx import FRAME_CYCLES
 
 failures = []
 
@@ -213,6 +214,34 @@ def end_to_end(rng):
                "port %d offsets not all seen" % port)
 
 
+def intake():
+    # ten descriptors for a port without windows: eight fill its queue, the last two are dropped a frame apart
+    case = Case("selftest", 7)
+    case.idle_until(900)
+    for index in range(10):
+        case.descriptor_only(1, 5, 900 + index, expires=index >= 8)
+    case.build(1000 + 3 * FRAME_CYCLES)
+    model = case.run()
+    case.check()
+    drops = [item for item in model.backends[1].events if item[1] == "no_burst"]
+    expect(len(drops) == 2, "%d drops counted instead of 2" % len(drops))
+    first, second = case.descriptors[8:10]
+    expect(second.early - first.early == FRAME_CYCLES and second.late - first.late == FRAME_CYCLES + 3,
+           "descriptor after a drop taken %d to %d cycles later" % (second.early - first.early,
+                                                                   second.late - first.late))
+
+    # a window of that port during the wait would free the queue, which the model leaves as a doubt
+    case = Case("selftest", 8)
+    case.idle_until(900)
+    for index in range(9):
+        case.descriptor_only(1, 5, 900 + index, expires=index == 8)
+    case.idle_until(5000, ports=(1,))
+    case.send(1, make_burst(case.rng, 5, 40), descriptor=False, lock=False)
+    case.build(1000 + 2 * FRAME_CYCLES)
+    model = case.run()
+    expect(any("nearly full" in doubt for doubt in model.doubts), "window during the wait not doubted")
+
+
 def main():
     parser = argparse.ArgumentParser(description="check the usrx model against brute force")
     parser.add_argument("--seed", type=int, default=2024)
@@ -221,7 +250,7 @@ def main():
     steps = [("field", field), ("encoder", lambda: encoder(rng)), ("bounded decoding", lambda: decoder_bounded(rng)),
              ("single errors", lambda: decoder_single(rng)), ("double errors", lambda: decoder_double(rng)),
              ("brute force", lambda: decoder_brute_force(rng)), ("CRC and HEC", lambda: gpon_codes(rng)),
-             ("end to end", lambda: end_to_end(rng))]
+             ("end to end", lambda: end_to_end(rng)), ("intake", intake)]
     for name, step in steps:
         before = len(failures)
         outcome = step()

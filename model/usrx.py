@@ -12,6 +12,7 @@ MBIST_RUN = 10244
 MBIST_CYCLES = (MBIST_RUN, MBIST_RUN + 20)
 STATUS_DELAY = 10
 DESCRIPTOR_DEPTH = 8
+FRAME_CYCLES = 14688
 DBA_DEPTH = 4
 LOAD_WAIT = 40
 SNAPSHOT_WAIT = 45
@@ -80,6 +81,7 @@ class Descriptor:
     earliest: int
     early: int | None = None
     late: int | None = None
+    expires: bool = False
 
     @property
     def fec(self):
@@ -578,11 +580,25 @@ class Model:
 
     # descriptors
 
-    def _waiting(self, port):
-        return [item for item in self.queues[port][self.heads[port]:] if item.late is not None]
+    def _backlog(self, descriptor):
+        count = 0
+        for item in self.queues[descriptor.port][self.heads[descriptor.port]:]:
+            if item is descriptor:
+                break
+            count += not item.expires
+        return count
+
+    def _queue_may_change(self, port, first, last):
+        window = self.stimulus.window[port]
+        last = min(last, len(window))
+        if any(window[cycle] and not window[cycle - 1] for cycle in range(max(first, 1), last)):
+            return True
+        return any(self.ready_state(cycle) != "yes" for cycle in range(max(first, 0), last))
 
     def take_descriptor(self, port, cycle):
         queue = self.queues[port]
+        while self.heads[port] < len(queue) and queue[self.heads[port]].expires:
+            self.heads[port] += 1
         if self.heads[port] >= len(queue):
             return None
         descriptor = queue[self.heads[port]]
@@ -594,26 +610,42 @@ class Model:
         return descriptor
 
     def _bandwidth_map(self, cycle):
+        # a descriptor that finds its queue full is dropped and counted one frame later, and the next one is taken
+        # 14,688 to 14,691 cycles after it. Only a queue that nothing empties meanwhile is modelled, so a full
+        # queue near a window of its port or near a reset is a doubt.
         descriptors = self.descriptors
         if self.next_early < len(descriptors):
             descriptor = descriptors[self.next_early]
             if cycle >= max(descriptor.earliest, self.last_early + 1) and self.ready_state(cycle) != "no":
                 descriptor.early = cycle
-                self.last_early = cycle
+                descriptor.expires = self._backlog(descriptor) >= DESCRIPTOR_DEPTH
+                self.last_early = cycle + (FRAME_CYCLES - 1 if descriptor.expires else 0)
                 self.next_early += 1
         if self.next_late < len(descriptors):
             descriptor = descriptors[self.next_late]
             if cycle >= max(descriptor.earliest, self.last_late + 2) and self.ready_state(cycle) == "yes":
-                if len(self._waiting(descriptor.port)) >= DESCRIPTOR_DEPTH - 1:
-                    self.doubt("port %d: descriptor queue nearly full at %d" % (descriptor.port, cycle))
+                port = descriptor.port
+                backlog = self._backlog(descriptor)
+                hold = FRAME_CYCLES + 1 if descriptor.expires else 0
+                if backlog >= DESCRIPTOR_DEPTH - 1 and self._queue_may_change(port, descriptor.early - 4,
+                                                                              cycle + hold + 4):
+                    self.doubt("port %d: descriptor queue nearly full at %d" % (port, cycle))
+                if (backlog >= DESCRIPTOR_DEPTH) != descriptor.expires:
+                    self.doubt("port %d: descriptor queue fills between %d and %d" % (port, descriptor.early, cycle))
                 descriptor.late = cycle
-                self.last_late = cycle
+                self.last_late = cycle + hold
                 self.next_late += 1
+                if descriptor.expires:
+                    self.backends[port].event(cycle + FRAME_CYCLES + 1, "no_burst")
+                    self.expired.append(descriptor)
 
     def _clear_descriptors(self, port, cycle):
         queue = self.queues[port]
         while self.heads[port] < len(queue):
             descriptor = queue[self.heads[port]]
+            if descriptor.expires:
+                self.heads[port] += 1
+                continue
             if descriptor.late is not None and descriptor.late < cycle:
                 self.lost.append(descriptor)
                 self.heads[port] += 1
@@ -797,6 +829,7 @@ class Model:
         self.queues = [[item for item in self.descriptors if item.port == port] for port in range(2)]
         self.heads = [0, 0]
         self.lost = []
+        self.expired = []
         self.next_early = self.next_late = 0
         self.last_early = self.last_late = -10
         clears = {outage.first[0] for outage in self.outages}

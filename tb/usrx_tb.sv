@@ -12,6 +12,8 @@ module usrx_tb;
   localparam int WATCHDOG_CYCLES = 40000;
   localparam int DRAIN_CYCLES = 400;
   localparam int PRESETN_CYCLES = 4;
+  localparam int FRAME_CYCLES = 14688;
+  localparam int INTAKE_SLACK = 2;
 
   localparam real PCLK_PERIOD = 20.0;
   localparam real CLK_START = 2.0;
@@ -111,6 +113,11 @@ module usrx_tb;
 
   bit  descriptor_pending = 1'b0;
   int  descriptors_taken = 0;
+  bit  intake_open = 1'b0;
+  bit  intake_expires = 1'b0;
+  int  intake_cycle = 0;
+  int  intake_expected = 0;
+  int  intake_dropped = 0;
   int  gem_seen [2] = '{0, 0};
   int  dba_seen [2] = '{0, 0};
   bit  dba_stalled [2] = '{1'b0, 1'b0};
@@ -206,6 +213,9 @@ module usrx_tb;
       word_cycles[1] += stimulus[cycle][35] & stimulus[cycle][34];
     end
 
+    for (int index = 1; index <= descriptor_count; index++)
+      intake_expected += descriptors[index][58];
+
     // watchdog after the last scheduled event
     last_event = stimulus_count;
     if (descriptor_count > 0 && int'(descriptors[descriptor_count][95:64]) > last_event)
@@ -255,6 +265,7 @@ module usrx_tb;
       $display("SUMMARY port %0d: %0d of %0d GEM words, %0d of %0d DBA messages", port, gem_seen[port],
                gem_count[port], dba_seen[port], dba_count[port]);
     $display("SUMMARY bwmap: %0d of %0d descriptors taken", descriptors_taken, descriptor_count);
+    $display("SUMMARY intake: %0d of %0d descriptors dropped after a frame", intake_dropped, intake_expected);
     $display("SUMMARY apb: %0d of %0d operations (%0d resets, %0d poll reads)", apb_done, apb_count, apb_resets,
              poll_reads);
     $display("SUMMARY %0d clk cycles, %0d pclk cycles", core_cycle + 1, apb_cycle);
@@ -444,6 +455,26 @@ module usrx_tb;
     dba_seen[port]++;
   endtask
 
+  // a descriptor that finds its queue full holds bwmap_ready low for one frame. The stretch may be a cycle
+  // shorter, when the handshake cycle counts as the first, or up to two cycles longer for registers on the way.
+  task automatic check_intake();
+    int low;
+
+    low = core_cycle - intake_cycle - (bwmap_ready === 1'b1 ? 1 : 0);
+    if (bwmap_ready === 1'b1) begin
+      if (intake_expires && low < FRAME_CYCLES - 1)
+        report($sformatf("cycle %0d bwmap: ready low for only %0d cycles after the handshake in cycle %0d",
+                         core_cycle, low, intake_cycle));
+      else if (intake_expires)
+        intake_dropped++;
+      intake_open = 1'b0;
+    end else if (low > FRAME_CYCLES + INTAKE_SLACK) begin
+      report($sformatf("cycle %0d bwmap: ready low for %0d cycles after the handshake in cycle %0d, more than %0d",
+                       core_cycle, low, intake_cycle, FRAME_CYCLES + INTAKE_SLACK));
+      intake_open = 1'b0;
+    end
+  endtask
+
   // a port is settled when its next word is overdue by more than the drain time
   function automatic bit gem_settled(int port);
     logic [63:0] expected;
@@ -480,7 +511,15 @@ module usrx_tb;
       end
     end
 
+    // intake
+    if (!rst_n)
+      intake_open = 1'b0;
+    if (intake_open)
+      check_intake();
     if (bwmap_valid && bwmap_ready) begin
+      intake_open = 1'b1;
+      intake_cycle = core_cycle;
+      intake_expires = descriptors[descriptors_taken + 1][58];
       descriptors_taken++;
       descriptor_pending = 1'b0;
     end
