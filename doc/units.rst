@@ -365,4 +365,6 @@ and an MBIST start. ``core_ready`` and the MBIST status reach ``pclk`` through
 ``usrx_apb`` holds the registers of the interface document and sequences the
 requests. ``usrx_bwmap`` registers each accepted descriptor in one buffer,
 so ``bwmap_ready`` comes from a register, and moves it to the queue of its
-port when that queue has room.
+port when that queue has room. A descriptor still in the buffer after 14,688
+cycles is dropped, and ``push_expired`` tells its port to count it with the
+descriptors without a burst.
