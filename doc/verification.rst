@@ -260,8 +260,76 @@ bursts carry FEC and random GEM frames, and the PHY follows the nominal rate.
        while ten descriptors arrive for it among five for port 0, so the last
        two wait a frame each and are dropped, and port 0 bursts arrive during
        and after the waits. Port 1 then returns with nine empty windows, of
-       which the last finds no descriptor.
-     - descriptor pairing in order, EVENT0, intake drop after one frame
+       which the last finds no descriptor. The same follows with the ports
+       swapped, with nine descriptors for port 0 among three for port 1 and
+       one drop.
+     - descriptor pairing in order, EVENT0, intake drop after one frame on
+       either port
+
+Mutants
+-------
+
+The mutation check of the sign-off tool (``make mutants``) draws mutants from
+the whole design and from its control logic and runs the bench against each.
+A mutant that no run catches is given a test where an input allowed by the
+specification can show it. The mutants below change no output that the
+specification defines, for the reasons given. Numbers and places are those of
+the check's draw.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 64
+
+   * - Mutant
+     - Change
+     - Reason
+   * - 3
+     - ``staged_event_no_burst`` of port 0's counter unit loses its reset
+       (``usrx_counters.sv`` line 110)
+     - The register loads the lost-descriptor pulse on every ``clk`` edge.
+       The synchronized reset is released two edges after ``rst_n`` rises,
+       and on those edges the pulse comes from registers that are still held
+       in reset, so the register is zero before the event counters leave
+       reset.
+   * - 11
+     - in port 1's syndrome queue, the slot under the write pointer is written
+       in every cycle, not only with new syndromes (``usrx_kes_queue.sv``
+       line 178)
+     - That slot holds a waiting entry only when all 10 slots are full. Ten
+       syndrome sets would have to complete within 197 cycles of the first
+       one's first byte, which takes at least 139 words (ten 17-byte
+       codewords and nine 96-bit gaps), while the PHY presents at most 133 in
+       that time. No run holds more than eight.
+   * - 21
+     - the functional enable of port 1's context bank 0 ignores ``bist_hold``
+       (``usrx_sram_512x64.sv`` line 32)
+     - The macro takes its BIST pins while ``A_BIST_EN`` is high, so only the
+       cycle before it rises and the cycle after it falls differ. A
+       functional access in those cycles comes from a burst in flight at the
+       MBIST start, which the interface declares lost, and what it writes is
+       overwritten by the march or by the sweep after it. The hold serves a
+       timing rule of the macro that its behavioral model does not check.
+   * - 90
+     - in port 1's burst unit, a DBRu byte in lane 1 is never written at
+       message position 10 (``usrx_burst.sv`` line 221)
+     - A DBRu byte takes its offset in the report as its position, which is 0
+       to 3, so the term is always zero at position 10. The mutant is
+       equivalent.
+   * - 102
+     - port 1's counter unit copies the event counters in every enabled cycle
+       except the one of the snapshot (``usrx_counters.sv`` line 379)
+     - The copy then holds the counts of the last enabled cycle before the
+       APB side takes it, at least one cycle after the snapshot and never
+       after the COUNTER_SELECT write completes. It differs only by events
+       counted during the write, and the interface lets the snapshot be taken
+       at any point of the write.
+   * - 108
+     - the clock gate of port 1's GEM unit is always open (``usrx_gem.sv``
+       line 664)
+     - While the gate's enable is low, no lane is valid, the delineation is
+       idle and no context access is under way, so every gated register would
+       load its own value, or data that zero valid bits mask. The gate only
+       saves power.
 
 Running the bench
 -----------------

@@ -893,6 +893,35 @@ def descriptors(case):
         case.empty_window(1, 200, descriptor=False)
     earliest = case.after_traffic()
     case.counters(1, [41], earliest)
+
+    # port 0 down in turn while nine descriptors arrive for it among three for port 1, so its last one waits a frame
+    start = clk_of_pclk(earliest + 300)
+    order = [0, 0, 0, 0, 1, 0, 0, 0, 0, 1, 0, 1]
+    held = [index for index, port in enumerate(order) if not port][DESCRIPTOR_DEPTH:]
+    bursts = []
+    for index, port in enumerate(order):
+        if port:
+            bursts.append((start + index, random_burst(rng, 41, largest=300)))
+        else:
+            case.descriptor_only(0, 40, start + index, expires=index in held)
+
+    # port 1 bursts: two during the wait, one after it
+    taken = start + 2 * held[0]
+    for resume, count in zip((start + 100, taken + FRAME_CYCLES + 100), (2, 1)):
+        case.idle_until(resume, ports=(1,))
+        for _ in range(count):
+            offered, burst = bursts.pop(0)
+            case.send(1, burst, errors=4, earliest=offered)
+    earliest = case.after_traffic()
+    case.counters(0, [40], earliest)
+    case.counters(1, [41], 0)
+
+    # port 0 back: eight windows find the queued descriptors and the ninth none
+    case.idle_until(clk_of_pclk(earliest + 300), ports=(0,))
+    for _ in range(DESCRIPTOR_DEPTH + 1):
+        case.empty_window(0, 200, descriptor=False)
+    earliest = case.after_traffic()
+    case.counters(0, [40], earliest)
     case.build()
 
 
