@@ -3,6 +3,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/usrx.toml
 FLOW := $(MAKE) -C flow
 PLACED_ODB := build/flow/results/ihp-sg13g2/usrx/ci/3_3_place_gp.odb
+FINAL_RESULTS := build/flow/results/ihp-sg13g2/usrx/base_eco
 
 .PHONY: current-density port-registers scan-shift four-state cases bench mutants coverage synth floorplan place cts route final early ci signoff clean
 
@@ -27,15 +28,16 @@ OPENROAD ?= openroad
 
 # supply current density from the sign-off IR currents
 current-density:
-	$(OPENROAD) -python -no_init -no_splash -exit scripts/current_density.py --ir build/signoff/usrx/ir
+	$(OPENROAD) -python -no_init -no_splash -exit scripts/current_density.py --ir build/signoff/usrx/ir \
+	  --odb $(FINAL_RESULTS)/6_final.odb
 
 # clock arrival at the port registers, and utilization, on the routed layout
 port-registers:
-	$(PYTHON) scripts/port_registers.py
+	$(PYTHON) scripts/port_registers.py --odb $(FINAL_RESULTS)/6_final.odb --spef $(FINAL_RESULTS)/6_final.spef
 
 # shift through every scan chain of the stitched netlist
 scan-shift:
-	$(PYTHON) scripts/scan_shift_check.py
+	$(PYTHON) scripts/scan_shift_check.py --results $(FINAL_RESULTS)
 
 # implementation stages
 synth floorplan place cts route final:
@@ -46,7 +48,7 @@ early:
 
 ci:
 	$(SIGNOFF) lock
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/ci
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(FLOW) ci
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_ODB) --out build/signoff/early
 

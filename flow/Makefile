@@ -84,6 +84,7 @@ ECO_VARIANT ?= $(VARIANT)_eco
 ECO_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/usrx/$(ECO_VARIANT)
 ECO_SPEF_SLOW ?= $(RESULTS)/6_final.spef
 ECO_SPEF_FAST ?= $(RESULTS)/6_final.spef
+ECO_HOLD_MARGIN ?= 0.06
 ECO_ORFS = mkdir -p $(WORK_HOME) && cd $(WORK_HOME) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   $(filter-out FLOW_VARIANT=%,$(ORFS_VARS)) FLOW_VARIANT=$(ECO_VARIANT)
 
@@ -92,7 +93,8 @@ eco:
 	cp $(RESULTS)/1_2_yosys.v $(ECO_RESULTS)/
 	rm -f $(ECO_RESULTS)/6_*
 	$(ECO_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco USRX_ECO_SOURCE=$(RESULTS) \
-	  USRX_ECO_SPEF_slow=$(abspath $(ECO_SPEF_SLOW)) USRX_ECO_SPEF_fast=$(abspath $(ECO_SPEF_FAST))
+	  USRX_ECO_SPEF_slow=$(abspath $(ECO_SPEF_SLOW)) USRX_ECO_SPEF_fast=$(abspath $(ECO_SPEF_FAST)) \
+	  USRX_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
 	test -e $(ECO_RESULTS)/6_1_fill.odb
 	$(ECO_ORFS) do-6_report do-gds
 

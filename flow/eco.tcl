@@ -53,6 +53,9 @@ log_cmd global_route -start_incremental
 # repair on the extracted parasitics
 # Buffer removal crashed on a routed layout read with its parasitics, and would
 # move wires that are not short of time anyway.
+# Sign-off found 2 SRAM inputs 61 ps short of what the repair here had left, so
+# hold is repaired to a margin of its own.
+set ::env(HOLD_SLACK_MARGIN) $::env(USRX_ECO_HOLD_MARGIN)
 repair_design_helper
 repair_timing_helper -setup -skip_buffer_removal
 repair_timing_helper -hold
@@ -62,10 +65,34 @@ repair_timing_helper -hold
 estimate_parasitics -placement
 repair_design_helper
 repair_timing_helper -setup -skip_buffer_removal
+
+# hold endpoints left short
+# repair_timing leaves a few endpoints in every round (RSZ-0064). Each gets a delay
+# cell in front of its pin, where its setup slack at the slow corner allows it.
+set hold_margin $::env(HOLD_SLACK_MARGIN)
+set delay_cell sg13g2_dlygate4sd1_1
+set patched 0
+foreach corner $::env(CORNERS) {
+  foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 200 \
+                  -endpoint_path_count 1 -slack_max $hold_margin] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin is_port] || [get_property $pin slack_max] < 1.0} {
+      continue
+    }
+    insert_buffer -buffer_cell $delay_cell -load_pins [list $pin] \
+      -buffer_name usrx_hold_[incr patched] -net_name usrx_hold_net_$patched
+  }
+}
+utl::info FLW 921 "$patched hold endpoints given a delay cell"
+estimate_parasitics -placement
+
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+foreach corner $::env(CORNERS) {
+  report_checks -path_delay min -corner $corner -group_path_count 10 -format end
+}
 
 # Only new and resized cells are legalized, so the routing of the rest stands.
 set locked {}
