@@ -90,7 +90,7 @@ ECO_ORFS = mkdir -p $(WORK_HOME) && cd $(WORK_HOME) && $(MAKE) --no-print-direct
 
 eco:
 	mkdir -p $(ECO_RESULTS)
-	cp $(RESULTS)/1_2_yosys.v $(ECO_RESULTS)/
+	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/scan_chains.txt $(ECO_RESULTS)/
 	rm -f $(ECO_RESULTS)/6_*
 	$(ECO_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco USRX_ECO_SOURCE=$(RESULTS) \
 	  USRX_ECO_SPEF_slow=$(abspath $(ECO_SPEF_SLOW)) USRX_ECO_SPEF_fast=$(abspath $(ECO_SPEF_FAST)) \

@@ -71,17 +71,23 @@ repair_timing_helper -setup -skip_buffer_removal
 # cell in front of its pin, where its setup slack at the slow corner allows it.
 set hold_margin $::env(HOLD_SLACK_MARGIN)
 set delay_cell sg13g2_dlygate4sd1_1
-set patched 0
+set short_pins [dict create]
 foreach corner $::env(CORNERS) {
   foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 200 \
                   -endpoint_path_count 1 -slack_max $hold_margin] {
     set pin [get_property $path endpoint]
-    if {[get_property $pin is_port] || [get_property $pin slack_max] < 1.0} {
-      continue
-    }
-    insert_buffer -buffer_cell $delay_cell -load_pins [list $pin] \
-      -buffer_name usrx_hold_[incr patched] -net_name usrx_hold_net_$patched
+    dict set short_pins [get_full_name $pin] $pin
   }
+}
+
+# The paths are stale once the netlist changes, so the pins are collected first.
+set patched 0
+dict for {name pin} $short_pins {
+  if {[get_property $pin is_port] || [get_property $pin slack_max] < 1.0} {
+    continue
+  }
+  insert_buffer -buffer_cell $delay_cell -load_pins [list $pin] \
+    -buffer_name usrx_hold_[incr patched] -net_name usrx_hold_net_$patched
 }
 utl::info FLW 921 "$patched hold endpoints given a delay cell"
 estimate_parasitics -placement
