@@ -68,9 +68,9 @@ Plan review
      - serious
      - Hold signed off at slow and fast; macro clock pins run about 0.7 ns
        ahead of their registers.
-     - hold report on the macro pins after the clock tree (met at slow and
-       fast in the flow); after extraction 5 pins miss by up to 56 ps at slow
-       and 20 by up to 81 ps at fast (run ``full2``, open)
+     - hold report on the macro pins after the clock tree; after the ECO
+       stage hold is met at slow (+0.078 ns), typical and fast (+0.056 ns) in
+       both modes (run ``full6``)
    * - R8
      - The solver estimate was below the cost of its 50 multipliers.
      - minor

@@ -9,9 +9,9 @@ Metal5 over the macros, TopMetal1 and TopMetal2. ``flow/floorplan.py``
 derives the die, the macro places and the pin places from the synthesized
 netlist, and ``flow/pdn.tcl`` builds the grid.
 
-Figures marked as estimates below come from the netlist synthesized while the
-RTL was still changing, and from vectorless power. They are replaced by the
-measured ones once sign-off has run on a routed layout.
+The die figures below come from the synthesized netlist of the frozen RTL
+(run ``base``). Figures marked as estimates come from vectorless power, and
+the run records give the measured ones.
 
 Die
 ---
@@ -35,15 +35,15 @@ lies on both grids.
    * - Figure (estimate)
      - Value
    * - standard cells, without ABC buffers
-     - 1,267,794 um2
-   * - scan allowance, 11,719 flip-flops
-     - 170,104 um2
+     - 1,267,610 um2
+   * - scan allowance, 11,737 flip-flops
+     - 170,365 um2
    * - macros and halos inside the core
      - 1,174,641 um2
    * - core
-     - 2494.08 x 1561.14 um
+     - 2494.56 x 1561.14 um
    * - die
-     - 2514.24 x 1583.82 um
+     - 2514.72 x 1583.82 um
    * - utilization as defined above
      - 52.9%
 
@@ -228,7 +228,7 @@ hook, before the grid, because it crashes on IHP once the grid exists. The
 same hook joins every scan enable to ``scan_en``. After global placement,
 ``flow/hooks/scan_chains.tcl`` stitches 16 chains by location with
 ``flow/scan_stitch.tcl``. Chain 0 holds the 340 ``pclk`` flip-flops, and the
-``clk`` flip-flops are cut by x into 15 strips of equal count (755 or 756
+``clk`` flip-flops are cut by x into 15 strips of equal count (757
 each), each ordered along a serpentine. The first stage of every synchronizer
 is placed right ahead of its second stage, so no chain ends on one. The chain
 lengths and order are written to ``scan_chains.txt`` in the results folder.

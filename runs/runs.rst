@@ -69,3 +69,33 @@ before the tree). Area is standard-cell area after placement.
      - 0 (router)
      - 1.740
      - ECO stage
+   * - ``base``, RTL with packed Chien arrays, intake drop and snapshot enable
+     - 8edecbd
+     - GDS, sign-off timing run ``extraction``
+     - +0.224
+     - 0
+     - -0.101 at slow, -0.037 at fast
+     - 0
+     - 0 (router)
+     - 1.735
+     - RTL freeze
+   * - ``base_eco``, ECO round 1 on ``base``
+     - 8edecbd
+     - GDS, whole sign-off run ``full5``
+     - +0.227
+     - 0
+     - +0.078 at slow, +0.049 at fast
+     - 0
+     - 0 (router), DRC and LVS pass
+     - 1.740
+     - RTL freeze
+   * - ``base_eco2``, ECO round 2 on ``base_eco``
+     - 8edecbd
+     - GDS, whole sign-off run ``full6``
+     - +0.227
+     - 0
+     - +0.078 at slow, +0.056 at fast
+     - 0
+     - 0 (router), DRC and LVS pass
+     - 1.740
+     - RTL freeze
