@@ -133,12 +133,24 @@ above 10,000 cells.
 ``full6`` passed 28 checks, the same as ``full5`` with slack now clean of
 its stale pending row, and failed electrical on the same pin. The second
 round's report listed the pin before its repair_design, which then left it
-unchanged. Its driver is a ``sg13g2_nor2b_1`` in the BIST collar, about
-200 um from the macro pin. Why the repair passed it over is not yet known;
-the repair runs with ``-match_cell_footprint``, which may hold the driver to
-its own footprint. The miss is listed in ``signoff/pending``, and run
-``full7`` repeats the whole sign-off with that list. A buffer near the macro
-pin, placed by the ECO stage, is the next fix.
+unchanged. A timing session on the ``full6`` parasitics found the cause::
+
+       Cap     Slew    Delay     Time   Description
+     0.253    1.590    1.351    5.490 ^ place39747/X (sg13g2_buf_1)
+     0.018    0.409    0.587    6.077 v u_port0/u_delay/u_delay_ram1/u_collar/_032_/Y (sg13g2_nor2b_1)
+              0.545    0.001    6.078 v u_port0/u_delay/u_delay_ram1/u_macro/A_BIST_MEN
+
+The collar's ``sg13g2_nor2b_1`` lies 30 um from the macro pin, but it takes a
+1.59 ns edge from a ``sg13g2_buf_1`` that drives 253 fF of the MBIST command
+bus. That edge is within the cell's own limit of 2.5 ns less the repair's
+35% margin, so repair_design mends neither net. Replacing the NOR with
+``sg13g2_nor2b_2`` gave 0.435 ns at the pin in the same session (limit
+0.595), without legalization or rerouting. The miss is listed in
+``signoff/pending``, and run ``full7`` repeated the whole sign-off with that
+list: SIGNOFF OPEN, 29 checks passed (record among them, against the figures
+that ``full6`` wrote), electrical open. The next ECO round resizes the driver of each macro input that still
+misses its slew limit, and a tighter slew limit in the flow's constraints
+would keep nets like the command bus's from taking 1.6 ns edges.
 
 Project checks on ``base_eco2``: four-state 17 of 17, scan shift 21 of 21
 (16 chains, 11,695 flip-flops), port registers pass (largest distance from the

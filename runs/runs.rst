@@ -91,7 +91,7 @@ before the tree). Area is standard-cell area after placement.
      - RTL freeze
    * - ``base_eco2``, ECO round 2 on ``base_eco``
      - 8edecbd
-     - GDS, whole sign-off run ``full6``
+     - GDS, whole sign-off runs ``full6`` and ``full7`` (OPEN)
      - +0.227
      - 0
      - +0.078 at slow, +0.056 at fast

@@ -16,7 +16,7 @@ logic, and the supply taps on the north and south edges.
 
 ## Targets and results
 
-The design is not signed off: one macro input misses its slew limit at the slow corner, as listed in `signoff/pending`. The figures come from the RTL of commit
+The design is not signed off. The whole sign-off run `full7` ends SIGNOFF OPEN: 29 checks pass, and electrical is open on one macro input that misses its slew limit at the slow corner, as listed in `signoff/pending`. The figures come from the RTL of commit
 8edecbd (frozen) and the flow of commit 0d2b09f, built by run `base` and mended by two ECO rounds into
 `base_eco2`, and judged by the whole sign-off run `full6`
 (`runs/2026-12-20-rtl-freeze.rst`), unless the table names another run.
@@ -52,7 +52,7 @@ survivors explained in `doc/verification.rst`; constraints for `func` and
 specification, scan chains stitched by location, and two ECO rounds on
 sign-off's own parasitics; review cases S2 to S5.
 
-Open: the slew miss at `A_BIST_MEN` of port 0's delay bank 1, which both ECO rounds left (`signoff/pending`); run `full7` repeats the whole sign-off with it listed. The kit's extra DRC rules and the density rules were not run, as the
+Open: the slew miss at `A_BIST_MEN` of port 0's delay bank 1, which both ECO rounds left (`signoff/pending`). Its driver takes a 1.59 ns edge from the MBIST command bus, and the next ECO round resizes it. The kit's extra DRC rules and the density rules were not run, as the
 sign-off tool leaves them out above 10,000 cells. Review case S1 (descriptor
 pairing after a core reset or MBIST run) is open in `doc/design_review.rst`,
 because its fix needs a frame-time reference at the block's ports.
