@@ -66,6 +66,58 @@ estimate_parasitics -placement
 repair_design_helper
 repair_timing_helper -setup -skip_buffer_removal
 
+# macro inputs over their slew limit
+# repair_design buffers a net whose own slew is too long, but a short net behind a
+# small gate can miss the macro's limit through the gate's input edge alone (0.665 ns
+# against 0.595 at A_BIST_MEN behind a 1.59 ns edge). The gate is upsized until the
+# pin is 10% inside the SRAMs' limit at slow (0.595 ns) on these estimates. Hold at
+# the pin is repaired below.
+set macro_slew_limit [expr {0.9 * 0.595}]
+set upsized 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} {
+      continue
+    }
+    set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+    set driver_iterm ""
+    foreach net_iterm [[$iterm getNet] getITerms] {
+      if {[$net_iterm isOutputSignal]} {
+        set driver_iterm $net_iterm
+      }
+    }
+    if {$driver_iterm eq ""} {
+      continue
+    }
+    set driver [$driver_iterm getInst]
+    while {[get_property $pin slew_max] > $macro_slew_limit} {
+      set master [[$driver getMaster] getName]
+      if {![regexp {^(.*)_(\d+)$} $master -> function drive]} {
+        break
+      }
+      set bigger ""
+      foreach size {2 4 8 16} {
+        set candidate ${function}_$size
+        if {$size > $drive && [get_lib_cells -quiet */$candidate] ne ""
+            && $candidate ni $::env(DONT_USE_CELLS)} {
+          set bigger $candidate
+          break
+        }
+      }
+      if {$bigger eq ""} {
+        utl::warn FLW 923 "[get_full_name $pin]: [get_property $pin slew_max] ns behind $master, no larger cell"
+        break
+      }
+      replace_cell [$driver getName] $bigger
+      incr upsized
+    }
+  }
+}
+utl::info FLW 922 "$upsized gates ahead of macro inputs upsized for slew"
+
 # hold endpoints left short
 # repair_timing leaves a few endpoints in every round (RSZ-0064). Each gets a delay
 # cell in front of its pin, where its setup slack at the slow corner allows it.
@@ -91,6 +143,7 @@ dict for {name pin} $short_pins {
 }
 utl::info FLW 921 "$patched hold endpoints given a delay cell"
 estimate_parasitics -placement
+
 
 report_worst_slack -max
 report_worst_slack -min

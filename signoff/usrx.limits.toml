@@ -89,3 +89,13 @@ min = 1244
 [[goal]]
 figure = "bench_latency_cycles"
 max = 240
+
+# outline at RTL freeze: 2,514.72 x 1,583.82 um, from 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 3990000
+
+# supply taps fixed by the chip grid: three on the north edge, two on the south
+[power]
+sources.VDD = [["TopMetal2", 419.040, 1561.480], ["TopMetal2", 1257.120, 1561.480], ["TopMetal2", 2095.200, 1561.480], ["TopMetal2", 838.080, 22.340], ["TopMetal2", 1676.160, 22.340]]
+sources.VSS = [["TopMetal2", 449.040, 1536.480], ["TopMetal2", 1287.120, 1536.480], ["TopMetal2", 2125.200, 1536.480], ["TopMetal2", 868.080, 47.340], ["TopMetal2", 1706.160, 47.340]]
