@@ -60,18 +60,13 @@ repair_design_helper
 repair_timing_helper -setup -skip_buffer_removal
 repair_timing_helper -hold
 
-# Nets made by the repair have no extracted parasitics and count as bare pins, which
-# left a new buffer with 1.4 ns of slew. Another pass on estimates sizes them for their wire.
-estimate_parasitics -placement
-repair_design_helper
-repair_timing_helper -setup -skip_buffer_removal
-
 # macro inputs over their slew limit
 # repair_design buffers a net whose own slew is too long, but a short net behind a
 # small gate can miss the macro's limit through the gate's input edge alone (0.665 ns
 # against 0.595 at A_BIST_MEN behind a 1.59 ns edge). The gate is upsized until the
-# pin is 10% inside the SRAMs' limit at slow (0.595 ns) on these estimates. Hold at
-# the pin is repaired below.
+# pin is 10% inside the SRAMs' limit at slow (0.595 ns). This runs on the extracted
+# parasitics, since the estimates below leave the 1.59 ns edge out. Hold at the pin
+# is repaired below.
 set macro_slew_limit [expr {0.9 * 0.595}]
 set upsized 0
 foreach inst [$block getInsts] {
@@ -117,6 +112,13 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 922 "$upsized gates ahead of macro inputs upsized for slew"
+
+# Nets made by the repair have no extracted parasitics and count as bare pins, which
+# left a new buffer with 1.4 ns of slew. Another pass on estimates sizes them for their wire.
+estimate_parasitics -placement
+repair_design_helper
+repair_timing_helper -setup -skip_buffer_removal
+
 
 # hold endpoints left short
 # repair_timing leaves a few endpoints in every round (RSZ-0064). Each gets a delay
