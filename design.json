@@ -16,6 +16,7 @@
     "rtl/usrx_counters.sv",
     "rtl/usrx_delay.sv",
     "rtl/usrx_desc_queue.sv",
+    "rtl/usrx_frame.sv",
     "rtl/usrx_gem.sv",
     "rtl/usrx_gem_hec.sv",
     "rtl/usrx_gf_inverse.sv",

@@ -125,10 +125,15 @@ Second review
        burst has passed while the port was not ready. Pairing by order then
        puts every later burst one descriptor behind, with no recovery.
      - serious
-     - Open. A fix needs a frame-time reference at the block's ports, so that
-       descriptors whose start time has passed are discarded, and that is a
-       change of the port list.
-     - none yet
+     - Fixed after the RTL freeze. Each port takes its frame time from a frame
+       pulse and number at new PHY ports, each descriptor carries its frame
+       (``bwmap_frame``) and start, and a window takes a descriptor only if
+       its frame and start match the port's frame and position. Descriptors
+       whose burst has passed are discarded and counted.
+     - bench runs ``core_reset`` and ``mbist`` (descriptors of missed bursts
+       offered after a ``clk`` reset and an MBIST run in mid-traffic), and
+       ``descriptors`` (a lost descriptor, a missing window and a window
+       without a descriptor); the first three fail on the frozen RTL
    * - S2
      - A full descriptor queue of a port whose PHY is down holds
        ``bwmap_ready`` low, and the other port's descriptors wait behind it.
@@ -158,3 +163,74 @@ Second review
        applies from the next burst; APB accesses wait until the load is
        acknowledged.
      - bench run ``apb_reset``
+
+Review of the frame reference
+-----------------------------
+
+The change that fixes S1 was reviewed in the same way before it was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - Starts compared within the frame alone make a descriptor more than
+       half a frame ahead look stale. With grants at 100, 600, 1,100 and
+       1,600 bytes and the map one frame ahead, the next frame's grant at a
+       lower start is lost as soon as the window at 1,600 has taken its
+       descriptor.
+     - serious
+     - The frame number's low four bits come with each descriptor and each
+       frame pulse. Stale means an earlier frame (one to eight behind, modulo
+       16), or the current frame more than L bytes past the start. The source runs
+       at most 7 frames ahead.
+     - bench run ``slow_phy``: four grants in the first tenth of a frame on
+       port 1, and the next frame's grant at byte 6 offered right after the
+       window at 1,600
+   * - A2
+     - Two allocations of one ONU back to back form one burst under one
+       window. The second descriptor then has no window of its own and goes
+       stale, or, by order, takes the next ONU's burst.
+     - serious
+     - A burst carries exactly one allocation. The map source grants an
+       ONU's allocations in separate bursts, at a cost of up to 31 bytes per
+       extra allocation, which the specification lists as a limitation.
+     - map rules in the interface document; the reference model refuses a
+       map that breaks them (``model/selftest.py``, step matching)
+   * - A3
+     - A port whose PHY gives no valid words keeps its position, so its
+       descriptors never go stale. Its queue fills and holds the shared
+       ``bwmap_ready``, and the one-frame drop passes one descriptor a frame,
+       so a port with sixteen grants a frame falls further behind each frame.
+     - serious
+     - A port is down after a ``clk`` reset until its first pulse and after
+       64 cycles without a valid word. A down port ignores its windows and
+       takes and discards each of its descriptors at once, counted.
+     - bench run ``descriptors``: port 0 without valid words for 3,000 cycles
+       while port 1 runs at full load and the map grants both ports, then
+       port 0 down until its next pulse
+   * - A4
+     - After a ``clk`` reset at byte 3,000 of a frame, the rest of that
+       frame's descriptors from byte 3,500 on are matched with the next
+       frame's bursts at the same starts, with their lengths and flags. An
+       MBIST run longer than half a frame does the same.
+     - minor
+     - The frame numbers of A1 and the discard of A3.
+     - bench runs ``core_reset`` and ``mbist``
+   * - A5
+     - A single glitch on the frame pulse realigns the position at once, so
+       the rest of the frame's descriptors go stale and some bursts are
+       matched with the next frame's descriptors.
+     - minor
+     - A pulse away from the expected word is counted as a frame slip and
+       moves the frame time only when the next pulse, one frame later,
+       confirms it.
+     - bench runs ``slow_phy`` (a glitch among port 1's grants, and a real
+       move of port 0's frame with bursts on the old frame time up to the
+       confirming pulse) and ``descriptors`` (two glitches and a missing
+       pulse on port 1)

@@ -50,6 +50,16 @@ Ports
      - 1
      - ``clk``
      - burst window
+   * - ``phy<p>_frame``
+     - in
+     - 1
+     - ``clk``
+     - with ``phy<p>_valid``, the word carries byte 0 of an upstream frame
+   * - ``phy<p>_frame_number``
+     - in
+     - 4
+     - ``clk``
+     - low bits of that frame's number, read with ``phy<p>_frame``
    * - ``bwmap_valid``, ``bwmap_ready``
      - in, out
      - 1, 1
@@ -70,11 +80,17 @@ Ports
      - 12
      - ``clk``
      - Alloc-ID
+   * - ``bwmap_frame``
+     - in
+     - 4
+     - ``clk``
+     - low bits of the number of the upstream frame of ``bwmap_start``
    * - ``bwmap_start``
      - in
      - 16
      - ``clk``
-     - start time in bytes
+     - first byte of the allocation, counted from byte 0 of frame
+       ``bwmap_frame``
    * - ``bwmap_length``
      - in
      - 16
@@ -161,6 +177,23 @@ Ports
      -
      - scan chains; ``scan_out`` is low in the RTL
 
+The frame ports sit with the ports they belong to and share their input
+budgets, given as the delay after the rising edge of ``clk`` at which the
+input is valid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Edge
+     - Input budget
+   * - ``phy<p>_frame``, ``phy<p>_frame_number``
+     - west
+     - 3.4 ns, as the other ``phy<p>`` inputs
+   * - ``bwmap_frame``
+     - north
+     - 3.8 ns, as the other ``bwmap`` inputs
+
 Outputs of the ``clk`` domain are driven from registers. When ``gem<p>_valid``
 is zero, every other GEM output of the port is zero. When ``dba<p>_valid`` is
 low, ``dba<p>_type`` and ``dba<p>_data`` are zero.
@@ -172,7 +205,19 @@ PHY
 ignored. The window must rise at least 96 bits ahead of the burst's last
 delimiter bit, be low for at least one cycle between bursts, and stay high
 until the delimiter is found. Its fall has no effect once the delimiter has
-been found. The block takes one descriptor at every rising window.
+been found. A rising window takes the port's next descriptor only if that
+descriptor matches the port's frame and position, as the specification
+defines. A window that rises more than R bytes (FRAME_MATCH) ahead of its
+burst's start finds no descriptor.
+
+``phy<p>_frame`` is high for one cycle, together with ``phy<p>_valid``, on the
+word that carries byte 0 of each upstream frame (every 9,720 words), and
+``phy<p>_frame_number`` holds the frame's number in that cycle. Both are
+ignored in a cycle with ``phy<p>_valid`` low. The port is up from its first
+pulse after a ``clk`` reset, and down again after 64 cycles without a valid
+word. A single pulse away from the expected word is counted as a frame slip
+and changes nothing, and the port takes a new frame time only when a second
+pulse confirms it one frame later.
 
 Bandwidth map
 -------------
@@ -180,15 +225,30 @@ Bandwidth map
 A descriptor is taken in a cycle with ``bwmap_valid`` and ``bwmap_ready``
 both high and goes to the queue of port ``bwmap_port``. ``bwmap_ready`` is
 high when the core is ready and the one-entry intake buffer is empty. Each
-queue holds 8 descriptors. Descriptors are paired with
-windows in order. ``bwmap_start`` is carried for integration and not used by
-the block.
+queue holds 8 descriptors. A descriptor belongs to the burst whose allocation
+starts at byte ``bwmap_start`` of upstream frame ``bwmap_frame``, the byte
+that follows the burst's PLOu. It is stale once its port is down, once its
+frame lies one to eight frames before the port's (modulo 16), or once the
+port's position is more than L bytes past its start in its own frame. A stale
+descriptor is removed from the head of the queue, or discarded at once when
+it arrives, and counted as a descriptor without a burst in the port's EVENT0.
+A port that is down takes and discards every descriptor at once, so it never
+holds ``bwmap_ready``.
 
-A taken descriptor waits in the intake buffer until its port's queue has
-room. If the queue has no room for 14,688 cycles (one 125 us upstream
-frame), the descriptor is dropped and counted as a descriptor without a burst
-in that port's EVENT0, and ``bwmap_ready`` rises again. A port whose PHY is
-down therefore holds the other port's descriptors for one frame at most.
+A descriptor that finds its port's queue full waits in the intake buffer. If
+the queue has no room for 14,688 cycles (one 125 us upstream frame), the
+descriptor is dropped and counted in the same field, and ``bwmap_ready``
+rises again.
+
+The map source must keep to these rules, which the reference model checks
+before it predicts a case:
+
+- the descriptors of a port are offered in order of frame and start;
+- a port's descriptors are offered at most 7 frames ahead of its bursts;
+- a burst carries exactly one allocation, so the next start of a port lies at
+  least 15 bytes (guard time, preamble, delimiter and PLOu) after the end of
+  the previous allocation, and an ONU's allocations are granted in separate
+  bursts.
 
 GEM output
 ----------
@@ -233,7 +293,9 @@ Registers
 ---------
 
 Registers are 32 bits wide at word addresses. A write to an address not listed
-here, or a read of one, completes with ``apb_pslverr`` and changes nothing.
+here, or a read of one, completes with ``apb_pslverr`` and changes nothing. A
+write to a read-only register completes without an error and changes
+nothing.
 
 .. list-table::
    :header-rows: 1
@@ -267,7 +329,8 @@ here, or a read of one, completes with ``apb_pslverr`` and changes nothing.
      - STATUS
      - RO
      - 0x0
-     - [0] core ready, [1] MBIST running, [2] MBIST done, [3] MBIST failed
+     - [0] core ready, [1] MBIST running, [2] MBIST done, [3] MBIST failed,
+       [4] port 0 up, [5] port 1 up
    * - 0x014
      - MBIST_CONTROL
      - WO
@@ -318,18 +381,30 @@ here, or a read of one, completes with ``apb_pslverr`` and changes nothing.
      - RO
      - 0x0
      - [15:0] DBA messages dropped, [31:16] late codewords
+   * - 0x040
+     - FRAME_MATCH
+     - RW
+     - 0x0818
+     - [7:0] match range R in bytes, [15:8] late margin L in bytes
+   * - 0x044
+     - EVENT_SLIP
+     - RO
+     - 0x0
+     - [15:0] frame slips
 
-An MBIST run takes 10,244 ``clk`` cycles from its start in the core to MBIST
+An MBIST run takes 10,246 ``clk`` cycles from its start in the core to MBIST
 done, and the ports are then swept and made ready as after a ``clk`` reset.
 
 MBIST_RESULT bits 0 to 4 are port 0's delay banks 0 and 1, context banks 0
 and 1 and counter memory, and bits 5 to 9 port 1's in the same order. The
-memory is the order of the bits. Event counters count per port, saturate at
-0xFFFF and restart at zero after a ``clk`` reset. The snapshot registers show
-the port and ONU of the last COUNTER_SELECT write.
+memory is the order of the bits. Event counters, EVENT_SLIP among them, count
+per port, saturate at 0xFFFF and restart at zero after a ``clk`` reset or an
+MBIST run. The snapshot registers show the port and ONU
+of the last COUNTER_SELECT write. STATUS bits 4 and 5 reach ``pclk`` through a
+synchronizer.
 
-A write to DELIMITER, THRESHOLD or MAX_FRAME completes at once and loads the
-core's copy through the handshake. A write to COUNTER_SELECT completes when the
+A write to DELIMITER, THRESHOLD, MAX_FRAME or FRAME_MATCH completes at once
+and loads the core's copy through the handshake. A write to COUNTER_SELECT completes when the
 snapshot has been taken, which takes up to 40 ``pclk`` cycles. A write to
 COUNTER_SELECT or MBIST_CONTROL while the core is not ready completes with
 ``apb_pslverr`` and changes nothing.
@@ -352,8 +427,23 @@ Conflicts
    * - a full DBA queue and a new message
      - the new message is dropped whole and counted; waiting messages stay
        unchanged
-   * - a window with no descriptor queued
+   * - a window with no descriptor queued, or whose next descriptor does not
+       match
+     - the window is ignored and counted, and the descriptor stays
+   * - a descriptor whose burst has passed (stale)
+     - the descriptor is removed, one a cycle, or discarded on arrival, and
+       counted as a descriptor without a burst
+   * - a descriptor for a port that is down
+     - the descriptor is taken at once, discarded and counted
+   * - a window of a port that is down
      - the window is ignored and counted
+   * - a frame pulse away from the expected word
+     - counted as a frame slip; the frame time moves only when the next pulse,
+       one frame later, confirms it
+   * - a frame pulse without ``phy<p>_valid``
+     - ignored
+   * - 64 cycles without a valid word on a port
+     - the port is down until its next frame pulse
    * - a descriptor whose window ends without a delimiter
      - the descriptor is dropped and counted
    * - a descriptor for a port whose queue stays full for 14,688 cycles
@@ -365,11 +455,14 @@ Conflicts
    * - a configuration write during a burst
      - the burst finishes with the old values; the next uses the new
    * - ``rst_n`` alone during traffic
-     - as the specification's reset table; the first burst whose window rises
-       after the port is ready is received normally
+     - as the specification's reset table; descriptors of bursts that passed
+       during the reset and the sweep are discarded as stale or because their
+       port is down, and the first burst whose window rises after the core is
+       ready and its port up is received with its own descriptor
    * - ``presetn`` alone during traffic
      - traffic goes on with the core's copy of the configuration, which is
        reloaded with the reset values after the release
    * - MBIST start during traffic
      - bursts in flight are lost; the ports behave as after a ``clk`` reset,
-       except that the configuration is kept
+       except that the configuration and the frame time are kept; descriptors
+       of bursts that passed during the run are discarded as stale

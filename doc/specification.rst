@@ -6,9 +6,11 @@ instance, the level ``usrx`` with top module ``usrx``, serves two PON ports.
 Each port takes 16-bit words from a burst-mode PHY on the core clock, finds
 each burst's delimiter, checks BIP-8, decodes shortened RS(255,239) codewords,
 extracts PLOAMu and DBRu for the DBA engine, and delineates GEM frames.
-Corrected GEM data leaves each port at a fixed latency of L = 237 cycles. An
-APB slave on its own clock configures the block and reads the per-ONU
-counters. The ports, registers and the outcome of every conflict seen at them
+Corrected GEM data leaves each port at a fixed latency of L = 237 cycles.
+Each port keeps the time of its upstream frame from the PHY's frame pulse, and
+descriptors from the bandwidth map are matched to bursts by frame number and
+start. An APB slave on its own clock configures the block and reads the
+per-ONU counters. The ports, registers and the outcome of every conflict seen at them
 are given in the interface document.
 
 The block is implemented flat in IHP SG13G2 at 117.5 MHz (8.51 ns) with
@@ -93,6 +95,9 @@ The units of a port are listed in data-flow order.
    * - Module
      - Function
      - Memory
+   * - ``usrx_frame``
+     - frame pulse register, frame number and position, port up, frame slips
+     -
    * - ``usrx_align``
      - input register, delimiter search, bit alignment, codeword framing, BIP-8
      -
@@ -118,7 +123,8 @@ The units of a port are listed in data-flow order.
      - per-ONU counters, memory sweep
      - 1 x 256x64
    * - ``usrx_desc_queue``
-     - descriptors of this port, in burst order
+     - descriptors of this port with frame and start, stale removal, match
+       at the window's rise
      -
 
 The shared logic holds ``usrx_apb`` (APB slave and registers, ``pclk``),
@@ -186,8 +192,10 @@ byte of the burst.
 Alignment
 ~~~~~~~~~
 
-A rising ``phy<p>_window`` takes the next descriptor of the port. With the
-queue empty the window is ignored and counted. The aligner then searches each
+A rising ``phy<p>_window`` takes the head of the port's waiting list if the
+head matches the port's frame and position, as given under descriptor
+matching. Otherwise the burst is ignored and counted as a window without a
+descriptor, and the head stays. With a descriptor, the aligner searches each
 valid word for the delimiter (24 bits, ``DELIMITER``) ending at any of its 16
 bit positions, over the last three words, and locks on the earliest position
 whose Hamming distance is at most ``THRESHOLD``. The delimiter and threshold
@@ -202,6 +210,100 @@ then travels in lane 1. A burst with an odd byte count ends in lane 0. An odd
 codeword length puts every second codeword boundary between the lanes of one
 word, and every unit handles the end of one codeword and the start of the next
 in one cycle.
+
+Frame reference
+~~~~~~~~~~~~~~~
+
+An upstream frame is 125 us, 19,440 bytes or 9,720 PHY words. The PHY marks
+the word that carries byte 0 of a frame with ``phy<p>_frame`` and gives the
+low four bits of the frame's number on ``phy<p>_frame_number`` with it.
+``usrx_frame`` registers the valid flag, the pulse qualified by valid, and the
+number, then counts valid words. The port's frame number F and position P
+follow from the count, where P is twice the index of the last counted word
+(0 to 19,438 bytes).
+
+A port is down after a ``clk`` reset and after 64 cycles without a valid
+word, which the PHY's rate never leaves (it leaves at most three). A down
+port comes up at its next pulse, with index 0 and the pulse's number. For a
+port that is up, each valid word acts as below. The expected word is the one
+after index 9,719.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Effect
+   * - expected word with a pulse
+     - index 0, F from the pulse, a candidate is dropped
+   * - expected word without a pulse
+     - index 0, F + 1 modulo 16
+   * - pulse elsewhere, exactly 9,720 words after a candidate's pulse
+     - frame slip; index 0, F from the pulse, the candidate is dropped
+   * - pulse elsewhere, otherwise
+     - frame slip; a new candidate starts at this word, and the index
+       advances
+   * - any other word
+     - the index advances
+
+A candidate whose 9,720th word passes without a pulse is dropped. A single
+misplaced pulse therefore costs one slip and moves nothing, while a real move
+of the frame costs two slips and takes effect at the second pulse, a frame
+after the first. Slips are counted per port in EVENT_SLIP. Only the core
+reset clears the frame reference, so a port stays up through an MBIST run and
+the sweep after it.
+
+Descriptor matching
+~~~~~~~~~~~~~~~~~~~
+
+A descriptor carries its frame D (``bwmap_frame``) and its start S
+(``bwmap_start``), the byte of frame D that follows the burst's PLOu, which
+is the first byte of the allocation. Guard time, preamble, delimiter and
+PLOu are sent ahead of the start, as in G.984.3. The intake buffer and the
+waiting list keep both fields. In every cycle the head of the waiting list is
+compared with the port's F and P, with the frame difference
+d = (D - F) modulo 16, the match range R and the late margin L.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Head
+     - Condition
+   * - stale
+     - port down, or d of 8 to 15, or d = 0 and P > S + L
+   * - matching
+     - port up, and d = 0 with S - R <= P <= S + L, or d = 1 with
+       S + 19,440 <= P + R
+   * - waiting
+     - any other case, a later frame or a start more than R ahead
+
+A stale head is removed, one a cycle, and counted as a descriptor without a
+burst. A rising window takes the head only if it matches when the aligner is
+idle and the core ready. The position used is that of the last valid word
+presented at least one cycle before the window rose at the port. A down port
+never matches, so its windows are ignored and counted.
+
+When the intake buffer pushes a descriptor whose port is down, or which is
+stale, the queue takes it at once, even when full, and discards it as a
+descriptor without a burst. A down port therefore never holds
+``bwmap_ready``. A descriptor that its port's full queue has not taken within
+14,688 cycles, which can happen only when the queue holds descriptors of
+later frames, is dropped and counted. Descriptors without a burst come from
+four sources that can meet in one cycle: the intake discard, stale removal, a
+window that falls before the delimiter is found, and the intake limit. Each is
+counted once.
+
+R and L are the fields of FRAME_MATCH. A window rises 96 bits, 12 bytes,
+ahead of the delimiter's end (32 bits of guard time, and the preamble and
+delimiter of G.984.2 at 1.244 Gb/s). The PLOu adds 3 bytes, so S lies 15
+bytes after the rise, and up to 2 bytes more for the word in which the window
+rises. The reset value R = 24 leaves 7 bytes for a window raised early. R must
+also stay below the distance to the next burst's start, so that a window
+whose own descriptor was lost does not take the next one. The shortest burst
+carries its PLOu alone, so the next start lies at least 15 + 15 = 30 bytes
+after the rise, above R. The reset value L = 8 covers the ranging drift of an
+ONU, since G.984.3 re-ranges an ONU before its drift reaches that size. The
+descriptor is needed only when the delimiter is found, at least six cycles
+after the window rises, so matching leaves L = 237 unchanged.
 
 Decoder
 ~~~~~~~
@@ -411,12 +513,35 @@ of one domain alone has the effects below.
      - bursts in flight are lost, outputs are idle, ``bwmap_ready`` is low
        and windows are ignored until the sweep ends and the configuration is
        loaded again; core accesses end with ``apb_pslverr`` until then;
-       counters restart at zero
+       counters restart at zero; both ports are down until their next frame
+       pulse after the release
    * - ``presetn`` alone
      - ``apb_pready`` is low; registers return to their reset values; after
        the release the configuration is loaded again, and APB accesses wait
        until the load is acknowledged; the core applies it from the next burst
        of each port
+
+In the first cycle after a reset of one domain ends, requests at the ports
+have the outcomes below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Request
+     - After ``rst_n`` alone
+     - After ``presetn`` alone
+   * - APB access (first ``pclk`` cycle)
+     - a write of COUNTER_SELECT or MBIST_CONTROL ends with ``apb_pslverr``;
+       other registers are read and written as usual
+     - waits until the configuration load is acknowledged, then completes
+   * - descriptor offer (first ``clk`` cycle)
+     - ``bwmap_ready`` is low; the descriptor is taken once the core is
+       ready, and discarded and counted if its port is down or it is stale
+       by then
+     - taken in that cycle
+   * - rising window (first ``clk`` cycle)
+     - ignored and not counted; its burst is lost
+     - received with its own descriptor
 
 In the ``func`` mode both clocks run at their rates. In ``shift`` both run at
 25 MHz, ``test_mode`` and ``scan_en`` are 1, every clock gate is open through
@@ -426,6 +551,23 @@ chain 0), and no chain mixes the two clocks
 or ends on the first stage of a synchronizer. Clock gates are
 ``sg13g2_slgcp_1`` behind ``usrx_clock_gate``, one each for the solver, the
 Chien unit, the GEM unit, the counter unit and MBIST.
+
+Limitations
+-----------
+
+A burst carries exactly one allocation, so that every descriptor has a window
+of its own. The map source must grant each allocation of an ONU in a burst of
+its own, which costs one more guard time, preamble, delimiter and PLOu
+(15 bytes) per allocation, and with FEC up to 16 more parity bytes for the
+extra shortened codeword, at most 31 bytes or 0.16% of a frame. The map
+source must also offer each port's descriptors in order of frame and start,
+and run at most 7 frames ahead of the bursts, since frame numbers are
+compared modulo 16.
+
+A burst whose window rises between a misplaced frame pulse and the pulse that
+confirms it is matched against the old frame time. After a real move of the
+frame, the descriptors of that one frame can therefore go stale and their
+bursts be ignored and counted.
 
 Floorplan
 ---------

@@ -50,12 +50,14 @@ records that follow.
      - Record
      - Use
    * - ``stimulus.hex``
-     - one per ``clk`` cycle, 40 bits: PHY data, valid and window of both ports,
-       ``rst_n``, ``dba0_ready``, ``dba1_ready``
+     - one per ``clk`` cycle, 49 bits: PHY data, valid and window of both ports,
+       ``rst_n``, ``dba0_ready``, ``dba1_ready``, then frame pulse and frame
+       number of both ports
      - driven in its cycle
    * - ``bwmap.hex``
-     - one per descriptor, 96 bits: the ``bwmap_*`` fields, whether it is
-       dropped at intake, and the earliest cycle
+     - one per descriptor, 98 bits: the ``bwmap_*`` fields, whether it is
+       dropped after a frame at intake, the earliest cycle, and whether and at
+       what level ``bwmap_ready`` is checked in that cycle
      - presented in order, each held until ``bwmap_ready``
    * - ``gem0.hex``, ``gem1.hex``
      - one per GEM output word, 64 bits: data, valid, Port-ID, sof, eof,
@@ -69,8 +71,21 @@ records that follow.
        expected ``apb_pslverr``, reset, poll, and the earliest ``pclk`` cycle
      - run in order
 
-After the last stimulus record the bench drives the windows, valids and PHY
-data low and holds ``rst_n`` and the DBA readies at their last values.
+After the last stimulus record the bench drives the windows, valids, frame
+pulses and PHY data low and holds ``rst_n`` and the DBA readies at their last
+values. The ports therefore go down 64 cycles after the stimulus, which the
+model predicts for the STATUS reads that follow.
+
+The model gives each port's frame a random phase and number in every case,
+with the first pulse before the first window. Between pulses the frame
+number inputs carry random values. Every burst has a descriptor with the
+frame and start of the byte after its PLOu, and every window rises 96 bits
+ahead of its delimiter's end, so that the start lies 14 to 17 bytes after the
+position the window sees, clear of R and L by at least 6 bytes. The model
+refuses a case whose descriptors break the map source rules of the interface
+document, and it leaves as a doubt any outcome that a change of a few bytes
+in the position, or of a few cycles in the descriptor intake or in the ready
+flag, could alter.
 
 An APB operation is one of three kinds. A normal operation is one transfer (a
 setup cycle, then access cycles until ``apb_pready``), and it checks
@@ -108,8 +123,12 @@ Checks
        descriptor that is dropped at intake, and for at most 14,690 after
        any other
      - every handshake, until ``rst_n`` falls
-   * - every GEM word, DBA message and APB operation of the case seen, and
-       every descriptor taken
+   * - ``bwmap_valid`` high and ``bwmap_ready`` at the level of the record
+     - the earliest cycle of a descriptor that is marked for it
+   * - every GEM word, DBA message and APB operation of the case seen, every
+       descriptor taken and every marked offer checked
+     - end of the run
+   * - at least one GEM word checked, so that the run has a latency figure
      - end of the run
 
 Data in a lane whose valid bit is low is not compared, because the interface
@@ -131,8 +150,9 @@ that goes on after ``$error`` they count as errors.
    * - Assertion
      - Rule
    * - no unknown value on any output of the ``clk`` domain after the first
-       release of ``rst_n``, and on the APB outputs after the first release of
-       ``presetn``
+       release of ``rst_n``, on ``apb_pready`` and ``apb_pslverr`` after the
+       first release of ``presetn``, and on ``apb_prdata`` in the cycle that
+       completes a read
      - outputs are driven from registers (four-state simulators only)
    * - ``bwmap_ready`` low while ``rst_n`` is low
      - reset table of the specification
@@ -165,7 +185,7 @@ Figures
      - Run
      - Value
    * - ``latency_cycles``
-     - every run with GEM output
+     - every run
      - the latency of the run's GEM words, printed when all are equal
    * - ``line_mbps``
      - ``workload``
@@ -177,7 +197,9 @@ Runs
 
 Every run starts with ``rst_n`` low for 8 cycles and ends with reads of the
 per-ONU counters and event registers after the traffic has left. Unless noted,
-bursts carry FEC and random GEM frames, and the PHY follows the nominal rate.
+bursts carry FEC and random GEM frames, the PHY follows the nominal rate, and
+each descriptor is offered 100 cycles before its window rises. All twelve runs
+together take about 6 s of Verilator time (about 1.6 ms of simulated time).
 
 .. list-table::
    :header-rows: 1
@@ -187,10 +209,11 @@ bursts carry FEC and random GEM frames, and the PHY follows the nominal rate.
      - Drives
      - Covers
    * - ``workload``
-     - Both ports for 26,000 cycles at minimum gaps, random bursts of six ONUs
-       each with PLOAMu, DBRu and PLSu, eight symbol errors in every codeword
-       and random delimiter offsets.
-     - latency of 237, line rate, R4
+     - Both ports for 26,000 cycles at line rate with minimum gaps, random
+       bursts of six ONUs each with PLOAMu, DBRu and PLSu, eight symbol errors
+       in every codeword, random payload and random delimiter offsets. Each
+       port crosses one frame wrap.
+     - latency of 237, line rate, R4; the power workload
    * - ``short_bursts``
      - One full burst, then 24 bursts of 19 bytes (PLOu alone, one shortened
        codeword with eight errors) per port at the 96-bit gap, over three
@@ -214,26 +237,51 @@ bursts carry FEC and random GEM frames, and the PHY follows the nominal rate.
    * - ``offsets``
      - A delimiter ending at each of the 16 bit positions per port with 0 to 2
        bit errors, one with 3 errors that must not lock, FEC on alternate
-       bursts, then a DELIMITER write and bursts with the new pattern.
-     - byte pairing, ``THRESHOLD``, configuration change between bursts, R4
+       bursts, then a DELIMITER write and bursts with the new pattern. Then
+       FRAME_MATCH takes values that change the outcome: a burst 40 bytes
+       later than its grant under the reset values (no descriptor, which goes
+       stale) and under L = 48 (received), a normal window under R = 8 (no
+       descriptor), and a window raised 33 bytes ahead of its start under
+       R = 40 (received) and under the reset values (no descriptor).
+     - byte pairing, ``THRESHOLD``, configuration change between bursts,
+       FRAME_MATCH, R4
    * - ``core_reset``
-     - ``rst_n`` low for 16 cycles with a long burst in flight on port 0 and a
-       fragment open on port 1, a COUNTER_SELECT write that starts one
-       ``pclk`` cycle before the reset, traffic without descriptors until the
-       core is ready, a poll of STATUS, then normal traffic.
-     - reset table, ``apb_pslverr`` on core accesses, ``bwmap_ready``, R5 and
-       R6
+     - Port 1's frame starts about 2,000 cycles after port 0's. ``rst_n`` is
+       low for about 130 cycles, 400 cycles before port 0's next pulse, with a
+       long burst in flight on port 0 and a fragment open on port 1, and a
+       COUNTER_SELECT write that starts one ``pclk`` cycle before the reset.
+       Traffic goes on through the reset and the sweep, and the source offers
+       the grants of these bursts as usual. In the first cycle after the
+       reset a window of port 1 rises and its grant is offered, and in the
+       first ``pclk`` cycle a COUNTER_SELECT write starts. Port 0's pulse
+       falls in the sweep, so its grants are stale when the core is ready and
+       its later bursts are received. Port 1 is down until its pulse about
+       1,500 cycles after the core is ready, so its grants are discarded and
+       its windows counted, then its bursts are received. STATUS is read with
+       port 0 up and port 1 down.
+     - reset table and first-cycle outcomes, ``apb_pslverr`` on core
+       accesses, ``bwmap_ready``, discard of stale and down-port grants, S1,
+       A4, R5 and R6
    * - ``apb_reset``
-     - THRESHOLD set to 1, bursts with 0 to 2 delimiter bit errors, a
-       ``presetn`` reset during long bursts, reads of the reset values, then
-       bursts with 2 bit errors, which lock again under the reset value.
-     - configuration reload after ``presetn``, S5
+     - THRESHOLD set to 1 and FRAME_MATCH to R = 40, L = 12, bursts with 0 to
+       2 delimiter bit errors, a ``presetn`` reset during long bursts, reads
+       of the reset values, then bursts with 2 bit errors, which lock again
+       under the reset value. Then a second ``presetn`` reset, with a read of
+       DELIMITER in the first ``pclk`` cycle after it, a window rising and a
+       descriptor offered (checked to be taken in that cycle) in the first
+       ``clk`` cycle after it.
+     - configuration reload after ``presetn``, first-cycle outcomes, S5
    * - ``mbist``
-     - Reads of the reset values, accesses to unlisted addresses, COUNTER_SELECT
-       read back, an MBIST run with STATUS read at fixed times inside its
-       running and done windows and a COUNTER_SELECT write refused during
-       it, MBIST_RESULT and THRESHOLD read back, then traffic.
-     - MBIST and its run length, ``apb_pslverr`` on unlisted addresses, R5
+     - Reads of the reset values, accesses to unlisted addresses, a write to
+       EVENT_SLIP that changes nothing, COUNTER_SELECT read back, traffic,
+       then an MBIST run that takes port 0's frame wrap, with STATUS read at
+       fixed times inside its running and done windows (both ports up) and a
+       COUNTER_SELECT write refused during it. Traffic goes on through the
+       run and the sweep and the source offers its grants, which are stale
+       when the core is ready (of the frame before or behind the position).
+       MBIST_RESULT and THRESHOLD are read back, then traffic.
+     - MBIST and its run length, ``apb_pslverr`` on unlisted addresses, frame
+       time kept through MBIST, S1, A4, R5
    * - ``fragments``
      - MAX_FRAME set to 120, fragments over bursts, idle frames, Port-IDs 1023,
        1024 and 1500, headers with one and two bit errors, one Port-ID in
@@ -252,19 +300,114 @@ bursts carry FEC and random GEM frames, and the PHY follows the nominal rate.
      - The slowest PHY pattern within the bound on port 0, with a pause of 24
        bits inside one codeword, a codeword whose last byte arrives in the
        last cycle that still meets the solver load, and a nominal PHY on
-       port 1.
-     - late codeword passed uncorrected at the same latency, R9
+       port 1. Then port 0's frame moves: one pulse at a new place with a new
+       number, bursts on the old frame time up to and across its wrap
+       (which has no pulse), one of which has its window in the old frame and
+       its start at byte 6 of the next, and the confirming pulse a frame
+       later, followed by bursts on the new frame time. Port 1 has four grants
+       at bytes 100, 600, 1,100 and 1,600 of a frame with a glitch on the
+       pulse among them, and the next frame's grant at byte 6 offered as the
+       window at 1,600 rises. A pulse without a valid word on each port.
+     - frame slips, flywheel, frame move, bursts across the frame wrap, the
+       map a frame ahead on a lightly loaded port, late codeword passed
+       uncorrected at the same latency, A1, A5, R9
    * - ``descriptors``
-     - Windows without a descriptor, descriptors whose window holds no burst,
-       idle stretches and a long empty window. Then port 1 has no windows
-       while ten descriptors arrive for it among five for port 0, so the last
-       two wait a frame each and are dropped, and port 0 bursts arrive during
-       and after the waits. Port 1 then returns with nine empty windows, of
-       which the last finds no descriptor. The same follows with the ports
-       swapped, with nine descriptors for port 0 among three for port 1 and
-       one drop.
-     - descriptor pairing in order, EVENT0, intake drop after one frame on
-       either port
+     - On both ports: bursts whose grant the source lost while it offers the
+       next burst's grant before their window, a grant whose burst never
+       comes, a window without a burst or a grant, descriptors whose window
+       holds no burst, idle stretches and a long empty window. Then port 0
+       has no valid words for 3,000 cycles while port 1 runs at full load and
+       the map grants both ports, two for port 0 per burst of port 1. Port 0
+       returns, down until its next pulse, with two bursts whose windows are
+       counted. Port 1 gets two misplaced pulses and misses its next frame
+       pulse. Port 1's queue then fills with eight grants of its next frame
+       and a ninth waits a frame and is dropped, and the eight are received a
+       frame later. The same follows on port 0.
+     - matching by frame and start, stale removal, EVENT0, intake drop after
+       one frame on either port, S1, S2, A3, A5
+
+The new cases of the frame reference are held by these runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Run
+   * - ``rst_n`` alone in mid-traffic while the source offers the grants of
+       bursts that pass during the reset and the sweep
+     - ``core_reset``
+   * - an MBIST run in mid-traffic with the same source
+     - ``mbist``
+   * - the map a frame ahead on a lightly loaded port, with four grants in the
+       first tenth of a frame and one grant in the next
+     - ``slow_phy``
+   * - a lost descriptor, a missing window and a window without a descriptor
+     - ``descriptors``
+   * - one port without valid words while the other runs at full load with a
+       full map
+     - ``descriptors``
+   * - a glitch on the frame pulse, a real frame move and bursts across the
+       frame wrap
+     - ``slow_phy`` (also two glitches and a missing pulse in
+       ``descriptors``, and frame wraps in ``workload``, ``core_reset``,
+       ``mbist`` and ``descriptors``)
+   * - an APB access, a descriptor offer and a rising window in the first cycle
+       after ``rst_n`` alone
+     - ``core_reset``
+   * - the same after ``presetn`` alone
+     - ``apb_reset``
+   * - FRAME_MATCH values that change a match
+     - ``offsets``
+
+Frozen RTL
+----------
+
+The new cases were run on the RTL of the freeze, with the five new inputs
+added to its port list and left unused, to show that they fail on pairing by
+order. They were run once with the case files as they stand, and once with
+the checks of FRAME_MATCH, EVENT_SLIP and STATUS bits 4 and 5 taken out, so
+that only the data path and the counters are judged. The other six runs pass
+on the frozen RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 60
+
+   * - Run
+     - Without the register checks
+     - First failure
+   * - ``core_reset``
+     - fails
+     - port 0's first burst after the reset is decoded with the descriptor of
+       a burst that passed during the reset (data from cycle 15,799 on), and
+       port 1's bursts after its pulse likewise
+   * - ``mbist``
+     - fails
+     - bursts after the run take the descriptors of bursts that passed during
+       it: 290 and 223 GEM words and one DBA message per port are missing, 15
+       descriptors are never taken, and BIP_ERRORS, CORRECTED,
+       UNCORRECTABLE, EVENT0 and EVENT1 of both ports differ
+   * - ``descriptors``
+     - fails
+     - the burst after the first lost descriptor is decoded with the next
+       burst's descriptor (DBA message 1 of port 0, cycle 1,166)
+   * - ``offsets``
+     - fails
+     - FRAME_MATCH has no effect, so the burst 40 bytes later than its grant
+       is decoded (DBA message 19 of port 0, cycle 4,393)
+   * - ``slow_phy``
+     - passes
+     - EVENT_SLIP and FRAME_MATCH end with ``apb_pslverr``; a glitch, a frame
+       move, a wrap and a map a frame ahead leave pairing by order intact
+   * - ``apb_reset``
+     - passes
+     - FRAME_MATCH ends with ``apb_pslverr``; the first cycle after
+       ``presetn`` does not involve pairing
+
+The ``slow_phy`` cases guard against the alternatives that the review of the
+frame reference rejected (starts compared within the frame alone, and a
+frame time that follows every pulse at once), which the frozen RTL does not
+have.
 
 Mutants
 -------
@@ -285,13 +428,13 @@ the check's draw.
      - Reason
    * - 3
      - ``staged_event_no_burst`` of port 0's counter unit loses its reset
-       (``usrx_counters.sv`` line 110)
+       (``usrx_counters.sv`` line 112)
      - The register loads the lost-descriptor pulse on every ``clk`` edge.
        The synchronized reset is released two edges after ``rst_n`` rises,
        and on those edges the pulse comes from registers that are still held
        in reset, so the register is zero before the event counters leave
        reset.
-   * - 11
+   * - 12
      - in port 1's syndrome queue, the slot under the write pointer is written
        in every cycle, not only with new syndromes (``usrx_kes_queue.sv``
        line 178)
@@ -300,7 +443,7 @@ the check's draw.
        one's first byte, which takes at least 139 words (ten 17-byte
        codewords and nine 96-bit gaps), while the PHY presents at most 133 in
        that time. No run holds more than eight.
-   * - 21
+   * - 23
      - the functional enable of port 1's context bank 0 ignores ``bist_hold``
        (``usrx_sram_512x64.sv`` line 32)
      - The macro takes its BIST pins while ``A_BIST_EN`` is high, so only the
@@ -317,13 +460,13 @@ the check's draw.
        equivalent.
    * - 102
      - port 1's counter unit copies the event counters in every enabled cycle
-       except the one of the snapshot (``usrx_counters.sv`` line 379)
+       except the one of the snapshot (``usrx_counters.sv`` line 384)
      - The copy then holds the counts of the last enabled cycle before the
        APB side takes it, at least one cycle after the snapshot and never
        after the COUNTER_SELECT write completes. It differs only by events
        counted during the write, and the interface lets the snapshot be taken
        at any point of the write.
-   * - 108
+   * - 107
      - the clock gate of port 1's GEM unit is always open (``usrx_gem.sv``
        line 664)
      - While the gate's enable is low, no lane is valid, the delineation is

@@ -6,9 +6,9 @@ from dataclasses import dataclass
 
 import gpon
 import reed_solomon
-from line import DELIMITER, Line, NominalPattern, SlowestPattern, check_bound
-from usrx import (ADDRESS_OF, CLOCK_PERIOD, DESCRIPTOR_DEPTH, FRAME_CYCLES, LATENCY, ApbOperation, Descriptor,
-                  Model, Stimulus, clk_of_pclk, pclk_of_clk)
+from line import DELIMITER, FRAME_WORDS, Line, NominalPattern, SlowestPattern, check_bound
+from usrx import (ADDRESS_OF, CLOCK_PERIOD, DESCRIPTOR_DEPTH, FRAME_CYCLES, LATENCY, MBIST_RUN, ApbOperation,
+                  Descriptor, Model, Stimulus, clk_of_pclk, pclk_of_clk)
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 CASES = os.path.join(os.path.dirname(HERE), "tests", "cases")
@@ -116,15 +116,27 @@ class Plan:
     lock: bool
     end: int
     errors: list | None
+    expect: str | None = None
+    window: str | None = None
+    shift: int = 0
+
+    def start_bit(self):
+        # byte after the PLOu, less the bytes by which the burst misses its grant
+        if self.placement.delimiter_end is None:
+            return self.placement.first_bit + 120
+        return self.placement.delimiter_end + 1 + 24 - 8 * self.shift
 
 
 class Case:
-    def __init__(self, name, seed, patterns=None, hold=False):
+    def __init__(self, name, seed, patterns=None, hold=False, first_pulse=(20, 330)):
         self.name = name
         self.rng = random.Random(seed)
         if patterns is None:
             patterns = [NominalPattern(self.rng.randrange(11750)) for _ in range(2)]
         self.lines = [Line(pattern) for pattern in patterns]
+        # random frame phase and number
+        for line in self.lines:
+            line.frames(self.rng.randint(*first_pulse), self.rng.randrange(16))
         self.plans = []
         self.unpaired = []
         self.parity = {}
@@ -143,33 +155,49 @@ class Case:
     def cycle(self, port):
         return self.lines[port].next_cycle()
 
+    def pulse_cycle(self, port, frames=0):
+        line = self.lines[port]
+        return line.cycle_of_word(line.wire[0].pulse_word + frames * FRAME_WORDS)
+
+    def frame_at(self, port, cycle):
+        line = self.lines[port]
+        return line.position(16 * line.word_of_cycle(cycle))
+
     def send(self, port, burst, errors=0, roles=None, explicit=(), gap=96, flips=0, descriptor=True, lock=True,
-             delimiter=DELIMITER, earliest=None):
+             delimiter=DELIMITER, earliest=None, expect=None, window=None, lead=96, shift=0, check=False):
         key = (port, burst.onu)
         transmission = gpon.transmit(burst, self.parity.get(key, 0), payload(self.rng, gpon.PLS_BYTES))
         self.parity[key] = transmission.parity
         line, counts = corrupt(self.rng, transmission, burst, errors, roles, explicit)
-        placement = self.lines[port].send(line, guard=gap - 64, delimiter=delimiter, flips=flips)
+        placement = self.lines[port].send(line, guard=gap - 64, delimiter=delimiter, flips=flips, lead=lead)
         entry = None
         if descriptor:
             entry = Descriptor(port, burst.onu, burst.alloc, self.rng.getrandbits(16), burst.length, burst.flags,
-                               earliest if earliest is not None else -1)
+                               earliest if earliest is not None else -1, check=check)
         plan = Plan(port, burst, transmission, placement, entry, lock and descriptor,
-                    self.lines[port].cycle_of_bit(placement.last_bit), counts)
+                    self.lines[port].cycle_of_bit(placement.last_bit), counts, expect, window, shift)
         self.plans.append(plan)
         return plan
 
-    def empty_window(self, port, bits, onu=1, length=40, flags=0, descriptor=True):
+    def send_at(self, port, index, start, burst, **options):
+        line = self.lines[port]
+        pad = line.frame_start(index) + 8 * start - 120 - len(line.bits)
+        if pad < 0:
+            raise SystemExit("%s: port %d is past frame %d byte %d" % (self.name, port, index, start))
+        line.zeros(pad)
+        return self.send(port, burst, **options)
+
+    def empty_window(self, port, bits, onu=1, length=20, flags=0, descriptor=True, expect=None, window=None):
         placement = self.lines[port].empty_window(bits)
         entry = Descriptor(port, onu, alloc_of(onu), 0, length, flags, -1) if descriptor else None
         plan = Plan(port, None, None, placement, entry, False, self.lines[port].cycle_of_bit(placement.last_bit),
-                    None)
+                    None, expect, window)
         self.plans.append(plan)
         return plan
 
-    def descriptor_only(self, port, onu, earliest, expires=False):
-        entry = Descriptor(port, onu, alloc_of(onu), self.rng.getrandbits(16), 40, 0, earliest)
-        self.unpaired.append((entry, expires))
+    def descriptor_only(self, port, onu, earliest, frame_index, start, length=20, flags=0, expect="removed"):
+        entry = Descriptor(port, onu, alloc_of(onu), start, length, flags, earliest, frame_index)
+        self.unpaired.append((entry, expect))
         return entry
 
     def last_end(self):
@@ -216,11 +244,12 @@ class Case:
             cycles = max(line.next_cycle() for line in self.lines) + 40
         rendered = []
         filler_rng = random.Random(self.rng.getrandbits(32))
+        numbers = lambda: filler_rng.randrange(16)
         for line in self.lines:
             if self.hold:
-                rendered.append(line.render(cycles, lambda previous: previous))
+                rendered.append(line.render(cycles, lambda previous: previous, numbers))
             else:
-                rendered.append(line.render(cycles, lambda previous: filler_rng.getrandbits(16)))
+                rendered.append(line.render(cycles, lambda previous: filler_rng.getrandbits(16), numbers))
         reset_n = [True] * cycles
         for first, last in [(0, RESET_CYCLES)] + self.resets:
             for cycle in range(first, last):
@@ -233,20 +262,19 @@ class Case:
                     dba_ready[port][cycle] = False
 
         descriptors = []
-        blocked = [-1, -1]
         for plan in sorted(self.plans, key=lambda item: item.placement.rise):
             rise = plan.placement.rise
             if plan.descriptor is None:
-                blocked[plan.port] = rise
                 continue
             descriptor = plan.descriptor
+            descriptor.frame_index, descriptor.start = self.lines[plan.port].position(plan.start_bit())
             if descriptor.earliest < 0:
-                descriptor.earliest = max(rise - self.lead, blocked[plan.port] + 3, 0)
+                descriptor.earliest = max(rise - self.lead, 0)
             descriptors.append(descriptor)
         descriptors += [entry for entry, _ in self.unpaired]
         descriptors.sort(key=lambda item: item.earliest)
-        self.stimulus = Stimulus(cycles, [item[0] for item in rendered], [item[1] for item in rendered],
-                                 [item[2] for item in rendered], reset_n, dba_ready)
+        self.stimulus = Stimulus(cycles, *[[item[field] for item in rendered] for field in range(3)], reset_n,
+                                 dba_ready, *[[item[field] for item in rendered] for field in range(3, 6)])
         self.descriptors = descriptors
         return self
 
@@ -254,6 +282,7 @@ class Case:
         for descriptor in self.descriptors:
             descriptor.early = descriptor.late = None
             descriptor.expires = False
+            descriptor.fate = None
         operations = [ApbOperation(**{key: value for key, value in vars(item).items()})
                       for item in self.operations]
         self.model = Model(self.stimulus, self.descriptors, operations).run()
@@ -263,18 +292,26 @@ class Case:
         model = self.model
         problems = list(model.doubts)
         locks = {id(burst.descriptor): burst for burst in model.locks}
-        dropped = {id(descriptor) for _, descriptor, _ in model.dropped}
         for plan in self.plans:
+            rise = plan.placement.rise
+            seen = model.window_outcomes.get((plan.port, rise))
+            wanted = plan.window or ("taken" if plan.descriptor is not None else "none")
+            if seen != wanted:
+                problems.append("port %d: window at %d %s, expected %s" % (plan.port, rise, seen, wanted))
             if plan.descriptor is None:
                 continue
+            fate = plan.descriptor.fate
+            wanted = plan.expect or ("locked" if plan.lock else "lost")
+            if fate != wanted:
+                problems.append("port %d: descriptor of the window at %d %s, expected %s" % (plan.port, rise, fate,
+                                                                                          wanted))
+                continue
             burst = locks.get(id(plan.descriptor))
-            if plan.lock:
+            if plan.lock and wanted == "locked":
                 end = plan.placement.delimiter_end
                 line = self.lines[plan.port]
-                if burst is None:
-                    problems.append("port %d: burst at %d not received" % (plan.port, plan.placement.rise))
-                elif (burst.lock_cycle, burst.lock_bit) != (line.cycle_of_bit(end), end % 16):
-                    problems.append("port %d: burst at %d locked at %s" % (plan.port, plan.placement.rise,
+                if (burst.lock_cycle, burst.lock_bit) != (line.cycle_of_bit(end), end % 16):
+                    problems.append("port %d: burst at %d locked at %s" % (plan.port, rise,
                                                                           (burst.lock_cycle, burst.lock_bit)))
                 elif plan.burst.fec and plan.errors is not None and not burst.truncated:
                     for count, (_, _, result) in zip(plan.errors, burst.codewords):
@@ -284,12 +321,10 @@ class Case:
                             problems.append("port %d: %d errors not corrected at %d" % (plan.port, count, plan.end))
                         if count > reed_solomon.CAPABILITY and not result.failed:
                             problems.append("port %d: %d errors miscorrected at %d" % (plan.port, count, plan.end))
-            elif burst is not None or id(plan.descriptor) not in dropped:
-                problems.append("port %d: window at %d was expected to miss" % (plan.port, plan.placement.rise))
-        for descriptor, expires in self.unpaired:
-            if descriptor.expires != expires:
-                problems.append("port %d: descriptor at %d was %sexpected to expire"
-                                % (descriptor.port, descriptor.earliest, "" if expires else "not "))
+        for descriptor, wanted in self.unpaired:
+            if descriptor.fate != wanted:
+                problems.append("port %d: descriptor offered at %d %s, expected %s"
+                                % (descriptor.port, descriptor.earliest, descriptor.fate, wanted))
         for intended, operation in zip(self.operations, model.operations):
             if intended.error and not operation.error:
                 problems.append("APB access to %03x was expected to fail" % operation.address)
@@ -320,14 +355,17 @@ class Case:
                           | stimulus.window[port][cycle] << 17) << (18 * port)
             value |= stimulus.reset_n[cycle] << 36
             value |= stimulus.dba_ready[0][cycle] << 37 | stimulus.dba_ready[1][cycle] << 38
+            for port in range(2):
+                value |= (stimulus.pulse[port][cycle] | stimulus.number[port][cycle] << 1) << (39 + 5 * port)
             records.append(value)
-        emit("stimulus.hex", 10, records)
+        emit("stimulus.hex", 13, records)
 
         records = []
         for item in self.descriptors:
             records.append(item.flags | item.length << 5 | item.start << 21 | item.alloc << 37 | item.onu << 49
-                           | item.port << 57 | item.expires << 58 | item.earliest << 64)
-        emit("bwmap.hex", 24, records)
+                           | item.port << 57 | item.expires << 58 | item.frame << 59 | item.earliest << 64
+                           | item.check << 96 | item.level << 97)
+        emit("bwmap.hex", 25, records)
 
         for port in range(2):
             records = []
@@ -360,8 +398,11 @@ class Case:
                          % (port, len(bursts), len(codewords), sum(result.failed for result in codewords),
                             sum(result.late for result in codewords), sum(result.corrected for result in codewords),
                             len(model.gem[port]), len(model.dba[port]), model.dba_drops[port], window, rate))
-        lines.append("  %d descriptors (%d dropped at intake), %d APB operations"
-                     % (len(self.descriptors), len(model.expired), len(model.operations)))
+        fates = [descriptor.fate for descriptor in self.descriptors]
+        lines.append("  %d descriptors (%d discarded at intake, %d removed stale, %d dropped after a frame), "
+                     "%d frame slips, %d APB operations"
+                     % (len(self.descriptors), fates.count("discarded"), fates.count("removed"), len(model.expired),
+                        sum(len(items) for items in model.slips), len(model.operations)))
         return "\n".join(lines)
 
     def line_rate(self, port):
@@ -559,61 +600,128 @@ def offsets(case):
             flips = sum(1 << bit for bit in rng.sample(range(24), index % 3))
             burst = make_burst(rng, 20 + port * 10, rng.randint(40, 400), index % 2 == 0, ploam=True)
             case.send(port, burst, errors=1, gap=gap, flips=flips, delimiter=changed)
+
+    # match range and late margin
+    settings = [(0x0818, 0, dict(shift=40, window="none", expect="removed")),
+                (0x3018, 0, dict(shift=40)),
+                (0x3008, 1, dict(window="none", expect="removed")),
+                (0x0828, 1, dict(gap=256, lead=240)),
+                (0x0818, 1, dict(gap=256, lead=240, window="none", expect="removed"))]
+    for value, port, options in settings:
+        if value != 0x0818 or port:
+            case.write("FRAME_MATCH", value, pclk_of_clk(case.last_end() + 40))
+            case.read("FRAME_MATCH")
+        case.idle_until(case.last_end() + 500)
+        burst = make_burst(rng, 22 + 10 * port, rng.randint(40, 300), ploam=True)
+        case.send(port, burst, errors=1, delimiter=changed, **options)
     earliest = case.after_traffic()
-    case.counters(0, [20, 21], earliest)
-    case.counters(1, [30], 0)
+    case.counters(0, [20, 21, 22], earliest)
+    case.counters(1, [30, 32], 0)
     case.read("DELIMITER")
+    case.read("FRAME_MATCH")
     case.build()
+
+
+def first_pclk_after(cycle):
+    # bench edges at 2.0 and 7.3 ns, inputs 1 ns after the edge
+    return int((CLOCK_PERIOD * cycle + 3.0 - 7.3) // 20.0) + 1
 
 
 def core_reset(case):
     rng = case.rng
-    case.idle_until(START)
     port_ids = (0, 300)
+    # port 1's frame about 2,000 cycles after port 0's, so that after the reset port 0 is up before the core
+    # is ready and port 1 some 1,500 cycles after
+    line0, line1 = case.lines
+    line1.frames(line0.wire[0].pulse_word + rng.randint(1250, 1450), rng.randrange(16))
+    case.idle_until(START, ports=(0,))
+    case.idle_until(case.pulse_cycle(1) + 300, ports=(1,))
     for port in range(2):
         for _ in range(3):
             case.send(port, random_burst(rng, 3 + port, port_ids=port_ids), errors=8)
 
+    # traffic before the reset
+    wrap = case.pulse_cycle(0, 1)
+    case.idle_until(wrap - 3600)
+    for port in range(2):
+        for _ in range(2):
+            case.send(port, random_burst(rng, 3 + port, port_ids=port_ids, largest=300), errors=8)
+
     # a long burst in flight on port 0 and an open fragment on port 1
+    case.idle_until(wrap - 1420, ports=(0,))
     long_burst = make_burst(rng, 7, 255 * 5 + 100, ploam=True, dbru=3, port_ids=port_ids)
     plan = case.send(0, long_burst, errors=8)
+    case.idle_until(wrap - 1500, ports=(1,))
     fragment = gpon.Frame(777, payload(rng, 150), 0)
     case.send(1, make_burst(rng, 8, 255, frames=[fragment], largest=60), errors=4)
     case.send(1, make_burst(rng, 8, 255 * 3, port_ids=port_ids), errors=6)
-    # the COUNTER_SELECT write starts one pclk cycle before rst_n falls
+
+    # The COUNTER_SELECT write starts one pclk cycle before rst_n falls, and rst_n stays low until it has
+    # ended, so that the next access starts in the first pclk cycle after the release.
     select = pclk_of_clk(case.lines[0].cycle_of_bit(plan.placement.last_bit) - 150)
     reset = clk_of_pclk(select + 1) + 1
+    length = 130
+    while line1.cycle_of_word(line1.word_of_cycle(reset + length)) != reset + length:
+        length += 1
+    release = reset + length
+    if not release + 4 < wrap < release + 500:
+        raise SystemExit("core_reset: port 0's frame pulse misses the sweep")
+    case.resets.append((reset, release))
     case.write("COUNTER_SELECT", 0x007, select - 200)
     case.read("BIP_ERRORS")
-    write = case.write("COUNTER_SELECT", 0x003, select)
-    write.error = True
-    case.resets.append((reset, reset + 16))
-    case.poll("STATUS", 1, 1, select + 5)
-    case.write("COUNTER_SELECT", 0x107, 0)
-    for name in ("BIP_ERRORS", "CORRECTED", "UNCORRECTABLE", "EVENT0", "EVENT1", "EVENT2", "EVENT3"):
-        case.read(name)
+    case.write("COUNTER_SELECT", 0x003, select).error = True
+    case.write("COUNTER_SELECT", 0x104, first_pclk_after(release)).error = True
+    case.read("FRAME_MATCH")
+    case.poll("STATUS", 1, 1)
+    case.read("STATUS", mask=0x30)
 
-    # traffic goes on through the reset without descriptors
-    for port in range(2):
-        case.lines[port].idle_until(case.cycle(port) + 20)
-        while case.cycle(port) < reset + 400:
-            case.send(port, random_burst(rng, 9, port_ids=port_ids, largest=200), errors=8, descriptor=False)
-    restart = reset + 16 + 900
-    for port in range(2):
-        case.idle_until(restart + 30 * port, ports=(port,))
-        case.send(port, make_burst(rng, 7 + port, 255, frames=[gpon.Frame(777, payload(rng, 40), 1)]), errors=8,
-                  earliest=reset)
-        for _ in range(4):
-            case.send(port, random_burst(rng, 7 + port, port_ids=port_ids), errors=8)
+    # grants of missed bursts, and a window and an offer in the first cycle after the reset
+    missed = dict(window="ignored", expect="discarded")
+    case.idle_until(case.cycle(0) + 20, ports=(0,))
+    while case.cycle(0) < release + 400:
+        case.send(0, random_burst(rng, 9, port_ids=port_ids, largest=200), errors=8, **missed)
+    case.idle_until(release, ports=(1,))
+    first = case.send(1, random_burst(rng, 9, port_ids=port_ids, largest=200), errors=8, earliest=release,
+                      check=True, **missed)
+    if first.placement.first_bit // 16 != line1.word_of_cycle(release):
+        raise SystemExit("core_reset: port 1's window misses the first cycle after the reset")
+    while case.cycle(1) < release + 400:
+        case.send(1, random_burst(rng, 9, port_ids=port_ids, largest=200), errors=8, **missed)
+
+    # port 0 up from the sweep, port 1 down until its pulse
+    restart = release + 700
+    up = case.pulse_cycle(1, 1)
+    case.idle_until(restart, ports=(0,))
+    case.send(0, make_burst(rng, 7, 255, frames=[gpon.Frame(777, payload(rng, 40), 1)]), errors=8)
+    while case.cycle(0) < up + 400:
+        case.send(0, random_burst(rng, 7, port_ids=port_ids, largest=400), errors=8)
+    case.idle_until(restart + 30, ports=(1,))
+    while case.cycle(1) < up - 700:
+        case.send(1, make_burst(rng, 10, rng.randint(60, 200)), errors=8, window="none",
+                  expect="discarded")
+    case.idle_until(up + 300, ports=(1,))
+    case.send(1, make_burst(rng, 8, 255, frames=[gpon.Frame(777, payload(rng, 40), 1)]), errors=8)
+    for _ in range(4):
+        case.send(1, make_burst(rng, 8, rng.randint(200, 700), ploam=rng.random() < 0.5, dbru=rng.randrange(4),
+                                port_ids=port_ids), errors=8)
     earliest = case.after_traffic()
     case.counters(0, [7, 3], earliest)
+    case.read("EVENT_SLIP")
     case.counters(1, [8, 4], 0)
+    case.read("EVENT_SLIP")
+    case.read("STATUS", mask=0x31)
     case.build()
+
+
+def first_clk_after(pclk):
+    return int((7.3 + 20.0 * pclk - 2.0) // CLOCK_PERIOD) + 1
 
 
 def apb_reset(case):
     rng = case.rng
     case.write("THRESHOLD", 1, 20)
+    case.write("FRAME_MATCH", 0x0C28)
+    case.read("FRAME_MATCH")
     case.idle_until(START)
     for port in range(2):
         for index, count in enumerate([1, 0, 2, 1]):
@@ -626,14 +734,33 @@ def apb_reset(case):
     case.read("THRESHOLD")
     case.read("DELIMITER")
     case.read("MAX_FRAME")
+    case.read("FRAME_MATCH")
     case.idle_until(clk_of_pclk(reset + 5 + 45) + 80)
     for port in range(2):
         for count in (2, 1, 2):
             flips = sum(1 << bit for bit in rng.sample(range(24), count))
             case.send(port, random_burst(rng, 12 + port, largest=400), errors=5, flips=flips)
+
+    # Second presetn with requests in the first cycle after it. The configuration is at its reset values
+    # already, so the reload changes nothing.
+    line = case.lines[0]
+    second = pclk_of_clk(case.last_end() + 300)
+    while line.cycle_of_word(line.word_of_cycle(first_clk_after(second + 4))) != first_clk_after(second + 4):
+        second += 1
+    release = first_clk_after(second + 4)
+    case.apb_reset(second)
+    case.read("DELIMITER")
+    case.idle_until(release - 400, ports=(0,))
+    case.send(0, random_burst(rng, 16, largest=400), errors=5)
+    line.zeros(16 * line.word_of_cycle(release) - len(line.bits))
+    plan = case.send(0, make_burst(rng, 16, rng.randint(100, 400), ploam=True), errors=5)
+    if line.cycle_of_bit(plan.placement.first_bit) != release:
+        raise SystemExit("apb_reset: the window misses the first cycle after presetn")
+    case.idle_until(release + 200, ports=(1,))
+    case.send(1, random_burst(rng, 17, largest=400), errors=5, earliest=release, check=True)
     earliest = case.after_traffic()
-    case.counters(0, [12, 14], earliest)
-    case.counters(1, [13, 15], 0)
+    case.counters(0, [12, 14, 16], earliest)
+    case.counters(1, [13, 15, 17], 0)
     case.build()
 
 
@@ -642,9 +769,12 @@ def mbist(case):
     case.read("ID", 10)
     case.read("DELIMITER")
     case.read("MAX_FRAME")
+    case.read("FRAME_MATCH")
     case.read("COUNTER_SELECT")
     case.read(0x01C, 0, data=0, mask=0).error = True
-    case.operation(0x040, True, 5).error = True
+    case.operation(0x048, True, 5).error = True
+    case.write("EVENT_SLIP", 5)
+    case.read("EVENT_SLIP")
     case.write("THRESHOLD", 1, 40)
     case.read("THRESHOLD")
     case.poll("STATUS", 1, 1, 60)
@@ -652,14 +782,30 @@ def mbist(case):
     case.write("COUNTER_SELECT", 0x1A5)
     case.read("COUNTER_SELECT")
 
+    def bursts(until, **options):
+        for port in range(2):
+            count = 0
+            while case.cycle(port) < until:
+                flips = sum(1 << bit for bit in rng.sample(range(24), (0, 1, 2, 1)[count % 4]))
+                case.send(port, random_burst(rng, 50 + port, largest=300), errors=8, flips=flips,
+                          lock=count % 4 != 2, **options)
+                count += 1
+
+    # the run takes port 0's frame wrap
+    start = pclk_of_clk(case.pulse_cycle(0, 1) - 8000)
+    first = clk_of_pclk(start)
+    case.idle_until(START)
+    bursts(START + 1200)
+    case.idle_until(first - 1600)
+    bursts(first - 700)
+
     # run length from fixed STATUS reads
-    start = 400
     case.write("MBIST_CONTROL", 1, start)
     case.read("COUNTER_SELECT")
     case.write("COUNTER_SELECT", 0x003, start + 150).error = True
     case.read("COUNTER_SELECT")
-    case.read("STATUS", start + 4200, mask=0xE)
-    case.read("STATUS", start + 4520, mask=0xE)
+    case.read("STATUS", start + 4200, mask=0x3E)
+    case.read("STATUS", start + 4520, mask=0x3E)
     case.poll("STATUS", 4, 4)
     case.read("STATUS", 0, data=4, mask=0xE)
     case.poll("STATUS", 1, 1)
@@ -667,16 +813,17 @@ def mbist(case):
     case.read("THRESHOLD")
     case.read("COUNTER_SELECT")
 
-    start = 15500
-    case.idle_until(start)
-    for port in range(2):
-        for count in (0, 1, 2, 1):
-            flips = sum(1 << bit for bit in rng.sample(range(24), count))
-            case.send(port, random_burst(rng, 50 + port, largest=300), errors=8, flips=flips, lock=count <= 1,
-                      earliest=start - 300)
+    # grants of missed bursts
+    ready = first + MBIST_RUN + 512
+    case.idle_until(first + 400)
+    bursts(ready - 500, window="ignored", expect="discarded")
+    case.idle_until(ready + 400)
+    bursts(ready + 1600)
     earliest = case.after_traffic()
     case.counters(0, [50], earliest)
+    case.read("EVENT_SLIP")
     case.counters(1, [51], 0)
+    case.read("EVENT_SLIP")
     case.build()
 
 
@@ -829,12 +976,48 @@ def slow_phy(case):
         raise SystemExit("slow_phy: codeword span not at the limit")
     timely.end = line.cycle_of_bit(timely.placement.last_bit)
 
-    case.idle_until(START + 19, ports=(1,))
-    for index in range(6):
+    # frame move on port 0, bursts on the old frame up to the confirming pulse
+    case.idle_until(case.cycle(0) + 300, ports=(0,))
+    move = len(line.bits) // 16
+    old = line.frame_of_word(move)[0]
+    line.move(move, old + 5)
+    line.stray(case.cycle(0) + 400, rng.randrange(16))
+    case.idle_until(case.cycle(0) + 600, ports=(0,))
+    for _ in range(2):
+        case.send(0, make_burst(rng, 92, rng.randint(100, 400), ploam=True), errors=8)
+    case.send_at(0, old, 2 * FRAME_WORDS - 700, make_burst(rng, 92, 600, dbru=1), errors=8)
+    case.send_at(0, old + 1, 6, make_burst(rng, 93, 500, ploam=True), errors=8)
+    case.send_at(0, old + 1, 800, make_burst(rng, 92, 300), errors=8)
+    confirm = line.cycle_of_word(move + FRAME_WORDS)
+    case.idle_until(confirm + 300, ports=(0,))
+    for _ in range(3):
+        case.send(0, make_burst(rng, 93, rng.randint(100, 400), dbru=2), errors=8)
+
+    # port 1: four grants in the first tenth of a frame and a glitch, then the next frame's grant offered
+    # as the window at 1,600 takes its descriptor
+    line1 = case.lines[1]
+    first = rng.randint(470, 520)
+    line1.frames(first, line1.wire[0].index)
+    index = line1.frame_of_word(first)[0]
+    light = []
+    for start in (100, 600, 1100, 1600):
+        if start == 1100:
+            line1.glitch(first + 425, rng.randrange(16))
+        light.append(case.send_at(1, index, start, make_burst(rng, 94, rng.randint(40, 300), ploam=True), errors=8,
+                                  earliest=case.pulse_cycle(1) + 20))
+    line1.stray(case.cycle(1) + 2000, rng.randrange(16))
+    ahead = case.send_at(1, index + 1, 6, make_burst(rng, 94, 600, dbru=3), errors=8)
+    case.idle_until(case.cycle(1) + 700, ports=(1,))
+    for _ in range(6):
         case.send(1, make_burst(rng, 95, 255 * 2 + rng.randint(17, 200)), errors=8)
     earliest = case.after_traffic()
-    case.counters(0, [90, 91], earliest)
-    case.counters(1, [95], 0)
+    case.counters(0, [90, 91, 92, 93], earliest)
+    case.read("EVENT_SLIP")
+    case.counters(1, [94, 95], 0)
+    case.read("EVENT_SLIP")
+    case.read("FRAME_MATCH")
+    case.build()
+    ahead.descriptor.earliest = light[-1].placement.rise + 6
     case.build()
     valid = case.stimulus.valid[0]
     failures = check_bound(valid, START, plan.placement.rise - 1, list(range(1, 400)))
@@ -846,82 +1029,105 @@ def descriptors(case):
     rng = case.rng
     case.read("ID", 10)
     case.idle_until(START)
+
+    # lost descriptors, missing bursts, windows without a grant
+    lost = []
+    missing = []
     for port in range(2):
+        line = case.lines[port]
         for index in range(8):
             kind = index % 4
             if kind == 1:
-                case.send(port, random_burst(rng, 40 + port, fec=False, largest=200), descriptor=False)
+                lost.append(case.send(port, random_burst(rng, 40 + port, fec=False, largest=200), descriptor=False))
             elif kind == 3 and index < 6:
-                case.empty_window(port, 200 + 16 * index, onu=40 + port, length=100, flags=4)
+                case.empty_window(port, 240 + 16 * index, onu=40 + port, length=17, flags=4)
             else:
                 fec = index % 2 == 0 and port == 0
                 case.send(port, random_burst(rng, 40 + port, fec=fec, largest=300), errors=4 if fec else 0)
             if index == 4:
+                frame_index, start = line.position(len(line.bits) + 8 * 60)
+                missing.append((case.plans[-1], case.descriptor_only(port, 40 + port, 0, frame_index, start)))
                 case.idle_until(case.cycle(port) + 200, ports=(port,))
-    case.empty_window(1, 400, onu=41, length=600, flags=0)
-    case.send(1, random_burst(rng, 41, fec=False), descriptor=False)
+            if index == 6:
+                case.empty_window(port, 240, descriptor=False)
+    case.empty_window(1, 400, onu=41, length=36, flags=0)
+    lost.append(case.send(1, random_burst(rng, 41, fec=False), descriptor=False))
     case.send(1, random_burst(rng, 41, fec=False))
     earliest = case.after_traffic()
     case.counters(0, [40], earliest)
     case.counters(1, [41], 0)
 
-    # port 1 down while ten descriptors arrive for it among five for port 0, so its last two wait a frame each
-    start = clk_of_pclk(earliest + 300)
-    order = [1, 1, 1, 1, 0, 1, 1, 1, 1, 0, 1, 0, 1, 0, 0]
-    held = [index for index, port in enumerate(order) if port][DESCRIPTOR_DEPTH:]
-    bursts = []
-    for index, port in enumerate(order):
-        if port:
-            case.descriptor_only(1, 41, start + index, expires=index in held)
-        else:
-            bursts.append((start + index, random_burst(rng, 40, largest=300)))
+    # port 0 without valid words, port 1 at full load
+    begin = clk_of_pclk(earliest + 300)
+    line0 = case.lines[0]
+    case.idle_until(begin, ports=(0,))
+    pause = 3000
+    line0.pause(len(line0.bits), pause)
+    resume = case.cycle(0)
+    frame_index, start = line0.position(len(line0.bits))
+    case.idle_until(begin + 300, ports=(1,))
+    grants = []
+    while case.cycle(1) < resume - 200:
+        plan = case.send(1, make_burst(rng, 41, rng.randint(150, 450), ploam=rng.random() < 0.5,
+                                       dbru=rng.randrange(4)), errors=8)
+        for _ in range(2):
+            start += 32
+            grants.append((plan, case.descriptor_only(0, 42, 0, frame_index, start, expect="discarded")))
+    case.read("STATUS", pclk_of_clk(begin + pause // 2), mask=0x30)
 
-    # port 0 bursts: two during the first wait, one after it, two after the second
-    taken = start + 2 * held[0]
-    for resume, count in zip((start + 100, taken + FRAME_CYCLES + 100, taken + 2 * FRAME_CYCLES + 100), (2, 1, 2)):
-        case.idle_until(resume, ports=(0,))
-        for _ in range(count):
-            offered, burst = bursts.pop(0)
-            case.send(0, burst, errors=4, earliest=offered)
-    earliest = case.after_traffic()
-    case.counters(0, [40], earliest)
+    # port 0 down until its next pulse
+    down = dict(window="none", expect="discarded")
+    case.idle_until(resume + 800, ports=(0,))
+    for _ in range(2):
+        case.send(0, make_burst(rng, 42, rng.randint(100, 300)), errors=8, **down)
+    up = case.pulse_cycle(0, 1)
+
+    # two glitches and a missing pulse on port 1
+    line1 = case.lines[1]
+    for offset in (300, 1300):
+        line1.glitch(line1.word_of_cycle(case.cycle(1) + offset), rng.randrange(16))
+    line1.skip(line1.wire[0].pulse_word + FRAME_WORDS)
+
+    # port 1's queue full of next-frame grants, the ninth dropped
+    first = max(case.cycle(0), case.cycle(1)) + 300
+    case.idle_until(first + FRAME_CYCLES + 300, ports=(1,))
+    for number in range(DESCRIPTOR_DEPTH + 1):
+        options = dict(window="none", expect="expired") if number == DESCRIPTOR_DEPTH else {}
+        case.send(1, make_burst(rng, 43, rng.randint(40, 400), ploam=True), errors=8, earliest=first, **options)
+    earliest = pclk_of_clk(first + 400)
+    case.counters(0, [42], earliest)
     case.counters(1, [41], 0)
 
-    # port 1 back: eight windows find the queued descriptors and the ninth none
-    case.idle_until(clk_of_pclk(earliest + 300), ports=(1,))
-    for _ in range(DESCRIPTOR_DEPTH + 1):
-        case.empty_window(1, 200, descriptor=False)
-    earliest = case.after_traffic()
-    case.counters(1, [41], earliest)
-
-    # port 0 down in turn while nine descriptors arrive for it among three for port 1, so its last one waits a frame
-    start = clk_of_pclk(earliest + 300)
-    order = [0, 0, 0, 0, 1, 0, 0, 0, 0, 1, 0, 1]
-    held = [index for index, port in enumerate(order) if not port][DESCRIPTOR_DEPTH:]
-    bursts = []
-    for index, port in enumerate(order):
-        if port:
-            bursts.append((start + index, random_burst(rng, 41, largest=300)))
+    # the same on port 0
+    second = first + FRAME_CYCLES + 200
+    if up > second - 300:
+        raise SystemExit("descriptors: port 0 is not up before its queue fills")
+    case.idle_until(second + 200, ports=(0,))
+    for _ in range(2):
+        case.send(0, make_burst(rng, 40, rng.randint(100, 500), ploam=True), errors=8, earliest=second)
+    third = case.cycle(0) + 20
+    index, position = case.frame_at(0, third)
+    for number in range(DESCRIPTOR_DEPTH + 1):
+        options = dict(window="none", expect="expired") if number == DESCRIPTOR_DEPTH else {}
+        burst = make_burst(rng, 44, rng.randint(40, 400), ploam=True)
+        if number == 0:
+            case.send_at(0, index + 1, position + 400, burst, errors=8, earliest=third)
         else:
-            case.descriptor_only(0, 40, start + index, expires=index in held)
-
-    # port 1 bursts: two during the wait, one after it
-    taken = start + 2 * held[0]
-    for resume, count in zip((start + 100, taken + FRAME_CYCLES + 100), (2, 1)):
-        case.idle_until(resume, ports=(1,))
-        for _ in range(count):
-            offered, burst = bursts.pop(0)
-            case.send(1, burst, errors=4, earliest=offered)
+            case.send(0, burst, errors=8, earliest=third, **options)
     earliest = case.after_traffic()
-    case.counters(0, [40], earliest)
-    case.counters(1, [41], 0)
+    case.counters(0, [40, 44], earliest)
+    case.read("EVENT_SLIP")
+    case.counters(1, [43], 0)
+    case.read("EVENT_SLIP")
 
-    # port 0 back: eight windows find the queued descriptors and the ninth none
-    case.idle_until(clk_of_pclk(earliest + 300), ports=(0,))
-    for _ in range(DESCRIPTOR_DEPTH + 1):
-        case.empty_window(0, 200, descriptor=False)
-    earliest = case.after_traffic()
-    case.counters(0, [40], earliest)
+    # offers ahead of the lost descriptors' windows
+    case.build()
+    for plan in lost:
+        following = [item for item in case.plans if item.port == plan.port and item.descriptor is not None
+                     and item.placement.rise > plan.placement.rise]
+        following[0].descriptor.earliest = plan.placement.rise - 60
+    for plan, descriptor in missing + grants:
+        descriptor.earliest = plan.descriptor.earliest + 1
     case.build()
 
 

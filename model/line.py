@@ -5,6 +5,9 @@ RATE_WRAP = 11750
 BOUND_NUMERATOR = 6617
 BOUND_DENOMINATOR = 10000
 DELIMITER = 0xAB5983
+FRAME_WORDS = 9720
+FRAME_BYTES = 2 * FRAME_WORDS
+WINDOW_LEAD = 96
 
 
 class NominalPattern:
@@ -63,6 +66,17 @@ def value_bits(value, width):
     return [value >> (width - 1 - index) & 1 for index in range(width)]
 
 
+@dataclass
+class Phase:
+    first_word: int
+    pulse_word: int
+    index: int
+
+    def locate(self, word):
+        frames, offset = divmod(word - self.pulse_word, FRAME_WORDS)
+        return self.index + frames, offset
+
+
 class Line:
     def __init__(self, pattern):
         self.pattern = pattern
@@ -70,6 +84,80 @@ class Line:
         self.pauses = {}
         self.cycles = []
         self.windows = []
+        # PHY pulses and the map source's frame clock
+        self.wire = []
+        self.source = []
+        self.glitches = {}
+        self.strays = {}
+        self.skips = set()
+
+    # frame timing
+
+    def frames(self, word, index):
+        self.wire = [Phase(0, word, index)]
+        self.source = [Phase(0, word, index)]
+
+    def move(self, word, index):
+        # the source follows once the block has seen the new frame twice
+        self.wire.append(Phase(word, word, index))
+        self.source.append(Phase(word + FRAME_WORDS, word + FRAME_WORDS, index + 1))
+
+    def glitch(self, word, number):
+        self.glitches[word] = number
+
+    def skip(self, word):
+        self.skips.add(word)
+
+    def stray(self, cycle, number):
+        # pulse without a valid word
+        word = self.word_of_cycle(cycle)
+        while self.cycle_of_word(word) == cycle:
+            cycle += 1
+            word += 1
+        self.strays[cycle] = number
+
+    @staticmethod
+    def _phase(phases, word):
+        chosen = phases[0]
+        for phase in phases:
+            if phase.first_word <= word:
+                chosen = phase
+        return chosen
+
+    def frame_of_word(self, word):
+        return self._phase(self.source, word).locate(word)
+
+    def frame_start(self, index):
+        for number, phase in enumerate(self.source):
+            word = phase.pulse_word + (index - phase.index) * FRAME_WORDS
+            end = self.source[number + 1].first_word if number + 1 < len(self.source) else None
+            if word >= phase.first_word and (end is None or word < end):
+                return 16 * word
+        raise ValueError("frame %d has no start" % index)
+
+    def position(self, bit):
+        index, offset = self.frame_of_word(bit // 16)
+        byte = 2 * offset + bit % 16 // 8
+        return index, byte
+
+    def pulse_words(self, last_word):
+        pulses = {}
+        for number, phase in enumerate(self.wire):
+            end = self.wire[number + 1].first_word if number + 1 < len(self.wire) else last_word + 1
+            first = phase.pulse_word + -(-(phase.first_word - phase.pulse_word) // FRAME_WORDS) * FRAME_WORDS
+            for word in range(max(first, phase.pulse_word), min(end, last_word + 1), FRAME_WORDS):
+                if word not in self.skips:
+                    pulses[word] = phase.locate(word)[0] % 16
+        for word, number in self.glitches.items():
+            if word <= last_word:
+                pulses[word] = number
+        return pulses
+
+    def word_of_cycle(self, cycle):
+        word = 0
+        while self.cycle_of_word(word) < cycle:
+            word += 1
+        return word
 
     def cycle_of_word(self, word):
         while len(self.cycles) <= word:
@@ -104,7 +192,7 @@ class Line:
         while self.next_cycle() < cycle:
             self.zeros(16)
 
-    def send(self, data, guard=32, preamble=40, delimiter=DELIMITER, flips=0):
+    def send(self, data, guard=32, preamble=40, delimiter=DELIMITER, flips=0, lead=WINDOW_LEAD):
         first = len(self.bits)
         self.zeros(guard)
         self.append(preamble_bits(preamble))
@@ -112,7 +200,8 @@ class Line:
         end = len(self.bits) - 1
         for byte in data:
             self.append(value_bits(byte, 8))
-        placement = Window(first, len(self.bits) - 1, end)
+        # window 96 bits ahead of the delimiter's end
+        placement = Window(max(first, end + 1 - lead), len(self.bits) - 1, end)
         self.windows.append(placement)
         return placement
 
@@ -124,12 +213,16 @@ class Line:
         self.windows.append(placement)
         return placement
 
-    def render(self, cycles, filler):
+    def render(self, cycles, filler, numbers):
         self.zeros(-len(self.bits) % 16)
         while self.next_cycle() < cycles:
             self.zeros(16)
         valid = [False] * cycles
         data = [0] * cycles
+        pulse = [False] * cycles
+        number = [numbers() for _ in range(cycles)]
+        frame_index = [0] * cycles
+        pulses = self.pulse_words(len(self.bits) // 16)
         for word in range(len(self.bits) // 16):
             cycle = self.cycle_of_word(word)
             if cycle >= cycles:
@@ -139,6 +232,19 @@ class Line:
                 value = value << 1 | bit
             valid[cycle] = True
             data[cycle] = value
+            if word in pulses:
+                pulse[cycle] = True
+                number[cycle] = pulses[word]
+            frame_index[cycle] = self.frame_of_word(word)[0]
+        for cycle in range(1, cycles):
+            if not valid[cycle]:
+                frame_index[cycle] = frame_index[cycle - 1]
+        for cycle, value in self.strays.items():
+            if cycle < cycles:
+                if valid[cycle]:
+                    raise ValueError("stray pulse at %d meets a valid word" % cycle)
+                pulse[cycle] = True
+                number[cycle] = value
         previous = 0
         for cycle in range(cycles):
             if valid[cycle]:
@@ -161,4 +267,4 @@ class Line:
             placement.fall = fall
             for cycle in range(rise, fall):
                 window[cycle] = True
-        return data, valid, window
+        return data, valid, window, pulse, number, frame_index

@@ -7,7 +7,8 @@ import gpon
 import reed_solomon
 from generate import Case, make_burst
 from galois import alpha, evaluate, multiply
-from usrx import FRAME_CYCLES
+from line import FRAME_WORDS
+from usrx import FRAME_BYTES, FRAME_CYCLES, IDLE_LIMIT, Descriptor, MapError, Track, Tracker, check_map, compare
 
 failures = []
 
@@ -214,32 +215,147 @@ def end_to_end(rng):
                "port %d offsets not all seen" % port)
 
 
+def tracker():
+    def run(events, words):
+        # events: word to pulse number, or None for 64 cycles without a valid word
+        unit = Tracker()
+        slips = 0
+        states = []
+        for word in range(words):
+            event = events.get(word, -1)
+            if event is None:
+                for _ in range(IDLE_LIMIT):
+                    unit.step(False, False, 0)
+                states.append(unit.state)
+                continue
+            slips += unit.step(True, event >= 0, max(event, 0))
+            states.append(unit.state)
+        return states, slips
+
+    # flywheel
+    states, slips = run({5: 9}, 5 + 2 * FRAME_WORDS + 3)
+    expect(not states[4].up and states[5].up and states[5].position == 0, "port up at its first pulse")
+    expect(states[5 + FRAME_WORDS].frame == 10 and states[5 + FRAME_WORDS].index == 0, "flywheel")
+    expect(states[5 + 2 * FRAME_WORDS].frame == 11 and slips == 0, "second flywheel")
+
+    # one glitch
+    states, slips = run({5: 9, 2000: 3, 5 + FRAME_WORDS: 10}, 5 + FRAME_WORDS + 9720 + 10)
+    expect(slips == 1 and states[2000].index == 1995 and states[2000].frame == 9, "glitch moved the frame")
+    expect(states[5 + FRAME_WORDS].index == 0 and states[5 + FRAME_WORDS].frame == 10, "pulse after a glitch")
+
+    # real move
+    states, slips = run({5: 9, 3000: 4, 3000 + FRAME_WORDS: 5}, 3000 + FRAME_WORDS + 20)
+    before = states[3000 + FRAME_WORDS - 1]
+    after = states[3000 + FRAME_WORDS]
+    expect(slips == 2, "%d slips for a frame move" % slips)
+    expect(states[3000].index == 2995 and before.index == 3000 + FRAME_WORDS - 1 - 5 - FRAME_WORDS,
+           "position moved before the confirming pulse")
+    expect(before.frame == 10 and after.frame == 5 and after.index == 0, "confirming pulse")
+
+    # unconfirmed candidate
+    states, slips = run({5: 9, 3000: 4, 3001 + FRAME_WORDS: 5}, 3001 + FRAME_WORDS + 20)
+    expect(slips == 2 and states[3001 + FRAME_WORDS].index == 3001 + FRAME_WORDS - 5 - FRAME_WORDS,
+           "a late confirming pulse moved the frame")
+
+    # pulse without a valid word, idle port
+    unit = Tracker()
+    unit.step(False, True, 3)
+    expect(not unit.state.up, "pulse without a valid word taken")
+    states, slips = run({5: 9, 100: None, 150: 2}, 200)
+    expect(states[99].up and not states[100].up and not states[149].up, "idle port stays up")
+    expect(states[150].up and states[150].frame == 2 and states[150].index == 0, "port up again at its pulse")
+    unit = Tracker()
+    unit.step(True, True, 1)
+    for _ in range(IDLE_LIMIT - 1):
+        unit.step(False, False, 0)
+    expect(unit.state.up, "port down after %d cycles" % (IDLE_LIMIT - 1))
+
+
+def matching():
+    def descriptor(frame, start):
+        return Descriptor(0, 1, 1, start, 40, 0, 0, frame)
+
+    up = Track(True, 3, 500)
+    cases = [
+        (descriptor(3, 1000 + 24), up, "match"), (descriptor(3, 1000 + 25), up, "wait"),
+        (descriptor(3, 1000 - 8), up, "match"), (descriptor(3, 1000 - 9), up, "stale"),
+        (descriptor(2, 1000), up, "stale"), (descriptor(3 + 8, 1000), up, "stale"),
+        (descriptor(3 + 7, 10), up, "wait"), (descriptor(4, 10), up, "wait"),
+        (descriptor(4, 0), Track(True, 3, (FRAME_BYTES - 24) // 2), "match"),
+        (descriptor(4, 1), Track(True, 3, (FRAME_BYTES - 24) // 2), "wait"),
+        (descriptor(3, 1000), Track(False, 3, 500), "stale"),
+    ]
+    for entry, track, wanted in cases:
+        seen = compare(entry, track, 24, 8)
+        expect(seen == wanted, "frame %d start %d at frame %d position %d: %s, not %s"
+               % (entry.frame, entry.start, track.frame, track.position, seen, wanted))
+    expect(compare(descriptor(3, 1040), up, 40, 8) == "match", "match range not applied")
+    expect(compare(descriptor(3, 990), up, 24, 0) == "stale", "late margin not applied")
+
+    # map source rules
+    frames = [[5] * 100, [5] * 100]
+
+    def refused(items):
+        try:
+            check_map(items, frames)
+        except MapError:
+            return True
+        return False
+
+    expect(not refused([descriptor(5, 100), descriptor(5, 100 + 40 - 3 + 15), descriptor(6, 0), descriptor(12, 0)]),
+           "a valid map refused")
+    expect(refused([descriptor(5, 500), descriptor(5, 100)]), "descriptors out of order accepted")
+    expect(refused([descriptor(5, 100), descriptor(13, 100)]), "a map 8 frames ahead accepted")
+    expect(refused([descriptor(5, 100), descriptor(5, 100 + 40 - 3)]), "two allocations in one burst accepted")
+    expect(refused([descriptor(5, 100), descriptor(5, 100 + 40 - 3 + 14)]), "a burst without a gap accepted")
+
+
 def intake():
-    # ten descriptors for a port without windows: eight fill its queue, the last two are dropped a frame apart
+    # ten grants two frames ahead, the last two dropped a frame apart
     case = Case("selftest", 7)
     case.idle_until(900)
-    for index in range(10):
-        case.descriptor_only(1, 5, 900 + index, expires=index >= 8)
-    case.build(1000 + 3 * FRAME_CYCLES)
+    index, position = case.frame_at(1, 900)
+    for number in range(10):
+        case.descriptor_only(1, 5, 900 + number, index + 2, position + 4000 + 40 * number)
+    case.build(1000 + 2 * FRAME_CYCLES)
     model = case.run()
-    case.check()
-    drops = [item for item in model.backends[1].events if item[1] == "no_burst"]
-    expect(len(drops) == 2, "%d drops counted instead of 2" % len(drops))
+    expect(len(model.expired) == 2, "%d drops instead of 2" % len(model.expired))
     first, second = case.descriptors[8:10]
     expect(second.early - first.early == FRAME_CYCLES and second.late - first.late == FRAME_CYCLES + 3,
            "descriptor after a drop taken %d to %d cycles later" % (second.early - first.early,
                                                                    second.late - first.late))
+    expect(not any(item.fate in ("expired", "discarded") for item in case.descriptors[:8]), "queued grants lost")
+    expect(not [doubt for doubt in model.doubts if "still queued" not in doubt], "doubts %s" % model.doubts[:2])
 
-    # a window of that port during the wait would free the queue, which the model leaves as a doubt
+    # a window that frees the queue during the wait is a doubt
     case = Case("selftest", 8)
     case.idle_until(900)
-    for index in range(9):
-        case.descriptor_only(1, 5, 900 + index, expires=index == 8)
-    case.idle_until(5000, ports=(1,))
-    case.send(1, make_burst(case.rng, 5, 40), descriptor=False, lock=False)
+    index, position = case.frame_at(1, 900)
+    for number in range(9):
+        case.descriptor_only(1, 5, 900 + number, index, position + 3000 + 40 * number)
+    case.send_at(1, index, position + 3000, make_burst(case.rng, 5, 17), descriptor=False, lock=False)
     case.build(1000 + 2 * FRAME_CYCLES)
     model = case.run()
-    expect(any("nearly full" in doubt for doubt in model.doubts), "window during the wait not doubted")
+    expect(any("queue full" in doubt for doubt in model.doubts), "window during the wait not doubted")
+
+    # grants of a port without valid words
+    case = Case("selftest", 9)
+    case.idle_until(900, ports=(1,))
+    case.lines[1].pause(len(case.lines[1].bits), 3000)
+    index, position = case.frame_at(1, 900)
+    case.idle_until(1100, ports=(0,))
+    grants = []
+    for number in range(12):
+        plan = case.send(0, make_burst(case.rng, 6, 60))
+        grants.append((plan, case.descriptor_only(1, 5, 0, index, position + 400 + 40 * number,
+                                                  expect="discarded")))
+    case.build()
+    for plan, grant in grants:
+        grant.earliest = plan.descriptor.earliest + 1
+    case.build()
+    model = case.run()
+    case.check()
+    expect(sum(item[1] == "no_burst" for item in model.backends[1].events) == 12, "discards not counted")
 
 
 def main():
@@ -250,7 +366,8 @@ def main():
     steps = [("field", field), ("encoder", lambda: encoder(rng)), ("bounded decoding", lambda: decoder_bounded(rng)),
              ("single errors", lambda: decoder_single(rng)), ("double errors", lambda: decoder_double(rng)),
              ("brute force", lambda: decoder_brute_force(rng)), ("CRC and HEC", lambda: gpon_codes(rng)),
-             ("end to end", lambda: end_to_end(rng)), ("intake", intake)]
+             ("end to end", lambda: end_to_end(rng)), ("frame tracker", tracker), ("matching", matching),
+             ("intake", intake)]
     for name, step in steps:
         before = len(failures)
         outcome = step()

@@ -8,7 +8,7 @@ APB_PERIOD = 20.0
 LATENCY = 237
 SWEEP = 512
 READY_AFTER_RELEASE = (2 + SWEEP, 2 + SWEEP + 150)
-MBIST_RUN = 10244
+MBIST_RUN = 10246
 MBIST_CYCLES = (MBIST_RUN, MBIST_RUN + 20)
 STATUS_DELAY = 10
 DESCRIPTOR_DEPTH = 8
@@ -16,6 +16,12 @@ FRAME_CYCLES = 14688
 DBA_DEPTH = 4
 LOAD_WAIT = 40
 SNAPSHOT_WAIT = 45
+FRAME_WORDS = 9720
+FRAME_BYTES = 2 * FRAME_WORDS
+IDLE_LIMIT = 64
+AHEAD_LIMIT = 7
+BURST_OVERHEAD = 15
+UP_DELAY = 12
 
 # offsets from the cycle of the PHY word that carries the byte
 MESSAGE_DELAY = 231
@@ -41,13 +47,18 @@ ADDRESSES = {
     0x034: "EVENT1",
     0x038: "EVENT2",
     0x03C: "EVENT3",
+    0x040: "FRAME_MATCH",
+    0x044: "EVENT_SLIP",
 }
 ADDRESS_OF = {name: address for address, name in ADDRESSES.items()}
-WIDTH = {"DELIMITER": 0xFFFFFF, "THRESHOLD": 0x7, "MAX_FRAME": 0x3FFF, "COUNTER_SELECT": 0x1FF}
-RESET_VALUES = {"DELIMITER": 0xAB5983, "THRESHOLD": 2, "MAX_FRAME": 0x2400, "COUNTER_SELECT": 0}
+WIDTH = {"DELIMITER": 0xFFFFFF, "THRESHOLD": 0x7, "MAX_FRAME": 0x3FFF, "COUNTER_SELECT": 0x1FF,
+         "FRAME_MATCH": 0xFFFF}
+RESET_VALUES = {"DELIMITER": 0xAB5983, "THRESHOLD": 2, "MAX_FRAME": 0x2400, "COUNTER_SELECT": 0,
+                "FRAME_MATCH": 8 << 8 | 24}
 IDENTIFIER = 0x55535258
-CONFIGURATION = ("DELIMITER", "THRESHOLD", "MAX_FRAME")
-SNAPSHOT_REGISTERS = ("BIP_ERRORS", "CORRECTED", "UNCORRECTABLE", "EVENT0", "EVENT1", "EVENT2", "EVENT3")
+CONFIGURATION = ("DELIMITER", "THRESHOLD", "MAX_FRAME", "FRAME_MATCH")
+SNAPSHOT_REGISTERS = ("BIP_ERRORS", "CORRECTED", "UNCORRECTABLE", "EVENT0", "EVENT1", "EVENT2", "EVENT3",
+                      "EVENT_SLIP")
 
 COUNTER_LIMITS = {"bip": 0x7FFF, "corrected": 0xFFFFFF, "uncorrectable": 0xFFFF}
 EVENT_FIELDS = {
@@ -59,6 +70,7 @@ EVENT_FIELDS = {
     "dbru_crc": (2, 16),
     "dba_drop": (3, 0),
     "late": (3, 16),
+    "slip": (4, 0),
 }
 
 
@@ -70,6 +82,10 @@ def pclk_of_clk(cycle):
     return int(cycle * CLOCK_PERIOD / APB_PERIOD) + 1
 
 
+class MapError(ValueError):
+    pass
+
+
 @dataclass
 class Descriptor:
     port: int
@@ -79,13 +95,25 @@ class Descriptor:
     length: int
     flags: int
     earliest: int
+    frame_index: int = 0
     early: int | None = None
     late: int | None = None
     expires: bool = False
+    fate: str | None = None
+    check: bool = False
+    level: int = 0
 
     @property
     def fec(self):
         return bool(self.flags >> 2 & 1)
+
+    @property
+    def frame(self):
+        return self.frame_index % 16
+
+    @property
+    def place(self):
+        return self.frame_index * FRAME_BYTES + self.start
 
 
 @dataclass
@@ -111,6 +139,104 @@ class Stimulus:
     window: list
     reset_n: list
     dba_ready: list
+    pulse: list
+    number: list
+    frame_index: list
+
+
+@dataclass
+class Track:
+    up: bool = False
+    frame: int = 0
+    index: int = 0
+
+    @property
+    def position(self):
+        return 2 * self.index
+
+
+class Tracker:
+    def __init__(self):
+        self.state = Track()
+        self.candidate = None
+        self.idle = 0
+
+    def reset(self):
+        self.__init__()
+
+    def step(self, valid, pulse, number):
+        state = self.state
+        if not valid:
+            self.idle += 1
+            if self.idle >= IDLE_LIMIT and state.up:
+                self.state = Track(False, state.frame, state.index)
+                self.candidate = None
+            return False
+        self.idle = 0
+        if not state.up:
+            if pulse:
+                self.state = Track(True, number, 0)
+                self.candidate = None
+            return False
+        if self.candidate is not None:
+            self.candidate += 1
+        expected = state.index == FRAME_WORDS - 1
+        slip = False
+        if pulse and expected:
+            self.state = Track(True, number, 0)
+            self.candidate = None
+            return False
+        if pulse:
+            slip = True
+            if self.candidate == FRAME_WORDS:
+                self.state = Track(True, number, 0)
+                self.candidate = None
+                return True
+            self.candidate = 0
+        elif self.candidate is not None and self.candidate >= FRAME_WORDS:
+            self.candidate = None
+        if expected:
+            self.state = Track(True, (state.frame + 1) % 16, 0)
+        else:
+            self.state = Track(True, state.frame, state.index + 1)
+        return slip
+
+
+def compare(descriptor, track, match_range, late_margin):
+    if not track.up:
+        return "stale"
+    difference = (descriptor.frame - track.frame) % 16
+    position = track.position
+    start = descriptor.start
+    if difference >= 8 or (difference == 0 and position > start + late_margin):
+        return "stale"
+    if difference == 0 and start <= position + match_range:
+        return "match"
+    if difference == 1 and start + FRAME_BYTES <= position + match_range:
+        return "match"
+    return "wait"
+
+
+def check_map(descriptors, frame_index):
+    previous = {}
+    for descriptor in descriptors:
+        port = descriptor.port
+        before = previous.get(port)
+        if before is not None:
+            if descriptor.place <= before.place:
+                raise MapError("port %d: descriptor at frame %d start %d offered after frame %d start %d"
+                               % (port, descriptor.frame_index, descriptor.start, before.frame_index, before.start))
+            end = before.place - 3 + before.length
+            if descriptor.place < end + BURST_OVERHEAD:
+                raise MapError("port %d: allocation at frame %d start %d lies in the burst of the one at start %d"
+                               % (port, descriptor.frame_index, descriptor.start, before.start))
+        if not 0 <= descriptor.start < FRAME_BYTES:
+            raise MapError("port %d: start %d outside the frame" % (port, descriptor.start))
+        offered = min(max(descriptor.earliest, 0), len(frame_index[port]) - 1)
+        if descriptor.frame_index - frame_index[port][offered] > AHEAD_LIMIT:
+            raise MapError("port %d: descriptor for frame %d offered in frame %d" % (port, descriptor.frame_index,
+                                                                                   frame_index[port][offered]))
+        previous[port] = descriptor
 
 
 @dataclass
@@ -374,7 +500,7 @@ class Backend:
                 events[name] = min(events[name] + value, 0xFFFF)
             elif owner == onu:
                 counters[name] = min(counters[name] + value, COUNTER_LIMITS[name])
-        words = [0, 0, 0, 0]
+        words = [0, 0, 0, 0, 0]
         for name, (register, shift) in EVENT_FIELDS.items():
             words[register] |= events[name] << shift
         values = {
@@ -384,6 +510,7 @@ class Backend:
         }
         for register in range(4):
             values["EVENT%d" % register] = words[register]
+        values["EVENT_SLIP"] = words[4]
         return values
 
 
@@ -422,10 +549,12 @@ class Aligner:
             if ready == "unknown":
                 model.doubt("port %d: window rises at %d while readiness is unknown" % (self.port, cycle))
             if self.state != "burst":
+                outcome = "ignored"
                 if ready == "no":
                     self.state = "ignore"
                 else:
                     descriptor = model.take_descriptor(self.port, cycle)
+                    outcome = "none" if descriptor is None else "taken"
                     if descriptor is None:
                         model.backends[self.port].event(cycle, "no_descriptor")
                         self.state = "ignore"
@@ -435,11 +564,13 @@ class Aligner:
                         self.stream = 0
                         self.stream_bits = 0
                         self.histories = (0, self.line_history, self.window_history)
+                model.window_outcomes[(self.port, cycle)] = outcome
 
         if self.state == "search":
             if not window:
                 model.backends[self.port].event(cycle, "no_burst")
                 model.dropped.append((self.port, self.burst.descriptor, cycle))
+                self.burst.descriptor.fate = "lost"
                 self.burst = None
                 self.state = "idle"
             elif valid:
@@ -478,6 +609,7 @@ class Aligner:
                 self.burst.lock_cycle = cycle
                 self.burst.lock_bit = position
                 self.burst.distance = distance
+                self.burst.descriptor.fate = "locked"
                 self.model.locks.append(self.burst)
                 self.state = "burst"
                 self.byte_value = 0
@@ -578,81 +710,203 @@ class Model:
                 self.doubt("window at %d meets a load of %s" % (cycle, name))
         return values
 
+    # frame trackers
+
+    def _track(self, length):
+        stimulus = self.stimulus
+        self.tracks = [[], []]
+        self.slips = [[], []]
+        releases = [cycle for cycle in range(1, stimulus.cycles)
+                    if stimulus.reset_n[cycle] and not stimulus.reset_n[cycle - 1]]
+        for port in range(2):
+            tracker = Tracker()
+            states = self.tracks[port]
+            for cycle in range(length):
+                inside = cycle < stimulus.cycles
+                if inside and not stimulus.reset_n[cycle]:
+                    tracker.reset()
+                    states.append(tracker.state)
+                    continue
+                valid = inside and stimulus.valid[port][cycle]
+                pulse = valid and stimulus.pulse[port][cycle]
+                if pulse and any(0 <= cycle - release < 4 for release in releases):
+                    self.doubt("port %d: frame pulse at %d as the core reset ends" % (port, cycle))
+                was_up = tracker.state.up
+                if tracker.step(valid, pulse, stimulus.number[port][cycle] if inside else 0):
+                    self.slips[port].append(cycle)
+                if inside and not valid and was_up and not tracker.state.up:
+                    gap = 0
+                    while gap < IDLE_LIMIT + 8 and cycle + 1 + gap < stimulus.cycles \
+                            and not stimulus.valid[port][cycle + 1 + gap]:
+                        gap += 1
+                    if gap < 8:
+                        self.doubt("port %d: %d cycles without a valid word end near the idle limit"
+                                   % (port, IDLE_LIMIT + gap))
+                states.append(tracker.state)
+
+    def track(self, port, cycle):
+        # state after the words of cycle, so a decision in cycle c uses cycle c - 1
+        states = self.tracks[port]
+        return states[min(max(cycle, 0), len(states) - 1)]
+
+    def _frame_match(self, cycle):
+        values = set()
+        settled = RESET_VALUES["FRAME_MATCH"]
+        for low, high, name, value in self.changes:
+            if name == "FRAME_MATCH" and high <= cycle:
+                settled = value
+        values.add(settled)
+        for low, high, name, value in self.changes:
+            if name == "FRAME_MATCH" and low <= cycle < high:
+                values.add(value)
+        return [(value & 0xFF, value >> 8 & 0xFF) for value in values]
+
+    def _outcomes(self, descriptor, cycle, spread):
+        outcomes = set()
+        for offset in range(-spread, spread + 1):
+            track = self.track(descriptor.port, cycle - 1 + offset)
+            for match_range, late_margin in self._frame_match(cycle):
+                outcomes.add(compare(descriptor, track, match_range, late_margin))
+        return outcomes
+
     # descriptors
 
-    def _backlog(self, descriptor):
-        count = 0
-        for item in self.queues[descriptor.port][self.heads[descriptor.port]:]:
-            if item is descriptor:
-                break
-            count += not item.expires
-        return count
+    def _times(self, descriptor):
+        cycle = max(descriptor.earliest, self.last_early + 1)
+        while self.ready_state(cycle) == "no":
+            cycle += 1
+        descriptor.early = cycle
+        cycle = max(descriptor.earliest, self.last_late + 2)
+        while self.ready_state(cycle) != "yes":
+            cycle += 1
+        descriptor.late = cycle
 
-    def _queue_may_change(self, port, first, last):
-        window = self.stimulus.window[port]
-        last = min(last, len(window))
-        if any(window[cycle] and not window[cycle - 1] for cycle in range(max(first, 1), last)):
-            return True
-        return any(self.ready_state(cycle) != "yes" for cycle in range(max(first, 0), last))
+    def _queue_event(self, port, cycle):
+        self.queue_changes[port].append(cycle)
 
-    def take_descriptor(self, port, cycle):
-        queue = self.queues[port]
-        while self.heads[port] < len(queue) and queue[self.heads[port]].expires:
-            self.heads[port] += 1
-        if self.heads[port] >= len(queue):
-            return None
-        descriptor = queue[self.heads[port]]
-        if descriptor.early is None or descriptor.early > cycle:
-            return None
-        if descriptor.late is None or descriptor.late + 2 > cycle:
-            self.doubt("port %d: descriptor acceptance near the window at %d" % (port, cycle))
-        self.heads[port] += 1
-        return descriptor
+    def _intake(self, cycle):
+        # push, discard or a wait of one frame, decided at the push
+        descriptor = self.offered
+        if descriptor is None or cycle != descriptor.late + 1:
+            return
+        port = descriptor.port
+        backend = self.backends[port]
+        discards = {self._outcomes(descriptor, push, 0) == {"stale"}
+                    for push in range(descriptor.early + 1 - 3, descriptor.late + 1 + 4)}
+        hold = 0
+        if len(discards) > 1:
+            self.doubt("port %d: descriptor taken at %d..%d as its port changes" % (port, descriptor.early,
+                                                                                 descriptor.late))
+        if True in discards:
+            descriptor.fate = "discarded"
+            backend.event(cycle, "no_burst")
+        elif len(self.queues[port]) < DESCRIPTOR_DEPTH:
+            descriptor.fate = "queued"
+            self.queues[port].append(descriptor)
+            if len(self.queues[port]) == DESCRIPTOR_DEPTH:
+                self.full_checks.append((port, descriptor.early - 4, descriptor.late + 4))
+        else:
+            descriptor.fate = "expired"
+            descriptor.expires = True
+            hold = FRAME_CYCLES
+            self.expired.append(descriptor)
+            backend.event(descriptor.late + FRAME_CYCLES + 1, "no_burst")
+            self.full_checks.append((port, descriptor.early - 4, descriptor.late + FRAME_CYCLES + 4))
+            self.waits.append(descriptor)
+        self.last_early = descriptor.early + (hold - 1 if hold else 0)
+        self.last_late = descriptor.late + (hold + 1 if hold else 0)
+        self.offered = None
+
+    def _offer(self, cycle):
+        if self.offered is not None or self.next_offer >= len(self.descriptors):
+            return
+        descriptor = self.descriptors[self.next_offer]
+        self._times(descriptor)
+        if descriptor.check:
+            # bwmap_ready at the first offer
+            state = self.ready_state(descriptor.earliest)
+            if state == "yes" and descriptor.early == descriptor.late == descriptor.earliest:
+                descriptor.level = 1
+            elif state == "no":
+                descriptor.level = 0
+            else:
+                self.doubt("port %d: bwmap_ready at %d is not known" % (descriptor.port, descriptor.earliest))
+        self.next_offer += 1
+        self.offered = descriptor
+        if descriptor.late + 1 < cycle:
+            raise AssertionError("descriptor timing falls behind the model")
 
     def _bandwidth_map(self, cycle):
-        # a descriptor that finds its queue full is dropped and counted one frame later, and the next one is taken
-        # 14,688 to 14,691 cycles after it. Only a queue that nothing empties meanwhile is modelled, so a full
-        # queue near a window of its port or near a reset is a doubt.
-        descriptors = self.descriptors
-        if self.next_early < len(descriptors):
-            descriptor = descriptors[self.next_early]
-            if cycle >= max(descriptor.earliest, self.last_early + 1) and self.ready_state(cycle) != "no":
-                descriptor.early = cycle
-                descriptor.expires = self._backlog(descriptor) >= DESCRIPTOR_DEPTH
-                self.last_early = cycle + (FRAME_CYCLES - 1 if descriptor.expires else 0)
-                self.next_early += 1
-        if self.next_late < len(descriptors):
-            descriptor = descriptors[self.next_late]
-            if cycle >= max(descriptor.earliest, self.last_late + 2) and self.ready_state(cycle) == "yes":
-                port = descriptor.port
-                backlog = self._backlog(descriptor)
-                hold = FRAME_CYCLES + 1 if descriptor.expires else 0
-                if backlog >= DESCRIPTOR_DEPTH - 1 and self._queue_may_change(port, descriptor.early - 4,
-                                                                              cycle + hold + 4):
-                    self.doubt("port %d: descriptor queue nearly full at %d" % (port, cycle))
-                if (backlog >= DESCRIPTOR_DEPTH) != descriptor.expires:
-                    self.doubt("port %d: descriptor queue fills between %d and %d" % (port, descriptor.early, cycle))
-                descriptor.late = cycle
-                self.last_late = cycle + hold
-                self.next_late += 1
-                if descriptor.expires:
-                    self.backends[port].event(cycle + FRAME_CYCLES + 1, "no_burst")
-                    self.expired.append(descriptor)
+        self._offer(cycle)
+        self._intake(cycle)
+        self._offer(cycle)
+
+    def _head(self, port, cycle):
+        queue = self.queues[port]
+        if not queue:
+            return None, False
+        head = queue[0]
+        if head.late + 2 <= cycle:
+            return head, True
+        if head.early + 2 <= cycle:
+            return head, None
+        return None, False
+
+    def take_descriptor(self, port, cycle):
+        head, present = self._head(port, cycle)
+        if head is None:
+            return None
+        if present is None:
+            self.doubt("port %d: descriptor acceptance near the window at %d" % (port, cycle))
+            return None
+        if cycle - self.removed[port] <= 3:
+            self.doubt("port %d: window at %d right after a stale descriptor's removal" % (port, cycle))
+        outcomes = self._outcomes(head, cycle, 3)
+        if len(outcomes) > 1:
+            self.doubt("port %d: window at %d near a match boundary (%s)" % (port, cycle, sorted(outcomes)))
+        if outcomes != {"match"}:
+            return None
+        self.queues[port].pop(0)
+        self._queue_event(port, cycle)
+        head.fate = "taken"
+        return head
+
+    def _remove_stale(self, port, cycle):
+        head, present = self._head(port, cycle)
+        if head is None or present is None:
+            return
+        if self._outcomes(head, cycle, 0) == {"stale"}:
+            self.queues[port].pop(0)
+            self._queue_event(port, cycle)
+            self.removed[port] = cycle
+            head.fate = "removed"
+            self.backends[port].event(cycle, "no_burst")
 
     def _clear_descriptors(self, port, cycle):
-        queue = self.queues[port]
-        while self.heads[port] < len(queue):
-            descriptor = queue[self.heads[port]]
-            if descriptor.expires:
-                self.heads[port] += 1
-                continue
-            if descriptor.late is not None and descriptor.late < cycle:
-                self.lost.append(descriptor)
-                self.heads[port] += 1
-                continue
-            if descriptor.early is not None and descriptor.early < cycle:
-                self.doubt("port %d: descriptor accepted near the clear at %d" % (port, cycle))
-            break
+        for descriptor in self.queues[port]:
+            descriptor.fate = "cleared"
+            self.lost.append(descriptor)
+        if self.queues[port]:
+            self._queue_event(port, cycle)
+        self.queues[port] = []
+        offered = self.offered
+        if offered is not None and offered.port == port and offered.early <= cycle:
+            self.doubt("port %d: descriptor taken at %d..%d near the clear at %d" % (port, offered.early,
+                                                                                offered.late, cycle))
+        for descriptor in self.waits:
+            if descriptor.port == port and descriptor.late <= cycle <= descriptor.late + FRAME_CYCLES + 4:
+                self.doubt("port %d: clear at %d while a descriptor waits" % (port, cycle))
+
+    def _check_queues(self):
+        # full queue outcomes against queue changes
+        for port, first, last in self.full_checks:
+            if any(first <= cycle <= last for cycle in self.queue_changes[port]):
+                self.doubt("port %d: descriptor queue full while it changes between %d and %d" % (port, first, last))
+        for descriptor in self.waits:
+            for cycle in range(descriptor.late + 1, descriptor.late + FRAME_CYCLES + 4):
+                if self._outcomes(descriptor, cycle, 0) == {"stale"}:
+                    self.doubt("port %d: waiting descriptor turns stale at %d" % (descriptor.port, cycle))
+                    break
 
     # APB
 
@@ -686,8 +940,7 @@ class Model:
             high = clk_of_pclk(start[1] + 3 + extra)
             end = (start[0] + 2, start[1] + 3 + extra)
 
-            if name is None or (operation.write and name not in WIDTH and name != "MBIST_CONTROL") \
-                    or (not operation.write and name == "MBIST_CONTROL"):
+            if name is None or (not operation.write and name == "MBIST_CONTROL"):
                 operation.error = True
                 if not operation.write:
                     operation.mask = 0
@@ -722,7 +975,8 @@ class Model:
                     uncertain.add(name)
                     uncertain.update(SNAPSHOT_REGISTERS)
             elif operation.write:
-                operation.error = True
+                # read-only register
+                pass
             elif operation.fill:
                 self._fill_read(operation, name, registers, uncertain, snapshot, (low, high))
             operation.end = end
@@ -791,6 +1045,14 @@ class Model:
             else:
                 unknown |= 6
 
+        # ports up
+        for port in range(2):
+            states = {self.track(port, cycle).up for cycle in range(low - UP_DELAY, high + 1)}
+            if states == {True}:
+                value |= 1 << (4 + port)
+            elif len(states) > 1:
+                unknown |= 1 << (4 + port)
+
         if unknown & mask:
             self.doubt("read of STATUS at %d..%d while bits %x may change" % (low, high, unknown & mask))
         return value
@@ -824,40 +1086,64 @@ class Model:
             self._clear_descriptors(port, cycle)
 
     def run(self):
+        stimulus = self.stimulus
         self._reset_outages()
-        self._schedule_apb()
-        self.queues = [[item for item in self.descriptors if item.port == port] for port in range(2)]
-        self.heads = [0, 0]
         self.lost = []
         self.expired = []
-        self.next_early = self.next_late = 0
+        self.waits = []
+        self.full_checks = []
+        self.queue_changes = [[], []]
+        self.queues = [[], []]
+        self.removed = [-10, -10]
+        self.offered = None
+        self.next_offer = 0
         self.last_early = self.last_late = -10
+        self.window_outcomes = {}
+        self._track(stimulus.cycles + 400)
+        self._schedule_apb()
+        check_map(self.descriptors, stimulus.frame_index)
+        last_apb = max([clk_of_pclk(item.end[1]) for item in self.operations] + [0])
+        length = max(stimulus.cycles, last_apb + 100)
+        if length + 64 > len(self.tracks[0]):
+            self._track(length + 400)
         clears = {outage.first[0] for outage in self.outages}
-        stimulus = self.stimulus
-        for cycle in range(stimulus.cycles):
+        slips = [set(items) for items in self.slips]
+        for cycle in range(length):
             if cycle in clears:
                 self._clear(cycle)
+            inside = cycle < stimulus.cycles
             for outage in self.outages:
                 if outage.first[0] < cycle <= outage.first[1] and outage.kind == "mbist":
                     for port in range(2):
-                        if self.aligners[port].state != "idle" or stimulus.window[port][cycle]:
+                        if self.aligners[port].state != "idle" or (inside and stimulus.window[port][cycle]):
                             self.doubt("port %d: traffic while MBIST may start at %d" % (port, cycle))
-            if not stimulus.reset_n[cycle]:
+            for port in range(2):
+                if cycle in slips[port]:
+                    if any(outage.first[0] - 8 <= cycle <= outage.ready[1] for outage in self.outages):
+                        self.doubt("port %d: frame slip at %d near a clear" % (port, cycle))
+                    self.backends[port].event(cycle + 2, "slip")
+            self._bandwidth_map(cycle)
+            if inside and not stimulus.reset_n[cycle]:
                 for aligner in self.aligners:
                     aligner.previous_window = False
                     aligner.state = "idle"
-                self._bandwidth_map(cycle)
                 continue
-            self._bandwidth_map(cycle)
             for port in range(2):
-                self.aligners[port].step(cycle, stimulus.data[port][cycle], stimulus.valid[port][cycle],
-                                         stimulus.window[port][cycle])
+                if inside:
+                    self.aligners[port].step(cycle, stimulus.data[port][cycle], stimulus.valid[port][cycle],
+                                             stimulus.window[port][cycle])
+                if self.ready_state(cycle) != "no":
+                    self._remove_stale(port, cycle)
         for port in range(2):
             if self.aligners[port].state in ("burst", "search"):
                 self.doubt("port %d: stimulus ends inside a burst" % port)
+            if self.queues[port]:
+                self.doubt("port %d: %d descriptors still queued after the last APB access" % (port,
+                                                                                            len(self.queues[port])))
         for descriptor in self.descriptors:
-            if descriptor.late is None:
+            if descriptor.fate is None:
                 self.doubt("descriptor for port %d never accepted" % descriptor.port)
+        self._check_queues()
         for port in range(2):
             self._queue_messages(port)
             self._collect_gem(port)

@@ -11,7 +11,7 @@ module usrx_apb (
   output logic         apb_pslverr,
   output logic         request_toggle,
   output logic [1:0]   request_kind,
-  output logic [40:0]  request_data,
+  output logic [56:0]  request_data,
   input  logic         acknowledge_toggle,
   input  logic         response_ok,
   input  logic         config_loaded,
@@ -19,10 +19,11 @@ module usrx_apb (
   input  logic         mbist_running,
   input  logic         mbist_done,
   input  logic [9:0]   mbist_fail,
+  input  logic [1:0]   port_up,
   input  logic [63:9]  snap0_word,
-  input  logic [127:0] snap0_events,
+  input  logic [143:0] snap0_events,
   input  logic [63:9]  snap1_word,
-  input  logic [127:0] snap1_events
+  input  logic [143:0] snap1_events
 );
 
   localparam logic [1:0] REQUEST_NONE     = 2'd0;
@@ -30,24 +31,31 @@ module usrx_apb (
   localparam logic [1:0] REQUEST_SNAPSHOT = 2'd2;
   localparam logic [1:0] REQUEST_MBIST    = 2'd3;
 
-  localparam logic [3:0] INDEX_ID             = 4'd0;
-  localparam logic [3:0] INDEX_DELIMITER      = 4'd1;
-  localparam logic [3:0] INDEX_THRESHOLD      = 4'd2;
-  localparam logic [3:0] INDEX_MAX_FRAME      = 4'd3;
-  localparam logic [3:0] INDEX_STATUS         = 4'd4;
-  localparam logic [3:0] INDEX_MBIST_CONTROL  = 4'd5;
-  localparam logic [3:0] INDEX_MBIST_RESULT   = 4'd6;
-  localparam logic [3:0] INDEX_UNLISTED       = 4'd7;
-  localparam logic [3:0] INDEX_COUNTER_SELECT = 4'd8;
-  localparam logic [3:0] INDEX_BIP_ERRORS     = 4'd9;
-  localparam logic [3:0] INDEX_CORRECTED      = 4'd10;
-  localparam logic [3:0] INDEX_UNCORRECTABLE  = 4'd11;
+  localparam logic [4:0] INDEX_ID             = 5'd0;
+  localparam logic [4:0] INDEX_DELIMITER      = 5'd1;
+  localparam logic [4:0] INDEX_THRESHOLD      = 5'd2;
+  localparam logic [4:0] INDEX_MAX_FRAME      = 5'd3;
+  localparam logic [4:0] INDEX_STATUS         = 5'd4;
+  localparam logic [4:0] INDEX_MBIST_CONTROL  = 5'd5;
+  localparam logic [4:0] INDEX_MBIST_RESULT   = 5'd6;
+  localparam logic [4:0] INDEX_UNLISTED       = 5'd7;
+  localparam logic [4:0] INDEX_COUNTER_SELECT = 5'd8;
+  localparam logic [4:0] INDEX_BIP_ERRORS     = 5'd9;
+  localparam logic [4:0] INDEX_CORRECTED      = 5'd10;
+  localparam logic [4:0] INDEX_UNCORRECTABLE  = 5'd11;
+  localparam logic [4:0] INDEX_EVENT0         = 5'd12;
+  localparam logic [4:0] INDEX_EVENT1         = 5'd13;
+  localparam logic [4:0] INDEX_EVENT2         = 5'd14;
+  localparam logic [4:0] INDEX_EVENT3         = 5'd15;
+  localparam logic [4:0] INDEX_FRAME_MATCH    = 5'd16;
+  localparam logic [4:0] INDEX_EVENT_SLIP     = 5'd17;
 
   logic         acknowledge_seen;
   logic         config_loaded_seen;
   logic         core_ready_seen;
   logic         mbist_running_seen;
   logic         mbist_done_seen;
+  logic [1:0]   port_up_seen;
 
   logic [3:0]   settle_count;
   logic         settled;
@@ -57,15 +65,17 @@ module usrx_apb (
   logic [23:0]  delimiter;
   logic [2:0]   threshold;
   logic [13:0]  max_frame;
+  logic [7:0]   match_range;
+  logic [7:0]   late_margin;
   logic [8:0]   counter_select;
   logic [14:0]  bip_errors;
   logic [23:0]  corrected;
   logic [15:0]  uncorrectable;
-  logic [127:0] events;
+  logic [143:0] events;
   logic [9:0]   mbist_result;
   logic         mbist_done_held;
 
-  logic [3:0]   register_index;
+  logic [4:0]   register_index;
   logic         address_listed;
   logic         config_write;
   logic         snapshot_write;
@@ -87,12 +97,13 @@ module usrx_apb (
 
   // clk status
   usrx_sync #(
-    .WIDTH (5)
+    .WIDTH (7)
   ) u_status_sync (
     .clk      (pclk),
     .rst_n    (presetn),
-    .async_in ({acknowledge_toggle, config_loaded, core_ready, mbist_running, mbist_done}),
-    .sync_out ({acknowledge_seen, config_loaded_seen, core_ready_seen, mbist_running_seen, mbist_done_seen})
+    .async_in ({acknowledge_toggle, config_loaded, core_ready, mbist_running, mbist_done, port_up}),
+    .sync_out ({acknowledge_seen, config_loaded_seen, core_ready_seen, mbist_running_seen, mbist_done_seen,
+                port_up_seen})
   );
 
   // launches wait 15 cycles after reset so that a request cut off by the reset drains in clk
@@ -107,11 +118,12 @@ module usrx_apb (
   end
 
   // address decode
-  assign register_index = apb_paddr[5:2];
-  assign address_listed = (apb_paddr[11:6] == 6'd0) & (apb_paddr[1:0] == 2'd0) & (register_index != INDEX_UNLISTED);
+  assign register_index = apb_paddr[6:2];
+  assign address_listed = (apb_paddr[11:7] == 5'd0) & (apb_paddr[1:0] == 2'd0) & (register_index != INDEX_UNLISTED)
+                        & (register_index <= INDEX_EVENT_SLIP);
   assign config_write   = apb_pwrite & address_listed
                         & ((register_index == INDEX_DELIMITER) | (register_index == INDEX_THRESHOLD)
-                           | (register_index == INDEX_MAX_FRAME));
+                           | (register_index == INDEX_MAX_FRAME) | (register_index == INDEX_FRAME_MATCH));
   assign snapshot_write = apb_pwrite & address_listed & (register_index == INDEX_COUNTER_SELECT);
   assign mbist_write    = apb_pwrite & address_listed & (register_index == INDEX_MBIST_CONTROL);
   assign core_write     = snapshot_write | mbist_write;
@@ -164,7 +176,7 @@ module usrx_apb (
 
   always_ff @(posedge pclk) begin
     if (launch_load) begin
-      request_data <= {delimiter, threshold, max_frame};
+      request_data <= {late_margin, match_range, delimiter, threshold, max_frame};
     end else if (launch_access) begin
       request_data[8:0] <= apb_pwdata[8:0];
     end
@@ -193,16 +205,19 @@ module usrx_apb (
       INDEX_DELIMITER:      read_value = {8'd0, delimiter};
       INDEX_THRESHOLD:      read_value = {29'd0, threshold};
       INDEX_MAX_FRAME:      read_value = {18'd0, max_frame};
-      INDEX_STATUS:         read_value = {28'd0, |mbist_result, mbist_done_seen, mbist_running_seen, core_ready_seen};
+      INDEX_STATUS:         read_value = {26'd0, port_up_seen, |mbist_result, mbist_done_seen, mbist_running_seen,
+                                          core_ready_seen};
       INDEX_MBIST_RESULT:   read_value = {22'd0, mbist_result};
       INDEX_COUNTER_SELECT: read_value = {23'd0, counter_select};
       INDEX_BIP_ERRORS:     read_value = {17'd0, bip_errors};
       INDEX_CORRECTED:      read_value = {8'd0, corrected};
       INDEX_UNCORRECTABLE:  read_value = {16'd0, uncorrectable};
-      4'd12:                read_value = events[31:0];
-      4'd13:                read_value = events[63:32];
-      4'd14:                read_value = events[95:64];
-      4'd15:                read_value = events[127:96];
+      INDEX_EVENT0:         read_value = events[31:0];
+      INDEX_EVENT1:         read_value = events[63:32];
+      INDEX_EVENT2:         read_value = events[95:64];
+      INDEX_EVENT3:         read_value = events[127:96];
+      INDEX_FRAME_MATCH:    read_value = {16'd0, late_margin, match_range};
+      INDEX_EVENT_SLIP:     read_value = {16'd0, events[143:128]};
       default:              read_value = 32'd0;
     endcase
   end
@@ -216,14 +231,20 @@ module usrx_apb (
   // configuration registers
   always_ff @(posedge pclk or negedge presetn) begin
     if (!presetn) begin
-      delimiter <= 24'hAB5983;
-      threshold <= 3'd2;
-      max_frame <= 14'h2400;
+      delimiter   <= 24'hAB5983;
+      threshold   <= 3'd2;
+      max_frame   <= 14'h2400;
+      match_range <= 8'd24;
+      late_margin <= 8'd8;
     end else if (complete_now && config_write) begin
       case (register_index)
         INDEX_DELIMITER: delimiter <= apb_pwdata[23:0];
         INDEX_THRESHOLD: threshold <= apb_pwdata[2:0];
-        default:         max_frame <= apb_pwdata[13:0];
+        INDEX_MAX_FRAME: max_frame <= apb_pwdata[13:0];
+        default: begin
+          match_range <= apb_pwdata[7:0];
+          late_margin <= apb_pwdata[15:8];
+        end
       endcase
     end
   end
@@ -235,7 +256,7 @@ module usrx_apb (
       bip_errors     <= 15'd0;
       corrected      <= 24'd0;
       uncorrectable  <= 16'd0;
-      events         <= 128'd0;
+      events         <= 144'd0;
     end else if (complete_response && request_kind == REQUEST_SNAPSHOT && response_ok) begin
       counter_select <= request_data[8:0];
       if (request_data[8]) begin

@@ -7,20 +7,24 @@ module usrx_bwmap (
   input  logic        bwmap_port,
   input  logic [7:0]  bwmap_onu_id,
   input  logic [11:0] bwmap_alloc_id,
+  input  logic [3:0]  bwmap_frame,
+  input  logic [15:0] bwmap_start,
   input  logic [15:0] bwmap_length,
   input  logic [4:0]  bwmap_flags,
   output logic [1:0]  push_valid,
   input  logic [1:0]  push_ready,
   output logic [7:0]  push_onu,
   output logic [11:0] push_alloc,
+  output logic [3:0]  push_frame,
+  output logic [15:0] push_start,
   output logic [15:0] push_length,
   output logic [4:0]  push_flags,
   output logic [1:0]  push_expired
 );
 
   // A descriptor that its port's queue has not taken within one upstream frame
-  // (125 us, 14,688 cycles) is dropped, so that a port whose PHY is down holds
-  // the other port's descriptors for one frame at most.
+  // (125 us, 14,688 cycles) is dropped. A port that is down discards at intake,
+  // so this limit only backs up the frame match.
   localparam logic [13:0] WAIT_LIMIT = 14'd14687;
 
   logic        accept;
@@ -64,6 +68,8 @@ module usrx_bwmap (
     if (accept) begin
       push_onu    <= bwmap_onu_id;
       push_alloc  <= bwmap_alloc_id;
+      push_frame  <= bwmap_frame;
+      push_start  <= bwmap_start;
       push_length <= bwmap_length;
       push_flags  <= bwmap_flags;
     end

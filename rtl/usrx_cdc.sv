@@ -3,17 +3,20 @@ module usrx_cdc (
   input  logic        rst_n,
   input  logic        request_toggle,
   input  logic [1:0]  request_kind,
-  input  logic [40:0] request_data,
+  input  logic [56:0] request_data,
   output logic        acknowledge_toggle,
   output logic        response_ok,
   input  logic [1:0]  sweep_done,
   input  logic        mbist_running,
+  input  logic        port_clear,
   input  logic [1:0]  snap_done,
   output logic        config_loaded,
   output logic        core_ready,
   output logic [23:0] cfg_delimiter,
   output logic [2:0]  cfg_threshold,
   output logic [13:0] cfg_max_frame,
+  output logic [7:0]  cfg_match_range,
+  output logic [7:0]  cfg_late_margin,
   output logic [1:0]  snap_request,
   output logic [7:0]  snap_onu,
   output logic        mbist_start
@@ -50,7 +53,9 @@ module usrx_cdc (
       snap_request       <= 2'b00;
       mbist_start        <= 1'b0;
     end else begin
-      core_ready   <= config_loaded & (&sweep_done) & ~mbist_running;
+      // The sweeps fall a cycle or two after the clear that ends an MBIST run, so the
+      // clear itself holds the core back in between.
+      core_ready   <= config_loaded & (&sweep_done) & ~mbist_running & ~port_clear;
       load_finish  <= 1'b0;
       snap_request <= 2'b00;
       mbist_start  <= 1'b0;
@@ -100,9 +105,11 @@ module usrx_cdc (
   // configuration copy
   always_ff @(posedge clk) begin
     if (request_pending && request_kind == REQUEST_CONFIG) begin
-      cfg_delimiter <= request_data[40:17];
-      cfg_threshold <= request_data[16:14];
-      cfg_max_frame <= request_data[13:0];
+      cfg_late_margin <= request_data[56:49];
+      cfg_match_range <= request_data[48:41];
+      cfg_delimiter   <= request_data[40:17];
+      cfg_threshold   <= request_data[16:14];
+      cfg_max_frame   <= request_data[13:0];
     end
   end
 

@@ -20,11 +20,12 @@ module usrx_counters (
   input  logic          event_dbru_crc,
   input  logic          event_dba_drop,
   input  logic          event_late,
+  input  logic          event_slip,
   input  logic          snap_request,
   input  logic [7:0]    snap_onu,
   output logic          snap_done,
   output logic [63:0]   snap_word,
-  output logic [127:0]  snap_events,
+  output logic [143:0]  snap_events,
   output logic          sweep_done,
   input  logic          bist_hold,
   input  logic          bist_enable,
@@ -102,8 +103,9 @@ module usrx_counters (
   logic         staged_event_dbru_crc;
   logic         staged_event_dba_drop;
   logic         staged_event_late;
-  logic [7:0]   event_pulse;
-  logic [15:0]  event_count [8];
+  logic         staged_event_slip;
+  logic [8:0]   event_pulse;
+  logic [15:0]  event_count [9];
 
   // Every input is registered on the free clock first, so that the gate
   // enable comes from flip-flops of this unit and not from units across the port.
@@ -122,6 +124,7 @@ module usrx_counters (
       staged_event_dbru_crc      <= 1'b0;
       staged_event_dba_drop      <= 1'b0;
       staged_event_late          <= 1'b0;
+      staged_event_slip          <= 1'b0;
     end else begin
       staged_clear               <= clear;
       staged_bip_valid           <= bip_valid;
@@ -136,6 +139,7 @@ module usrx_counters (
       staged_event_dbru_crc      <= event_dbru_crc;
       staged_event_dba_drop      <= event_dba_drop;
       staged_event_late          <= event_late;
+      staged_event_slip          <= event_slip;
     end
   end
 
@@ -156,8 +160,9 @@ module usrx_counters (
   end
 
   // clock gate
-  assign event_pulse = {staged_event_late, staged_event_dba_drop, staged_event_dbru_crc, staged_event_ploam_crc,
-                        staged_event_port_range, staged_event_hec, staged_event_no_burst, staged_event_no_descriptor};
+  assign event_pulse = {staged_event_slip, staged_event_late, staged_event_dba_drop, staged_event_dbru_crc,
+                        staged_event_ploam_crc, staged_event_port_range, staged_event_hec, staged_event_no_burst,
+                        staged_event_no_descriptor};
 
   assign clock_enable = staged_clear | ~sweep_done | snap_done
                       | staged_bip_valid | staged_cw_stats_valid | staged_burst_done | staged_snap_request | (|event_pulse)
@@ -348,15 +353,15 @@ module usrx_counters (
   // event counters
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int index = 0; index < 8; index++) begin
+      for (int index = 0; index < 9; index++) begin
         event_count[index] <= 16'd0;
       end
     end else if (staged_clear) begin
-      for (int index = 0; index < 8; index++) begin
+      for (int index = 0; index < 9; index++) begin
         event_count[index] <= 16'd0;
       end
     end else begin
-      for (int index = 0; index < 8; index++) begin
+      for (int index = 0; index < 9; index++) begin
         if (event_pulse[index] && event_count[index] != 16'hFFFF) begin
           event_count[index] <= event_count[index] + 16'd1;
         end
@@ -378,7 +383,7 @@ module usrx_counters (
   always_ff @(posedge gated_clk) begin
     if (read_stage2 == ACCESS_SNAPSHOT) begin
       snap_word <= ram_read_data;
-      for (int index = 0; index < 8; index++) begin
+      for (int index = 0; index < 9; index++) begin
         snap_events[16*index +: 16] <= event_count[index];
       end
     end

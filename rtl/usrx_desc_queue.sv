@@ -6,8 +6,17 @@ module usrx_desc_queue (
   output logic        push_ready,
   input  logic [7:0]  push_onu,
   input  logic [11:0] push_alloc,
+  input  logic [3:0]  push_frame,
+  input  logic [15:0] push_start,
   input  logic [15:0] push_length,
   input  logic [4:0]  push_flags,
+  input  logic        frame_up,
+  input  logic [3:0]  frame_number,
+  input  logic [14:0] frame_position,
+  input  logic [7:0]  cfg_match_range,
+  input  logic [7:0]  cfg_late_margin,
+  output logic        event_discard,
+  output logic        event_stale,
   output logic        desc_valid,
   input  logic        desc_take,
   output logic [15:0] current_length,
@@ -24,8 +33,11 @@ module usrx_desc_queue (
 
   localparam int WAITING_DEPTH = 8;
   localparam int RING_DEPTH    = 11;
+  localparam logic [17:0] FRAME_BYTES = 18'd19440;
 
   typedef struct packed {
+    logic [3:0]  frame;
+    logic [15:0] start;
     logic [7:0]  onu;
     logic [11:0] alloc;
     logic [15:0] length;
@@ -43,8 +55,24 @@ module usrx_desc_queue (
   logic [2:0]                   waiting_read;
   logic [3:0]                   waiting_count;
   logic [3:0]                   waiting_count_next;
+  logic                         waiting_any;
   logic                         push;
   logic                         take;
+  logic                         remove;
+
+  logic [17:0]                  late_floor;
+  logic [16:0]                  reach;
+  logic [17:0]                  wrap_reach;
+  waiting_t                     head;
+  logic [3:0]                   head_difference;
+  logic                         head_late_ok;
+  logic                         head_near;
+  logic                         head_wrap_near;
+  logic                         head_stale;
+  logic                         head_match;
+  logic [3:0]                   push_difference;
+  logic                         push_late_ok;
+  logic                         push_discard;
 
   logic [11:0]                  current_alloc;
   logic                         current_held;
@@ -63,35 +91,64 @@ module usrx_desc_queue (
     return (index == 4'(RING_DEPTH - 1)) ? 4'd0 : index + 4'd1;
   endfunction
 
-  // waiting list
-  assign push_ready = ~waiting_count[3];
-  assign push       = push_valid && push_ready;
-  assign take       = desc_take && desc_valid;
+  // frame reference
+  // The sums that do not depend on the descriptor are formed from the tracker
+  // and configuration alone, so the head path is the list read and one compare.
+  assign late_floor = {3'b000, frame_position} - {10'd0, cfg_late_margin};
+  assign reach      = {2'b00, frame_position} + {9'd0, cfg_match_range};
+  assign wrap_reach = {1'b0, reach} - FRAME_BYTES;
 
-  assign waiting_count_next = waiting_count + 4'(push) - 4'(take);
+  // head of the waiting list
+  assign head            = waiting[waiting_read];
+  assign head_difference = head.frame - frame_number;
+  assign head_late_ok    = late_floor[17] || ({1'b0, head.start} >= late_floor[16:0]);
+  assign head_near       = {1'b0, head.start} <= reach;
+  assign head_wrap_near  = !wrap_reach[17] && ({1'b0, head.start} <= wrap_reach[16:0]);
+  assign head_stale      = !frame_up || head_difference[3] || ((head_difference == 4'd0) && !head_late_ok);
+  assign head_match      = frame_up && (((head_difference == 4'd0) && head_late_ok && head_near)
+                                        || ((head_difference == 4'd1) && head_wrap_near));
+
+  // intake
+  assign push_difference = push_frame - frame_number;
+  assign push_late_ok    = late_floor[17] || ({1'b0, push_start} >= late_floor[16:0]);
+  assign push_discard    = !frame_up || push_difference[3] || ((push_difference == 4'd0) && !push_late_ok);
+
+  // waiting list
+  // a stale descriptor is taken at once and discarded, even into a full list
+  assign push_ready    = ~waiting_count[3] | push_discard;
+  assign push          = push_valid && push_ready && !push_discard;
+  assign desc_valid    = waiting_any && head_match;
+  assign take          = desc_take && desc_valid;
+  assign remove        = waiting_any && head_stale;
+  assign event_discard = push_valid && push_discard;
+  assign event_stale   = remove;
+
+  assign waiting_count_next = waiting_count + 4'(push) - 4'(take) - 4'(remove);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       waiting_write <= '0;
       waiting_read  <= '0;
       waiting_count <= '0;
-      desc_valid    <= 1'b0;
+      waiting_any   <= 1'b0;
     end else if (clear) begin
       waiting_write <= '0;
       waiting_read  <= '0;
       waiting_count <= '0;
-      desc_valid    <= 1'b0;
+      waiting_any   <= 1'b0;
     end else begin
       waiting_write <= waiting_write + 3'(push);
-      waiting_read  <= waiting_read + 3'(take);
+      waiting_read  <= waiting_read + 3'(take | remove);
       waiting_count <= waiting_count_next;
-      desc_valid    <= waiting_count_next != 4'd0;
+      waiting_any   <= waiting_count_next != 4'd0;
     end
   end
 
+  // the free slot is written ahead of the judgement, which then only decides
+  // whether the write pointer moves on
   always_ff @(posedge clk) begin
-    if (push) begin
-      waiting[waiting_write] <= {push_onu, push_alloc, push_length, push_flags};
+    if (push_valid && !waiting_count[3]) begin
+      waiting[waiting_write] <= {push_frame, push_start, push_onu, push_alloc, push_length, push_flags};
     end
   end
 
@@ -110,10 +167,10 @@ module usrx_desc_queue (
 
   always_ff @(posedge clk) begin
     if (take) begin
-      current_onu    <= waiting[waiting_read].onu;
-      current_alloc  <= waiting[waiting_read].alloc;
-      current_length <= waiting[waiting_read].length;
-      current_flags  <= waiting[waiting_read].flags;
+      current_onu    <= head.onu;
+      current_alloc  <= head.alloc;
+      current_length <= head.length;
+      current_flags  <= head.flags;
     end
   end
 

@@ -20,7 +20,9 @@ module usrx_mbist (
   typedef enum logic [2:0] {
     PHASE_IDLE,
     PHASE_RAISE,
+    PHASE_ENTER,
     PHASE_MARCH,
+    PHASE_DRAIN,
     PHASE_LOWER,
     PHASE_SETTLE
   } phase_t;
@@ -80,8 +82,12 @@ module usrx_mbist (
         end
 
         PHASE_RAISE: begin
+          phase       <= PHASE_ENTER;
+          bist_enable <= 1'b1;
+        end
+
+        PHASE_ENTER: begin
           phase        <= PHASE_MARCH;
-          bist_enable  <= 1'b1;
           bist_valid   <= 1'b1;
           bist_write   <= 1'b1;
           bist_address <= 9'd0;
@@ -108,10 +114,14 @@ module usrx_mbist (
             bist_write   <= 1'b1;
             bist_pattern <= 2'b10;
           end else begin
-            phase       <= PHASE_LOWER;
-            bist_enable <= 1'b0;
-            bist_valid  <= 1'b0;
+            phase      <= PHASE_DRAIN;
+            bist_valid <= 1'b0;
           end
+        end
+
+        PHASE_DRAIN: begin
+          phase       <= PHASE_LOWER;
+          bist_enable <= 1'b0;
         end
 
         PHASE_LOWER: begin

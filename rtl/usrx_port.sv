@@ -9,16 +9,23 @@ module usrx_port (
   input  logic [15:0]  phy_data,
   input  logic         phy_valid,
   input  logic         phy_window,
+  input  logic         phy_frame,
+  input  logic [3:0]   phy_frame_number,
+  output logic         frame_up,
 
   input  logic [23:0]  cfg_delimiter,
   input  logic [2:0]   cfg_threshold,
   input  logic [13:0]  cfg_max_frame,
+  input  logic [7:0]   cfg_match_range,
+  input  logic [7:0]   cfg_late_margin,
 
   input  logic         push_valid,
   output logic         push_ready,
   input  logic         push_expired,
   input  logic [7:0]   push_onu,
   input  logic [11:0]  push_alloc,
+  input  logic [3:0]   push_frame,
+  input  logic [15:0]  push_start,
   input  logic [15:0]  push_length,
   input  logic [4:0]   push_flags,
 
@@ -38,7 +45,7 @@ module usrx_port (
   input  logic [7:0]   snap_onu,
   output logic         snap_done,
   output logic [63:0]  snap_word,
-  output logic [127:0] snap_events,
+  output logic [143:0] snap_events,
 
   input  logic         bist_hold,
   input  logic         bist_enable,
@@ -49,6 +56,11 @@ module usrx_port (
   input  logic         bist_clear,
   output logic [4:0]   bist_fail
 );
+
+  // frame reference
+  logic [3:0]   frame_number;
+  logic [14:0]  frame_position;
+  logic         event_slip;
 
   // descriptor handshake
   logic         desc_valid;
@@ -125,7 +137,11 @@ module usrx_port (
   logic [7:0]   burst_onu;
   logic         event_no_descriptor;
   logic         event_no_burst;
-  logic         expired_pending;
+  logic         event_discard;
+  logic         event_stale;
+  logic [2:0]   lost_sources;
+  logic [3:0]   lost_total;
+  logic [3:0]   lost_pending;
   logic         event_lost_descriptor;
   logic         event_hec;
   logic         event_port_range;
@@ -137,42 +153,69 @@ module usrx_port (
 
   assign sweep_done = gem_sweep_done & counter_sweep_done;
 
-  // A descriptor dropped at intake is counted as a descriptor without a burst.
-  // In the rare cycle where the aligner counts one too, the drop waits a cycle.
-  assign event_lost_descriptor = event_no_burst | push_expired | expired_pending;
+  // descriptors without a burst
+  // Up to four sources can meet in one cycle, so they are counted one a cycle
+  // from a pending count. It stays below 11, since a port holds at most ten
+  // uncounted descriptors (eight waiting, the current one and the one in the
+  // intake buffer) and receives a new one every second cycle at most.
+  assign lost_sources          = 3'(event_no_burst) + 3'(push_expired) + 3'(event_discard) + 3'(event_stale);
+  assign lost_total            = lost_pending + 4'(lost_sources);
+  assign event_lost_descriptor = lost_total != 4'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      expired_pending <= 1'b0;
+      lost_pending <= 4'd0;
     end else if (clear) begin
-      expired_pending <= 1'b0;
+      lost_pending <= 4'd0;
     end else begin
-      expired_pending <= event_no_burst & (push_expired | expired_pending);
+      lost_pending <= lost_total - 4'(event_lost_descriptor);
     end
   end
 
+  // reset by the core reset alone, so the frame count runs on through an MBIST run
+  usrx_frame u_frame (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .phy_valid        (phy_valid),
+    .phy_frame        (phy_frame),
+    .phy_frame_number (phy_frame_number),
+    .up               (frame_up),
+    .frame            (frame_number),
+    .position         (frame_position),
+    .event_slip       (event_slip)
+  );
+
   usrx_desc_queue u_desc_queue (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .clear          (clear),
-    .push_valid     (push_valid),
-    .push_ready     (push_ready),
-    .push_onu       (push_onu),
-    .push_alloc     (push_alloc),
-    .push_length    (push_length),
-    .push_flags     (push_flags),
-    .desc_valid     (desc_valid),
-    .desc_take      (desc_take),
-    .current_length (current_length),
-    .current_flags  (current_flags),
-    .current_onu    (current_onu),
-    .desc_commit    (desc_commit),
-    .desc_drop      (desc_drop),
-    .out_valid      (out_valid),
-    .out_onu        (out_onu),
-    .out_alloc      (out_alloc),
-    .out_flags      (out_flags),
-    .out_pop        (out_pop)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .clear           (clear),
+    .push_valid      (push_valid),
+    .push_ready      (push_ready),
+    .push_onu        (push_onu),
+    .push_alloc      (push_alloc),
+    .push_frame      (push_frame),
+    .push_start      (push_start),
+    .push_length     (push_length),
+    .push_flags      (push_flags),
+    .frame_up        (frame_up),
+    .frame_number    (frame_number),
+    .frame_position  (frame_position),
+    .cfg_match_range (cfg_match_range),
+    .cfg_late_margin (cfg_late_margin),
+    .event_discard   (event_discard),
+    .event_stale     (event_stale),
+    .desc_valid      (desc_valid),
+    .desc_take       (desc_take),
+    .current_length  (current_length),
+    .current_flags   (current_flags),
+    .current_onu     (current_onu),
+    .desc_commit     (desc_commit),
+    .desc_drop       (desc_drop),
+    .out_valid       (out_valid),
+    .out_onu         (out_onu),
+    .out_alloc       (out_alloc),
+    .out_flags       (out_flags),
+    .out_pop         (out_pop)
   );
 
   usrx_align u_align (
@@ -383,6 +426,7 @@ module usrx_port (
     .event_dbru_crc      (event_dbru_crc),
     .event_dba_drop      (event_dba_drop),
     .event_late          (kes_done & kes_late),
+    .event_slip          (event_slip),
     .snap_request        (snap_request),
     .snap_onu            (snap_onu),
     .snap_done           (snap_done),

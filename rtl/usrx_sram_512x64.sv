@@ -40,6 +40,26 @@ module usrx_sram_512x64 (
     end
   end
 
+  // The macro datasheet (Operation Tables) allows no read or write in the cycle
+  // before and the cycle after A_BIST_EN changes, on either port of the macro.
+  logic macro_access;
+  logic macro_access_last;
+  logic bist_enable_last;
+
+  assign macro_access = functional_enable | collar_enable;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      macro_access_last <= 1'b0;
+      bist_enable_last  <= 1'b0;
+    end else begin
+      macro_access_last <= macro_access;
+      bist_enable_last  <= bist_enable;
+      assert (bist_enable == bist_enable_last || !(macro_access || macro_access_last))
+      else $error("%m: macro access within one cycle of a change of A_BIST_EN");
+    end
+  end
+
   // read data is registered at the macro pins
   always_ff @(posedge clk) begin
     if (read_pending || bist_capture) begin

@@ -74,8 +74,11 @@ def case_rule(fields):
 
 
 def burst_rule(fields):
-    text = (f"case cycles {fields['start']} to {fields['end']}, GEM words {fields['gem0']} and {fields['gem1']}, "
+    text = (f"case cycles {fields['start']} to {fields['end']}, frame pulses at {fields['pulse0']} and "
+            f"{fields['pulse1']}, GEM words {fields['gem0']} and {fields['gem1']}, "
             f"DBA messages {fields['dba0']} and {fields['dba1']}")
+    if fields["unframed"] != "0":
+        return False, text + f", no frame pulse ahead of the first window on {fields['unframed']} of the ports"
     if fields["descriptors"] == "0" or int(fields["gem0"]) + int(fields["gem1"]) == 0:
         return False, text + ", no first burst found"
     return True, text
@@ -100,7 +103,8 @@ def apb_rule(fields):
 
 CHECKS = [
     ("case_files", ["missing"], case_rule),
-    ("first_burst", ["descriptors", "start", "end", "gem0", "gem1", "dba0", "dba1"], burst_rule),
+    ("first_burst", ["descriptors", "unframed", "start", "end", "pulse0", "pulse1", "gem0", "gem1", "dba0", "dba1"],
+     burst_rule),
     ("ready_after_reset", ["ready", "cycles"], ready_rule),
     ("x_clk_after_reset", ["checked", "unknown", "first", "signals"], unknown_rule),
     ("traffic_after_reset", ["gem0", "gem1", "dba0", "dba1", "mismatched", "descriptors", "note"], traffic_rule),

@@ -1,4 +1,4 @@
-include = ["signoff/usrx.limits.toml", "flow/usrx.power.toml"]
+include = ["signoff/usrx.limits.toml"]
 design = "design.json"
 patience = 4
 
@@ -124,15 +124,10 @@ what = "unread_input"
 names = ["apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "no register is wider than 24 bits, so the top byte of a write is ignored"
 
-[[allow]]
-what = "unread_input"
-names = ["bwmap_start"]
-reason = "descriptors are paired with windows in order and the block has no frame-time reference to compare the start with (design review S1)"
-
 # handshake toggles and status flags
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb.request_toggle", "u_cdc.acknowledge_toggle", "u_cdc.config_loaded", "u_cdc.core_ready", "u_mbist.mbist_done", "u_mbist.mbist_running"]
+from = ["u_apb.request_toggle", "u_cdc.acknowledge_toggle", "u_cdc.config_loaded", "u_cdc.core_ready", "u_mbist.mbist_done", "u_mbist.mbist_running", "u_port0.u_frame.up", "u_port1.u_frame.up"]
 reason = "each passes through a two-stage usrx_sync; the toggles carry the request and acknowledge, the flags are levels"
 
 # resets

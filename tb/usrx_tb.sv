@@ -30,9 +30,13 @@ module usrx_tb;
   logic [15:0] phy0_data = '0;
   logic        phy0_valid = 1'b0;
   logic        phy0_window = 1'b0;
+  logic        phy0_frame = 1'b0;
+  logic [3:0]  phy0_frame_number = '0;
   logic [15:0] phy1_data = '0;
   logic        phy1_valid = 1'b0;
   logic        phy1_window = 1'b0;
+  logic        phy1_frame = 1'b0;
+  logic [3:0]  phy1_frame_number = '0;
 
   logic        bwmap_valid = 1'b0;
   logic        bwmap_ready;
@@ -40,6 +44,7 @@ module usrx_tb;
   logic [7:0]  bwmap_onu_id = '0;
   logic [11:0] bwmap_alloc_id = '0;
   logic [15:0] bwmap_start = '0;
+  logic [3:0]  bwmap_frame = '0;
   logic [15:0] bwmap_length = '0;
   logic [4:0]  bwmap_flags = '0;
 
@@ -85,8 +90,8 @@ module usrx_tb;
   string test_name = "";
   real   period_ns = 8.51;
 
-  logic [39:0]  stimulus [0:STIMULUS_DEPTH];
-  logic [95:0]  descriptors [0:BWMAP_DEPTH];
+  logic [48:0]  stimulus [0:STIMULUS_DEPTH];
+  logic [97:0]  descriptors [0:BWMAP_DEPTH];
   logic [63:0]  gem0_records [0:GEM_DEPTH];
   logic [63:0]  gem1_records [0:GEM_DEPTH];
   logic [99:0]  dba0_records [0:DBA_DEPTH];
@@ -113,6 +118,10 @@ module usrx_tb;
 
   bit  descriptor_pending = 1'b0;
   int  descriptors_taken = 0;
+  int  offer_checks = 0;
+  int  offers_checked = 0;
+  int  offer_cycle [BWMAP_DEPTH];
+  bit  offer_level [BWMAP_DEPTH];
   bit  intake_open = 1'b0;
   bit  intake_expires = 1'b0;
   int  intake_cycle = 0;
@@ -213,8 +222,14 @@ module usrx_tb;
       word_cycles[1] += stimulus[cycle][35] & stimulus[cycle][34];
     end
 
-    for (int index = 1; index <= descriptor_count; index++)
+    for (int index = 1; index <= descriptor_count; index++) begin
       intake_expected += descriptors[index][58];
+      if (descriptors[index][96]) begin
+        offer_cycle[offer_checks] = int'(descriptors[index][95:64]);
+        offer_level[offer_checks] = descriptors[index][97];
+        offer_checks++;
+      end
+    end
 
     // watchdog after the last scheduled event
     last_event = stimulus_count;
@@ -255,6 +270,10 @@ module usrx_tb;
                descriptor_count);
       error_count++;
     end
+    if (complete && offers_checked < offer_checks) begin
+      $display("ERROR bwmap: %0d of %0d offers not checked", offer_checks - offers_checked, offer_checks);
+      error_count++;
+    end
     if (complete && apb_done < apb_count) begin
       $display("ERROR apb: %0d of %0d operations not finished, operation %0d in state %s", apb_count - apb_done,
                apb_count, apb_done, apb_state.name());
@@ -264,7 +283,8 @@ module usrx_tb;
     for (int port = 0; port < 2; port++)
       $display("SUMMARY port %0d: %0d of %0d GEM words, %0d of %0d DBA messages", port, gem_seen[port],
                gem_count[port], dba_seen[port], dba_count[port]);
-    $display("SUMMARY bwmap: %0d of %0d descriptors taken", descriptors_taken, descriptor_count);
+    $display("SUMMARY bwmap: %0d of %0d descriptors taken, %0d of %0d offers checked", descriptors_taken,
+             descriptor_count, offers_checked, offer_checks);
     $display("SUMMARY intake: %0d of %0d descriptors dropped after a frame", intake_dropped, intake_expected);
     $display("SUMMARY apb: %0d of %0d operations (%0d resets, %0d poll reads)", apb_done, apb_count, apb_resets,
              poll_reads);
@@ -275,6 +295,9 @@ module usrx_tb;
       $display("FIGURE latency_cycles %0d", latency_max);
     else if (latency_first >= 0) begin
       $display("ERROR latency varies from %0d to %0d cycles", latency_min, latency_max);
+      error_count++;
+    end else if (complete) begin
+      $display("ERROR no GEM word was checked, so the run has no latency figure");
       error_count++;
     end
     if (test_name == "workload")
@@ -354,8 +377,8 @@ module usrx_tb;
 
   // clk domain
   task automatic drive_core();
-    logic [39:0] word;
-    logic [95:0] descriptor;
+    logic [48:0] word;
+    logic [97:0] descriptor;
 
     if (core_cycle < stimulus_count) begin
       word = stimulus[core_cycle + 1];
@@ -368,13 +391,21 @@ module usrx_tb;
       rst_n = word[36];
       dba0_ready = word[37];
       dba1_ready = word[38];
+      phy0_frame = word[39];
+      phy0_frame_number = word[43:40];
+      phy1_frame = word[44];
+      phy1_frame_number = word[48:45];
     end else begin
       phy0_data = '0;
       phy0_valid = 1'b0;
       phy0_window = 1'b0;
+      phy0_frame = 1'b0;
+      phy0_frame_number = '0;
       phy1_data = '0;
       phy1_valid = 1'b0;
       phy1_window = 1'b0;
+      phy1_frame = 1'b0;
+      phy1_frame_number = '0;
     end
 
     if (!descriptor_pending && descriptors_taken < descriptor_count)
@@ -387,6 +418,7 @@ module usrx_tb;
     bwmap_alloc_id = descriptor[48:37];
     bwmap_onu_id = descriptor[56:49];
     bwmap_port = descriptor[57];
+    bwmap_frame = descriptor[62:59];
   endtask
 
   task automatic check_gem(int port, logic [1:0] valid, logic [15:0] data, logic [11:0] port_id, logic sof,
@@ -511,6 +543,14 @@ module usrx_tb;
       end
     end
 
+    // marked offers
+    if (offers_checked < offer_checks && core_cycle == offer_cycle[offers_checked]) begin
+      if (bwmap_valid !== 1'b1 || bwmap_ready !== offer_level[offers_checked])
+        report($sformatf("cycle %0d bwmap: offer with valid %b and ready %b, expected ready %b", core_cycle,
+                         bwmap_valid, bwmap_ready, offer_level[offers_checked]));
+      offers_checked++;
+    end
+
     // intake
     if (!rst_n)
       intake_open = 1'b0;
@@ -632,8 +672,10 @@ module usrx_tb;
     else if (apb_reset_seen)
       apb_released = 1'b1;
 
+    // read data counts only in the cycle that completes a read
     if (apb_released)
-      assert (!unknown({apb_prdata, apb_pready, apb_pslverr}))
+      assert (!unknown({apb_pready, apb_pslverr}) &&
+              !(apb_pready === 1'b1 && apb_psel && apb_penable && !apb_pwrite && unknown(apb_prdata)))
       else begin
         $error("unknown value on apb_prdata, apb_pready or apb_pslverr in pclk cycle %0d", apb_cycle);
         count_error();

@@ -32,15 +32,20 @@ module four_state_tb;
   logic [15:0] phy0_data = '0;
   logic        phy0_valid = 1'b0;
   logic        phy0_window = 1'b0;
+  logic        phy0_frame = 1'b0;
+  logic [3:0]  phy0_frame_number = '0;
   logic [15:0] phy1_data = '0;
   logic        phy1_valid = 1'b0;
   logic        phy1_window = 1'b0;
+  logic        phy1_frame = 1'b0;
+  logic [3:0]  phy1_frame_number = '0;
 
   logic        bwmap_valid = 1'b0;
   logic        bwmap_ready;
   logic        bwmap_port = 1'b0;
   logic [7:0]  bwmap_onu_id = '0;
   logic [11:0] bwmap_alloc_id = '0;
+  logic [3:0]  bwmap_frame = '0;
   logic [15:0] bwmap_start = '0;
   logic [15:0] bwmap_length = '0;
   logic [4:0]  bwmap_flags = '0;
@@ -86,8 +91,8 @@ module four_state_tb;
   // case records
   string case_dir = "tests/cases/short_bursts";
 
-  logic [39:0] stimulus [0:STIMULUS_DEPTH];
-  logic [95:0] descriptors [0:BWMAP_DEPTH];
+  logic [48:0] stimulus [0:STIMULUS_DEPTH];
+  logic [97:0] descriptors [0:BWMAP_DEPTH];
   logic [63:0] gem0_records [0:GEM_DEPTH];
   logic [63:0] gem1_records [0:GEM_DEPTH];
   logic [99:0] dba0_records [0:DBA_DEPTH];
@@ -103,6 +108,7 @@ module four_state_tb;
   int replay_end = 0;
   int window_rise [2];
   int window_fall [2];
+  int frame_pulse [2];
   int first_descriptor [2];
   int replay_descriptors = 0;
   int gem_expected [2];
@@ -182,6 +188,7 @@ module four_state_tb;
   task automatic load_case();
     int         missing;
     int         count;
+    int         unframed;
     logic [4:0] flags;
 
     missing = 0;
@@ -228,6 +235,17 @@ module four_state_tb;
       end
     end
 
+    // frame pulse ahead of the first window, after the case's last reset before it
+    for (int port = 0; port < 2; port++) begin
+      frame_pulse[port] = -1;
+      for (int cycle = 0; cycle < window_rise[port]; cycle++) begin
+        if (!stimulus[cycle + 1][36])
+          frame_pulse[port] = -1;
+        else if (frame_pulse[port] < 0 && stimulus[cycle + 1][39 + 5 * port] && stimulus[cycle + 1][16 + 18 * port])
+          frame_pulse[port] = cycle;
+      end
+    end
+
     // descriptor of the first burst
     first_descriptor = '{-1, -1};
     for (int index = 1; index <= descriptor_count; index++) begin
@@ -251,15 +269,24 @@ module four_state_tb;
         dba_expected[port] = dba_count[port];
     end
 
+    // a port is down until its first frame pulse, so the replay of a port starts at that pulse and keeps every
+    // word after it, which gives the tracker the case's frame position when the window rises
     count = 0;
+    unframed = 0;
     replay_start = stimulus_count;
     replay_end = 0;
     for (int port = 0; port < 2; port++) begin
       if (window_fall[port] >= 0 && first_descriptor[port] >= 0) begin
+        if (frame_pulse[port] < 0) begin
+          unframed++;
+          continue;
+        end
         descriptor_order[count] = first_descriptor[port];
         count++;
         if (descriptors[first_descriptor[port]][95:64] < replay_start)
           replay_start = descriptors[first_descriptor[port]][95:64];
+        if (frame_pulse[port] < replay_start)
+          replay_start = frame_pulse[port];
         if (window_fall[port] + 1 > replay_end)
           replay_end = window_fall[port] + 1;
       end
@@ -268,8 +295,10 @@ module four_state_tb;
     if (count == 2 && descriptor_order[1] < descriptor_order[0])
       descriptor_order = '{descriptor_order[1], descriptor_order[0]};
     replay_start = replay_start > LEAD_CYCLES ? replay_start - LEAD_CYCLES : 0;
-    $display("RESULT first_burst descriptors=%0d start=%0d end=%0d gem0=%0d gem1=%0d dba0=%0d dba1=%0d", count,
-             replay_start, replay_end, gem_expected[0], gem_expected[1], dba_expected[0], dba_expected[1]);
+    $display("RESULT first_burst descriptors=%0d unframed=%0d start=%0d end=%0d pulse0=%0d pulse1=%0d %s", count,
+             unframed, replay_start, replay_end, frame_pulse[0], frame_pulse[1],
+             $sformatf("gem0=%0d gem1=%0d dba0=%0d dba1=%0d", gem_expected[0], gem_expected[1], dba_expected[0],
+                       dba_expected[1]));
     if (count == 0) begin
       $display("END");
       $finish;
@@ -436,13 +465,18 @@ module four_state_tb;
     phy0_data = '0;
     phy0_valid = 1'b0;
     phy0_window = 1'b0;
+    phy0_frame = 1'b0;
+    phy0_frame_number = '0;
     phy1_data = '0;
     phy1_valid = 1'b0;
     phy1_window = 1'b0;
+    phy1_frame = 1'b0;
+    phy1_frame_number = '0;
     bwmap_valid = 1'b0;
     bwmap_port = 1'b0;
     bwmap_onu_id = '0;
     bwmap_alloc_id = '0;
+    bwmap_frame = '0;
     bwmap_start = '0;
     bwmap_length = '0;
     bwmap_flags = '0;
@@ -450,17 +484,21 @@ module four_state_tb;
 
   // each port replays its words up to the fall of its first window
   task automatic drive_case_cycle(int cycle);
-    logic [39:0] word;
-    logic [95:0] descriptor;
+    logic [48:0] word;
+    logic [97:0] descriptor;
     bit          offered;
 
     word = stimulus[cycle + 1];
     phy0_data = cycle < window_fall[0] ? word[15:0] : '0;
     phy0_valid = cycle < window_fall[0] ? word[16] : 1'b0;
     phy0_window = cycle < window_fall[0] ? word[17] : 1'b0;
+    phy0_frame = cycle < window_fall[0] ? word[39] : 1'b0;
+    phy0_frame_number = cycle < window_fall[0] ? word[43:40] : '0;
     phy1_data = cycle < window_fall[1] ? word[33:18] : '0;
     phy1_valid = cycle < window_fall[1] ? word[34] : 1'b0;
     phy1_window = cycle < window_fall[1] ? word[35] : 1'b0;
+    phy1_frame = cycle < window_fall[1] ? word[44] : 1'b0;
+    phy1_frame_number = cycle < window_fall[1] ? word[48:45] : '0;
 
     if (descriptor_taken) begin
       descriptors_driven++;
@@ -481,6 +519,7 @@ module four_state_tb;
     bwmap_alloc_id = descriptor[48:37];
     bwmap_onu_id = descriptor[56:49];
     bwmap_port = descriptor[57];
+    bwmap_frame = descriptor[62:59];
   endtask
 
   task automatic replay(bit compare);
