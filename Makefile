@@ -1,11 +1,18 @@
 PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/usrx.toml
-FLOW := $(MAKE) -C flow
-PLACED_ODB := build/flow/results/ihp-sg13g2/usrx/ci/3_3_place_gp.odb
-FINAL_RESULTS := build/flow/results/ihp-sg13g2/usrx/base_eco2
 
-.PHONY: current-density port-registers scan-shift four-state cases bench mutants coverage synth floorplan place cts route final early ci signoff clean
+# The layout of record is run VARIANT, mended by two ECO rounds into VARIANT_eco2,
+# which signoff/usrx.toml names. Runs repeat exactly only at one thread count.
+VARIANT ?= frame
+NUM_CORES ?= 12
+FLOW := $(MAKE) -C flow VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES)
+PLACED_ODB := build/flow/results/ihp-sg13g2/usrx/ci/3_3_place_gp.odb
+FINAL_VARIANT := $(VARIANT)_eco2
+FINAL_RESULTS := build/flow/results/ihp-sg13g2/usrx/$(FINAL_VARIANT)
+SIGNOFF_OUT := build/signoff/usrx
+
+.PHONY: current-density port-registers scan-shift four-state cases bench mutants coverage synth floorplan place cts route final early ci layout signoff checks release clean
 
 # bench cases from the reference model
 cases:
@@ -28,7 +35,7 @@ OPENROAD ?= openroad
 
 # supply current density from the sign-off IR currents
 current-density:
-	$(OPENROAD) -python -no_init -no_splash -exit scripts/current_density.py --ir build/signoff/usrx/ir \
+	$(OPENROAD) -python -no_init -no_splash -exit scripts/current_density.py --ir $(SIGNOFF_OUT)/ir \
 	  --odb $(FINAL_RESULTS)/6_final.odb
 
 # clock arrival at the port registers, and utilization, on the routed layout
@@ -52,28 +59,54 @@ ci:
 	$(FLOW) ci
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_ODB) --out build/signoff/early
 
-# the whole sign-off, then the project's own checks; each runs, and any failure fails the target
-# Two ECO rounds repair the routed layout on sign-off's own parasitics, which are
-# about 12% heavier than the flow's at the slow corner. The second round reads the
-# extraction of the first round's layout and mends the few nets that the first
-# round's rerouting left over a limit.
-ECO_VARS = NUM_CORES=8 FLOORPLAN_DIR=$(CURDIR)/build/flow/floorplan/base
-signoff: final
-	$(SIGNOFF) run $(CONFIG) -D variant=base --only parasitics --out build/signoff/extraction
-	$(FLOW) eco $(ECO_VARS) VARIANT=base ECO_VARIANT=base_eco \
+# the routed layout of record
+# Two ECO rounds repair the routed layout on sign-off's own parasitics. The second
+# round reads the extraction of the first round's layout and mends the few nets
+# that the first round's rerouting left over a limit.
+ECO_VARS = FLOORPLAN_DIR=$(CURDIR)/build/flow/floorplan/$(VARIANT)
+layout: final
+	$(SIGNOFF) run $(CONFIG) -D variant=$(VARIANT) --only parasitics --out build/signoff/extraction
+	$(FLOW) eco $(ECO_VARS) ECO_VARIANT=$(VARIANT)_eco \
 	  ECO_SPEF_SLOW=$(CURDIR)/build/signoff/extraction/parasitics/slow_1p08V_125C.spef \
 	  ECO_SPEF_FAST=$(CURDIR)/build/signoff/extraction/parasitics/fast_1p32V_m40C.spef
-	$(SIGNOFF) run $(CONFIG) -D variant=base_eco --only parasitics --out build/signoff/extraction_eco
-	$(FLOW) eco $(ECO_VARS) VARIANT=base_eco ECO_VARIANT=base_eco2 \
+	$(SIGNOFF) run $(CONFIG) -D variant=$(VARIANT)_eco --only parasitics --out build/signoff/extraction_eco
+	$(FLOW) eco $(ECO_VARS) VARIANT=$(VARIANT)_eco ECO_VARIANT=$(FINAL_VARIANT) \
 	  ECO_SPEF_SLOW=$(CURDIR)/build/signoff/extraction_eco/parasitics/slow_1p08V_125C.spef \
 	  ECO_SPEF_FAST=$(CURDIR)/build/signoff/extraction_eco/parasitics/fast_1p32V_m40C.spef
+
+# the project's own checks on the layout of record; each runs, and any failure fails the target
+checks:
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) --out build/signoff/usrx || status=1; \
 	$(MAKE) --no-print-directory four-state || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
-	$(MAKE) --no-print-directory current-density || status=1; \
+	$(MAKE) --no-print-directory power-report || status=1; \
 	$(MAKE) --no-print-directory port-registers || status=1; \
+	$(MAKE) --no-print-directory latency-table || status=1; \
+	exit $$status
+
+# the whole sign-off, then the project's own checks
+signoff: layout
+	status=0; \
+	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
+
+# the release: sign-off's release bars, the project's checks, MBIST with a planted
+# fault on the final netlist, and the hand-off views
+release: layout
+	status=0; \
+	$(SIGNOFF) run $(CONFIG) --release --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory mbist-fault || status=1; \
+	$(MAKE) --no-print-directory handoff handoff-check || status=1; \
 	exit $$status
 
 clean:
 	rm -rf build/flow build/signoff
+
+# the layout of record and its sign-off run, for the included rules
+HANDOFF_VARIANT ?= $(FINAL_VARIANT)
+HANDOFF_SPEF ?= $(SIGNOFF_OUT)/parasitics
+SIGNOFF_RUN ?= $(SIGNOFF_OUT)
+MBIST_VARIANT ?= $(FINAL_VARIANT)
+include mk/verification.mk mk/handoff.mk

@@ -56,8 +56,17 @@ export USRX_TAPS_TOML = $(FLOORPLAN_DIR)/usrx.power.toml
 export MAKE_TRACKS = $(FLOW_DIR)/hooks/make_tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/hooks/fastroute.tcl
 
+# parasitics
+# Layer and wire RC fitted net by net to sign-off's extraction at slow, in place of
+# the platform's values (runs/2026-12-20-rc-and-ties.rst). ORFS reads it as
+# LAYER_PARASITICS_FILE.
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/rc.tcl
+
 # placement
 export PLACE_DENSITY = 0.60
+# Pins tied to one constant share a tie cell, 8 at most within 60 um, since
+# repair_tie_fanout gives each pin its own and ignores its -max_fanout.
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/hooks/share_ties.tcl
 # Flops become scan flops in the floorplan hook. Chains are stitched by location
 # after global placement, in the hook below, once their order is settled.
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/hooks/scan_chains.tcl

@@ -6,7 +6,7 @@ set block [ord::get_db_block]
 # constraints on the built tree
 set ::clock_tree_built 1
 source $::env(USRX_FLOW_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 

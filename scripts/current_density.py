@@ -99,14 +99,16 @@ def supply_shapes(block, net):
             via = box.getBlockVia() or box.getTechVia()
             x, y = box.getViaXY()
             cuts = 0
+            cut_area = 0
             for shape in via.getBoxes():
                 if shape.getTechLayer().getType() == "CUT":
                     cuts += 1
+                    cut_area = shape.getDX() * shape.getDY()
                 else:
                     add_wire(shape.getTechLayer().getName(),
                              (shape.xMin() + x, shape.yMin() + y, shape.xMax() + x, shape.yMax() + y))
             pair = (via.getBottomLayer().getName(), via.getTopLayer().getName())
-            entry = {"rect": rect_of(box), "cuts": cuts, "pair": pair, "rows": 0, "current": 0.0}
+            entry = {"rect": rect_of(box), "cuts": cuts, "cut_area": cut_area, "pair": pair, "rows": 0, "current": 0.0}
             vias.add(pair, entry["rect"], len(listed))
             listed.append(entry)
 
@@ -136,7 +138,7 @@ def read_power(path):
     return float(power.group(1)), float(drop.group(1))
 
 
-def check_net(name, block, layers, ir_dir, scale, target, units):
+def check_net(name, block, layers, ir_dir, scale, target, units, listing=None):
     net = block.findNet(name)
     if net is None:
         raise InputError(f"net {name} is not in the database")
@@ -205,6 +207,8 @@ def check_net(name, block, layers, ir_dir, scale, target, units):
                     continue
                 density = amperes * 1e3 / width
                 segments[layer] = segments.get(layer, 0) + 1
+                if listing is not None:
+                    listing.append((name, layer, place, amperes * 1e3, width, density, limit, density / limit))
                 note(layer, density / limit,
                      (place, f"{amperes * 1e3:.3f} mA", f"{width:.2f} um", f"{density:.3f} mA/um", f"{limit:.3f} mA/um"))
                 continue
@@ -240,6 +244,9 @@ def check_net(name, block, layers, ir_dir, scale, target, units):
         segments[layer] = segments.get(layer, 0) + 1
         rect = [value / units for value in via["rect"]]
         place = f"({(rect[0] + rect[2]) / 2:.2f}, {(rect[1] + rect[3]) / 2:.2f}) {via['rows']} rows"
+        if listing is not None:
+            listing.append((name, layer, place, via["current"] * 1e3, (via["cuts"], via["cut_area"] / units ** 2),
+                            per_cut, limit, per_cut / limit))
         note(layer, per_cut / limit,
              (place, f"{via['current'] * 1e3:.3f} mA", f"{via['cuts']} cuts", f"{per_cut:.3f} mA/cut", f"{limit:.3f} mA/cut"))
 

@@ -1,0 +1,435 @@
+Possumhaw-USRX integration
+==========================
+
+``usrx`` is delivered to the chip as a hardened block: a flat layout in IHP
+SG13G2 with ten SRAM macros, routed on Metal1 to Metal5 under a supply grid on
+TopMetal1 and TopMetal2. This manual gives what the chip's top level needs to
+place, connect, time and test it. The function, ports and registers are given
+in the specification and the interface document.
+
+The views and the figures below come from variant ``base_eco2`` and the
+parasitics of its whole sign-off run ``full7``, unless a table names another
+run. That run ends SIGNOFF OPEN: every check passes except electrical, which
+is open on one SRAM input (``A_BIST_MEN`` of port 0's delay bank 1, 0.665 ns
+against its slew limit of 0.595 ns at the slow corner). The views of the final
+layout are built again by ``make handoff`` once its variant is signed off.
+
+Outline and pins
+----------------
+
+The cell's origin is its lower left corner, and its outline is the die. Signal
+pins sit on the die's edges, on Metal3 at the east and west and on Metal2 at
+the north and south. Each is 0.2 um wide and reaches 0.8 um into the block.
+The LEF gives every pin's exact place, and the tables below give each bus by
+edge, from the same LEF.
+
+.. include:: integration_layout.inc
+
+The frame inputs of the next variant are not in this layout. ``phy<p>_frame``
+and ``phy<p>_frame_number[3:0]`` will sit on the west edge with the other
+``phy<p>`` pins, and ``bwmap_frame[3:0]`` on the north edge with the other
+``bwmap_*`` pins. The tables are written again from that variant's layout.
+
+The block leaves the top no routing layer that is free over its whole area.
+Metal1 to Metal5 carry cells and signal wires everywhere, so the LEF
+obstructs them over the outline, except for an opening of one spacing around
+each pin. TopMetal1 and TopMetal2 carry only the supply grid, and the LEF
+obstructs exactly its shapes. The top can route on TopMetal1 between the
+block's north-south straps and on TopMetal2 between its east-west straps, and
+reach each tap there.
+
+Supply
+------
+
+VDD and VSS each enter at the five TopMetal2 taps of the table above, which
+are the supply sources of sign-off's drop analysis. Each tap is a 20 um square
+pin on an edge strap, VDD on the outer strap and VSS on the inner one, 5 um
+apart. The LEF leaves TopMetal1 free under part of every tap, from the tap to
+the nearer die edge, so a VSS tap can be reached on TopMetal1 and TopVia2
+under the VDD strap. The top must feed every tap, because the drop below
+assumes all ten.
+
+.. list-table:: Supply figures (sign-off run ``full7`` on variant ``base_eco2``)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Limit
+   * - power on the workload, typical corner
+     - 135.5 mW
+     -
+   * - static drop, VDD and VSS
+     - 0.47% (5.69 mV)
+     - 1.6%
+
+.. The current at each tap and each tap's share of the drop are written by
+   scripts/power_report.py (make power-report). Put its table here.
+
+The current at each tap and each tap's share of the drop are not given here
+yet. They come from ``scripts/power_report.py`` on the same sign-off run and
+are to be added in this place.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode ``func``
+     - Mode ``shift``
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``clk``
+     - 117.5 MHz (8.51 ns)
+     - 25 MHz (40 ns)
+     - 250 ps
+     - 50 ps
+   * - ``pclk``
+     - 50 MHz (20 ns)
+     - 25 MHz (40 ns)
+     - 600 ps
+     - 50 ps
+
+The two clocks are asynchronous. Every crossing inside the block passes a
+two-stage synchronizer or a handshake and is bounded to 8.5 ns, so the top
+needs no constraint between them.
+
+Each clock has its own tree inside the block. The insertion delay below runs
+from the clock pin to the registers' clock pins. The mean at registers and
+the SRAM arrivals are taken with an ideal edge at the pin and no derate, as
+in the timing models. Sign-off's mean includes its ``sg13g2_buf_4`` driver at
+the pin and is the midpoint of the 5% early and late derates. With that driver
+on the heavy net behind ``clk`` the registers are clocked 0.37 ns later at the
+slow corner, which is the difference between the two means (see Views). The model's
+tree path is the ``min_clock_tree_path`` and ``max_clock_tree_path`` of the
+Liberty view, for a rising edge.
+
+.. include:: integration_clocks.inc
+
+The flow clocks the SRAMs ahead of the registers, because their inputs need
+about 1 ns of hold at the slow corner. After the tree is built, each SRAM clock
+pin is moved to the tree net whose arrival lies nearest the register mean less
+``USRX_MACRO_CLOCK_ADVANCE`` (0.7 ns). The advance table gives what the routed
+layout kept at each corner.
+
+The top should bring its own launching and capturing registers of the block's
+ports to the block's mean register arrival. The port budgets count from that
+arrival, and the timing models hold the insertion delay in their arcs.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Both
+are active low, asserted asynchronously and released through a two-stage
+synchronizer of their own domain, so the top need not align the release with
+either clock. The block bounds each assertion to 8.5 ns from the pin with no
+hold relation. The timing models also carry the recovery and removal checks of
+the first synchronizer stage, which the top may leave untimed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Effect
+   * - ``rst_n``
+     - bursts in flight are lost, outputs are idle, ``bwmap_ready`` is low and
+       windows are ignored until the memory sweep ends and the configuration
+       is loaded again; APB accesses that need the core end with
+       ``apb_pslverr`` until then; counters restart at zero; both ports are
+       down until their next frame pulse
+   * - ``presetn``
+     - ``apb_pready`` is low; the registers return to their reset values;
+       after the release the configuration is loaded again, and APB accesses
+       wait until the load is acknowledged; the core applies it from the next
+       burst of each port
+
+In the ``shift`` mode ``test_mode`` bypasses both synchronizers, so each
+reset then reaches every register of its domain directly.
+
+Port budgets
+------------
+
+Each budget is the external delay of a port, counted from the rising edge of
+its clock as it reaches the block's registers on average (the mean register
+arrival above), not from the edge at the clock pin. An input must be valid at
+most the maximum after that edge and may change at the minimum after it. An
+output is valid at the maximum after that edge and holds until the minimum.
+Sign-off drives each input with an ``sg13g2_buf_4`` and loads each output as
+given below.
+
+.. list-table:: Port budgets (sign-off limits)
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Mode
+     - Input (min, max)
+     - Output (min, max)
+     - Load
+   * - ``phy<p>_*``
+     - ``clk``
+     - both
+     - 0, 3.4 ns
+     -
+     - 10 fF
+   * - ``bwmap_*``
+     - ``clk``
+     - both
+     - 0, 3.8 ns
+     - 0, 3.8 ns
+     - 10 fF
+   * - ``gem<p>_*``
+     - ``clk``
+     - both
+     -
+     - 0, 4.3 ns
+     - 20 fF
+   * - ``dba<p>_*``
+     - ``clk``
+     - both
+     - 0, 4.3 ns
+     - 0, 4.3 ns
+     - 20 fF
+   * - ``apb_*``
+     - ``pclk``
+     - both
+     - 0, 9.0 ns
+     - 0, 9.0 ns
+     - 10 fF
+   * - ``scan_in[0]``, ``scan_out[0]``
+     - ``pclk``
+     - ``func``
+     - 0, 4.0 ns
+     - 0, 4.0 ns
+     - 10 fF
+   * - ``scan_in[15:1]``, ``scan_out[15:1]``
+     - ``clk``
+     - ``func``
+     - 0, 4.0 ns
+     - 0, 4.0 ns
+     - 10 fF
+   * - ``scan_*``, ``scan_en``
+     - as above
+     - ``shift``
+     - 0, 10.0 ns
+     - 0, 10.0 ns
+     - 10 fF
+
+``test_mode`` and ``scan_en`` are held at 0 in ``func`` and at 1 in
+``shift``, and are not timed. The unread inputs ``apb_pwdata[31:24]`` have no
+timing arcs. ``bwmap_start`` has none in this layout either, and is timed as a
+``bwmap_*`` input once the frame inputs are in.
+
+Frame pulse and bandwidth map
+-----------------------------
+
+Each port keeps the time of its upstream frame from the PHY, and takes a
+descriptor from the bandwidth map only for the burst that it belongs to. The
+rules below bind the chip's PHY and map source. The specification gives the
+tracker and the match in full (sections "Frame reference" and "Descriptor
+matching"), and the interface document the outcomes at the ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Rule
+   * - ``phy<p>_frame``
+     - high for one cycle, together with ``phy<p>_valid``, on the word that
+       carries byte 0 of each upstream frame (every 9,720 valid words);
+       ignored while ``phy<p>_valid`` is low
+   * - ``phy<p>_frame_number[3:0]``
+     - the low four bits of that frame's number, read with the pulse
+   * - ``bwmap_frame[3:0]``
+     - the low four bits of the number of the upstream frame in which the
+       allocation starts
+   * - ``bwmap_start[15:0]``
+     - the allocation's first byte, the one after the burst's PLOu, counted
+       from byte 0 of frame ``bwmap_frame``
+
+A port is up from its first pulse after a ``clk`` reset and down after 64
+cycles without a valid word. A single pulse away from the expected word is
+counted as a frame slip (EVENT_SLIP) and moves nothing. A new frame time is
+taken only when a second pulse confirms it one frame later.
+
+A rising window takes the head of its port's queue only if the head's frame
+and start match the port's frame and position, within the match range R and
+the late margin L of FRAME_MATCH (reset values 24 and 8 bytes). A head whose
+burst has passed, or any descriptor of a port that is down, is discarded and
+counted, so a down port never holds ``bwmap_ready``. The map source must keep
+to these rules:
+
+- the descriptors of a port are offered in order of frame and start;
+- they are offered at most 7 frames ahead of the port's bursts;
+- each burst carries exactly one allocation, so an ONU's allocations are
+  granted in bursts of their own.
+
+Test
+----
+
+Every flip-flop is a scan flip-flop on one of 16 chains, from ``scan_in[i]``
+to ``scan_out[i]``. Chain 0 holds the 340 ``pclk`` flip-flops and chains 1 to
+15 hold 757 ``clk`` flip-flops each (11,695 in all, checked by shifting
+through every chain on variant ``base_eco2``). No chain mixes the clocks or
+ends on the first stage of a synchronizer. To shift, ``test_mode`` and
+``scan_en`` are held at 1, which opens every clock gate through its test
+enable and bypasses the reset synchronizers, and both clocks run at up to
+25 MHz. Capture with ``scan_en`` at 0 and ``test_mode`` at 1 is not a signed-off
+mode. The order of the flip-flops in each chain is not part of these views.
+
+The ten SRAMs are tested by the block's own MBIST (March C-), run from APB.
+A write of 1 to MBIST_CONTROL (0x014) starts it while the core is ready.
+STATUS (0x010) shows MBIST running in bit 1, done in bit 2 and failed in bit
+3, and MBIST_RESULT (0x018) gives the fail bit of each memory. A run takes
+10,246 ``clk`` cycles, after which the ports are swept and made ready as after
+a ``clk`` reset, with the configuration kept. The macros' own BIST pins are
+driven by the MBIST controller and are not brought out.
+
+Views
+-----
+
+``make handoff`` writes the views into ``build/handoff`` from the variant's
+``6_final.odb`` and ``6_final.gds`` and the parasitics of a sign-off run
+(make variables ``HANDOFF_VARIANT`` and ``HANDOFF_SPEF``). It first checks
+that the run read this variant's database with the same contents, and takes
+the mode constraints as the run read them. ``make handoff-check`` then runs
+the checks below, and ``make handoff-doc`` copies the generated tables of
+this manual into ``doc/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``usrx.gds``
+     - the layout as streamed for sign-off, with filler cells and the SRAMs
+   * - ``usrx.lef``
+     - abstract: outline, pins at their places, VDD and VSS on the ten taps,
+       obstructions as above, antenna gate and diffusion areas of each pin
+   * - ``usrx_slow.lib``, ``usrx_typ.lib``, ``usrx_fast.lib``
+     - timing models of mode ``func`` at 1.08 V 125 C, 1.20 V 25 C and
+       1.32 V -40 C, one corner a session
+   * - ``usrx.v``, ``usrx_pg.v``
+     - netlist of the layout, without and with supply pins
+   * - ``usrx_slow_1p08V_125C.spef``, ``usrx_typ_1p20V_25C.spef``,
+       ``usrx_fast_1p32V_m40C.spef``
+     - sign-off's extraction at each corner
+   * - ``usrx_func.sdc``, ``usrx_shift.sdc``
+     - the mode constraints, written out on the built tree with every corner
+       loaded; they source nothing
+   * - ``manifest.json``
+     - the variant, the sign-off run and a hash of every source file
+
+The timing models are written by OpenROAD's ``write_timing_model`` from the
+routed netlist with the sign-off parasitics and propagated clocks, and
+``scripts/handoff/model.py`` then sets the cell area to the outline and turns
+VDD and VSS into supply pins. Every input with a timed path has a setup and a
+hold check to its clock, the resets included (the recovery and removal of
+their first synchronizer stage), every output has a clock-to-output arc, and
+every pin has its capacitance. The insertion delay lies inside the arcs, and
+``clk`` and ``pclk`` carry their shortest and longest tree paths. The models
+are written from the ``func`` constraints without the port environment, so
+that no driver at a clock pin adds to every arc. ``write_timing_model``
+applies no derate and no clock uncertainty, so the top applies its own to the
+block's arcs, as to its own cells.
+
+The models take a sharp edge at the clock pins, while the nets behind them
+are heavy (0.19 pF on ``clk`` and 0.12 pF on ``pclk`` at the typical corner).
+The top must drive each clock pin from a strong buffer close to it, or time
+the block's ports flat with ``usrx.v`` and the SPEF. A weak driver slows the
+block's first tree stage in a way that the scalar arcs do not follow. With
+sign-off's ``sg13g2_buf_4`` at both clock pins, the flat netlist's ``clk``
+arcs moved by 366 to 381 ps at the slow corner, and the models with the same
+driver read up to 125 ps less (59 ps at typical, 25 ps at fast). Setup at the
+inputs and hold at the outputs then read pessimistic, while hold at the inputs
+and setup at the outputs read optimistic by that much. These figures were
+measured once on variant ``base_eco2`` and are not part of
+``make handoff-check``.
+
+The port budgets in the hand-off SDCs count from a reference register chosen
+as in sign-off, with every corner loaded: for ``clk``
+``u_port0/u_kes/u_element[10]/theta[3]$_DFFE_PP_/CLK`` and for ``pclk``
+``u_apb/bip_errors[3]$_DFFE_PN0P_/CLK``, within 1.8 ps of their clock's mean
+arrival at every corner (``make handoff`` on variant ``base_eco2``).
+
+Checks
+~~~~~~
+
+Each check is a script of the project and fails on a bad input. The figures
+are from ``make handoff-check`` on variant ``base_eco2`` with the parasitics
+of sign-off run ``full7``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it compares
+     - Result
+   * - ``scripts/handoff/check_sdc.py``
+     - each hand-off SDC sources and names no helper, reads back into the
+       layout without a warning, and is written again unchanged
+     - ``func`` and ``shift`` pass
+   * - ``scripts/handoff/harness.py``
+     - a top netlist that holds ``usrx`` with its ports brought out, read
+       from the LEF and one Liberty view, against the routed netlist with the
+       sign-off SPEF at the same corner: the same ports and directions in
+       layout, LEF and Liberty, an arc for each check that the netlist times
+       and no other, and the setup and hold requirement of every input and the
+       clock-to-output time of every output, for both data edges, with no
+       external delay and the sign-off loads, within 10 ps
+     - 1,800 values a corner pass; the table below gives the worst
+   * - ``scripts/handoff/check_gds.py``
+     - the GDS's top cell and bounding box against the LEF's name and SIZE,
+       each LEF pin shape against the pin shapes and labels of its layer in
+       the GDS and each GDS label against the LEF, and each supply source of
+       the sign-off limits against the LEF's supply pins
+     - 2,514.72 x 1,583.82 um, 481 pins with 489 shapes, 489 labels and 10
+       taps pass
+   * - the generated tables
+     - ``doc/integration_layout.inc`` and ``doc/integration_clocks.inc``
+       against the tables written from the views
+     - equal
+
+.. list-table:: Harness against the routed netlist (worst difference, ps)
+   :header-rows: 1
+
+   * - Corner
+     - Setup
+     - Hold
+     - Clock to output
+   * - slow
+     - +0.1
+     - -0.1
+     - -6.1 (``scan_out[13]``)
+   * - typ
+     - +0.1
+     - +0.1
+     - -8.1 (``scan_out[14]``)
+   * - fast
+     - -0.1
+     - -0.1
+     - -8.9 (``scan_out[14]``)
+
+The output tables take the net inside the block as one lumped load, which
+leaves out that net's resistance to the load outside. The scan outputs have
+the longest nets inside (0.2 to 0.42 pF), so the models read their
+clock-to-output up to 9 ps early. The tolerance of 10 ps covers that.
+
+Not covered
+~~~~~~~~~~~
+
+- The GDS holds filler cells but no metal or active fill. Sign-off leaves the
+  kit's density and extra rules out above 10,000 cells, so neither was run.
+- The LEF gives each pin's antenna gate and diffusion area but no metal area
+  inside the block, so the top's antenna check sees only its own wires.
+- No model is written for ``shift``, and capture in test mode is not timed.
+- The LEF was not used by a router, and no DRC or LVS of a top with these
+  views was run. ``usrx_pg.v`` was not compared with the GDS by LVS here;
+  sign-off's LVS of run ``full7`` compared its own netlist of the layout.
+- The SPEF files are byte copies of sign-off's extraction and were not read
+  into the harness.
+- The order of the scan chains is not part of the views.
+- The current at each tap is still to be added from ``scripts/power_report.py``.
+- The frame inputs are not in this layout, so their pins, arcs and budgets
+  are not in these views.
