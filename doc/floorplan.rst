@@ -5,9 +5,9 @@ The block is placed flat in a rectangular die, 1.6 times as wide as it is
 tall, with port 0 in the south half and port 1 in the north half as mirror
 images. Ten SRAM macros line the south and north core edges and the center
 line. Signals route on Metal1 to Metal5, and the supply grid uses Metal1,
-Metal5 over the macros, TopMetal1 and TopMetal2. ``flow/floorplan.py``
-derives the die, the macro places and the pin places from the synthesized
-netlist, and ``flow/pdn.tcl`` builds the grid.
+Metal5 over the macros, TopMetal1 and TopMetal2. ``flow/floorplan.py`` holds
+the die outline, places the macros, pins and supply taps, and checks that the
+synthesized netlist fits. ``flow/pdn.tcl`` builds the grid.
 
 The die figures below come from the synthesized netlist of the frozen RTL
 (run ``base``). Figures marked as estimates come from vectorless power, and
@@ -16,15 +16,19 @@ the run records give the measured ones.
 Die
 ---
 
-The core is sized for a starting utilization of 53%, taken as the standard-cell
-area after scan over the core area less the macros and their halos:
+The die is 2,514.72 x 1,583.82 um (3,982,864 um2). The outline was fixed at
+RTL freeze, and the supply taps and the die area goal of the locked limits
+(at most 3,990,000 um2) were set on it, so it no longer follows the netlist.
+At the freeze the core was sized for a starting utilization of 53%, taken as
+the standard-cell area after scan over the core area less the macros and their
+halos:
 
     core area = macro and halo area + (cell area + scan allowance) / 0.53
 
 The cell area leaves out the buffers that ABC inserts, since the floorplan
 step removes them. The scan allowance is the area that every flip-flop gains
 when it becomes its scan twin (14.5 um2 for ``sg13g2_dfrbpq_1``). Height and
-width follow from the aspect ratio, and are rounded up to the row height
+width followed from the aspect ratio of 1.6, rounded up to the row height
 (3.78 um) and the site width (0.48 um). The core sits 10.08 um inside the die
 on the east and west and 11.34 um on the north and south, so that its corner
 lies on both grids.
@@ -47,8 +51,11 @@ lies on both grids.
    * - utilization as defined above
      - 52.9%
 
-If the logic were too small for the macro rows, the width would be set by the
-double strip (about 2010 um) and the utilization would fall below 53%.
+The tree, timing repair and tie cells took the frozen netlist from 52.9% to
+64.1% of the free core once routed, a growth of about a fifth. A netlist that
+needs more than 58% at the start would route at about 70%, so
+``floorplan.py`` stops above 58%, and also when the die exceeds the area goal
+of the limits or the macro rows no longer fit in the core.
 
 Macros
 ------
@@ -124,9 +131,31 @@ Pins
      - Metal2
      - west of the context banks
 
-Pins are spaced two tracks apart (0.84 um on Metal3, 0.96 um on Metal2) and
-centered in their stretch of edge. A port that matches no interface stops
-``floorplan.py``.
+Pins are spaced two tracks apart (0.84 um on Metal3, 0.96 um on Metal2). The
+order of the pins along each stretch of edge was fixed at RTL freeze, and the
+frozen pins are centered in their stretch as they were then. Ports added since
+go next to a pin of their interface, and only the frozen pins beyond them, on
+that side, move by the room they take.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Added ports
+     - Place
+     - Frozen pins moved
+   * - ``phy0_frame``, ``phy0_frame_number[3:0]``
+     - north of ``phy0_window``
+     - none
+   * - ``phy1_frame``, ``phy1_frame_number[3:0]``
+     - north of ``phy1_window``
+     - none
+   * - ``bwmap_frame[3:0]``
+     - west of ``bwmap_valid``
+     - ``pclk`` and ``presetn``, 3.84 um west
+
+The generator accepts the netlist with or without the added ports. It stops on
+a port that is neither in the frozen order nor among the added ports, on a
+frozen port whose width changed, and on any port that it has not placed.
 
 Power grid
 ----------
@@ -160,13 +189,30 @@ Power grid
      - standard-cell rails, joined to TopMetal1 by stacks of at most four cuts a level
 
 VDD and VSS each enter at five TopMetal2 block pins, 20 um long, on the edge
-straps: three on the north edge at 1/6, 1/2 and 5/6 of the die width and two
-on the south edge at 1/3 and 2/3. Each VSS tap is 30 um east of its VDD tap.
-The post-grid hook writes the tap centers as ``[power]`` sources for
-sign-off into ``build/flow/floorplan/<variant>/usrx.power.toml``, and
-``make -C flow sources`` copies that file to ``flow/usrx.power.toml``.
-``make -C flow check`` fails while the committed file and the layout differ,
-which happens whenever the die moves.
+straps: three on the north edge and two on the south edge, each VSS tap 30 um
+east of its VDD tap. Their centers are the ``[power]`` sources of the locked
+limits, which sign-off feeds in its drop analysis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - North edge (x at y)
+     - South edge (x at y)
+   * - VDD
+     - 419.04, 1257.12, 2095.20 at 1561.48 um
+     - 838.08, 1676.16 at 22.34 um
+   * - VSS
+     - 449.04, 1287.12, 2125.20 at 1536.48 um
+     - 868.08, 1706.16 at 47.34 um
+
+The taps were placed at one sixth, one half and five sixths (north) and one
+third and two thirds (south) of the die as it stood before the frozen netlist
+widened it by 0.48 um (2,514.24 um), and they stay where they were locked.
+``floorplan.py`` reads them from the limits and writes the grid step's hook,
+which puts a pin under each point and stops if the point is not on the center
+line of its net's edge strap. ``scripts/check_floorplan.py`` compares the supply pins of
+the layout with the limits.
 
 The straps are sized for the peak current first. The power is an estimate:
 OpenROAD gives 285 mW at the typical corner with vectorless activity of 0.2
@@ -236,6 +282,29 @@ Scan ports of chain 0 are timed against ``pclk`` and the others against
 ``clk``, at half a ``clk`` period in ``func`` and at the scan budget of 10 ns
 in ``shift``.
 
+Transition limit
+----------------
+
+Every net is held to edges of 1.0 ns by ``set_max_transition`` in the
+``func`` and ``shift`` constraints, which the flow reads through its own
+constraints. With the repair margin of 35%, the flow aims at 0.65 ns. Pins
+with a tighter Liberty limit keep it.
+
+The SRAM inputs accept edges of 0.595 ns at slow, the end of their
+characterized range. The gate in front of such a pin is often a 1x gate of the
+collar or the wrapper, and repair sizes it for its own net only. At slow, the
+output edge of a 1x NOR, NAND or AOI gate loaded with 10 to 30 fF grows by
+0.16 to 0.23 ns for every nanosecond of its input edge, so the limit for every
+other net is the input edge that such a gate still turns into 0.595 ns at the
+pin. The worst such pin at RTL freeze was ``A_BIST_MEN`` of port 0's delay
+bank 1. Its ``sg13g2_nor2b_1`` took an edge of 1.59 ns from the MBIST command
+bus and gave 0.50 ns, which the wire to the pin turned into 0.665 ns. By the
+gate's Liberty table, an input edge of about 1.15 ns would have given 0.595 ns
+at the pin, and one of 1.0 ns gives about 0.57 ns. The period does not bind
+tighter: 1.0 ns is 12% of 8.51 ns, and a 1x gate at slow is 0.13 to 0.16 ns
+slower behind a 1.0 ns edge than behind a 0.3 ns one. The limit is the same in
+``shift``, since the SRAM pins are.
+
 Flow
 ----
 
@@ -262,3 +331,14 @@ and writes everything under ``build/flow``.
    * - ``ci``
      - a variant placed without timing, then the checks of constraints,
        supplies, grid, macros and pins
+
+A stage is built again when the content of what it reads has changed, not its
+date, so a fresh checkout reuses every result. Beside each result the flow
+keeps the checksums of the result before it, of ``config.mk``, of the files
+that ``config.mk`` names for that stage (RTL, SDC, hooks, floorplan files) and
+of the files that the hooks source. A stage whose checksums differ is removed
+with every stage after it, and the results left are dated after their inputs
+so that ORFS, which compares dates, keeps them. A change to ``config.mk``
+rebuilds from synthesis. The copy of the flow's SDC that ORFS makes at
+synthesis is refreshed, so a changed constraint rebuilds from the netlist's
+database (``1_synth.odb``) without a new synthesis.

@@ -51,8 +51,8 @@ export IO_CONSTRAINTS = $(FLOORPLAN_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/hooks/post_floorplan.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/hooks/tapcell.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
-export POST_PDN_TCL = $(FLOW_DIR)/hooks/post_pdn.tcl
-export USRX_TAPS_TOML = $(FLOORPLAN_DIR)/usrx.power.toml
+# the supply taps, from the [power] sources of the limits
+export POST_PDN_TCL = $(FLOORPLAN_DIR)/taps.tcl
 export MAKE_TRACKS = $(FLOW_DIR)/hooks/make_tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/hooks/fastroute.tcl
 

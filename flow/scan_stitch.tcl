@@ -259,7 +259,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
 
   # The RTL ties scan_out low. The tie goes, and the last flop drives the port
-  # through a buffer beside it, which keeps the long wire off its own load.
+  # through a buffer at its pin. The long wire then lies between two cells, where
+  # repair can buffer it; from a buffer beside the flop it ran to the port, which
+  # repair leaves, with edges of up to 2.5 ns.
   set port_out [$block findBTerm "scan_out\[$chain\]"]
   set out_net [$port_out getNet]
   if {$out_net eq "NULL"} {
@@ -283,7 +285,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
   }
   set buffer [odb::dbInst_create $block $buffer_master "scan_chain_${chain}_out_buffer"]
-  $buffer setLocation {*}$previous
+  set pin [[lindex [$port_out getBPins] 0] getBBox]
+  $buffer setLocation [expr {min(max([$pin xMin], [$core xMin]), [$core xMax])}] \
+    [expr {min(max([$pin yMin], [$core yMin]), [$core yMax])}]
   $buffer setPlacementStatus PLACED
   [$buffer findITerm $buffer_in] connect $net
   [$buffer findITerm $buffer_out] connect $out_net

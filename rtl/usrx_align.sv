@@ -10,6 +10,7 @@ module usrx_align (
   input  logic [2:0]  cfg_threshold,
   input  logic        desc_valid,
   output logic        desc_take,
+  output logic        desc_idle,
   input  logic [15:0] current_length,
   input  logic [4:0]  current_flags,
   input  logic [7:0]  current_onu,
@@ -146,9 +147,11 @@ module usrx_align (
 
   // window rise and configuration sample
   assign desc_take = (state == IDLE) && line_window && ready && desc_valid;
+  assign desc_idle = state == IDLE;
 
+  // sampled in every idle cycle, so the value at the rise is held
   always_ff @(posedge clk) begin
-    if (desc_take) begin
+    if (desc_idle) begin
       delimiter <= cfg_delimiter;
       threshold <= cfg_threshold;
     end

@@ -12,13 +12,14 @@ module usrx_desc_queue (
   input  logic [4:0]  push_flags,
   input  logic        frame_up,
   input  logic [3:0]  frame_number,
-  input  logic [14:0] frame_position,
-  input  logic [7:0]  cfg_match_range,
-  input  logic [7:0]  cfg_late_margin,
+  input  logic [17:0] late_floor,
+  input  logic [16:0] reach,
+  input  logic [17:0] wrap_reach,
   output logic        event_discard,
   output logic        event_stale,
   output logic        desc_valid,
   input  logic        desc_take,
+  input  logic        desc_idle,
   output logic [15:0] current_length,
   output logic [4:0]  current_flags,
   output logic [7:0]  current_onu,
@@ -33,7 +34,6 @@ module usrx_desc_queue (
 
   localparam int WAITING_DEPTH = 8;
   localparam int RING_DEPTH    = 11;
-  localparam logic [17:0] FRAME_BYTES = 18'd19440;
 
   typedef struct packed {
     logic [3:0]  frame;
@@ -60,9 +60,6 @@ module usrx_desc_queue (
   logic                         take;
   logic                         remove;
 
-  logic [17:0]                  late_floor;
-  logic [16:0]                  reach;
-  logic [17:0]                  wrap_reach;
   waiting_t                     head;
   logic [3:0]                   head_difference;
   logic                         head_late_ok;
@@ -90,13 +87,6 @@ module usrx_desc_queue (
   function automatic logic [3:0] ring_next(input logic [3:0] index);
     return (index == 4'(RING_DEPTH - 1)) ? 4'd0 : index + 4'd1;
   endfunction
-
-  // frame reference
-  // The sums that do not depend on the descriptor are formed from the tracker
-  // and configuration alone, so the head path is the list read and one compare.
-  assign late_floor = {3'b000, frame_position} - {10'd0, cfg_late_margin};
-  assign reach      = {2'b00, frame_position} + {9'd0, cfg_match_range};
-  assign wrap_reach = {1'b0, reach} - FRAME_BYTES;
 
   // head of the waiting list
   assign head            = waiting[waiting_read];
@@ -165,8 +155,11 @@ module usrx_desc_queue (
     end
   end
 
+  // The aligner leaves its idle state exactly when a window rises, so loading
+  // the head in every idle cycle holds the taken one, and keeps the match off the
+  // load enables.
   always_ff @(posedge clk) begin
-    if (take) begin
+    if (desc_idle) begin
       current_onu    <= head.onu;
       current_alloc  <= head.alloc;
       current_length <= head.length;

@@ -4,14 +4,19 @@ module usrx_frame (
   input  logic        phy_valid,
   input  logic        phy_frame,
   input  logic [3:0]  phy_frame_number,
+  input  logic [7:0]  cfg_match_range,
+  input  logic [7:0]  cfg_late_margin,
   output logic        up,
   output logic [3:0]  frame,
-  output logic [14:0] position,
+  output logic [17:0] late_floor,
+  output logic [16:0] reach,
+  output logic [17:0] wrap_reach,
   output logic        event_slip
 );
 
   localparam logic [13:0] LAST_WORD  = 14'd9719;
   localparam logic [5:0]  IDLE_LIMIT = 6'd63;
+  localparam logic [17:0] FRAME_BYTES = 18'd19440;
 
   logic        line_valid;
   logic        line_pulse;
@@ -19,6 +24,8 @@ module usrx_frame (
 
   logic [13:0] index;
   logic [13:0] index_step;
+  logic [13:0] index_next;
+  logic [14:0] position_next;
   logic        expected;
   logic        candidate;
   logic [13:0] candidate_mark;
@@ -51,7 +58,28 @@ module usrx_frame (
   assign realign       = line_pulse && (!up || expected || candidate_due);
   assign idle          = !line_valid && (idle_count == IDLE_LIMIT);
   assign event_slip    = line_pulse && up && !expected;
-  assign position      = {index, 1'b0};
+
+  // The window bounds around the position are registered from the next index, so
+  // that the descriptor queue compares a start with them and adds nothing.
+  always_comb begin
+    if (idle) begin
+      index_next = index;
+    end else if (realign) begin
+      index_next = 14'd0;
+    end else if (line_valid && up) begin
+      index_next = index_step;
+    end else begin
+      index_next = index;
+    end
+  end
+
+  assign position_next = {index_next, 1'b0};
+
+  always_ff @(posedge clk) begin
+    late_floor <= {3'b000, position_next} - {10'd0, cfg_late_margin};
+    reach      <= {2'b00, position_next} + {9'd0, cfg_match_range};
+    wrap_reach <= {3'b000, position_next} + {10'd0, cfg_match_range} - FRAME_BYTES;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -72,11 +100,11 @@ module usrx_frame (
         candidate <= 1'b0;
       end else if (realign) begin
         up        <= 1'b1;
-        index     <= 14'd0;
+        index     <= index_next;
         frame     <= line_number;
         candidate <= 1'b0;
       end else if (line_valid && up) begin
-        index <= index_step;
+        index <= index_next;
         if (expected) begin
           frame <= frame + 4'd1;
         end

@@ -59,12 +59,15 @@ module usrx_port (
 
   // frame reference
   logic [3:0]   frame_number;
-  logic [14:0]  frame_position;
+  logic [17:0]  late_floor;
+  logic [16:0]  reach;
+  logic [17:0]  wrap_reach;
   logic         event_slip;
 
   // descriptor handshake
   logic         desc_valid;
   logic         desc_take;
+  logic         desc_idle;
   logic         desc_commit;
   logic         desc_drop;
   logic [15:0]  current_length;
@@ -179,9 +182,13 @@ module usrx_port (
     .phy_valid        (phy_valid),
     .phy_frame        (phy_frame),
     .phy_frame_number (phy_frame_number),
+    .cfg_match_range  (cfg_match_range),
+    .cfg_late_margin  (cfg_late_margin),
     .up               (frame_up),
     .frame            (frame_number),
-    .position         (frame_position),
+    .late_floor       (late_floor),
+    .reach            (reach),
+    .wrap_reach       (wrap_reach),
     .event_slip       (event_slip)
   );
 
@@ -199,13 +206,14 @@ module usrx_port (
     .push_flags      (push_flags),
     .frame_up        (frame_up),
     .frame_number    (frame_number),
-    .frame_position  (frame_position),
-    .cfg_match_range (cfg_match_range),
-    .cfg_late_margin (cfg_late_margin),
+    .late_floor      (late_floor),
+    .reach           (reach),
+    .wrap_reach      (wrap_reach),
     .event_discard   (event_discard),
     .event_stale     (event_stale),
     .desc_valid      (desc_valid),
     .desc_take       (desc_take),
+    .desc_idle       (desc_idle),
     .current_length  (current_length),
     .current_flags   (current_flags),
     .current_onu     (current_onu),
@@ -230,6 +238,7 @@ module usrx_port (
     .cfg_threshold       (cfg_threshold),
     .desc_valid          (desc_valid),
     .desc_take           (desc_take),
+    .desc_idle           (desc_idle),
     .current_length      (current_length),
     .current_flags       (current_flags),
     .current_onu         (current_onu),

@@ -11,6 +11,7 @@ import re
 import subprocess
 import sys
 import tempfile
+import tomllib
 
 SITE_X = 0.48
 ROW_Y = 3.78
@@ -339,40 +340,43 @@ def check_pins(design, macros, report):
     return layers
 
 
-def check_taps(design, report):
+def read_limits(path, report):
+    """The die area goal and the [power] sources of the locked limits."""
+    try:
+        with open(path, "rb") as handle:
+            limits = tomllib.load(handle)
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        report.line("limits readable", False, f"{path}: {error}")
+        return None, []
+    goals = [goal.get("max") for goal in limits.get("goal", []) if goal.get("figure") == "die_area_um2"]
+    sources = limits.get("power", {}).get("sources", {})
+    taps = [(net, point[0], float(point[1]), float(point[2])) for net, points in sorted(sources.items())
+            for point in points]
+    report.line("limits give a die area goal and supply taps", len(goals) == 1 and goals[0] is not None and taps,
+                f"{len(goals)} die area goals, {len(taps)} taps")
+    return (goals[0] if len(goals) == 1 else None), taps
+
+
+def check_die(design, goal, report):
     die = design["die"]
-    width = die[2] - die[0]
-    ok = True
-    details = []
-    for net, shift in (("VDD", 0.0), ("VSS", 30.0)):
-        pins = [p for p in design["pins"] if p["name"] == net]
-        north = sorted((p["box"][0] + p["box"][2]) / 2 for p in pins if (p["box"][1] + p["box"][3]) / 2 > (die[1] + die[3]) / 2)
-        south = sorted((p["box"][0] + p["box"][2]) / 2 for p in pins if (p["box"][1] + p["box"][3]) / 2 < (die[1] + die[3]) / 2)
-        want_north = [die[0] + width * k / 6 + shift for k in (1, 3, 5)]
-        want_south = [die[0] + width * k / 6 + shift for k in (2, 4)]
-        layers = {p["layer"] for p in pins}
-        near_edges = all((p["box"][1] + p["box"][3]) / 2 > die[3] - 60.0 or (p["box"][1] + p["box"][3]) / 2 < die[1] + 60.0
-                         for p in pins)
-        good = (len(north) == 3 and len(south) == 2 and layers == {"TopMetal2"} and near_edges
-                and all(abs(a - b) < 0.5 for a, b in zip(north + south, want_north + want_south)))
-        ok &= good
-        details.append(f"{net} {len(north)} north, {len(south)} south on {'/'.join(sorted(layers)) or 'none'}"
-                       + ("" if near_edges else ", off the edge straps"))
-    report.line("supply taps on TopMetal2 at 1/6, 1/2, 5/6 (north) and 1/3, 2/3 (south)", ok, "; ".join(details))
+    die_area = area(die)
+    report.line("die area within the goal", goal is not None and die_area <= goal,
+                f"{die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, {die_area:,.0f} um2"
+                + (f" against {goal:,.0f}" if goal is not None else ", no goal"))
 
 
-def check_sources(design, path, report):
-    """The [power] sources that sign-off reads must be the taps of this layout."""
-    with open(path) as handle:
-        text = handle.read()
-    wanted = set()
-    for net, points in re.findall(r"sources\.(\w+)\s*=\s*\[(.*)\]", text):
-        for x, y in re.findall(r'\[\s*"TopMetal2"\s*,\s*([0-9.]+)\s*,\s*([0-9.]+)\s*\]', points):
-            wanted.add((net, round(float(x), 2), round(float(y), 2)))
-    found = {(p["name"], round((p["box"][0] + p["box"][2]) / 2, 2), round((p["box"][1] + p["box"][3]) / 2, 2))
-             for p in design["pins"] if p["type"] in ("POWER", "GROUND")}
-    report.line(f"power sources in {os.path.basename(path)} are the taps", wanted and wanted == found,
-                "" if wanted == found else "refresh them with make -C flow sources")
+def check_taps(design, taps, report):
+    """Every supply pin is a tap of the limits, at its center and on its layer, and every tap has a pin."""
+    found = [(p["name"], p["layer"], (p["box"][0] + p["box"][2]) / 2, (p["box"][1] + p["box"][3]) / 2)
+             for p in design["pins"] if p["type"] in ("POWER", "GROUND")]
+    missing = [tap for tap in taps if not any(pin[:2] == tap[:2] and abs(pin[2] - tap[2]) < TOLERANCE
+                                              and abs(pin[3] - tap[3]) < TOLERANCE for pin in found)]
+    extra = [pin for pin in found if not any(pin[:2] == tap[:2] and abs(pin[2] - tap[2]) < TOLERANCE
+                                             and abs(pin[3] - tap[3]) < TOLERANCE for tap in taps)]
+    detail = "; ".join([f"no {net} pin at {x:.3f} {y:.3f} on {layer}" for net, layer, x, y in missing[:3]]
+                       + [f"{net} pin at {x:.3f} {y:.3f} on {layer} is no tap" for net, layer, x, y in extra[:3]])
+    report.line(f"supply pins are the {len(taps)} taps of the limits", taps and not missing and not extra,
+                detail or f"{len(found)} pins")
 
 
 def check_scan(design, report):
@@ -390,20 +394,21 @@ def main():
     source.add_argument("--odb")
     source.add_argument("--def", dest="def_file")
     parser.add_argument("--config", required=True, help="the flow's config.mk")
-    parser.add_argument("--sources", help="the [power] sources file that sign-off reads")
+    parser.add_argument("--limits", required=True, help="the locked limits, with the die area goal and the taps")
     parser.add_argument("--band", nargs=2, type=float, default=(0.48, 0.65), metavar=("LOW", "HIGH"))
     parser.add_argument("--global-placement", action="store_true",
                         help="cells are not legalized yet: cells in halos are counted, not judged")
     args = parser.parse_args()
 
     report = Report()
-    missing = [path for path in (args.odb or args.def_file, args.config, args.sources)
-               if path and not os.path.isfile(path)]
+    missing = [path for path in (args.odb or args.def_file, args.config, args.limits)
+               if not os.path.isfile(path)]
     report.line("inputs present", not missing, " ".join(missing))
     if missing:
         return 1
 
     settings = read_settings(args.config, report)
+    goal, taps = read_limits(args.limits, report)
     top = settings.get("MAX_ROUTING_LAYER", "missing")
     report.line("MAX_ROUTING_LAYER is Metal5", top == "Metal5", top)
 
@@ -417,14 +422,13 @@ def main():
         report.line("database readable", False, str(error))
         return 1
 
+    check_die(design, goal, report)
     macros = check_macros(design, report)
     check_keepouts(design, macros, report, args.global_placement)
     check_utilization(design, macros, report, args.band)
     layers = check_pins(design, macros, report)
     report.line("signal pins on Metal1 to Metal5", not layers, " ".join(layers))
-    check_taps(design, report)
-    if args.sources:
-        check_sources(design, args.sources, report)
+    check_taps(design, taps, report)
     check_scan(design, report)
 
     print(f"{'FAIL' if report.failed else 'pass'}  floorplan: {report.failed} checks failed")

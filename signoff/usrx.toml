@@ -2,9 +2,9 @@ include = ["signoff/usrx.limits.toml"]
 design = "design.json"
 patience = 4
 
-# the routed layout after two ECO rounds, each on sign-off's extraction of the layout before it
+# the routed layout of record after two ECO rounds, each on sign-off's extraction of the layout before it
 [vars]
-variant = "base_eco2"
+variant = "frame_eco2"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/usrx/$variant/1_2_yosys.v"

@@ -26,6 +26,11 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [concat [all_inputs] [all_outputs]]
 set_load 0.020 [get_ports {gem* dba*}]
 
+# edges
+# A 1x gate passes on about a fifth of its input edge, and the SRAM inputs take
+# 0.595 ns at slow, so no net may hand a gate an edge longer than 1.0 ns.
+set_max_transition 1.0 [current_design]
+
 source /opt/signoff/sdc.tcl
 set clk_outside [at_mean_arrival clk]
 set pclk_outside [at_mean_arrival pclk]
