@@ -56,7 +56,7 @@ early:
 ci:
 	$(SIGNOFF) lock
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
-	$(FLOW) ci
+	$(MAKE) -C flow ci
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_ODB) --out build/signoff/early
 
 # the routed layout of record

@@ -17,7 +17,7 @@ Plan review
      - Failing case
      - Severity
      - Fix
-     - Covered by
+     - Test or run
    * - R1
      - A train of DBRu-only bursts at 96-bit gaps starts a codeword about every
        25 cycles, and each result waits about 180 cycles for the fixed
@@ -119,7 +119,7 @@ Second review
      - Failing case
      - Severity
      - Fix
-     - Covered by
+     - Test or run
    * - S1
      - After a core reset or MBIST run the source can hold a descriptor whose
        burst has passed while the port was not ready. Pairing by order then
@@ -177,7 +177,7 @@ The change that fixes S1 was reviewed in the same way before it was built.
      - Failing case
      - Severity
      - Fix
-     - Covered by
+     - Test or run
    * - A1
      - Starts compared within the frame alone make a descriptor more than
        half a frame ahead look stale. With grants at 100, 600, 1,100 and
