@@ -303,7 +303,7 @@ carries its PLOu alone, so the next start lies at least 15 + 15 = 30 bytes
 after the rise, above R. The reset value L = 8 covers the ranging drift of an
 ONU, since G.984.3 re-ranges an ONU before its drift reaches that size. The
 descriptor is needed only when the delimiter is found, at least six cycles
-after the window rises, so matching leaves L = 237 unchanged.
+after the window rises, so matching leaves the latency of 237 cycles unchanged.
 
 Decoder
 ~~~~~~~

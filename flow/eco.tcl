@@ -113,6 +113,27 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 922 "$upsized gates ahead of macro inputs upsized for slew"
 
+# register clock pins with a slow edge
+# The tree can leave a register on an upper net of some hundred um whose leaf
+# buffers are all full (0.60 ns at typical for one GEM register of run frame).
+# Such a register gets a leaf buffer of its own beside it, as its neighbours have.
+set leaf_buffers 0
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max_rise] < 0.25} {
+    continue
+  }
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {![string match sg13g2_*df* [[$inst getMaster] getName]]} {
+    continue
+  }
+  lassign [[$inst findITerm CLK] getAvgXY] found x y
+  incr leaf_buffers
+  insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [list $pin] \
+    -location [list [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]] \
+    -buffer_name usrx_clock_leaf_$leaf_buffers -net_name usrx_clock_leaf_net_$leaf_buffers
+}
+utl::info FLW 924 "$leaf_buffers register clock pins given a leaf buffer"
+
 # Nets made by the repair have no extracted parasitics and count as bare pins, which
 # left a new buffer with 1.4 ns of slew. Another pass on estimates sizes them for their wire.
 estimate_parasitics -placement
