@@ -99,3 +99,23 @@ before the tree). Area is standard-cell area after placement.
      - 0 (router), DRC and LVS pass
      - 1.740
      - RTL freeze
+   * - ``frame``, frame reference RTL
+     - 356331e
+     - GDS, sign-off timing run ``extraction``
+     - +0.09
+     - 0
+     - -0.03
+     - 0
+     - 0 (router)
+     - 1.766
+     - closure
+   * - ``frame_eco2``, two ECO rounds on ``frame``
+     - 356331e
+     - GDS, whole sign-off run ``full_frame`` (PASS)
+     - +0.079
+     - 0
+     - +0.116 at slow, +0.045 at fast
+     - 0
+     - 0 (router), DRC and LVS pass
+     - 1.766
+     - closure
