@@ -20,7 +20,7 @@ cells shaded by density, the red edge of each macro facing its logic.
 The design is signed off: the whole sign-off run `full_frame` on `frame_eco2`
 ends SIGNOFF PASS, with 29 checks passed and nothing pending. The figures come
 from the RTL and flow of commit 356331e, with the ECO stage of commit 0a1958a,
-built by `make signoff` (run `frame`, mended by two ECO rounds into
+built by `make layout` (run `frame`, mended by two ECO rounds into
 `frame_eco2`) and judged by `full_frame`
 (`runs/2026-12-20-closure.rst`), unless the table names another run. Of the
 project's own checks, the scan check misses its chain length and the
