@@ -7,12 +7,15 @@ TopMetal1 and TopMetal2. This manual gives what the chip's top level needs to
 place, connect, time and test it. The function, ports and registers are given
 in the specification and the interface document.
 
-The views and the figures below come from variant ``base_eco2`` and the
-parasitics of its whole sign-off run ``full7``, unless a table names another
-run. That run ends SIGNOFF OPEN: every check passes except electrical, which
-is open on one SRAM input (``A_BIST_MEN`` of port 0's delay bank 1, 0.665 ns
-against its slew limit of 0.595 ns at the slow corner). The views of the final
-layout are built again by ``make handoff`` once its variant is signed off.
+The views, the pin table and the clock table come from the signed-off
+layout ``frame_eco2`` and the parasitics of its whole sign-off run
+``full_frame`` (SIGNOFF PASS), built and checked by ``make handoff`` and
+``make handoff-check``. The harness read the LEF and Liberty within 1.8 ps of
+flat timing at every corner (tolerance 10 ps), and the GDS matched the LEF's
+outline and its 495 pins. The other figures in the text below were measured
+on ``base_eco2`` and ``full7``, the layout of the first RTL freeze without the
+frame ports, unless a table names another run, and have not been measured
+again on ``frame_eco2``.
 
 Outline and pins
 ----------------
