@@ -72,10 +72,11 @@ Open:
   fails).
 - The kit's extra DRC rules and the density rules were not run, as the
   sign-off tool leaves them out above 10,000 cells outside a release run.
-- Release 1.0 is not made: sign-off's release run has not been run, and the
-  hand-off views and integration notes were built and checked on the layout
-  of the first freeze (`base_eco2`, without the frame ports), not on
-  `frame_eco2`.
+- Release 1.0 is not made: sign-off's release run has not been run and no
+  tag is set. The hand-off views are built and checked on `frame_eco2`
+  (`make handoff handoff-check`: harness within 1.8 ps of flat timing, GDS
+  against the LEF's 495 pins), but part of the integration notes' text still
+  gives figures of the first freeze's layout `base_eco2`.
 - Listed weaknesses: the port-register check uses the sign-off tool's
   internal `clock_arrival::measure`; the main bench does not run under Icarus
   because `apb_prdata` has no reset; the functional side of the `bist_hold`
