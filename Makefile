@@ -40,7 +40,8 @@ current-density:
 
 # clock arrival at the port registers, and utilization, on the routed layout
 port-registers:
-	$(PYTHON) scripts/port_registers.py --odb $(FINAL_RESULTS)/6_final.odb --spef $(FINAL_RESULTS)/6_final.spef
+	$(PYTHON) scripts/port_registers.py --odb $(FINAL_RESULTS)/6_final.odb --spef $(FINAL_RESULTS)/6_final.spef \
+	  --floorplan build/flow/floorplan/$(VARIANT)/floorplan.json
 
 # shift through every scan chain of the stitched netlist
 scan-shift:
@@ -64,12 +65,30 @@ ci:
 # round reads the extraction of the first round's layout and mends the few nets
 # that the first round's rerouting left over a limit.
 ECO_VARS = FLOORPLAN_DIR=$(CURDIR)/build/flow/floorplan/$(VARIANT)
+RESULTS_OF = build/flow/results/ihp-sg13g2/usrx/$(1)
+
+# sign-off's extraction of layout $(1) into build/signoff/$(2), kept while the
+# layout, the configuration and the sign-off command are those it was made from
+define extraction
+	{ $(SIGNOFF) --version; md5sum $(call RESULTS_OF,$(1))/6_final.odb $(CONFIG) signoff/usrx.limits.toml \
+	  flow/constraints/usrx_func.sdc flow/constraints/usrx_shift.sdc; } > build/signoff/$(2).md5.new
+	if [ -e build/signoff/$(2)/parasitics/slow_1p08V_125C.spef ] && cmp -s build/signoff/$(2).md5 build/signoff/$(2).md5.new; then \
+	  echo "build/signoff/$(2) is kept, since its layout is unchanged"; \
+	  rm build/signoff/$(2).md5.new; \
+	else \
+	  rm -f build/signoff/$(2).md5 && \
+	  $(SIGNOFF) run $(CONFIG) -D variant=$(1) --only parasitics --out build/signoff/$(2) && \
+	  mv build/signoff/$(2).md5.new build/signoff/$(2).md5; \
+	fi
+endef
+
 layout: final
-	$(SIGNOFF) run $(CONFIG) -D variant=$(VARIANT) --only parasitics --out build/signoff/extraction
+	mkdir -p build/signoff
+	$(call extraction,$(VARIANT),extraction)
 	$(FLOW) eco $(ECO_VARS) ECO_VARIANT=$(VARIANT)_eco \
 	  ECO_SPEF_SLOW=$(CURDIR)/build/signoff/extraction/parasitics/slow_1p08V_125C.spef \
 	  ECO_SPEF_FAST=$(CURDIR)/build/signoff/extraction/parasitics/fast_1p32V_m40C.spef
-	$(SIGNOFF) run $(CONFIG) -D variant=$(VARIANT)_eco --only parasitics --out build/signoff/extraction_eco
+	$(call extraction,$(VARIANT)_eco,extraction_eco)
 	$(FLOW) eco $(ECO_VARS) VARIANT=$(VARIANT)_eco ECO_VARIANT=$(FINAL_VARIANT) \
 	  ECO_SPEF_SLOW=$(CURDIR)/build/signoff/extraction_eco/parasitics/slow_1p08V_125C.spef \
 	  ECO_SPEF_FAST=$(CURDIR)/build/signoff/extraction_eco/parasitics/fast_1p32V_m40C.spef

@@ -220,15 +220,29 @@ ECO_HOLD_MARGIN ?= 0.06
 ECO_ORFS = mkdir -p $(WORK_HOME) && cd $(WORK_HOME) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   $(filter-out FLOW_VARIANT=%,$(ORFS_VARS)) FLOW_VARIANT=$(ECO_VARIANT)
 
+# The round is kept while the checksums of its inputs are those it was built from:
+# the layout before it, both parasitics files, this script and the flow's files.
+ECO_SETTINGS = hold_margin $(ECO_HOLD_MARGIN) threads $(NUM_CORES) dont_use $(DONT_USE)
+ECO_INPUTS = $(RESULTS)/6_final.odb $(abspath $(ECO_SPEF_SLOW)) $(abspath $(ECO_SPEF_FAST)) $(FLOW_DIR)/eco.tcl \
+  $(sort $(foreach stage,$(STAGES.final),$(call stage_inputs,$(stage))))
+
 eco:
 	mkdir -p $(ECO_RESULTS)
-	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/scan_chains.txt $(ECO_RESULTS)/
-	rm -f $(ECO_RESULTS)/6_*
-	$(ECO_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco USRX_ECO_SOURCE=$(RESULTS) \
-	  USRX_ECO_SPEF_slow=$(abspath $(ECO_SPEF_SLOW)) USRX_ECO_SPEF_fast=$(abspath $(ECO_SPEF_FAST)) \
-	  USRX_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
-	test -e $(ECO_RESULTS)/6_1_fill.odb
-	$(ECO_ORFS) do-6_report do-gds
+	{ echo "settings $(ECO_SETTINGS)"; md5sum $(ECO_INPUTS) | sed -e "s|  $(WORK_HOME)/|  build/flow/|" -e "s|  $(REPO_DIR)/|  |"; } \
+	  > $(ECO_RESULTS)/eco.md5.new
+	if [ -e $(ECO_RESULTS)/6_final.gds ] && cmp -s $(ECO_RESULTS)/eco.md5 $(ECO_RESULTS)/eco.md5.new; then \
+	  echo "$(ECO_VARIANT) is kept, since its inputs are unchanged"; \
+	  rm $(ECO_RESULTS)/eco.md5.new; \
+	else \
+	  rm -f $(ECO_RESULTS)/eco.md5 $(ECO_RESULTS)/6_* && \
+	  cp $(RESULTS)/1_2_yosys.v $(RESULTS)/scan_chains.txt $(ECO_RESULTS)/ && \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco USRX_ECO_SOURCE=$(RESULTS) \
+	    USRX_ECO_SPEF_slow=$(abspath $(ECO_SPEF_SLOW)) USRX_ECO_SPEF_fast=$(abspath $(ECO_SPEF_FAST)) \
+	    USRX_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) && \
+	  test -e $(ECO_RESULTS)/6_1_fill.odb && \
+	  $(ECO_ORFS) do-6_report do-gds && \
+	  mv $(ECO_RESULTS)/eco.md5.new $(ECO_RESULTS)/eco.md5; \
+	fi
 
 cells: synth
 	$(PYTHON) $(REPO_DIR)/scripts/cell_report.py $(RESULTS)/1_2_yosys.v

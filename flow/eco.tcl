@@ -113,21 +113,78 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 922 "$upsized gates ahead of macro inputs upsized for slew"
 
-# register clock pins with a slow edge
+# register clock pins with a slow edge, and port registers ahead of the tree
 # The tree can leave a register on an upper net of some hundred um whose leaf
 # buffers are all full (0.60 ns at typical for one GEM register of run frame).
-# Such a register gets a leaf buffer of its own beside it, as its neighbours have.
+# It also hangs a few registers on an upper net beside its buffers, one leaf
+# stage ahead of their neighbours: two GEM output registers of port 1 in run
+# frame_eco2, 0.33 ns ahead of the clock's mean arrival at slow, against the
+# 0.2 ns that the tree step allows port registers. On sign-off's parasitics,
+# such a register gets a leaf buffer of its own beside it, as its neighbours have.
+proc usrx_drives_clock_buffers {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match clkbuf* [[$iterm getInst] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set register_arrival {}
+foreach clock {clk pclk} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival]} {
+      set total [expr {$total + $arrival}]
+      incr count
+      dict set register_arrival [get_full_name $pin] $clock
+    }
+  }
+  dict set clock_mean $clock [expr {$total / $count}]
+  utl::info FLW 925 [format "mean %s register clock arrival %.3f ns at slow" $clock [dict get $clock_mean $clock]]
+}
+
+# registers one stage from a port, as the tree step finds them
+set port_clock_pins {}
+foreach port [get_ports -quiet {phy* bwmap_* dba* gem* apb_*}] {
+  if {[get_property $port direction] eq "input"} {
+    set pins [get_fanout -from $port -endpoints_only -flat -trace_arcs enabled]
+  } else {
+    set pins [get_fanin -to $port -startpoints_only -flat -trace_arcs enabled]
+  }
+  foreach pin $pins {
+    set clock_pin [[$pin instance] find_pin CLK]
+    if {$clock_pin ne "NULL" && $clock_pin ne ""} {
+      dict set port_clock_pins [get_full_name $clock_pin] 1
+    }
+  }
+}
+
 set leaf_buffers 0
 foreach pin [all_registers -clock_pins] {
-  if {[get_property $pin slew_max_rise] < 0.25} {
-    continue
-  }
   set inst [sta::sta_to_db_inst [$pin instance]]
   if {![string match sg13g2_*df* [[$inst getMaster] getName]]} {
     continue
   }
+  set name [get_full_name $pin]
+  set slew [get_property $pin slew_max_rise]
+  set arrival [get_property $pin arrival_max_rise]
+  set early 0.0
+  if {[dict exists $port_clock_pins $name] && [dict exists $register_arrival $name]} {
+    set early [expr {[dict get $clock_mean [dict get $register_arrival $name]] - $arrival}]
+  }
+  if {$slew >= 0.25} {
+    set reason [format "a clock slew of %.3f ns" $slew]
+  } elseif {$early > 0.2 && [usrx_drives_clock_buffers [[$inst findITerm CLK] getNet]]} {
+    set reason [format "a port register %.3f ns ahead of the mean on an upper net" $early]
+  } else {
+    continue
+  }
   lassign [[$inst findITerm CLK] getAvgXY] found x y
   incr leaf_buffers
+  utl::info FLW 926 "$name: $reason"
   insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [list $pin] \
     -location [list [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]] \
     -buffer_name usrx_clock_leaf_$leaf_buffers -net_name usrx_clock_leaf_net_$leaf_buffers
