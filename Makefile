@@ -12,7 +12,7 @@ FINAL_VARIANT := $(VARIANT)_eco2
 FINAL_RESULTS := build/flow/results/ihp-sg13g2/usrx/$(FINAL_VARIANT)
 SIGNOFF_OUT := build/signoff/usrx
 
-.PHONY: current-density port-registers scan-shift four-state cases bench mutants coverage synth floorplan place cts route final early ci layout signoff checks release clean
+.PHONY: views current-density port-registers scan-shift four-state cases bench mutants coverage synth floorplan place cts route final early ci layout signoff checks release clean
 
 # bench cases from the reference model
 cases:
@@ -68,10 +68,10 @@ ECO_VARS = FLOORPLAN_DIR=$(CURDIR)/build/flow/floorplan/$(VARIANT)
 RESULTS_OF = build/flow/results/ihp-sg13g2/usrx/$(1)
 
 # sign-off's extraction of layout $(1) into build/signoff/$(2), kept while the
-# layout, the configuration and the sign-off command are those it was made from
+# layout, the limits' corners and the sign-off command are those it was made from
 define extraction
-	{ $(SIGNOFF) --version; md5sum $(call RESULTS_OF,$(1))/6_final.odb $(CONFIG) signoff/usrx.limits.toml \
-	  flow/constraints/usrx_func.sdc flow/constraints/usrx_shift.sdc; } > build/signoff/$(2).md5.new
+	{ $(SIGNOFF) --version; md5sum $(call RESULTS_OF,$(1))/6_final.odb signoff/usrx.limits.toml; } \
+	  > build/signoff/$(2).md5.new
 	if [ -e build/signoff/$(2)/parasitics/slow_1p08V_125C.spef ] && cmp -s build/signoff/$(2).md5 build/signoff/$(2).md5.new; then \
 	  echo "build/signoff/$(2) is kept, since its layout is unchanged"; \
 	  rm build/signoff/$(2).md5.new; \
@@ -92,6 +92,7 @@ layout: final
 	$(FLOW) eco $(ECO_VARS) VARIANT=$(VARIANT)_eco ECO_VARIANT=$(FINAL_VARIANT) \
 	  ECO_SPEF_SLOW=$(CURDIR)/build/signoff/extraction_eco/parasitics/slow_1p08V_125C.spef \
 	  ECO_SPEF_FAST=$(CURDIR)/build/signoff/extraction_eco/parasitics/fast_1p32V_m40C.spef
+	$(call extraction,$(FINAL_VARIANT),extraction_final)
 
 # the project's own checks on the layout of record; each runs, and any failure fails the target
 checks:
@@ -103,21 +104,30 @@ checks:
 	$(MAKE) --no-print-directory latency-table || status=1; \
 	exit $$status
 
+# The hand-off views are built before the sign-off run, whose [[rebuilt]] entries
+# hold the committed LEF and Liberty files in views/ to them.
+views: handoff
+	mkdir -p views
+	cp $(HANDOFF_OUT)/usrx.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/usrx_$(corner).lib) views/
+
 # the whole sign-off, then the project's own checks
 signoff: layout
 	status=0; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
 
-# the release: sign-off's release bars, the project's checks, MBIST with a planted
-# fault on the final netlist, and the hand-off views
+# the release: sign-off's release bars on the views just built, recorded in
+# runs/signoff.csv, the project's checks, MBIST with a planted fault on the final
+# netlist, and the checks of the hand-off views
 release: layout
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) --release --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
+	$(SIGNOFF) run $(CONFIG) --release --record --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory mbist-fault || status=1; \
-	$(MAKE) --no-print-directory handoff handoff-check || status=1; \
+	$(MAKE) --no-print-directory handoff-check || status=1; \
 	exit $$status
 
 clean:
@@ -125,7 +135,7 @@ clean:
 
 # the layout of record and its sign-off run, for the included rules
 HANDOFF_VARIANT ?= $(FINAL_VARIANT)
-HANDOFF_SPEF ?= $(SIGNOFF_OUT)/parasitics
+HANDOFF_SPEF ?= build/signoff/extraction_final/parasitics
 SIGNOFF_RUN ?= $(SIGNOFF_OUT)
 MBIST_VARIANT ?= $(FINAL_VARIANT)
 include mk/verification.mk mk/handoff.mk
