@@ -106,6 +106,12 @@ Plan review
      - minor
      - Chains of at most 760: the pclk flip-flops on chain 0 and the clk
        flip-flops balanced over the other 15. Shift time grows by a sixth.
+       Open since the frame reference (S1): the layout holds 11,966 clk
+       flip-flops, and with 16 chains fixed by the port list and chain 0
+       kept to pclk, 15 chains cannot hold them in fewer than 798 each. The
+       stitched chains hold 797 and 798 (``make scan-shift`` on
+       ``frame_eco2``), which is that bound, and the check's 760 stays as
+       a listed miss.
      - scan shift simulation reports each chain's length
 
 Second review

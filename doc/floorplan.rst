@@ -273,8 +273,8 @@ Scan
 hook, before the grid, because it crashes on IHP once the grid exists. The
 same hook joins every scan enable to ``scan_en``. After global placement,
 ``flow/hooks/scan_chains.tcl`` stitches 16 chains by location with
-``flow/scan_stitch.tcl``. Chain 0 holds the 340 ``pclk`` flip-flops, and the
-``clk`` flip-flops are cut by x into 15 strips of equal count (757
+``flow/scan_stitch.tcl``. Chain 0 holds the 392 ``pclk`` flip-flops, and the
+``clk`` flip-flops are cut by x into 15 strips of equal count (797 or 798
 each), each ordered along a serpentine. The first stage of every synchronizer
 is placed right ahead of its second stage, so no chain ends on one. The chain
 lengths and order are written to ``scan_chains.txt`` in the results folder.

@@ -7,15 +7,13 @@ TopMetal1 and TopMetal2. This manual gives what the chip's top level needs to
 place, connect, time and test it. The function, ports and registers are given
 in the specification and the interface document.
 
-The views, the pin table and the clock table come from the signed-off
-layout ``frame_eco2`` and the parasitics of its whole sign-off run
-``full_frame`` (SIGNOFF PASS), built and checked by ``make handoff`` and
-``make handoff-check``. The harness read the LEF and Liberty within 1.8 ps of
-flat timing at every corner (tolerance 10 ps), and the GDS matched the LEF's
-outline and its 495 pins. The other figures in the text below were measured
-on ``base_eco2`` and ``full7``, the layout of the first RTL freeze without the
-frame ports, unless a table names another run, and have not been measured
-again on ``frame_eco2``.
+The views and the measured figures below come from layout ``@@layout_variant``,
+signed off by the release run ``@@release_run``, and from the parasitics of
+sign-off run ``@@spef_run``. The pin, clock and supply tables are generated
+from them and name the layout and run they were written from. The harness
+read the LEF and Liberty within @@harness_ps of flat timing at every corner
+(tolerance 10 ps), and the GDS matched the LEF's outline and its @@gds_pins
+pins.
 
 Outline and pins
 ----------------
@@ -27,11 +25,6 @@ The LEF gives every pin's exact place, and the tables below give each bus by
 edge, from the same LEF.
 
 .. include:: integration_layout.inc
-
-The frame inputs of the next variant are not in this layout. ``phy<p>_frame``
-and ``phy<p>_frame_number[3:0]`` will sit on the west edge with the other
-``phy<p>`` pins, and ``bwmap_frame[3:0]`` on the north edge with the other
-``bwmap_*`` pins. The tables are written again from that variant's layout.
 
 The block leaves the top no routing layer that is free over its whole area.
 Metal1 to Metal5 carry cells and signal wires everywhere, so the LEF
@@ -49,28 +42,21 @@ are the supply sources of sign-off's drop analysis. Each tap is a 20 um square
 pin on an edge strap, VDD on the outer strap and VSS on the inner one, 5 um
 apart. The LEF leaves TopMetal1 free under part of every tap, from the tap to
 the nearer die edge, so a VSS tap can be reached on TopMetal1 and TopVia2
-under the VDD strap. The top must feed every tap, because the drop below
-assumes all ten.
+under the VDD strap.
 
-.. list-table:: Supply figures (sign-off run ``full7`` on variant ``base_eco2``)
-   :header-rows: 1
+The drop analysis holds each tap at the supply voltage, so the static drop in
+the supply table is the block's own, from its taps to the worst cell pin. It
+takes the share given there of the 1.6% drop budget, and the chip grid may use
+the rest. The top is judged at 1.25 times the workload's power, at which the
+block's drop and the budget both grow by that factor.
 
-   * - Figure
-     - Value
-     - Limit
-   * - power on the workload, typical corner
-     - 135.5 mW
-     -
-   * - static drop, VDD and VSS
-     - 0.47% (5.69 mV)
-     - 1.6%
+The top must feed all ten taps, because the block's drop assumes all ten. At
+1.25 times the workload's power each tap draws the current given in the tap
+table, and the chip grid must hold every VDD tap at or above, and every VSS
+tap at or below, the voltage given there. This leaves the chip grid the drop
+in the last column.
 
-.. The current at each tap and each tap's share of the drop are written by
-   scripts/power_report.py (make power-report). Put its table here.
-
-The current at each tap and each tap's share of the drop are not given here
-yet. They come from ``scripts/power_report.py`` on the same sign-off run and
-are to be added in this place.
+.. include:: integration_supply.inc
 
 Clocks
 ------
@@ -103,10 +89,10 @@ from the clock pin to the registers' clock pins. The mean at registers and
 the SRAM arrivals are taken with an ideal edge at the pin and no derate, as
 in the timing models. Sign-off's mean includes its ``sg13g2_buf_4`` driver at
 the pin and is the midpoint of the 5% early and late derates. With that driver
-on the heavy net behind ``clk`` the registers are clocked 0.37 ns later at the
-slow corner, which is the difference between the two means (see Views). The model's
-tree path is the ``min_clock_tree_path`` and ``max_clock_tree_path`` of the
-Liberty view, for a rising edge.
+on the heavy net behind ``clk`` the registers are clocked later by about the
+difference between the two means (see Views). The model's tree path is the
+``min_clock_tree_path`` and ``max_clock_tree_path`` of the Liberty view, for
+a rising edge.
 
 .. include:: integration_clocks.inc
 
@@ -219,10 +205,10 @@ given below.
      - 0, 10.0 ns
      - 10 fF
 
-``test_mode`` and ``scan_en`` are held at 0 in ``func`` and at 1 in
+The frame inputs are timed with the other ``phy<p>_*`` and ``bwmap_*``
+inputs. ``test_mode`` and ``scan_en`` are held at 0 in ``func`` and at 1 in
 ``shift``, and are not timed. The unread inputs ``apb_pwdata[31:24]`` have no
-timing arcs. ``bwmap_start`` has none in this layout either, and is timed as a
-``bwmap_*`` input once the frame inputs are in.
+timing arcs.
 
 Frame pulse and bandwidth map
 -----------------------------
@@ -272,14 +258,22 @@ Test
 ----
 
 Every flip-flop is a scan flip-flop on one of 16 chains, from ``scan_in[i]``
-to ``scan_out[i]``. Chain 0 holds the 340 ``pclk`` flip-flops and chains 1 to
-15 hold 757 ``clk`` flip-flops each (11,695 in all, checked by shifting
-through every chain on variant ``base_eco2``). No chain mixes the clocks or
-ends on the first stage of a synchronizer. To shift, ``test_mode`` and
-``scan_en`` are held at 1, which opens every clock gate through its test
-enable and bypasses the reset synchronizers, and both clocks run at up to
-25 MHz. Capture with ``scan_en`` at 0 and ``test_mode`` at 1 is not a signed-off
-mode. The order of the flip-flops in each chain is not part of these views.
+to ``scan_out[i]``. Chain 0 holds the 392 ``pclk`` flip-flops and chains 1 to
+15 hold 797 or 798 ``clk`` flip-flops each, 12,358 in all, checked by
+shifting through every chain (``make scan-shift`` on ``@@layout_variant``).
+No chain mixes the clocks or ends on the first stage of a synchronizer.
+
+The chains are longer than the specification allows. The design review
+(plan review) set at most 650 flip-flops a chain in row R11 and raised this
+to 760 in row R13. The port list fixes 16 chains and chain 0 holds only
+``pclk`` flip-flops, so the 11,966 ``clk`` flip-flops cannot be held in
+chains shorter than 798. The length of 760 is missed and listed as open.
+
+To shift, ``test_mode`` and ``scan_en`` are held at 1, which opens every
+clock gate through its test enable and bypasses the reset synchronizers, and
+both clocks run at up to 25 MHz. Capture with ``scan_en`` at 0 and
+``test_mode`` at 1 is not a signed-off mode. The order of the flip-flops in
+each chain is not part of these views.
 
 The ten SRAMs are tested by the block's own MBIST (March C-), run from APB.
 A write of 1 to MBIST_CONTROL (0x014) starts it while the core is ready.
@@ -298,7 +292,8 @@ Views
 that the run read this variant's database with the same contents, and takes
 the mode constraints as the run read them. ``make handoff-check`` then runs
 the checks below, and ``make handoff-doc`` copies the generated tables of
-this manual into ``doc/``.
+this manual into ``doc/``. ``make power-doc`` writes the supply tables into
+``doc/`` from the sign-off run given by ``SIGNOFF_RUN``.
 
 .. list-table::
    :header-rows: 1
@@ -338,30 +333,29 @@ applies no derate and no clock uncertainty, so the top applies its own to the
 block's arcs, as to its own cells.
 
 The models take a sharp edge at the clock pins, while the nets behind them
-are heavy (0.19 pF on ``clk`` and 0.12 pF on ``pclk`` at the typical corner).
-The top must drive each clock pin from a strong buffer close to it, or time
-the block's ports flat with ``usrx.v`` and the SPEF. A weak driver slows the
-block's first tree stage in a way that the scalar arcs do not follow. With
+are heavy, as the pin capacitance of ``clk`` and ``pclk`` in the Liberty
+views shows. The top must drive each clock pin from a strong buffer close to
+it, or time the block's ports flat with ``usrx.v`` and the SPEF. A weak
+driver slows the block's first tree stage in a way that the scalar arcs do
+not follow. With
 sign-off's ``sg13g2_buf_4`` at both clock pins, the flat netlist's ``clk``
-arcs moved by 366 to 381 ps at the slow corner, and the models with the same
-driver read up to 125 ps less (59 ps at typical, 25 ps at fast). Setup at the
-inputs and hold at the outputs then read pessimistic, while hold at the inputs
-and setup at the outputs read optimistic by that much. These figures were
-measured once on variant ``base_eco2`` and are not part of
-``make handoff-check``.
+arcs move by about the difference between the sign-off mean and the mean at
+registers, and the models with the same driver read up to @@driver_model_ps
+less at the slow corner. Setup at the inputs and hold at the outputs then
+read pessimistic, while hold at the inputs and setup at the outputs read
+optimistic by that much. ``make handoff-check`` does not measure this.
 
-The port budgets in the hand-off SDCs count from a reference register chosen
-as in sign-off, with every corner loaded: for ``clk``
-``u_port0/u_kes/u_element[10]/theta[3]$_DFFE_PP_/CLK`` and for ``pclk``
-``u_apb/bip_errors[3]$_DFFE_PN0P_/CLK``, within 1.8 ps of their clock's mean
-arrival at every corner (``make handoff`` on variant ``base_eco2``).
+The port budgets in the hand-off SDCs count from one reference register of
+each clock, chosen as in sign-off with every corner loaded and named in the
+SDCs by ``-reference_pin``. Its arrival lies within @@reference_ps of its
+clock's mean arrival at every corner.
 
 Checks
 ~~~~~~
 
-Each check is a script of the project and fails on a bad input. The figures
-are from ``make handoff-check`` on variant ``base_eco2`` with the parasitics
-of sign-off run ``full7``.
+Each check is a script of the project and fails on a bad input. The results
+are from ``make handoff-check`` on layout ``@@layout_variant`` with the
+parasitics of sign-off run ``@@spef_run``.
 
 .. list-table::
    :header-rows: 1
@@ -381,58 +375,43 @@ of sign-off run ``full7``.
        and no other, and the setup and hold requirement of every input and the
        clock-to-output time of every output, for both data edges, with no
        external delay and the sign-off loads, within 10 ps
-     - 1,800 values a corner pass; the table below gives the worst
+     - @@harness_values values a corner pass, the worst @@harness_ps from
+       flat timing (@@harness_port)
    * - ``scripts/handoff/check_gds.py``
      - the GDS's top cell and bounding box against the LEF's name and SIZE,
        each LEF pin shape against the pin shapes and labels of its layer in
        the GDS and each GDS label against the LEF, and each supply source of
        the sign-off limits against the LEF's supply pins
-     - 2,514.72 x 1,583.82 um, 481 pins with 489 shapes, 489 labels and 10
-       taps pass
+     - the outline, @@gds_pins pins with @@gds_shapes shapes and as many
+       labels, and 10 taps pass
    * - the generated tables
      - ``doc/integration_layout.inc`` and ``doc/integration_clocks.inc``
        against the tables written from the views
      - equal
 
-.. list-table:: Harness against the routed netlist (worst difference, ps)
-   :header-rows: 1
-
-   * - Corner
-     - Setup
-     - Hold
-     - Clock to output
-   * - slow
-     - +0.1
-     - -0.1
-     - -6.1 (``scan_out[13]``)
-   * - typ
-     - +0.1
-     - +0.1
-     - -8.1 (``scan_out[14]``)
-   * - fast
-     - -0.1
-     - -0.1
-     - -8.9 (``scan_out[14]``)
-
 The output tables take the net inside the block as one lumped load, which
-leaves out that net's resistance to the load outside. The scan outputs have
-the longest nets inside (0.2 to 0.42 pF), so the models read their
-clock-to-output up to 9 ps early. The tolerance of 10 ps covers that.
+leaves out that net's resistance to the load outside. An output with a long
+net inside, such as a scan output, therefore reads its clock-to-output a few
+picoseconds early in the models, and the tolerance of 10 ps is set for that.
 
 Not covered
 ~~~~~~~~~~~
 
-- The GDS holds filler cells but no metal or active fill. Sign-off leaves the
-  kit's density and extra rules out above 10,000 cells, so neither was run.
+- The GDS holds filler cells but no metal or Activ fill, and the timing
+  was extracted without fill. The kit's density rules, run once on layout
+  ``frame_eco2`` (sign-off with ``density = true``, run ``drc_extra``),
+  fail for that reason: global Activ and Metal1 to Metal5 density under
+  35%, and Metal2 to Metal5 under 25% in 18 windows of 800 um each. The
+  chip's fill step must bring the block's area to these densities, and the
+  top's timing should allow for the coupling that fill adds. Of the kit's
+  DRC rules, the release run ran @@drc_rules.
 - The LEF gives each pin's antenna gate and diffusion area but no metal area
   inside the block, so the top's antenna check sees only its own wires.
 - No model is written for ``shift``, and capture in test mode is not timed.
 - The LEF was not used by a router, and no DRC or LVS of a top with these
-  views was run. ``usrx_pg.v`` was not compared with the GDS by LVS here;
-  sign-off's LVS of run ``full7`` compared its own netlist of the layout.
+  views was run. ``usrx_pg.v`` was not compared with the GDS by LVS here.
+  Sign-off's LVS of run ``@@release_run`` compared its own netlist of the
+  layout.
 - The SPEF files are byte copies of sign-off's extraction and were not read
   into the harness.
 - The order of the scan chains is not part of the views.
-- The current at each tap is still to be added from ``scripts/power_report.py``.
-- The frame inputs are not in this layout, so their pins, arcs and budgets
-  are not in these views.

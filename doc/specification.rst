@@ -547,7 +547,8 @@ In the ``func`` mode both clocks run at their rates. In ``shift`` both run at
 25 MHz, ``test_mode`` and ``scan_en`` are 1, every clock gate is open through
 its test enable, and the reset synchronizers are bypassed. Full scan covers
 every flip-flop in 16 chains of at most 760 (the ``pclk`` flip-flops on
-chain 0), and no chain mixes the two clocks
+chain 0; since the frame reference, 15 chains need at least 798 for the
+``clk`` flip-flops, so this length is missed), and no chain mixes the two clocks
 or ends on the first stage of a synchronizer. Clock gates are
 ``sg13g2_slgcp_1`` behind ``usrx_clock_gate``, one each for the solver, the
 Chien unit, the GEM unit, the counter unit and MBIST.

@@ -4,13 +4,13 @@ FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
 
 # the signed-off layout, and the sign-off run whose extraction goes with it
-HANDOFF_VARIANT ?= base_eco2
-HANDOFF_SPEF ?= build/signoff/full7/parasitics
+HANDOFF_VARIANT ?= frame_eco2
+HANDOFF_SPEF ?= build/signoff/extraction_final/parasitics
 HANDOFF_OUT ?= build/handoff
 HANDOFF_THREADS ?= 1
 # The models' output tables take the net inside the block as a lumped load, so
 # a long net's resistance to the load outside is missing: up to 9 ps on the scan
-# outputs, whose nets inside hold 0.2 to 0.42 pF.
+# outputs of layout base_eco2, whose nets inside hold 0.2 to 0.42 pF.
 HANDOFF_TOLERANCE_PS ?= 10
 
 HANDOFF_RESULTS = build/flow/results/ihp-sg13g2/usrx/$(HANDOFF_VARIANT)

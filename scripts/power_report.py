@@ -150,6 +150,30 @@ def draw_map(path, die, rails, scale_drop, units):
     return size
 
 
+def list_table(title, header, rows):
+    lines = [f".. list-table:: {title}", "   :header-rows: 1", ""]
+    for row in [header] + rows:
+        lines.append(f"   * - {row[0]}")
+        lines.extend(f"     - {cell}".rstrip() for cell in row[1:])
+    return lines + [""]
+
+
+def write_doc(path, run, report, variant, figure_rows, tap_rows, scale):
+    label = f"sign-off run {report.get('name') or os.path.basename(os.path.normpath(run))}"
+    if variant:
+        label += f", variant {variant}"
+    lines = [f".. written by scripts/power_report.py from {label} (folder {run}); make power-doc renews it", ""]
+    lines += list_table(f"Supply figures ({label})", ["Figure", "Value", "Limit"], figure_rows)
+    lines += list_table(f"Current and voltage at each tap ({label})",
+                        ["Tap", "x (um)", "y (um)", "Current (mA)", f"At {scale:g} times (mA)",
+                         f"Voltage at the tap, {scale:g} times", "Drop left to the chip grid"], tap_rows)
+    try:
+        with open(path, "w") as stream:
+            stream.write("\n".join(lines))
+    except OSError as error:
+        raise InputError(f"{path}: {error.strerror}")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Static IR drop per rail, tap currents and supply current density "
                                                  "from a sign-off run")
@@ -161,6 +185,7 @@ def main():
     parser.add_argument("--lef", default=KIT_LEF)
     parser.add_argument("--picture", help="write the drop map to this PNG")
     parser.add_argument("--listing", help="write every supply segment and via to this CSV")
+    parser.add_argument("--doc-out", help="write the supply tables of the integration manual to this file")
     arguments = parser.parse_args()
 
     ir_dir = os.path.join(arguments.run, "ir")
@@ -186,9 +211,14 @@ def main():
         units = block.getDefUnits()
         power_mw = report["figures"]["power_mw"]
         inputs = [name for name in report.get("inputs", {}) if name.endswith(".odb")]
+        variant = os.path.basename(os.path.dirname(inputs[0])) if len(inputs) == 1 else None
         print(f"run {arguments.run}: verdict {report.get('verdict')}, layout {', '.join(inputs) or 'not listed'}")
         print(f"workload power {power_mw:.1f} mW, judged at {arguments.scale:g} times: "
               f"{power_mw * arguments.scale:.1f} mW")
+        figure_rows = [["power on the workload", f"{power_mw:.1f} mW", ""],
+                       [f"power at {arguments.scale:g} times the workload", f"{power_mw * arguments.scale:.1f} mW", ""]]
+        share_rows = []
+        tap_rows = []
 
         # static drop per rail
         rails = []
@@ -209,6 +239,10 @@ def main():
                                  f"{solver_drop * 1e3:.2f} mV")
             if share > 1:
                 failed.append(f"{net} drop")
+            figure_rows.append([f"static drop on {net}, worst pin", f"{drop / volts:.2%} ({drop * 1e3:.2f} mV)",
+                                f"{drop_limit_pct}% ({budget * 1e3:.1f} mV)"])
+            share_rows.append([f"block's share of the chip's drop budget, {net}",
+                               f"{share:.1%} ({drop * 1e3:.2f} of {budget * 1e3:.1f} mV)", ""])
             rails.append((net, volts, sources, points, drop, ground, budget))
 
         # taps
@@ -224,10 +258,15 @@ def main():
             # the supply within that part at the judged power.
             spare = (budget - drop) * arguments.scale
             needed = f"at most {spare * 1e3:.2f} mV" if ground else f"at least {volts - spare:.4f} V"
+            share_rows.append([f"drop left to the chip grid on {net} at {arguments.scale:g} times",
+                               f"{spare * 1e3:.2f} mV", ""])
             for index, ((layer, box), current) in enumerate(zip(sources, currents), 1):
                 where = f"{(box[0] + box[2]) / 2 / units:.2f}, {(box[1] + box[3]) / 2 / units:.2f}"
                 print(f"{net + ' ' + str(index):<10} {layer:<10} {where:>18} {current * 1e3:>7.2f} mA "
                       f"{current * arguments.scale * 1e3:>7.2f} mA  {needed:>24}")
+                tap_rows.append([f"``{net}`` {index}", f"{(box[0] + box[2]) / 2 / units:,.2f}",
+                                 f"{(box[1] + box[3]) / 2 / units:,.2f}", f"{current * 1e3:.2f}",
+                                 f"{current * arguments.scale * 1e3:.2f}", needed, f"at most {spare * 1e3:.2f} mV"])
         for net, volts, sources, points, drop, ground, budget in rails:
             print(f"{net}: the block takes {drop * 1e3:.2f} of the {budget * 1e3:.1f} mV budget "
                   f"({drop_limit_pct}% at the workload's power, {drop_limit_pct * arguments.scale:g}% at "
@@ -248,6 +287,11 @@ def main():
             over, problems, _ = current_density.check_net(net, block, layers, ir_dir, arguments.scale,
                                                           arguments.target, units, listing)
             failed += [f"{net} {layer}" for layer in over] + [f"{net} input" for _ in problems[:1]]
+
+        if arguments.doc_out:
+            write_doc(arguments.doc_out, arguments.run, report, variant, figure_rows + share_rows, tap_rows,
+                      arguments.scale)
+            print(f"wrote {arguments.doc_out}")
     except InputError as error:
         print(f"power report: error: {error}")
         return 2

@@ -19,6 +19,16 @@ sdc = ["flow/constraints/usrx_func.sdc"]
 name = "shift"
 sdc = ["flow/constraints/usrx_shift.sdc"]
 
+# the hand-off LEF and Liberty models in views/ equal those that make handoff
+# builds from this layout (make views copies them)
+[[rebuilt]]
+committed = "views/usrx.lef"
+built = "build/handoff/usrx.lef"
+
+[[rebuilt]]
+committed = "views/usrx_*.lib"
+built = "build/handoff/usrx_*.lib"
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
@@ -161,6 +171,7 @@ scheme = "qualified"
 from = ["u_port0.u_delay.u_delay_ram0.u_collar.bist_fail", "u_port0.u_delay.u_delay_ram1.u_collar.bist_fail", "u_port1.u_delay.u_delay_ram0.u_collar.bist_fail", "u_port1.u_delay.u_delay_ram1.u_collar.bist_fail", "u_port0.u_gem.u_context_ram0.u_collar.bist_fail", "u_port0.u_gem.u_context_ram1.u_collar.bist_fail", "u_port1.u_gem.u_context_ram0.u_collar.bist_fail", "u_port1.u_gem.u_context_ram1.u_collar.bist_fail", "u_port0.u_counters.u_counter_ram.u_collar.bist_fail", "u_port1.u_counters.u_counter_ram.u_collar.bist_fail"]
 reason = "static while MBIST done is high, and taken in pclk when the synchronized done rises"
 
-# the block has over 10,000 cells, so the extra rules are left to the release run
+# Over 10,000 cells the tool leaves the kit's extra rules out, at a release too.
+# They and the density rules were run once on frame_eco2 (runs/2026-12-21-release.rst).
 [decks]
 extra_rules = false
