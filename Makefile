@@ -118,13 +118,14 @@ signoff: layout
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
 
-# the release: sign-off's release bars on the views just built, recorded in
-# runs/signoff.csv, the project's checks, MBIST with a planted fault on the final
-# netlist, and the checks of the hand-off views
+# the release: sign-off's release bars on the views just built, the project's
+# checks, MBIST with a planted fault on the final netlist, and the checks of the
+# hand-off views. A release compares its figures with runs/signoff.csv and cannot
+# write it; a sign-off run of its own with --record does.
 release: layout
 	status=0; \
 	$(MAKE) --no-print-directory handoff || status=1; \
-	$(SIGNOFF) run $(CONFIG) --release --record --out $(SIGNOFF_OUT) || status=1; \
+	$(SIGNOFF) run $(CONFIG) --release --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory mbist-fault || status=1; \
 	$(MAKE) --no-print-directory handoff-check || status=1; \

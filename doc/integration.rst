@@ -7,12 +7,12 @@ TopMetal1 and TopMetal2. This manual gives what the chip's top level needs to
 place, connect, time and test it. The function, ports and registers are given
 in the specification and the interface document.
 
-The views and the measured figures below come from layout ``@@layout_variant``,
-signed off by the release run ``@@release_run``, and from the parasitics of
-sign-off run ``@@spef_run``. The pin, clock and supply tables are generated
+The views and the measured figures below come from layout ``frame_eco2``,
+signed off by the release run ``release_1_0``, and from the parasitics of
+sign-off run ``extraction_final``. The pin, clock and supply tables are generated
 from them and name the layout and run they were written from. The harness
-read the LEF and Liberty within @@harness_ps of flat timing at every corner
-(tolerance 10 ps), and the GDS matched the LEF's outline and its @@gds_pins
+read the LEF and Liberty within 1.8 ps of flat timing at every corner
+(tolerance 10 ps), and the GDS matched the LEF's outline and its 495
 pins.
 
 Outline and pins
@@ -260,7 +260,7 @@ Test
 Every flip-flop is a scan flip-flop on one of 16 chains, from ``scan_in[i]``
 to ``scan_out[i]``. Chain 0 holds the 392 ``pclk`` flip-flops and chains 1 to
 15 hold 797 or 798 ``clk`` flip-flops each, 12,358 in all, checked by
-shifting through every chain (``make scan-shift`` on ``@@layout_variant``).
+shifting through every chain (``make scan-shift`` on ``frame_eco2``).
 No chain mixes the clocks or ends on the first stage of a synchronizer.
 
 The chains are longer than the specification allows. The design review
@@ -340,22 +340,23 @@ driver slows the block's first tree stage in a way that the scalar arcs do
 not follow. With
 sign-off's ``sg13g2_buf_4`` at both clock pins, the flat netlist's ``clk``
 arcs move by about the difference between the sign-off mean and the mean at
-registers, and the models with the same driver read up to @@driver_model_ps
-less at the slow corner. Setup at the inputs and hold at the outputs then
+registers, and the models with the same driver read less at the slow
+corner (125 ps less on the earlier layout ``base_eco2``; not measured on this
+one). Setup at the inputs and hold at the outputs then
 read pessimistic, while hold at the inputs and setup at the outputs read
 optimistic by that much. ``make handoff-check`` does not measure this.
 
 The port budgets in the hand-off SDCs count from one reference register of
 each clock, chosen as in sign-off with every corner loaded and named in the
-SDCs by ``-reference_pin``. Its arrival lies within @@reference_ps of its
+SDCs by ``-reference_pin``. Its arrival lies within 2.6 ps of its
 clock's mean arrival at every corner.
 
 Checks
 ~~~~~~
 
 Each check is a script of the project and fails on a bad input. The results
-are from ``make handoff-check`` on layout ``@@layout_variant`` with the
-parasitics of sign-off run ``@@spef_run``.
+are from ``make handoff-check`` on layout ``frame_eco2`` with the
+parasitics of sign-off run ``extraction_final``.
 
 .. list-table::
    :header-rows: 1
@@ -375,14 +376,14 @@ parasitics of sign-off run ``@@spef_run``.
        and no other, and the setup and hold requirement of every input and the
        clock-to-output time of every output, for both data edges, with no
        external delay and the sign-off loads, within 10 ps
-     - @@harness_values values a corner pass, the worst @@harness_ps from
-       flat timing (@@harness_port)
+     - 1,920 values a corner pass, the worst 1.8 ps from
+       flat timing (``gem0_sof`` rising, clock-to-output at slow)
    * - ``scripts/handoff/check_gds.py``
      - the GDS's top cell and bounding box against the LEF's name and SIZE,
        each LEF pin shape against the pin shapes and labels of its layer in
        the GDS and each GDS label against the LEF, and each supply source of
        the sign-off limits against the LEF's supply pins
-     - the outline, @@gds_pins pins with @@gds_shapes shapes and as many
+     - the outline, 495 pins with 503 shapes and as many
        labels, and 10 taps pass
    * - the generated tables
      - ``doc/integration_layout.inc`` and ``doc/integration_clocks.inc``
@@ -398,19 +399,26 @@ Not covered
 ~~~~~~~~~~~
 
 - The GDS holds filler cells but no metal or Activ fill, and the timing
-  was extracted without fill. The kit's density rules, run once on layout
-  ``frame_eco2`` (sign-off with ``density = true``, run ``drc_extra``),
+  was extracted without fill. The kit's density rules, run once on the
+  earlier layout ``frame_eco2`` (sign-off with ``density = true``, run
+  ``drc_extra``),
   fail for that reason: global Activ and Metal1 to Metal5 density under
   35%, and Metal2 to Metal5 under 25% in 18 windows of 800 um each. The
   chip's fill step must bring the block's area to these densities, and the
   top's timing should allow for the coupling that fill adds. Of the kit's
-  DRC rules, the release run ran @@drc_rules.
+  DRC rules, the release run ran the main deck only, since the tool leaves
+  the extra rules out above 10,000 cells, also at a release. The extra rules
+  were run once on the earlier layout of the same name (run ``drc_extra``):
+  five of their six parts, the latch-up rules and the extra metal and via
+  rules, passed with no marker, and the front-end part (well, Activ and
+  contact rules) had not finished after more than three hours when this
+  release was made.
 - The LEF gives each pin's antenna gate and diffusion area but no metal area
   inside the block, so the top's antenna check sees only its own wires.
 - No model is written for ``shift``, and capture in test mode is not timed.
 - The LEF was not used by a router, and no DRC or LVS of a top with these
   views was run. ``usrx_pg.v`` was not compared with the GDS by LVS here.
-  Sign-off's LVS of run ``@@release_run`` compared its own netlist of the
+  Sign-off's LVS of run ``release_1_0`` compared its own netlist of the
   layout.
 - The SPEF files are byte copies of sign-off's extraction and were not read
   into the harness.

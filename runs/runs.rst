@@ -119,3 +119,14 @@ before the tree). Area is standard-cell area after placement.
      - 0 (router), DRC and LVS pass
      - 1.766
      - closure
+   * - ``frame_eco2`` again, two ECO rounds on ``frame`` with the port-register
+       leaf buffers (ECO stage 0be5a93)
+     - 356331e
+     - GDS, views, sign-off release run ``release_1_0`` (PASS)
+     - +0.078
+     - 0
+     - +0.115 at slow, +0.051 at fast
+     - 0
+     - 0 (router), DRC and LVS pass
+     - 1.766
+     - release
