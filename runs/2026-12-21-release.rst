@@ -85,6 +85,11 @@ ECO rounds
      - 0 router violations, 0 antenna
      - 36 min
 
+The ECO stage finds the port registers with the same loop as the tree step
+(``flow/hooks/post_cts.tcl``). The loop was copied rather than shared,
+because a change to the tree step's script would have rebuilt the layout
+from the tree onward; it is to be shared at the next rebuild from the tree.
+
 ``make layout`` now keeps an ECO round, and sign-off's extraction of a
 layout, while the checksums of their inputs are those recorded beside them,
 so that ``make release`` after ``make layout`` starts at the views.

@@ -90,7 +90,10 @@ Open:
   the event counters against the ONU word is not defined in the interface
   document; the flow's own final report reads its extraction unscaled, so it
   reads slow-corner setup about 0.27 ns better than sign-off; descriptors
-  exactly at the match-range and late-margin boundaries are not tested.
+  exactly at the match-range and late-margin boundaries are not tested; the
+  ECO stage repeats the tree step's search for port registers instead of
+  sharing it, since a change to the tree step would rebuild the layout from
+  the tree onward.
 
 ## Use
 
