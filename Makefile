@@ -12,7 +12,7 @@ FINAL_VARIANT := $(VARIANT)_eco2
 FINAL_RESULTS := build/flow/results/ihp-sg13g2/usrx/$(FINAL_VARIANT)
 SIGNOFF_OUT := build/signoff/usrx
 
-.PHONY: views current-density port-registers scan-shift four-state cases bench mutants coverage synth floorplan place cts route final early ci layout signoff checks release clean
+.PHONY: drc-extra views current-density port-registers scan-shift four-state cases bench mutants coverage synth floorplan place cts route final early ci layout signoff checks release clean
 
 # bench cases from the reference model
 cases:
@@ -130,6 +130,13 @@ release: layout
 	$(MAKE) --no-print-directory mbist-fault || status=1; \
 	$(MAKE) --no-print-directory handoff-check || status=1; \
 	exit $$status
+
+# the kit's extra DRC rules and its density rules, which sign-off leaves out above
+# 10,000 cells, on the layout of record in a run of their own (about four hours)
+drc-extra:
+	mkdir -p build/signoff
+	sed -e 's/^extra_rules = false/extra_rules = true\ndensity = true/' $(CONFIG) > build/signoff/usrx_extra.toml
+	$(SIGNOFF) run build/signoff/usrx_extra.toml --only drc --out build/signoff/drc_extra
 
 clean:
 	rm -rf build/flow build/signoff

@@ -401,18 +401,16 @@ Not covered
 - The GDS holds filler cells but no metal or Activ fill, and the timing
   was extracted without fill. The kit's density rules, run once on the
   earlier layout ``frame_eco2`` (sign-off with ``density = true``, run
-  ``drc_extra``),
-  fail for that reason: global Activ and Metal1 to Metal5 density under
-  35%, and Metal2 to Metal5 under 25% in 18 windows of 800 um each. The
-  chip's fill step must bring the block's area to these densities, and the
-  top's timing should allow for the coupling that fill adds. Of the kit's
-  DRC rules, the release run ran the main deck only, since the tool leaves
-  the extra rules out above 10,000 cells, also at a release. The extra rules
-  were run once on the earlier layout of the same name (run ``drc_extra``):
-  five of their six parts, the latch-up rules and the extra metal and via
-  rules, passed with no marker, and the front-end part (well, Activ and
-  contact rules) had not finished after more than three hours when this
-  release was made.
+  ``drc_extra``), fail for that reason: global Activ and Metal1 to Metal5
+  density under 35%, TopMetal1 and TopMetal2 under 25%, and Metal2 to
+  Metal5 under 25% in 18 windows of 800 um each. The chip's fill step must
+  bring the block's area to these densities, and the top's timing should
+  allow for the coupling that fill adds.
+- Of the kit's DRC rules, the release run ran the main deck only, since the
+  tool leaves the extra rules out above 10,000 cells, also at a release.
+  The extra rules, run once on the earlier layout of the same name in the
+  same run ``drc_extra``, gave no marker, but were not run on the released
+  layout.
 - The LEF gives each pin's antenna gate and diffusion area but no metal area
   inside the block, so the top's antenna check sees only its own wires.
 - No model is written for ``shift``, and capture in test mode is not timed.

@@ -213,7 +213,8 @@ The tool leaves the kit's extra DRC rules out above 10,000 cells, at a
 release too, and runs the density rules only when asked. Both were run once
 on the earlier ``frame_eco2`` (the layout of ``full_frame``) in run
 ``drc_extra``, a copy of the configuration with ``extra_rules = true`` and
-``density = true`` (``--only drc``):
+``density = true`` (``--only drc``), which ``make drc-extra`` now writes and
+runs:
 
 .. list-table::
    :header-rows: 1
@@ -231,13 +232,24 @@ on the earlier ``frame_eco2`` (the layout of ``full_frame``) in run
      - Metal1 to Metal5, vias, slits and metal fill shapes (M, V, Slt, MFil)
      - 0
    * - extra rules, part 0
-     - front end (NW, Act, Cnt, CntB, EXTB, AFil, GFil and others)
-     - not finished after more than three hours; stopped when the
-       release landed
+     - front end (NW, Act, Cnt, CntB, EXTB, AFil, GFil, Gat, pSD and others);
+       3 h 37 min alone
+     - 0
    * - density
-     - AFil.g, M1.j to M5.j (global minimum 35%), M2Fil.h to M5Fil.h
-       (25% in any 800 um window, 18 windows each)
+     - AFil.g, M1.j to M5.j (global minimum 35%), TM1.c and TM2.c (global
+       minimum 25%), M2Fil.h to M5Fil.h (25% in any 800 um window, 18
+       windows each)
      - 80, all from the missing fill
+
+The whole run took 13,954 s (3 h 53 min) beside the layout runs and ended::
+
+  FAIL  drc          3 of 15 items passed, 13954 s
+        fail rule/AFil.g: 1 of '5.6. AFil.g: Min. global Activ density [%]: 35.00.'
+        fail rule/M2Fil.h: 18 of '5.18. M2Fil.h: Min. Metal2 and Metal2:filler coverage ratio
+             for any 800.0 x 800.0 µm2 chip area [%]: 25.00'
+        fail rule/TM1.c: 1 of '5.22. TM1.c: Min. global TopMetal1 density [%]: 25.00.'
+
+with the same for M1.j to M5.j, M3Fil.h to M5Fil.h and TM2.c.
 
 The block has no metal or Activ fill, and the density markers are all of
 that kind. Fill is left to the chip, and the integration notes say so; the

@@ -75,14 +75,13 @@ Open:
   check.
 - Fill. The GDS holds no metal or Activ fill. The kit's density rules,
   run once on the earlier layout of the same name (run `drc_extra`), fail
-  on global Activ and Metal1 to Metal5 density and on Metal2 to Metal5 in
-  800 um windows; fill is left to the chip, and the timing was extracted
-  without it.
+  on global Activ, Metal1 to Metal5 and TopMetal1 and TopMetal2 density and
+  on Metal2 to Metal5 in 800 um windows; fill is left to the chip, and the
+  timing was extracted without it.
 - The kit's extra DRC rules, which the tool leaves out above 10,000 cells,
-  also at a release. Run once on the earlier layout of the same name (run
-  `drc_extra`), five of their six parts, the latch-up rules and the extra
-  metal and via rules, passed with no marker; the front-end part (well,
-  Activ and contact rules) had not finished after more than three hours.
+  also at a release, were run once on the earlier layout of the same name
+  (run `drc_extra`, 3 h 53 min): no marker in any of their six parts, but
+  not on the released layout.
 - Listed weaknesses: the port-register check uses the sign-off tool's
   internal `clock_arrival::measure`; the main bench does not run under Icarus
   because `apb_prdata` has no reset; the functional side of the `bist_hold`
@@ -116,6 +115,7 @@ the early sign-off on the placed database.
 | `make signoff` | `make layout`, the hand-off views, the whole sign-off run and the project's own checks (`make checks`) |
 | `make handoff`, `make handoff-check` | hand-off views of the layout of record and their checks |
 | `make views`, `make handoff-doc`, `make power-doc` | copy the LEF and Liberty views to `views/`, and write the integration notes' pin, clock and supply tables |
+| `make drc-extra` | the kit's extra DRC rules and density rules on the layout of record, which sign-off leaves out above 10,000 cells (about four hours) |
 | `make release` | `make layout`, the hand-off views, sign-off's release run, the project's checks, `make mbist-fault` and `make handoff-check` |
 
 Tools: the installed `signoff` command (sign-off; only its SIGNOFF PASS signs
