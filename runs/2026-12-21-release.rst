@@ -1,6 +1,11 @@
 Release 1.0
 ===========
 
+Release 1.0 is tagged ``v1.0`` at the commit that holds this record. Its
+design, flow, constraints and views are those of commit 4315124, on which
+the release run was made; the later commits add records, documents and two
+make targets (``release`` without ``--record``, and ``drc-extra``).
+
 Layout ``frame_eco2`` was built again by ``make layout`` (12 threads) with the
 ECO stage of commit 0be5a93: run ``frame`` of commit 356331e, unchanged and
 kept by its checksums, mended by two ECO rounds into ``frame_eco`` and

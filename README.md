@@ -24,8 +24,9 @@ ends SIGNOFF PASS, with 31 checks passed and nothing pending
 356331e) mended by two ECO rounds into `frame_eco2` with the ECO stage of
 commit 0be5a93, built by `make layout`; the hand-off views in `views/` are
 held to the views rebuilt from it. The tagged commit adds to 4315124 only
-records, documents and a fix to the release target, whose sign-off call had
-asked to write the record file, which a release may not. The steps of
+records, documents and two make targets: the release target's sign-off call
+no longer asks to write the record file, which a release may not, and
+`make drc-extra` runs the kit's extra and density rules. The steps of
 `make release` ran one by one in this checkout, not as one command from a
 clean checkout. The table gives the release run's figures unless it names
 another. One of the project's own checks misses: the scan chains are longer
