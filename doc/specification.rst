@@ -546,12 +546,74 @@ have the outcomes below.
 In the ``func`` mode both clocks run at their rates. In ``shift`` both run at
 25 MHz, ``test_mode`` and ``scan_en`` are 1, every clock gate is open through
 its test enable, and the reset synchronizers are bypassed. Full scan covers
-every flip-flop in 16 chains of at most 760 (the ``pclk`` flip-flops on
-chain 0; since the frame reference, 15 chains need at least 798 for the
-``clk`` flip-flops, so this length is missed), and no chain mixes the two clocks
-or ends on the first stage of a synchronizer. Clock gates are
-``sg13g2_slgcp_1`` behind ``usrx_clock_gate``, one each for the solver, the
-Chien unit, the GEM unit, the counter unit and MBIST.
+every flip-flop in 16 chains of at most 800 flip-flops. Chain 0 holds the
+``pclk`` flip-flops, and the ``clk`` flip-flops are balanced over chains 1 to
+15 within one flip-flop. At 25 MHz a pattern is shifted in 32 us. No chain
+mixes the two clocks or ends on the first stage of a synchronizer.
+
+Clock gates are ``sg13g2_slgcp_1`` behind ``usrx_clock_gate``. Every gate
+takes ``scan_en`` as its test enable, so it is open in shift and follows its
+enable in a capture cycle, where the enable logic is observed by scan.
+``test_mode`` keeps its other use, the reset synchronizer bypass. Five gates
+stop whole units while they are idle: the solver, the Chien unit, the GEM
+unit, the counter unit and MBIST. In each port, 32 more gates take the place
+of the hold multiplexers of register groups that load on one enable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Gates
+     - Flip-flops a gate
+     - Enable
+     - Gate clock
+   * - syndrome unit
+     - ``syn_values``, ``syn_length``
+     - 1
+     - 136
+     - codeword closed (``closed``)
+     - ``clk``
+   * - solver queue
+     - ``store`` slots
+     - 10
+     - 136
+     - slot written (``store_write`` and the slot's ``write_slot`` bit)
+     - solver gate
+   * - descriptor queue
+     - ``waiting`` slots
+     - 8
+     - 61
+     - slot written (``push_valid``, room, and ``waiting_write`` at the slot)
+     - ``clk``
+   * - descriptor queue
+     - ``ring`` slots
+     - 11
+     - 25
+     - slot written (``ring_push`` and ``ring_write`` at the slot)
+     - ``clk``
+   * - counter unit
+     - ``snap_word``, ``snap_events``
+     - 1
+     - 208
+     - snapshot read returns (``read_stage2``)
+     - counter unit gate
+   * - counter unit
+     - ``staged_snap_onu``
+     - 1
+     - 8
+     - ``snap_request``
+     - ``clk``
+
+A gate goes below a unit's gate only where the unit's enable is high in every
+cycle in which the gate's enable is high: the solver gate's enable holds
+``syn_valid``, which every store write needs, and the counter unit's holds
+``read_stage2``. The counter unit's enable leaves ``snap_request`` out, so the
+snapshot ONU register has a gate of its own on ``clk``. Port registers,
+synchronizers, reset synchronizers, MBIST collars, registers that feed a
+memory's pins, and registers on paths with under 0.2 ns of setup slack at the
+slow corner keep their hold multiplexers. A gate changes nothing that a reset
+does.
 
 Limitations
 -----------

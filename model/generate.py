@@ -1131,6 +1131,53 @@ def descriptors(case):
     case.build()
 
 
+def snapshots(case):
+    rng = case.rng
+    onus = [3, 5, 8, 12]
+    case.idle_until(START)
+    case.idle_until(START + 29, ports=(1,))
+
+    # ONU of rank r: r + 2 bursts, r + 1 failed codewords, r + 1 symbol errors in the others
+    for port in range(2):
+        ranks = {onu: index for index, onu in enumerate(onus if port == 0 else onus[::-1])}
+        turns = [onu for onu in onus for _ in range(ranks[onu] + 2)]
+        rng.shuffle(turns)
+        failures = dict.fromkeys(onus, 0)
+        for onu in turns:
+            rank = ranks[onu]
+            for attempt in range(50):
+                burst = make_burst(rng, onu, 255 * 2 + rng.randint(17, 200), ploam=rng.random() < 0.5,
+                                   dbru=rng.randrange(4), largest=300)
+                if _avoid_header_ends(burst, gpon.transmit(burst, 0)):
+                    break
+            failed = failures[onu] <= rank
+            failures[onu] += 1
+            counts = lambda index, failed=failed, rank=rank: rng.randint(9, 16) if failed and index == 0 else rank + 1
+            case.send(port, burst, errors=counts, roles={"payload", "parity"})
+
+    # Every snapshot is taken on an idle port, so the counter unit's clock gate is closed when the
+    # request arrives. Each COUNTER_SELECT write follows the previous access at once.
+    earliest = case.after_traffic()
+    case.counters(0, onus, earliest)
+    case.counters(1, onus, 0)
+    for onu in onus[::-1]:
+        for port in range(2):
+            case.counters(port, [onu], 0, events=False)
+    for port in range(2):
+        for previous, onu in zip(onus, onus[1:]):
+            case.write("COUNTER_SELECT", port << 8 | previous)
+            case.counters(port, [onu], 0, events=False)
+    case.build()
+
+    # the counts must tell every ONU of a port apart
+    taken = {(item.port, item.onu): item.values for item in case.run().snapshots}
+    for port in range(2):
+        for name in ("BIP_ERRORS", "CORRECTED", "UNCORRECTABLE"):
+            seen = [taken[port, onu][name] for onu in onus]
+            if 0 in seen or len(set(seen)) != len(seen):
+                raise SystemExit("snapshots: port %d %s of ONUs %s are %s" % (port, name, onus, seen))
+
+
 BUILDERS = {
     "workload": (workload, 1, dict(hold=True)),
     "short_bursts": (short_bursts, 2, {}),
@@ -1144,6 +1191,7 @@ BUILDERS = {
     "dba": (dba, 10, {}),
     "slow_phy": (slow_phy, 11, dict(patterns=[SlowestPattern(), NominalPattern(4321)])),
     "descriptors": (descriptors, 12, {}),
+    "snapshots": (snapshots, 13, {}),
 }
 
 

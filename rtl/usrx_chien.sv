@@ -4,7 +4,7 @@ module usrx_chien
   input  logic          clk,
   input  logic          rst_n,
   input  logic          clear,
-  input  logic          test_mode,
+  input  logic          scan_en,
   input  logic [1:0]    x_valid,
   input  logic [15:0]   x_data,
   input  logic [1:0]    x_burst_first,
@@ -100,7 +100,7 @@ module usrx_chien
   usrx_clock_gate u_search_gate (
     .clk         (clk),
     .enable      (search_enable | ~rst_n),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (search_clk)
   );
 

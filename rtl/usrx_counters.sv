@@ -2,7 +2,7 @@ module usrx_counters (
   input  logic          clk,
   input  logic          rst_n,
   input  logic          clear,
-  input  logic          test_mode,
+  input  logic          scan_en,
   input  logic          bip_valid,
   input  logic [7:0]    bip_onu,
   input  logic [7:0]    bip_received,
@@ -44,6 +44,8 @@ module usrx_counters (
 
   logic         gated_clk;
   logic         clock_enable;
+  logic         snap_onu_clk;
+  logic         snap_capture_clk;
 
   logic [7:0]   sweep_address;
 
@@ -153,10 +155,16 @@ module usrx_counters (
   end
 
   // The ONU number is held by the APB handshake and taken with the synchronized request.
-  always_ff @(posedge clk) begin
-    if (snap_request) begin
-      staged_snap_onu <= snap_onu;
-    end
+  // on clk, since the unit's enable leaves snap_request out
+  usrx_clock_gate u_snap_onu_gate (
+    .clk         (clk),
+    .enable      (snap_request),
+    .test_enable (scan_en),
+    .gated_clk   (snap_onu_clk)
+  );
+
+  always_ff @(posedge snap_onu_clk) begin
+    staged_snap_onu <= snap_onu;
   end
 
   // clock gate
@@ -172,7 +180,7 @@ module usrx_counters (
   usrx_clock_gate u_clock_gate (
     .clk         (clk),
     .enable      (clock_enable | ~rst_n),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
 
@@ -380,12 +388,18 @@ module usrx_counters (
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (read_stage2 == ACCESS_SNAPSHOT) begin
-      snap_word <= ram_read_data;
-      for (int index = 0; index < 9; index++) begin
-        snap_events[16*index +: 16] <= event_count[index];
-      end
+  // under the unit gate, whose enable holds read_stage2
+  usrx_clock_gate u_snap_capture_gate (
+    .clk         (gated_clk),
+    .enable      (read_stage2 == ACCESS_SNAPSHOT),
+    .test_enable (scan_en),
+    .gated_clk   (snap_capture_clk)
+  );
+
+  always_ff @(posedge snap_capture_clk) begin
+    snap_word <= ram_read_data;
+    for (int index = 0; index < 9; index++) begin
+      snap_events[16*index +: 16] <= event_count[index];
     end
   end
 

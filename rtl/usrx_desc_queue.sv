@@ -1,6 +1,7 @@
 module usrx_desc_queue (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        clear,
   input  logic        push_valid,
   output logic        push_ready,
@@ -51,6 +52,8 @@ module usrx_desc_queue (
   } flight_t;
 
   waiting_t [WAITING_DEPTH-1:0] waiting;
+  logic [WAITING_DEPTH-1:0]     waiting_clk;
+  logic                         waiting_load;
   logic [2:0]                   waiting_write;
   logic [2:0]                   waiting_read;
   logic [3:0]                   waiting_count;
@@ -75,6 +78,7 @@ module usrx_desc_queue (
   logic                         current_held;
 
   flight_t [RING_DEPTH-1:0]     ring;
+  logic [RING_DEPTH-1:0]        ring_clk;
   logic [3:0]                   ring_write;
   logic [3:0]                   ring_read;
   logic [3:0]                   ring_count;
@@ -136,10 +140,23 @@ module usrx_desc_queue (
 
   // the free slot is written ahead of the judgement, which then only decides
   // whether the write pointer moves on
-  always_ff @(posedge clk) begin
-    if (push_valid && !waiting_count[3]) begin
-      waiting[waiting_write] <= {push_frame, push_start, push_onu, push_alloc, push_length, push_flags};
+  assign waiting_load = push_valid & ~waiting_count[3];
+
+  for (genvar slot = 0; slot < WAITING_DEPTH; slot++) begin : g_waiting
+    usrx_clock_gate u_waiting_gate (
+      .clk         (clk),
+      .enable      (waiting_load & (waiting_write == 3'(slot))),
+      .test_enable (scan_en),
+      .gated_clk   (waiting_clk[slot])
+    );
+
+    waiting_t entry;
+
+    always_ff @(posedge waiting_clk[slot]) begin
+      entry <= {push_frame, push_start, push_onu, push_alloc, push_length, push_flags};
     end
+
+    assign waiting[slot] = entry;
   end
 
   // current descriptor
@@ -202,10 +219,24 @@ module usrx_desc_queue (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (ring_push) begin
-      ring[ring_write] <= {current_onu, current_alloc, current_flags};
+  for (genvar slot = 0; slot < RING_DEPTH; slot++) begin : g_ring
+    usrx_clock_gate u_ring_gate (
+      .clk         (clk),
+      .enable      (ring_push & (ring_write == 4'(slot))),
+      .test_enable (scan_en),
+      .gated_clk   (ring_clk[slot])
+    );
+
+    flight_t entry;
+
+    always_ff @(posedge ring_clk[slot]) begin
+      entry <= {current_onu, current_alloc, current_flags};
     end
+
+    assign ring[slot] = entry;
+  end
+
+  always_ff @(posedge clk) begin
     if (refill) begin
       out_onu   <= ring[ring_read].onu;
       out_alloc <= ring[ring_read].alloc;

@@ -2,7 +2,7 @@ module usrx_gem (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        clear,
-  input  logic        test_mode,
+  input  logic        scan_en,
   input  logic [1:0]  p_valid,
   input  logic [15:0] p_data,
   input  logic [1:0]  p_first,
@@ -662,7 +662,7 @@ module usrx_gem (
   usrx_clock_gate u_clock_gate (
     .clk         (clk),
     .enable      (clock_enable | ~rst_n),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
 

@@ -4,7 +4,7 @@ module usrx_kes #(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         clear,
-  input  logic         test_mode,
+  input  logic         scan_en,
   input  logic         cw_open,
   input  logic         syn_valid,
   input  logic [127:0] syn_values,
@@ -45,13 +45,14 @@ module usrx_kes #(
   usrx_clock_gate u_clock_gate (
     .clk         (clk),
     .enable      (gate_enable | ~rst_n),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (solver_clk)
   );
 
   usrx_kes_queue u_queue (
     .clk         (solver_clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .clear       (clear),
     .cw_open     (cw_open),
     .syn_valid   (syn_valid),

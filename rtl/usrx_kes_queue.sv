@@ -4,6 +4,7 @@ module usrx_kes_queue #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         clear,
   input  logic         cw_open,
   input  logic         syn_valid,
@@ -34,9 +35,10 @@ module usrx_kes_queue #(
   logic [3:0]   received;
   logic         skip;
 
-  logic [135:0] store [DEPTH];
+  logic [DEPTH-1:0][135:0] store;
   logic [135:0] store_head;
   logic [DEPTH-1:0] write_slot;
+  logic [DEPTH-1:0] store_clk;
   logic [DEPTH-1:0] read_slot;
   logic [3:0]   stored;
 
@@ -173,12 +175,23 @@ module usrx_kes_queue #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int slot = 0; slot < DEPTH; slot++) begin
-      if (store_write && write_slot[slot]) begin
-        store[slot] <= {syn_length, syn_values};
-      end
+  // store slots, gated by their write; the solver gate is open whenever
+  // store_write is high, since store_write needs syn_valid
+  for (genvar slot = 0; slot < DEPTH; slot++) begin : g_store
+    usrx_clock_gate u_store_gate (
+      .clk         (clk),
+      .enable      (store_write & write_slot[slot]),
+      .test_enable (scan_en),
+      .gated_clk   (store_clk[slot])
+    );
+
+    logic [135:0] entry;
+
+    always_ff @(posedge store_clk[slot]) begin
+      entry <= {syn_length, syn_values};
     end
+
+    assign store[slot] = entry;
   end
 
 endmodule

@@ -1,7 +1,7 @@
 module usrx_mbist (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        mbist_start,
   output logic        mbist_running,
   output logic        mbist_done,
@@ -41,7 +41,7 @@ module usrx_mbist (
   usrx_clock_gate u_clock_gate (
     .clk         (clk),
     .enable      (mbist_start | mbist_running | port_clear | ~rst_n),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
 

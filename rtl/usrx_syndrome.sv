@@ -3,6 +3,7 @@ module usrx_syndrome
 (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_en,
   input  logic          clear,
   input  logic [1:0]    a_valid,
   input  logic [15:0]   a_data,
@@ -20,6 +21,7 @@ module usrx_syndrome
   logic          closed;
   logic [7:0]    count;
   logic [127:0]  accumulator;
+  logic          result_clk;
 
   logic          keep;
   logic          use0;
@@ -90,11 +92,16 @@ module usrx_syndrome
   end
 
   // results of the codeword closed in the previous cycle
-  always_ff @(posedge clk) begin
-    if (closed) begin
-      syn_values <= accumulator;
-      syn_length <= count;
-    end
+  usrx_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (closed),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    syn_values <= accumulator;
+    syn_length <= count;
   end
 
 endmodule

@@ -29,6 +29,13 @@ built = "build/handoff/usrx.lef"
 committed = "views/usrx_*.lib"
 built = "build/handoff/usrx_*.lib"
 
+# counter snapshots on idle ports, one ONU right after another; the design's
+# bench entry holds twelve runs at most
+[[extra_bench]]
+top = "usrx_tb"
+files = ["tb/usrx_tb.sv"]
+plusargs = ["+test=snapshots"]
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
