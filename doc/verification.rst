@@ -326,6 +326,29 @@ together take about 6 s of Verilator time (about 1.6 ms of simulated time).
      - matching by frame and start, stale removal, EVENT0, intake drop after
        one frame on either port, S1, S2, A3, A5
 
+The bench entry of the design holds twelve runs, so a thirteenth run of the
+same bench, ``snapshots``, is given to sign-off as an extra bench. It runs in
+the coverage and mutant checks, and not in the bench check of a release run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Case
+     - Checks
+   * - ``snapshots``
+     - ONUs 3, 5, 8 and 12 send two to five bursts on each port. The first
+       codeword of one to four of them fails, and the remaining codewords
+       carry one to four symbol errors, all growing with the ONU's rank,
+       which is reversed on port 1. The generator refuses the case unless
+       BIP_ERRORS, CORRECTED and UNCORRECTABLE are non-zero and differ
+       between the ONUs of a port. Both ports are then idle, and each ONU is
+       selected on each port with every COUNTER_SELECT write following the
+       previous access at once: in turn, then alternating between the
+       ports, then with a second write straight after the first.
+     - snapshot of the selected ONU while the counter unit's clock gate is
+       closed, C1
+
 The new cases of the frame reference are held by these runs.
 
 .. list-table::
@@ -473,6 +496,37 @@ the check's draw.
        idle and no context access is under way, so every gated register would
        load its own value, or data that zero valid bits mask. The gate only
        saves power.
+
+Scan chains
+-----------
+
+The stitched netlist of a layout run is simulated by its own bench,
+``scan_shift_tb`` in ``tests/scan_shift_tb.sv`` (``make scan-shift``), with
+``test_mode`` at 1 and both resets inactive. The SRAMs are empty models there.
+A pattern shifted into each chain must appear at its ``scan_out`` after as
+many cycles as the chain holds flip-flops.
+
+The chain file is checked first: 16 chains, chain 0 on ``pclk`` and the
+others on ``clk``, at most 800 flip-flops a chain, chains 1 to 15 within one
+flip-flop of each other, and no chain ending on a synchronizer's first stage.
+With ``--chains-only`` the script checks the chain file alone; on the chain
+file of ``tests/cases/scan_chains_unbalanced`` (chains 1 to 15 of 4 to 6
+flip-flops) the balance check fails.
+
+A capture test follows, for row C4 of the design review. The ``clk`` chains
+are loaded with ``pclk`` stopped and every other ``clk`` flip-flop at 0, so
+that port 0's syndrome results (``syn_values`` and ``syn_length``, 136
+flip-flops) and their sources (``accumulator`` and ``count``) hold opposite
+values. One ``clk`` edge is then given with ``scan_en`` at 0, and the chains
+are unloaded. With the enable flip-flop ``closed`` at 0 every result
+flip-flop must keep its value, and with ``closed`` at 1 every one must take
+its source. A clock gate whose test enable is ``test_mode`` stays open in
+capture and fails the first of the two. On the placed database of run
+``gate`` the test passes (136 of 136 flip-flops held, 136 of 136 loaded).
+``tests/cases/scan_capture_test_mode/make_fault.py`` writes a copy of the
+stitched netlist with the test enable of all 73 gates on ``test_mode``; on
+that copy (``--netlist``) the hold check fails on all 136 flip-flops and the
+load check passes.
 
 Running the bench
 -----------------

@@ -76,9 +76,11 @@ module scan_shift_tb;
   // shift clocks, asynchronous to each other
   always #(SHIFT_PERIOD / 2) clk = ~clk;
 
+  // pclk stays low in the capture test
   initial begin
     #(PCLK_OFFSET);
-    forever #(SHIFT_PERIOD / 2) pclk = ~pclk;
+    if (!$test$plusargs("capture"))
+      forever #(SHIFT_PERIOD / 2) pclk = ~pclk;
   end
 
   // four ones, a zero and the chain number, then 0011 repeated
@@ -123,14 +125,70 @@ module scan_shift_tb;
     end
   end
 
-  initial begin
-    if (!$value$plusargs("cycles=%d", cycles))
-      cycles = 1024;
-    wait (clk_count == cycles && pclk_count == cycles);
-    #(SHIFT_PERIOD);
+  // Capture test on clk. Each line of the load file holds the bits of one
+  // chain in shift order, and an empty line leaves the chain out.
+  task automatic capture_test(string name);
+    int file;
+    int length = 0;
+    string line;
+    string load [CHAINS];
+    string unload [CHAINS];
+
+    file = $fopen(name, "r");
+    if (file == 0)
+      $fatal(1, "cannot open %s", name);
     for (int chain = 0; chain < CHAINS; chain++) begin
-      $display("CHAIN %0d SENT %s", chain, sent[chain]);
-      $display("CHAIN %0d SEEN %s", chain, seen[chain]);
+      line = "";
+      void'($fgets(line, file));
+      if (line.len() > 0 && line.getc(line.len() - 1) == "\n")
+        line = line.substr(0, line.len() - 2);
+      load[chain] = line;
+      if (line.len() > length)
+        length = line.len();
+    end
+    $fclose(file);
+
+    // load
+    for (int cycle = 0; cycle < length; cycle++) begin
+      @(negedge clk);
+      for (int chain = 0; chain < CHAINS; chain++)
+        scan_in[chain] = cycle < load[chain].len() && load[chain].getc(cycle) == "1";
+    end
+
+    // one capture edge
+    @(negedge clk);
+    scan_en = 1'b0;
+    @(negedge clk);
+    scan_en = 1'b1;
+    scan_in = '0;
+
+    // unload, scan_out first showing the last flop of each chain
+    for (int cycle = 0; cycle < length; cycle++) begin
+      for (int chain = 0; chain < CHAINS; chain++)
+        unload[chain] = {unload[chain], scan_out[chain] ? "1" : "0"};
+      @(negedge clk);
+    end
+
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      if (load[chain].len() > 0)
+        $display("UNLOAD %0d %s", chain, unload[chain]);
+    end
+  endtask
+
+  initial begin
+    string load_file;
+
+    if ($value$plusargs("capture=%s", load_file)) begin
+      capture_test(load_file);
+    end else begin
+      if (!$value$plusargs("cycles=%d", cycles))
+        cycles = 1024;
+      wait (clk_count == cycles && pclk_count == cycles);
+      #(SHIFT_PERIOD);
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        $display("CHAIN %0d SENT %s", chain, sent[chain]);
+        $display("CHAIN %0d SEEN %s", chain, seen[chain]);
+      end
     end
     $display("END");
     $finish;
