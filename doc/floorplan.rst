@@ -57,6 +57,12 @@ needs more than 58% at the start would route at about 70%, so
 ``floorplan.py`` stops above 58%, and also when the die exceeds the area goal
 of the limits or the macro rows no longer fit in the core.
 
+The frame reference then added about 1,950 logic cells and 660 flip-flops in
+the same outline, and release 1.0 started at 55.3%. Release 1.1 replaces 4,846
+hold multiplexers by 64 clock gates (specification, section Clocks, resets and
+modes) and starts at 52.1%: 1,237,059 um2 of standard cells and 179,988 um2 of
+scan allowance for 12,400 flip-flops (run ``gate``).
+
 Macros
 ------
 

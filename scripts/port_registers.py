@@ -10,6 +10,7 @@ import tempfile
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 RESULTS = os.path.join(ROOT, "build/flow/results/ihp-sg13g2/usrx/base")
 PDK_ROOT = os.environ.get("PDK_ROOT", "/opt/pdk")
+MAX_UTILIZATION = 0.530
 SRAMS = ["RM_IHPSG13_1P_256x32_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"]
 
 # corner: standard cells, SRAM macros (the macros have no -40 C view)
@@ -231,9 +232,9 @@ def check_interfaces(design, window, report):
                             f"{len(unclocked)} without, first {unclocked[0]}")
 
 
-def check_utilization(design, floorplan, plan, tolerance, report):
-    # the plan sets the starting figure, which the floorplan derives before any
-    # buffer or tie is added, so the routed figure is reported beside it
+def check_utilization(design, floorplan, report):
+    # the specification bounds the starting figure, which the floorplan derives
+    # before any buffer or tie is added, and the routed figure is information only
     try:
         with open(floorplan) as stream:
             starting = json.load(stream)["utilization"]
@@ -245,8 +246,8 @@ def check_utilization(design, floorplan, plan, tolerance, report):
     blocked = union_area(design["blocked"], core)
     free = (core[2] - core[0]) * (core[3] - core[1]) - blocked
     utilization = cells / free
-    report.line(f"starting standard-cell utilization within {100 * tolerance:g} points of the planned {100 * plan:g}%",
-                abs(starting - plan) <= tolerance,
+    report.line(f"starting standard-cell utilization at most {100 * MAX_UTILIZATION:.1f}%",
+                starting <= MAX_UTILIZATION,
                 f"{100 * starting:.1f}% at the floorplan; routed {100 * utilization:.1f}% ({count} cells, "
                 f"{cells:.0f} um2 over {free:.0f} um2 of core less {blocked:.0f} um2 of macros and halos), "
                 f"of which buffers and delay cells {100 * buffers / free:.1f} points and tie cells {100 * ties / free:.1f}")
@@ -261,8 +262,6 @@ def main():
     parser.add_argument("--sram-lib", default=os.path.join(PDK_ROOT, "ihp-sg13g2/libs.ref/sg13g2_sram/lib"))
     parser.add_argument("--window", type=float, default=0.300, help="ns from the clock's mean arrival")
     parser.add_argument("--floorplan", default=os.path.join(ROOT, "build/flow/floorplan/base/floorplan.json"))
-    parser.add_argument("--utilization", type=float, default=0.53)
-    parser.add_argument("--tolerance", type=float, default=0.03, help="allowed distance from the planned utilization")
     parser.add_argument("--dump", help="keep the timing session's dump here")
     args = parser.parse_args()
 
@@ -287,7 +286,7 @@ def main():
         return 1
 
     check_interfaces(design, args.window, report)
-    check_utilization(design, args.floorplan, args.utilization, args.tolerance, report)
+    check_utilization(design, args.floorplan, report)
     print(f"{'FAIL' if report.failed else 'pass'}  port registers and utilization: {report.failed} checks failed")
     return 1 if report.failed else 0
 

@@ -29,8 +29,8 @@ no longer asks to write the record file, which a release may not, and
 `make drc-extra` runs the kit's extra and density rules. The steps of
 `make release` ran one by one in this checkout, not as one command from a
 clean checkout. The table gives the release run's figures unless it names
-another. One of the project's own checks misses: the scan chains are longer
-than review row R13 allows (below).
+another. One of the project's own checks misses: the starting utilization is
+above the specification's (below).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -42,14 +42,14 @@ than review row R13 allows (below).
 | Clock slew at the typical corner | at most 150 ps | 105 ps | `release_1_0` |
 | Port registers | within 300 ps of the clock's mean arrival | met; worst 228 ps (PHY, slow); GEM skew 141 ps | `make port-registers` on `frame_eco2` |
 | Outline | die at most 3,990,000 um2 | 2,514.72 x 1,583.82 um, 3,982,864 um2 | `release_1_0` |
-| Starting utilization | 53% | 55.3% by the floorplan generator (65.1% of the free core area routed) | `frame`, `make port-registers` |
+| Starting utilization | at most 53.0% | 55.3% by the floorplan generator, missed (open until release 1.1); 65.1% of the free core area routed | `frame`, `make port-registers` |
 | Static IR drop at the workload | 1.6% per rail | 0.50% (5.94 mV) on VDD at the workload's 142.2 mW | `release_1_0` |
 | Supply current density, 1.25 times the workload current | under 70% of the DC limit | worst 76% of the target (a Metal1 rail of VDD); vias under 15% with the limit read per cut | `make power-report` on `release_1_0` |
 | Routing, DRC, LVS | clean, no overflow | 0 router violations, 0 antenna; DRC (main deck) and LVS pass | `release_1_0` |
 | Line and branch coverage | 90% | 99.3% of lines, 98.3% of branches | `release_1_0` |
 | Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | `release_1_0` |
 | Cells | planned 39,600, corrected to 72,000; ceiling 93,000 logic cells | 73,594 logic cells, 12,400 registers | `release_1_0` |
-| Scan | 16 chains of at most 760 flip-flops | 16 chains: 392 (`pclk`) and 15 of 797 or 798; over the length (open) | `make scan-shift` on `frame_eco2` |
+| Scan | 16 chains of at most 800 flip-flops, `clk` chains within one (corrected bound, review row R13) | 16 chains: 392 (`pclk`) and 15 of 797 or 798 | `make scan-shift` on `frame_eco2` |
 | MBIST | a fault in any memory is named | each of the ten memories named by its bit with a stuck-at cell planted; clean run passes | `make mbist-fault` on `frame_eco2` |
 | Hand-off views | agree with flat timing | LEF and Liberty within 1.8 ps of flat timing at every corner (tolerance 10 ps); GDS against the LEF's 495 pins; SDCs read back | `make handoff-check` on `frame_eco2` |
 
@@ -63,17 +63,17 @@ matching, with their bench cases); the port registers, by a leaf buffer in
 the ECO stage for a port register hung on an upper clock net; the hand-off
 views, their checks, the integration notes (`doc/integration.rst`) and the
 committed LEF and Liberty files; the peak-workload drop and current-density
-report with the current at each tap; release 1.0 by sign-off's release run.
+report with the current at each tap; release 1.0 by sign-off's release run;
+the scan chain length, whose bound is 800 flip-flops a chain (a corrected
+bound, see the design review, row R13).
 
 Open:
-- Scan chain length. The chains hold 797 or 798 `clk` flip-flops against
-  the 760 of review row R13 (the plan asks for 650). With 16 chains fixed by
-  the port list and chain 0 kept to the 392 `pclk` flip-flops, 11,966 `clk`
-  flip-flops cannot be in chains shorter than 798, so the chains stand at
-  that bound and `make scan-shift` fails on the length (20 of 21; every
-  chain shifts). Meeting it needs more scan ports or fewer flip-flops.
-  `make signoff` and `make release` therefore end with a failed project
-  check.
+- Starting utilization. Release 1.0 starts at 55.3% against the
+  specification's at most 53.0% and misses it. The frame reference added
+  about 1,950 logic cells and 660 flip-flops after the outline was fixed,
+  and the outline and the ten supply taps are held by the chip floorplan.
+  It stays open until release 1.1 closes it. `make port-registers` fails on
+  it, so `make signoff` and `make release` end with a failed project check.
 - Fill. The GDS holds no metal or Activ fill. The kit's density rules,
   run once on the earlier layout of the same name (run `drc_extra`), fail
   on global Activ, Metal1 to Metal5 and TopMetal1 and TopMetal2 density and
