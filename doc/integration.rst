@@ -7,13 +7,15 @@ TopMetal1 and TopMetal2. This manual gives what the chip's top level needs to
 place, connect, time and test it. The function, ports and registers are given
 in the specification and the interface document.
 
-The views and the measured figures below come from layout ``frame_eco2``,
-signed off by the release run ``release_1_0``, and from the parasitics of
-sign-off run ``extraction_final``. The pin, clock and supply tables are generated
-from them and name the layout and run they were written from. The harness
-read the LEF and Liberty within 1.8 ps of flat timing at every corner
-(tolerance 10 ps), and the GDS matched the LEF's outline and its 495
-pins.
+The views in ``views/`` and the pin and clock tables come from layout
+``gate_eco2`` of release 1.1, which is not yet released, and from the
+parasitics of its sign-off run ``extraction_final``; its whole sign-off run
+is ``full_gate``. The supply table and the text's measured figures are still
+those of release 1.0 (layout ``frame_eco2``, release run ``release_1_0``)
+unless they name ``gate_eco2``. The generated tables name the layout and run
+they were written from. On ``gate_eco2`` the harness read the LEF and Liberty
+within 2.1 ps of flat timing at every corner (tolerance 10 ps), and the
+GDS matched the LEF's outline and its 495 pins (``make handoff-check``).
 
 Outline and pins
 ----------------

@@ -4,7 +4,7 @@ patience = 4
 
 # the routed layout of record after two ECO rounds, each on sign-off's extraction of the layout before it
 [vars]
-variant = "frame_eco2"
+variant = "gate_eco2"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/usrx/$variant/1_2_yosys.v"
