@@ -286,8 +286,8 @@ reviewed against the specification and those rules (rows E1 to E5).
        queue, the Chien terms and the DBA output register keep their hold
        multiplexers in this release, since the area is met without them.
      - bench runs ``dba``, ``workload`` and ``uncorrectable`` pass on the
-       gated RTL; the group table with each group's enable is in the run
-       record
+       gated RTL (bench 16 of 16 in runs ``fn_gate`` and ``full_gate``); the
+       group table with each group's enable is in the run record
    * - C3
      - A gated group on a path with little setup slack launches or captures
        off the common clock path, and the OCV on the new branch can fail
@@ -299,7 +299,8 @@ reviewed against the specification and those rules (rows E1 to E5).
        ``dba0_ready`` to ``slot_count``, and no flip-flop launches a path
        with under 0.34 ns. The aligner is not gated.
      - placed and routed timing at slow with the gates; worst slack per
-       group in the run record
+       group in the run record (``scripts/group_slack.tcl`` on
+       ``gate_eco2``: no gated group under 1.8 ns)
    * - C4
      - With the test enable on ``test_mode`` every gate is open in capture,
        so a stuck enable passes every scan pattern, where release 1.0
@@ -308,14 +309,15 @@ reviewed against the specification and those rules (rows E1 to E5).
      - Every gate, the five unit gates included, takes ``scan_en`` as its
        test enable.
      - capture test of ``make scan-shift`` (a gated group holds with its
-       enable low and loads with it high), which fails with the gates' test
-       enable on ``test_mode``
+       enable low and loads with it high; passes on ``gate_eco2``), which
+       fails with the gates' test enable on ``test_mode``
    * - C5
      - Chains of 800 leave room for 34 more ``clk`` flip-flops, and
        registering enables a cycle early could add more.
      - minor
      - No flip-flop is added: 12,400 before and after synthesis.
-     - ``make scan-shift`` reports each chain's length
+     - ``make scan-shift`` reports each chain's length (392, and 797 or 798,
+       on ``gate_eco2``)
    * - E1
      - The flip-flop counts of the group table were counted by hand from
        the RTL and did not all match it (the snapshot registers hold 208
@@ -332,7 +334,8 @@ reviewed against the specification and those rules (rows E1 to E5).
      - Both are sound. ``staged_snap_onu`` is gated because the review rule
        C1 concerns it, and the ``cfg_*`` registers keep their hold
        multiplexers because the area does not need them.
-     - sign-off's crossing check on the gated RTL
+     - sign-off's crossing check on the gated layout (8 of 8 in
+       ``full_gate``)
    * - E3
      - Slots of ``waiting``, ``ring`` and ``store`` written from one
        process each drive one variable from several processes, which

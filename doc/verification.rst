@@ -440,7 +440,8 @@ the whole design and from its control logic and runs the bench against each.
 A mutant that no run catches is given a test where an input allowed by the
 specification can show it. The mutants below change no output that the
 specification defines, for the reasons given. Numbers and places are those of
-the check's draw.
+the check's draw on the RTL of release 1.1 (run ``fn_gate``); release 1.0's
+draw also left mutants 12 and 102, whose sites that draw no longer picks.
 
 .. list-table::
    :header-rows: 1
@@ -451,21 +452,21 @@ the check's draw.
      - Reason
    * - 3
      - ``staged_event_no_burst`` of port 0's counter unit loses its reset
-       (``usrx_counters.sv`` line 112)
+       (``usrx_counters.sv`` line 114)
      - The register loads the lost-descriptor pulse on every ``clk`` edge.
        The synchronized reset is released two edges after ``rst_n`` rises,
        and on those edges the pulse comes from registers that are still held
        in reset, so the register is zero before the event counters leave
        reset.
-   * - 12
-     - in port 1's syndrome queue, the slot under the write pointer is written
-       in every cycle, not only with new syndromes (``usrx_kes_queue.sv``
-       line 178)
-     - That slot holds a waiting entry only when all 10 slots are full. Ten
-       syndrome sets would have to complete within 197 cycles of the first
-       one's first byte, which takes at least 139 words (ten 17-byte
-       codewords and nine 96-bit gaps), while the PHY presents at most 133 in
-       that time. No run holds more than eight.
+   * - 16
+     - port 0's syndrome queue clears ``syndrome_entry`` in every cycle
+       (``usrx_kes_queue.sv`` line 104)
+     - The register only picks the schedule entry that is marked lost when a
+       syndrome set finds all 10 store slots full. Ten syndrome sets would
+       have to complete within 197 cycles of the first one's first byte,
+       which takes at least 139 words (ten 17-byte codewords and nine 96-bit
+       gaps), while the PHY presents at most 133 in that time, so the store
+       never fills at the specification's rates.
    * - 23
      - the functional enable of port 1's context bank 0 ignores ``bist_hold``
        (``usrx_sram_512x64.sv`` line 32)
@@ -481,15 +482,7 @@ the check's draw.
      - A DBRu byte takes its offset in the report as its position, which is 0
        to 3, so the term is always zero at position 10. The mutant is
        equivalent.
-   * - 102
-     - port 1's counter unit copies the event counters in every enabled cycle
-       except the one of the snapshot (``usrx_counters.sv`` line 384)
-     - The copy then holds the counts of the last enabled cycle before the
-       APB side takes it, at least one cycle after the snapshot and never
-       after the COUNTER_SELECT write completes. It differs only by events
-       counted during the write, and the interface lets the snapshot be taken
-       at any point of the write.
-   * - 107
+   * - 106
      - the clock gate of port 1's GEM unit is always open (``usrx_gem.sv``
        line 664)
      - While the gate's enable is low, no lane is valid, the delineation is

@@ -130,3 +130,24 @@ before the tree). Area is standard-cell area after placement.
      - 0 (router), DRC and LVS pass
      - 1.766
      - release
+   * - ``gate``, clock gates (release 1.1 RTL)
+     - fa111c9
+     - GDS, sign-off extraction ``extraction``
+     - +0.37
+     - 0
+     - -0.04
+     - 0
+     - 0 (router)
+     - 1.524 (placed)
+     - clock gates
+   * - ``gate_eco2``, two ECO rounds on ``gate``
+     - fa111c9
+     - GDS, views, whole sign-off run ``full_gate`` (FAIL: slack, clocks,
+       record)
+     - -0.045
+     - -0.125
+     - +0.070 at slow, +0.010 at fast
+     - 0
+     - 0 (router), DRC and LVS pass
+     - 1.742
+     - clock gates
