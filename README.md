@@ -105,7 +105,8 @@ Open:
   README's release table follow it. Sign-off's record check also fails,
   since `runs/signoff.csv` holds release 1.0's figures (power 142.15 mW,
   82,631 synthesized cells); it is written again by a run with `--record`
-  on the layout of record.
+  on the layout of record. These items stand in `signoff/pending`, added
+  after run `full_gate`, which ended SIGNOFF FAIL with the list empty.
 - Clock tree. The mean register arrival at the tree step is 4.27 ns at slow
   (2.77 ns for release 1.0's RTL rebuilt to that step), and the tree has 830 more buffers and 151 more
   delay buffers. The tree builder roots the store gates' tree 844 um from
