@@ -338,6 +338,26 @@ and writes everything under ``build/flow``.
      - a variant placed without timing, then the checks of constraints,
        supplies, grid, macros and pins
 
+The tree step's hook (``flow/hooks/post_cts.tcl``, with the procedures of
+``flow/clock_tree.tcl``) works on the tree builder's result, on the flow's
+estimates at slow, in this order:
+
+- a clock gate whose output loads lie more than 300 um away gets a
+  ``sg13g2_buf_16`` beside it that drives them. The tree builder gives a gate's
+  far sinks a tree rooted at their centroid and leaves the gate to drive the
+  wire there; for the solver gates that wire is about 840 um to the ten store
+  gates;
+- the latency balancing's chains of delay buffers are shortened, from the root
+  down, so that the sinks below each chain come at the mean arrival of the
+  driven gates' sinks; the balancing had padded every branch to the gate's
+  unbuffered wire;
+- registers hung on upper tree nets far from their driver, and port registers
+  more than 0.2 ns from the mean arrival, move to a leaf net of their own tree
+  near the mean;
+- the SRAM clock pins move to nets that reach them 0.7 ns ahead of the mean,
+  for hold at their inputs;
+- setup and hold repair on the built tree, with the constraints read again.
+
 A stage is built again when the content of what it reads has changed, not its
 date, so a fresh checkout reuses every result. Beside each result the flow
 keeps the checksums of the result before it, of ``config.mk``, of the files

@@ -58,7 +58,7 @@ STAGE_FILES.3_3_place_gp.odb = $(FLOW_DIR)/scan_stitch.tcl
 STAGE_VARIABLES.3_4_place_resized.odb = PRE_RESIZE_TCL POST_RESIZE_TCL
 STAGE_VARIABLES.3_5_place_dp.odb = PRE_DETAIL_PLACE_TCL POST_DETAIL_PLACE_TCL
 STAGE_VARIABLES.4_1_cts.odb = PRE_CTS_TCL POST_CTS_TCL
-STAGE_FILES.4_1_cts.odb = $(wildcard $(FLOW_DIR)/constraints/*.sdc)
+STAGE_FILES.4_1_cts.odb = $(wildcard $(FLOW_DIR)/constraints/*.sdc) $(FLOW_DIR)/clock_tree.tcl
 STAGE_VARIABLES.5_1_grt.odb = FASTROUTE_TCL PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL
 STAGE_VARIABLES.5_2_route.odb = PRE_DETAIL_ROUTE_TCL POST_DETAIL_ROUTE_TCL
 STAGE_VARIABLES.5_3_fillcell.odb = PRE_FILLCELL_TCL POST_FILLCELL_TCL

@@ -1,5 +1,6 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(FLOW_DIR)/clock_tree.tcl
 log_cmd read_db $::env(USRX_ECO_SOURCE)/6_final.odb
 set block [ord::get_db_block]
 
@@ -58,7 +59,12 @@ log_cmd global_route -start_incremental
 set ::env(HOLD_SLACK_MARGIN) $::env(USRX_ECO_HOLD_MARGIN)
 repair_design_helper
 repair_timing_helper -setup -skip_buffer_removal
+# Hold repair keeps 0.2 ns of setup slack on the paths that it lengthens. In
+# gate_eco2 it put a 0.64 ns delay cell at the root of dba1_ready's fanout on a
+# path that it read at +0.12 ns, and sign-off read -0.045 ns there.
+set ::env(SETUP_SLACK_MARGIN) 0.2
 repair_timing_helper -hold
+unset ::env(SETUP_SLACK_MARGIN)
 
 # macro inputs over their slew limit
 # repair_design buffers a net whose own slew is too long, but a short net behind a
@@ -148,20 +154,14 @@ foreach clock {clk pclk} {
 
 # registers one stage from a port, as the tree step finds them
 set port_clock_pins {}
-foreach port [get_ports -quiet {phy* bwmap_* dba* gem* apb_*}] {
-  if {[get_property $port direction] eq "input"} {
-    set pins [get_fanout -from $port -endpoints_only -flat -trace_arcs enabled]
-  } else {
-    set pins [get_fanin -to $port -startpoints_only -flat -trace_arcs enabled]
-  }
-  foreach pin $pins {
-    set clock_pin [[$pin instance] find_pin CLK]
-    if {$clock_pin ne "NULL" && $clock_pin ne ""} {
-      dict set port_clock_pins [get_full_name $clock_pin] 1
-    }
-  }
+dict for {name inst} [usrx_port_registers] {
+  dict set port_clock_pins [get_full_name [$inst find_pin CLK]] 1
 }
 
+# The clock slew limit is 150 ps at typical. gate_eco2's worst clock pin had 0.237 ns
+# at slow for 194 ps at typical (0.82), so 150 ps stands for 0.184 ns at slow, and a
+# pin from 0.17 ns at slow on gets a leaf buffer.
+set leaf_slew 0.17
 set leaf_buffers 0
 foreach pin [all_registers -clock_pins] {
   set inst [sta::sta_to_db_inst [$pin instance]]
@@ -175,7 +175,7 @@ foreach pin [all_registers -clock_pins] {
   if {[dict exists $port_clock_pins $name] && [dict exists $register_arrival $name]} {
     set early [expr {[dict get $clock_mean [dict get $register_arrival $name]] - $arrival}]
   }
-  if {$slew >= 0.25} {
+  if {$slew >= $leaf_slew} {
     set reason [format "a clock slew of %.3f ns" $slew]
   } elseif {$early > 0.2 && [usrx_drives_clock_buffers [[$inst findITerm CLK] getNet]]} {
     set reason [format "a port register %.3f ns ahead of the mean on an upper net" $early]

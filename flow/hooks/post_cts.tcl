@@ -1,7 +1,31 @@
 # Port budgets follow the mean clock arrival, so the constraints are read again on the built tree.
 set ::clock_tree_built 1
 source $::env(USRX_FLOW_SDC)
+source $::env(FLOW_DIR)/clock_tree.tcl
 estimate_parasitics -placement
+
+# far branches of the clock gates
+# The tree builder gave each solver gate's ten store gates a tree of their own,
+# rooted at their centroid some 840 um away, and left the gate (sg13g2_slgcp_1) to
+# drive that wire: 0.82 ns in the gate and a 1.0 ns slew at slow. Its latency
+# balancing then padded every other branch to that one with chains of delay
+# buffers. After routing the store registers came 0.4 to 0.9 ns ahead of the rest,
+# since the wire's delay was estimated high (runs of gate_eco2). A buffer beside
+# the gate drives such a wire; the tree builder puts one every 200 um on its own
+# wires, so a load farther than 300 um from its gate gets it. The chains are then
+# shortened so that the other branches meet those gates' sinks again.
+set block [ord::get_db_block]
+set driven_gates [usrx_drive_far_gate_loads $block 300]
+if {$driven_gates ne ""} {
+  estimate_parasitics -placement
+  set reference {}
+  foreach gate $driven_gates {
+    lappend reference {*}[usrx_tree_sinks [[$gate findITerm GCLK] getNet]]
+  }
+  set removed [usrx_trim_delay_chains $block $reference]
+  utl::info FLW 938 [format "%d delay buffers removed; the driven gates' %d sinks at %.3f ns on average" \
+    $removed [llength $reference] [usrx_mean_arrival [usrx_pins $reference]]]
+}
 
 # mean register clock arrivals
 foreach clock {clk pclk} {
@@ -127,22 +151,8 @@ foreach inst [$block getInsts] {
 # Port budgets are set against the mean arrival, and the tree builder left a GEM
 # output register 0.35 ns ahead of it. Registers one stage from a port move to a
 # net of their own tree that reaches them within 0.2 ns of the mean.
-set port_registers {}
-foreach port [get_ports -quiet {phy* bwmap_* dba* gem* apb_*}] {
-  if {[get_property $port direction] eq "input"} {
-    set pins [get_fanout -from $port -endpoints_only -flat -trace_arcs enabled]
-  } else {
-    set pins [get_fanin -to $port -startpoints_only -flat -trace_arcs enabled]
-  }
-  foreach pin $pins {
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    if {$inst ne "NULL" && [string match sg13g2_*df* [[$inst getMaster] getName]]} {
-      dict set port_registers [$inst getName] [list $inst [$pin instance]]
-    }
-  }
-}
-dict for {name register} $port_registers {
-  lassign $register inst sta_inst
+dict for {name sta_inst} [usrx_port_registers] {
+  set inst [sta::sta_to_db_inst $sta_inst]
   set clock_pin [$inst findITerm CLK]
   set clock [expr {[string match *u_apb* $name] ? "pclk" : "clk"}]
   set arrival [get_property [$sta_inst find_pin CLK] arrival_max_rise]
