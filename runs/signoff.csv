@@ -1,16 +1,16 @@
 name,figure,value
 usrx,bench_latency_cycles,237
 usrx,bench_line_mbps,1246.33
-usrx,cell_area_um2,1.76578e+06
+usrx,cell_area_um2,1.7333e+06
 usrx,core_area_um2,3.89436e+06
 usrx,die_area_um2,3.98286e+06
-usrx,excepted_endpoints,5398
+usrx,excepted_endpoints,5396
 usrx,exceptions,16
-usrx,hold_slack_ns,0.045153
+usrx,hold_slack_ns,0.059505
 usrx,max_delays_ns,8.5
 usrx,period_ns,8.51
-usrx,power_mw,142.146
-usrx,setup_slack_ns,0.079052
-usrx,synth_cells,82631
-usrx,timed_endpoints,57055
-usrx,wire_length_um,4.98876e+06
+usrx,power_mw,107.812
+usrx,setup_slack_ns,0.17405
+usrx,synth_cells,76385
+usrx,timed_endpoints,57182
+usrx,wire_length_um,4.88103e+06
