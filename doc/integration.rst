@@ -7,15 +7,16 @@ TopMetal1 and TopMetal2. This manual gives what the chip's top level needs to
 place, connect, time and test it. The function, ports and registers are given
 in the specification and the interface document.
 
-The views in ``views/`` and the pin and clock tables come from layout
-``gate_eco2`` of release 1.1, which is not yet released, and from the
-parasitics of its sign-off run ``extraction_final``; its whole sign-off run
-is ``full_gate``. The supply table and the text's measured figures are still
-those of release 1.0 (layout ``frame_eco2``, release run ``release_1_0``)
-unless they name ``gate_eco2``. The generated tables name the layout and run
-they were written from. On ``gate_eco2`` the harness read the LEF and Liberty
-within 2.1 ps of flat timing at every corner (tolerance 10 ps), and the
-GDS matched the LEF's outline and its 495 pins (``make handoff-check``).
+The views in ``views/``, the pin and clock tables and the supply table come
+from layout ``gate_eco2`` of release 1.1 (built with the flow of commit
+453c2cf), which is not yet released: the views from the parasitics of its
+sign-off run ``extraction_final``, the supply table from its whole sign-off
+run ``full_tree``. The rest of the text's measured figures are still those of
+release 1.0 (layout ``frame_eco2``, release run ``release_1_0``) unless they
+name ``gate_eco2``. The generated tables name the layout and run they were
+written from. On ``gate_eco2`` the harness read the LEF and Liberty within
+2.2 ps of flat timing at every corner (tolerance 10 ps), and the GDS matched
+the LEF's outline and its 495 pins (``make handoff-check``).
 
 Outline and pins
 ----------------

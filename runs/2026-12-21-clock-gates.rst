@@ -580,15 +580,9 @@ Project checks on ``gate_eco2``
 Next
 ----
 
-The three timing misses and the port-register miss come from the tree: the
+The three timing misses and the port-register miss came from the tree: the
 solver gate's unbuffered wire to the store gates set the balancing target on
-estimates, so every other branch carries up to 23 delay buffers, and after
-routing the store registers arrive 0.4 to 0.9 ns ahead of the rest. The
-next layout starts again at the tree step with, in ``flow/hooks/post_cts.tcl``,
-a buffer beside each gate that drives a far branch and the delay chains
-shortened by the time it saves, judged at the tree step on the mean
-arrival, the delay buffers and the spread of the gated branches. The ECO
-stage's leaf-buffer threshold is to be read against the clock slew limit at
-typical, and its hold repair is to keep delay cells off the roots of
-fanouts whose other endpoints have little setup slack. The current-density
-hot spot is read on the new layout. Release run ``release_1_1`` follows.
+estimates, so every other branch carried chains of delay buffers, and after
+routing the store registers arrived 0.4 to 0.9 ns ahead of the rest. The
+fix at the tree step, the ECO stage's two fixes and the layout built again
+from the tree step are in ``runs/2026-12-21-tree-step.rst``.

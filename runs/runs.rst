@@ -151,3 +151,25 @@ before the tree). Area is standard-cell area after placement.
      - 0 (router), DRC and LVS pass
      - 1.742
      - clock gates
+   * - ``gate`` again from the tree step: a buffer beside each gate with a
+       far branch, the balancing's delay chains shortened (flow 453c2cf)
+     - fa111c9
+     - GDS, sign-off extraction ``extraction``
+     - +0.26 (sign-off's extraction); +0.25 at global route
+     - 0
+     - -0.02
+     - 0
+     - 0 (router)
+     - 1.524 (placed)
+     - tree step
+   * - ``gate_eco2``, two ECO rounds on it (ECO stage 453c2cf)
+     - fa111c9
+     - GDS, views, whole sign-off run ``full_tree`` (FAIL only on three
+       pending rows with nothing under them; ``pending_tree`` passes slack)
+     - +0.174
+     - 0
+     - +0.080 at slow, +0.060 at fast
+     - 0
+     - 0 (router), DRC and LVS pass
+     - 1.733
+     - tree step

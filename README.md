@@ -11,10 +11,10 @@ SG13G2 at 117.5 MHz with ten SRAM macros and a peak-load power grid.
 
 ![routed layout](runs/usrx_routed.png)
 
-The routed layout `gate_eco2` of release 1.1: context memories on the north
-and south edges, delay-line and counter memories along the center line,
-standard cells shaded by density, the red edge of each macro facing its
-logic.
+The routed layout `gate_eco2` of release 1.1 (flow of commit 453c2cf):
+context memories on the north and south edges, delay-line and counter
+memories along the center line, standard cells shaded by density, the red
+edge of each macro facing its logic.
 
 ## Release 1.1 (in progress)
 
@@ -26,37 +26,43 @@ multiplexers of register groups that load on one enable (specification,
 section Clocks, resets and modes; design review, rows C1 to C5), and every
 gate takes `scan_en` as its test enable.
 
-RTL freeze: the RTL of commit fa111c9. The layout is run `gate`, mended by
-two ECO rounds into `gate_eco2` by `make layout` (12 threads), and judged by
-the whole sign-off run `full_gate` (SIGNOFF FAIL: 28 checks pass, and slack, clocks and record fail). The hand-off views in
-`views/` were built from it and pass `make handoff-check`. Sign-off's release run `release_1_1`
-(`make release` from a clean checkout) has not been made, so release 1.1 is
-not signed off, and no tag is set. The figures below name their runs; the
-table's figures are those of commit 2321a2f unless it says otherwise.
+RTL freeze: the RTL of commit fa111c9. The layout is run `gate`, built
+again from the tree step with the flow of commit 453c2cf and mended by two
+ECO rounds into `gate_eco2` by `make layout` (12 threads;
+`runs/2026-12-21-tree-step.rst`). The whole sign-off run `full_tree`
+(`--record`) passes every check but three, slack, clocks and record, and
+those fail only because their pending rows of the earlier layout had
+nothing left to hold (run `pending_tree` below). The hand-off views in `views/` were built
+from this layout and pass `make handoff-check`. One of the project's checks
+fails, `make port-registers` (below), so release 1.1 is not signed off:
+sign-off's release run `release_1_1` (`make release` from a clean checkout)
+has not been made, and no tag is set. The table's release 1.1 figures are
+those of commit f112a89 (RTL of fa111c9, flow of 453c2cf), from run
+`full_tree` unless it says otherwise.
 
-| Figure | Specification | Release 1.0 (`frame_eco2`, `release_1_0`) | Release 1.1 layout `gate_eco2` (`full_gate`) |
+| Figure | Specification | Release 1.0 (`frame_eco2`, `release_1_0`) | Release 1.1 layout `gate_eco2` (`full_tree`) |
 |---|---|---|---|
 | Starting utilization (floorplan generator) | at most 53.0% | 55.3%, missed | 52.1%, met (`make port-registers`) |
-| Routed utilization of the free core | | 65.1% | 64.2% (buffers and delay cells 11.2 points, ties 0.5) |
+| Routed utilization of the free core | | 65.1% | 63.9% (buffers and delay cells 10.9 points, ties 0.5) |
 | Logic cells, flip-flops (synthesis) | ceiling 93,000 logic cells | 73,694, 12,400 | 68,815, 12,400 |
 | Hold multiplexers, clock gates, gated flip-flops (synthesis) | | 6,130, 9, 6,514 | 1,284, 73, 8,328 |
-| Setup WNS, `func` slow / typical / fast | at least 0 | +0.078 / +1.572 / +2.443 ns | -0.045 (missed, 5 endpoints, TNS -0.125) / +1.498 / +2.399 ns |
-| Setup WNS, `shift` slow / typical / fast | at least 0 | +3.097 / +5.251 / +6.484 ns | +3.675 / +5.595 / +6.692 ns |
-| Hold WNS, `func` slow / typical / fast | at least 0 | +0.115 / +0.083 / +0.051 ns | +0.070 / +0.089 / +0.010 ns; `shift` the same within 1 ps |
-| Clock slew at the typical corner | at most 150 ps | 105 ps | 194 ps at 7 of 12,358 clock pins (missed) |
-| Clock tree at the tree step (estimates, slow): tree buffers, delay buffers, mean register arrival | | 2,434, 84, 2.769 ns (run `frame` rebuilt to the tree step) | 3,264, 235, 4.266 ns |
-| Clock insertion, routed, slow: mean at registers (range) | | 1.948 ns (0.594 to 2.416) | 3.338 ns (2.783 to 3.957) |
-| Power on the workload | | 142.2 mW | 108.9 mW |
-| Static IR drop at the workload | 1.6% per rail | 0.50% | 0.49% (5.84 mV on VDD) |
-| Supply current density, 1.25 times the workload | under 70% of the DC limit | worst 76% of the target | missed: 148% of the target on 4 Metal1 segments of VDD at (849, 945) um (`make power-report`) |
-| Port registers | within 300 ps of the clock's mean arrival | met; worst 228 ps | missed: 17 of 48 PHY registers at slow, worst 316 ps late |
+| Setup WNS, `func` slow / typical / fast | at least 0 | +0.078 / +1.572 / +2.443 ns | +0.174 / +1.646 / +2.499 ns |
+| Setup WNS, `shift` slow / typical / fast | at least 0 | +3.097 / +5.251 / +6.484 ns | +3.730 / +5.623 / +6.707 ns |
+| Hold WNS, `func` slow / typical / fast | at least 0 | +0.115 / +0.083 / +0.051 ns | +0.080 / +0.091 / +0.060 ns; `shift` the same within 1 ps |
+| Clock slew at the typical corner | at most 150 ps | 105 ps | 88.7 ps |
+| Clock tree at the tree step (estimates, slow): tree buffers, delay buffers, mean register arrival | | 2,434, 84, 2.769 ns (run `frame` rebuilt to the tree step) | 3,264 and 2 gate drive buffers, 169, 3.633 ns |
+| Clock insertion, routed, slow: mean at registers (range) | | 1.948 ns (0.594 to 2.416) | 2.772 ns (2.155 to 3.476; `make handoff`) |
+| Power on the workload | | 142.2 mW | 107.8 mW (clock 45.0 mW) |
+| Static IR drop at the workload | 1.6% per rail | 0.50% | 0.45% (5.43 mV on VDD) |
+| Supply current density, 1.25 times the workload | under 70% of the DC limit | worst 76% of the target | worst 96% of the target, on a Metal1 rail of VDD (`make power-report`) |
+| Port registers | within 300 ps of the clock's mean arrival | met; worst 228 ps | missed: 20 of 48 PHY registers at slow, worst 355 ps late (`make port-registers`) |
 | Latency on the final netlist | at most 240 cycles, fixed | 237 in 48 runs | 237 in 48 runs (`make latency-table`) |
 | Scan | 16 chains of at most 800, `clk` chains within one | 392 and 797 or 798 | 392 and 797 or 798; capture test passes (`make scan-shift`, 26 of 26) |
 | MBIST | a fault in any memory is named | pass | pass (`make mbist-fault`) |
 | Four-state reset check | no unknown control output | 17 of 17 | 17 of 17 (`make four-state`) |
 | Coverage, mutants | 90%; 26 of 30, 14 of 20 | 99.3% / 98.3%; 27 of 30, 17 of 20 | 99.3% / 98.3%; 27 of 30, 18 of 20 |
 | Routing, DRC, LVS | clean | 0, pass, pass | 0 router violations, 0 antenna; DRC (main deck) and LVS pass |
-| Hand-off views | agree with flat timing | within 1.8 ps | within 2.1 ps (`make handoff-check`) |
+| Hand-off views | agree with flat timing | within 1.8 ps | within 2.2 ps (`make handoff-check`) |
 
 ## Release 1.0
 
@@ -80,43 +86,30 @@ Closed: the starting utilization (52.1% against at most 53.0%, in release
 C5 and the group table's review findings E1 to E5 (design review, section
 Review of the clock gates), each with its test or run; the scan chain bound
 of 800 with balanced `clk` chains and the capture test (review rows R13 and
-C4); review cases S1 to S5 and findings A1 to A5 as in release 1.0; the
-hand-off views, now of `gate_eco2`, and their checks.
+C4); review cases S1 to S5 and findings A1 to A5 as in release 1.0. On the
+layout `gate_eco2` of the flow of 453c2cf (`runs/2026-12-21-tree-step.rst`):
+setup and hold in every mode and corner, clock slew (88.7 ps at typical),
+every check of the whole sign-off run `full_tree`, the record file
+`runs/signoff.csv` (written by that run), supply current density (96% of the
+target), the hand-off views and their checks, scan shift, four-state, MBIST
+with a planted fault, and the latency of the final netlist.
 
 Open:
-- Release 1.1 is not signed off. Layout `gate_eco2` misses in the whole
-  sign-off run `full_gate` on two items, and two of the project's checks
-  fail (`make port-registers`, `make power-report`):
-  - setup at slow in `func`: -0.045 ns from the input `dba1_ready` to five
-    DBA output registers of port 1. The second ECO round's hold repair put a
-    0.64 ns delay cell at the root of that input's fanout for a hold
-    endpoint elsewhere, on a path the round read at +0.12 ns;
-  - clock slew at typical: 194 ps at 7 of the counter units' snapshot
-    registers, under the ECO stage's leaf-buffer threshold of 0.25 ns at
-    slow;
-  - port registers: 17 of the 48 PHY registers are up to 316 ps later than
-    the clock's mean arrival at slow, against 300 ps;
-  - supply current density at 1.25 times the workload: 148% of the target
-    on 4 Metal1 segments of VDD at (849, 945) um, where a leaf clock buffer
-    (`sg13g2_buf_16`) and a clock gate stand (release 1.0: 76%).
-  The first three follow from the clock tree (below); the cause of the
-  current-density hot spot is not yet read. They are to be closed by a new
-  layout from the tree step; release run `release_1_1`, the tag and the
-  README's release table follow it. Sign-off's record check also fails,
-  since `runs/signoff.csv` holds release 1.0's figures (power 142.15 mW,
-  82,631 synthesized cells); it is written again by a run with `--record`
-  on the layout of record. These items stand in `signoff/pending`, added
-  after run `full_gate`, which ended SIGNOFF FAIL with the list empty.
-- Clock tree. The mean register arrival at the tree step is 4.27 ns at slow
-  (2.77 ns for release 1.0's RTL rebuilt to that step), and the tree has 830 more buffers and 151 more
-  delay buffers. The tree builder roots the store gates' tree 844 um from
-  the solver gate and leaves the gate to drive that wire unbuffered, and the
-  latency balancing pads every other branch to it on estimates. After
-  routing the store registers arrive 0.4 to 0.9 ns before the others (an
-  OpenSTA session on sign-off's parasitics), which pulls the mean ahead of
-  the PHY registers. Two fixes before the tree failed
-  (the record says why); a buffer on the far branch after the tree, with the
-  delay chains shortened by what it saves, is the next step.
+- Port registers. `make port-registers` fails on one item: at slow, 20 of
+  the 48 PHY registers arrive up to 355 ps after the clock's mean, against
+  300 ps. Port 0's PHY registers hang on leaf buffers at the ends of 800 um
+  tree wires to the west edge: 0.18 ns after the mean on the tree step's
+  estimates, inside its 0.2 ns window, and 0.35 ns after it on sign-off's
+  parasitics. The item stands in `signoff/pending` under
+  `project:port-registers`; the record gives three ways to close it.
+  Release run `release_1_1`, the tag and the README's release table follow
+  it, so release 1.1 is not signed off.
+- Whole sign-off run `full_tree` ended SIGNOFF FAIL on slack, clocks and
+  record, each only because a pending row of the earlier layout had nothing
+  left under it; the rows are removed, and run `pending_tree` (`--only
+  slack,clocks,record`) passes slack (39 of 39) on the same layout.
+- Port 0's snapshot tree has leaf nets 250 to 830 um long, and the first
+  ECO round gives 47 of its registers a leaf buffer each.
 - Mutant 16 survives at a new site (the queue's `clear` in the logic of
   `syndrome_entry`), since the store cannot fill at the specification's
   rates (verification document, section Mutants).
@@ -129,11 +122,12 @@ Open:
   the event counters against the ONU word is not defined in the interface
   document; the flow's own final report reads its extraction unscaled;
   descriptors exactly at the match-range and late-margin boundaries are not
-  tested; the ECO stage repeats the tree step's search for port registers;
-  the capture test covers one gated group (port 0's syndrome results);
-  `scripts/group_slack.tcl` and the gate-placement figures are read in
-  OpenSTA sessions of the project, whose worst slack differs from sign-off's
-  by up to 0.05 ns.
+  tested; the capture test covers one gated group (port 0's syndrome
+  results); `scripts/group_slack.tcl` and the gate-placement figures are
+  read in OpenSTA sessions of the project, whose worst slack differs from
+  sign-off's by up to 0.05 ns; the tree step's chain shortening reads the
+  flow's estimates, which put port 0's PHY registers 0.17 ns early against
+  sign-off's parasitics.
 
 ## Use
 
