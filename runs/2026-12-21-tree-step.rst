@@ -164,6 +164,8 @@ Every check passes on the layout; the three failures are the rows that
 ``pending_tree`` (``--only slack,clocks,record``) gives::
 
   PASS  slack        39 of 39 items passed
+  PASS  clocks       16 of 16 items passed
+  PASS  record       4 of 4 items passed
 
 Setup and hold WNS (ns, TNS 0 everywhere):
 
@@ -322,10 +324,13 @@ Next
 ----
 
 The port-register miss is the last item before release run ``release_1_1``.
-Three ways are open, each to be judged on sign-off's parasitics before a
-full run: in the ECO stage, a late port register's leaf buffer taken one
-level up the tree, with a buffer where the input edge needs one; at the tree
-step, the level-7 nets to the west edge given a repeater, so that the
-estimates and the routed delays agree; or port 0's early solver branch
-given delay, which raises the mean. The snapshot tree's leaf buffers
-(section above) go with the first.
+The PHY registers have to come earlier; two ways are open, each to be judged
+on sign-off's parasitics before a full run: in the ECO stage, a late port
+register's leaf buffer taken one level up the tree, with a buffer where the
+input edge needs one; or, at the tree step, the level-7 nets to the west
+edge given a repeater, so that the estimates and the routed delays agree.
+Delay on port 0's early solver branch alone does not serve: shifting its
+2,096 registers by 0.4 ns raises the mean by 0.07 ns (the arrivals of
+``full_tree``'s parasitics in an OpenSTA session, shifted by hand), and
+the worst PHY register stays 0.32 ns after it. The snapshot tree's leaf
+buffers (section above) go with the first way.

@@ -101,13 +101,15 @@ Open:
   tree wires to the west edge: 0.18 ns after the mean on the tree step's
   estimates, inside its 0.2 ns window, and 0.35 ns after it on sign-off's
   parasitics. The item stands in `signoff/pending` under
-  `project:port-registers`; the record gives three ways to close it.
+  `project:port-registers`; the record gives the ways to close it.
   Release run `release_1_1`, the tag and the README's release table follow
   it, so release 1.1 is not signed off.
 - Whole sign-off run `full_tree` ended SIGNOFF FAIL on slack, clocks and
   record, each only because a pending row of the earlier layout had nothing
   left under it; the rows are removed, and run `pending_tree` (`--only
-  slack,clocks,record`) passes slack (39 of 39) on the same layout.
+  slack,clocks,record`) passes all three on the same layout (39 of 39, 16
+  of 16 and 4 of 4 items). A whole run with the list as it stands is still
+  to be made.
 - Port 0's snapshot tree has leaf nets 250 to 830 um long, and the first
   ECO round gives 47 of its registers a leaf buffer each.
 - Mutant 16 survives at a new site (the queue's `clear` in the logic of
