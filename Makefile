@@ -12,7 +12,7 @@ FINAL_VARIANT := $(VARIANT)_eco2
 FINAL_RESULTS := build/flow/results/ihp-sg13g2/usrx/$(FINAL_VARIANT)
 SIGNOFF_OUT := build/signoff/usrx
 
-.PHONY: drc-extra views current-density port-registers scan-shift four-state cases bench mutants coverage synth floorplan place cts route final early ci layout signoff checks release clean
+.PHONY: drc-extra views current-density port-registers scan-shift four-state cases bench mutants coverage synth floorplan place cts route final early ci floorplan-bad layout signoff checks release clean
 
 # bench cases from the reference model
 cases:
@@ -58,7 +58,42 @@ ci:
 	$(SIGNOFF) lock
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(MAKE) -C flow ci
+	$(MAKE) --no-print-directory floorplan-bad
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_ODB) --out build/signoff/early
+
+# The floorplan check of CI on bad inputs beside the placed database. Each run
+# must fail, and on the items named after its case.
+CI_RESULTS := $(dir $(PLACED_ODB))
+FLOORPLAN_BAD := build/ci/floorplan_bad
+CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --odb $(PLACED_ODB) --config flow/config.mk \
+  --limits signoff/usrx.limits.toml --global-placement
+
+# case, checker options, then the items it must fail
+floorplan_fail = \
+  if $(CHECK_FLOORPLAN) $(2) > $(FLOORPLAN_BAD)/$(1).log; then \
+    echo "FAIL  floorplan check passed on $(1)"; \
+    status=1; \
+  fi; \
+  $(foreach item,3 4 5,$(if $($(item)),grep -F "FAIL  $(strip $($(item)))" $(FLOORPLAN_BAD)/$(1).log \
+    || { echo "FAIL  floorplan check on $(1) did not fail '$(strip $($(item)))'"; status=1; };))
+
+floorplan-bad:
+	rm -rf $(FLOORPLAN_BAD)
+	mkdir -p $(FLOORPLAN_BAD)
+	$(PYTHON) tests/cases/floorplan_bad_chains/make_reports.py $(CI_RESULTS)scan_chains.txt --out $(FLOORPLAN_BAD)
+	status=0; \
+	$(call floorplan_fail,settings,--config tests/cases/floorplan_bad/config.mk \
+	  --limits tests/cases/floorplan_bad/limits.toml,MAX_ROUTING_LAYER is Metal5,die area within the goal, \
+	  supply pins are the) \
+	$(call floorplan_fail,long,--chains $(FLOORPLAN_BAD)/long.txt,chains at most, \
+	  every scan flip-flop in exactly one chain) \
+	$(call floorplan_fail,unbalanced,--chains $(FLOORPLAN_BAD)/unbalanced.txt, \
+	  clk chains within one flip-flop of each other) \
+	$(call floorplan_fail,mixed,--chains $(FLOORPLAN_BAD)/mixed.txt,every chain on its own clock alone) \
+	$(call floorplan_fail,missing,--chains $(FLOORPLAN_BAD)/missing.txt,chains 0 to) \
+	$(call floorplan_fail,crowded,--floorplan tests/cases/floorplan_crowded/floorplan.json, \
+	  starting utilization at most) \
+	exit $$status
 
 # the routed layout of record
 # Two ECO rounds repair the routed layout on sign-off's own parasitics. The second

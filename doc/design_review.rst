@@ -140,19 +140,26 @@ Second review
        pulse and number at new PHY ports, each descriptor carries its frame
        (``bwmap_frame``) and start, and a window takes a descriptor only if
        its frame and start match the port's frame and position. Descriptors
-       whose burst has passed are discarded and counted.
+       whose burst has passed are discarded and counted. A window at which
+       the entry after the head matches takes that entry, and the head, whose
+       burst did not come, is counted.
      - bench runs ``core_reset`` and ``mbist`` (descriptors of missed bursts
-       offered after a ``clk`` reset and an MBIST run in mid-traffic), and
+       offered after a ``clk`` reset and an MBIST run in mid-traffic),
        ``descriptors`` (a lost descriptor, a missing window and a window
-       without a descriptor); the first three fail on the frozen RTL
+       without a descriptor) and ``missing_burst`` (grants of 3 to 11 bytes
+       whose bursts do not come); the first three fail on the frozen RTL
    * - S2
      - A full descriptor queue of a port whose PHY is down holds
        ``bwmap_ready`` low, and the other port's descriptors wait behind it.
+       The same happens for a shorter time when a map lists more port 0
+       allocations than the queue holds before port 1's first one.
      - serious
-     - A descriptor that its port's full queue has not taken within one
-       upstream frame (14,688 cycles) is dropped and counted as a descriptor
-       without a burst, so the other port waits one frame at most.
-     - bench run ``descriptors``
+     - A descriptor for a full queue waits in the intake buffer without
+       holding the other port. Meanwhile a descriptor of the other port goes
+       straight to its queue, and a further one of the waiting port is
+       dropped and counted as a descriptor without a burst. A down port
+       discards at intake.
+     - bench runs ``descriptors`` and ``intake_ports``
    * - S3
      - 12-bit Port-IDs share 1,024 contexts with no rule, so IDs 5 and 1029
        could corrupt each other's fragment state.
@@ -163,7 +170,7 @@ Second review
    * - S4
      - PLOAMu and DBRu had no storage or overflow rule under DBA backpressure.
      - serious
-     - A queue of 4 messages covers a stall of 70 cycles; beyond that new
+     - A queue of 4 messages covers a stall of 65 cycles; beyond that new
        messages are dropped whole and counted, and waiting ones stay unchanged.
      - bench run ``dba``
    * - S5
@@ -174,6 +181,26 @@ Second review
        applies from the next burst; APB accesses wait until the load is
        acknowledged.
      - bench run ``apb_reset``
+   * - S6
+     - A COUNTER_SELECT or MBIST_CONTROL write caught by ``rst_n`` waited
+       with ``apb_pready`` low for the whole core reset when its request had
+       set the toggle to 1.
+     - serious
+     - ``pclk`` ends an open core request with ``apb_pslverr`` when the
+       synchronized configuration flag, which only ``rst_n`` clears, falls
+       before the response. The ready flag is not used, because it also
+       falls as the request's own MBIST run starts.
+     - extra bench run ``core_reset_apb``
+   * - S7
+     - ``presetn`` cleared the request kind while ``clk`` could be decoding it
+       into several registers, which could hang every later APB access, and
+       ``rst_n`` cleared the response flag that ``pclk`` read directly.
+     - serious
+     - Kind, data and phase have no reset and change only at a launch, which
+       waits for the acknowledge and the end of a snapshot read; the response
+       flag crosses through the acknowledge's synchronizer and is taken a
+       cycle after the acknowledge.
+     - sign-off's crossing check, extra bench run ``preset_handshake``
 
 Review of the frame reference
 -----------------------------

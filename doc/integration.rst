@@ -128,13 +128,18 @@ the first synchronizer stage, which the top may leave untimed.
      - bursts in flight are lost, outputs are idle, ``bwmap_ready`` is low and
        windows are ignored until the memory sweep ends and the configuration
        is loaded again; APB accesses that need the core end with
-       ``apb_pslverr`` until then; counters restart at zero; both ports are
-       down until their next frame pulse
+       ``apb_pslverr`` until then, within four ``pclk`` cycles for one that
+       is waiting as ``rst_n`` falls; counters restart at zero; both ports
+       are down until their next frame pulse; an MBIST run ends without done
+       or result
    * - ``presetn``
-     - ``apb_pready`` is low; the registers return to their reset values;
-       after the release the configuration is loaded again, and APB accesses
-       wait until the load is acknowledged; the core applies it from the next
-       burst of each port
+     - ``apb_pready`` is low; the registers return to their reset values; a
+       request that the core has taken is carried out and its response is
+       dropped; after the release and the end of that request the
+       configuration is loaded again, and APB accesses wait until the load is
+       acknowledged; the core applies it from the next burst of each port; an
+       MBIST run goes on, and STATUS and MBIST_RESULT show its end after the
+       release
 
 In the ``shift`` mode ``test_mode`` bypasses both synchronizers, so each
 reset then reaches every register of its domain directly.

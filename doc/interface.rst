@@ -223,22 +223,28 @@ Bandwidth map
 -------------
 
 A descriptor is taken in a cycle with ``bwmap_valid`` and ``bwmap_ready``
-both high and goes to the queue of port ``bwmap_port``. ``bwmap_ready`` is
-high when the core is ready and the one-entry intake buffer is empty. Each
-queue holds 8 descriptors. A descriptor belongs to the burst whose allocation
+both high and goes to the queue of port ``bwmap_port`` through a one-entry
+intake buffer. Each queue holds 8 descriptors. A descriptor belongs to the burst whose allocation
 starts at byte ``bwmap_start`` of upstream frame ``bwmap_frame``, the byte
 that follows the burst's PLOu. It is stale once its port is down, once its
 frame lies one to eight frames before the port's (modulo 16), or once the
 port's position is more than L bytes past its start in its own frame. A stale
 descriptor is removed from the head of the queue, or discarded at once when
 it arrives, and counted as a descriptor without a burst in the port's EVENT0.
+When the descriptor after the head also matches a rising window, the window
+takes it, and the head, whose burst did not come, is counted in the same way.
 A port that is down takes and discards every descriptor at once, so it never
 holds ``bwmap_ready``.
 
-A descriptor that finds its port's queue full waits in the intake buffer. If
-the queue has no room for 14,688 cycles (one 125 us upstream frame), the
-descriptor is dropped and counted in the same field, and ``bwmap_ready``
-rises again.
+A descriptor that finds its port's queue full waits in the intake buffer
+until a window or a stale removal frees an entry. While it waits,
+``bwmap_ready`` stays high as long as the other port's queue has room. A
+descriptor of the other port is then written straight to its queue, and a
+descriptor of the waiting one's port is dropped and counted in EVENT0. A port
+therefore holds at most 9 descriptors ahead of its windows, and the tenth is
+dropped. ``bwmap_ready`` is low only while the core is not ready, in the
+cycle after a descriptor enters the empty buffer, and while the buffer holds
+a waiting descriptor and the other port's queue is full as well.
 
 The map source must keep to these rules, which the reference model checks
 before it predicts a case:
@@ -258,17 +264,19 @@ GEM output
 DBRu, headers, idle frames and parity do not. A word never holds bytes of two
 frames. ``gem<p>_sof`` marks the word with a frame's first byte, when the
 frame's first fragment begins. ``gem<p>_eof`` marks the word with a frame's
-last byte, when the fragment's PTI ends the frame, or when the burst ends
-inside the fragment. ``gem<p>_error`` is set on a word whose last valid byte
-is one of these:
+last byte, when bit 0 of the fragment's PTI is set, for every PTI value, or
+when the burst ends inside the fragment. ``gem<p>_error`` is set on a word
+whose last valid byte is one of these:
 
 - the last data byte of an uncorrectable or late codeword;
 - the last byte of a frame that is longer than ``MAX_FRAME`` bytes over all
-  its fragments, or that holds a byte of an uncorrectable codeword;
+  its fragments, or that holds a byte of an uncorrectable codeword in a
+  header or its payload;
 - the last byte of a fragment cut off by the end of the burst.
 
 A frame that ended earlier inside an uncorrectable codeword has already left
-without the flag. Every byte leaves exactly 237 cycles after the PHY word that
+without the flag. Fewer than 5 bytes left after a burst's last frame are
+ignored. Every byte leaves exactly 237 cycles after the PHY word that
 carries its last bit.
 
 DBA output
@@ -335,7 +343,7 @@ nothing.
      - MBIST_CONTROL
      - WO
      -
-     - [0] write 1 to start
+     - [0] write 1 to start; reads 0
    * - 0x018
      - MBIST_RESULT
      - RO
@@ -355,7 +363,7 @@ nothing.
      - CORRECTED
      - RO
      - 0x0
-     - [23:0] snapshot
+     - [23:0] corrected symbols, parity included, snapshot
    * - 0x02C
      - UNCORRECTABLE
      - RO
@@ -399,15 +407,20 @@ MBIST_RESULT bits 0 to 4 are port 0's delay banks 0 and 1, context banks 0
 and 1 and counter memory, and bits 5 to 9 port 1's in the same order. The
 memory is the order of the bits. Event counters, EVENT_SLIP among them, count
 per port, saturate at 0xFFFF and restart at zero after a ``clk`` reset or an
-MBIST run. The snapshot registers show the port and ONU
-of the last COUNTER_SELECT write. STATUS bits 4 and 5 reach ``pclk`` through a
-synchronizer.
+MBIST run. The snapshot registers, EVENT0 to EVENT3 and EVENT_SLIP among
+them, hold the counts of the port and ONU of the last COUNTER_SELECT write,
+taken with it. STATUS bits 4 and 5 reach ``pclk`` through a
+synchronizer. MBIST done (STATUS bit 2) and the result are shown three
+``pclk`` cycles after done reaches ``pclk``, so that a ``rst_n`` as the
+result is taken shows no part of it.
 
 A write to DELIMITER, THRESHOLD, MAX_FRAME or FRAME_MATCH completes at once
 and loads the core's copy through the handshake. A write to COUNTER_SELECT completes when the
 snapshot has been taken, which takes up to 40 ``pclk`` cycles. A write to
 COUNTER_SELECT or MBIST_CONTROL while the core is not ready completes with
-``apb_pslverr`` and changes nothing.
+``apb_pslverr`` and changes nothing. One that is waiting for the core when
+``rst_n`` falls completes with ``apb_pslverr`` within four ``pclk`` cycles,
+and the snapshot registers keep their values.
 
 Conflicts
 ---------

@@ -30,8 +30,9 @@ Bursts are separated by at least 96 bits (6 words, about 9 cycles) of guard
 time, preamble and delimiter. The shortest burst that G.984.3 allows carries
 the PLOu alone, 3 bytes, which with FEC is one codeword of 19 bytes (10 words).
 The decoder itself accepts codewords of 17 to 255 bytes. Two codeword starts
-are therefore at least 15 words apart (9 words of a 17-byte codeword and the
-gap), which the PHY bound makes at least 21 cycles.
+are at least 15 words apart (a 19-byte burst and the gap), at least 21 cycles
+at the PHY bound, except after a 17-byte last codeword, which follows a full
+one: 14 words, 19 cycles.
 
 Burst format
 ------------
@@ -81,8 +82,9 @@ A GEM header is 40 bits: PLI (12), Port-ID (12), PTI (3) and HEC (13). The
 HEC is a BCH(39,12,2) check with the generator
 x^12+x^10+x^8+x^5+x^4+x^3+1 over the first 27 bits, followed by an even
 parity bit over the first 39 bits, and the whole header is sent XORed with
-0xB6AB31E055. The block corrects any single-bit error in the header. A header
-with PLI zero is idle.
+0xB6AB31E055. The block corrects a single-bit error in the header; a header
+with two to four bits in error is uncorrectable. A header with PLI zero is
+idle.
 
 Data path
 ---------
@@ -198,9 +200,10 @@ matching. Otherwise the burst is ignored and counted as a window without a
 descriptor, and the head stays. With a descriptor, the aligner searches each
 valid word for the delimiter (24 bits, ``DELIMITER``) ending at any of its 16
 bit positions, over the last three words, and locks on the earliest position
-whose Hamming distance is at most ``THRESHOLD``. The delimiter and threshold
-are sampled when the window rises, so a configuration change applies from the
-next burst. If the window falls before a lock, the descriptor is dropped and
+whose Hamming distance is at most ``THRESHOLD``. The word in which the window
+rises is not searched. The delimiter and threshold are sampled when the
+aligner takes the window, so a configuration change applies from the next
+burst. If the window falls before a lock, the descriptor is dropped and
 counted. After the lock the burst runs for ``bwmap_length`` bytes whatever the
 window does, and words after the last byte are ignored until the window falls.
 
@@ -277,20 +280,27 @@ d = (D - F) modulo 16, the match range R and the late margin L.
      - any other case, a later frame or a start more than R ahead
 
 A stale head is removed, one a cycle, and counted as a descriptor without a
-burst. A rising window takes the head only if it matches when the aligner is
-idle and the core ready. The position used is that of the last valid word
-presented at least one cycle before the window rose at the port. A down port
-never matches, so its windows are ignored and counted.
+burst. A rising window takes a descriptor only when the aligner is idle and
+the core ready. It takes the entry after the head if that one matches, and
+the head is then removed and counted as a descriptor without a burst.
+Otherwise it takes the head if the head matches. A window that rises while
+the aligner still receives the previous burst is held until that burst ends,
+and is then matched and samples the delimiter and threshold as if it rose in
+that cycle. The position used is that of the last valid word presented at
+least one cycle before the window rose at the port. A down port never
+matches, so its windows are ignored and counted.
 
-When the intake buffer pushes a descriptor whose port is down, or which is
-stale, the queue takes it at once, even when full, and discards it as a
-descriptor without a burst. A down port therefore never holds
-``bwmap_ready``. A descriptor that its port's full queue has not taken within
-14,688 cycles, which can happen only when the queue holds descriptors of
-later frames, is dropped and counted. Descriptors without a burst come from
-four sources that can meet in one cycle: the intake discard, stale removal, a
-window that falls before the delimiter is found, and the intake limit. Each is
-counted once.
+When a descriptor whose port is down, or which is stale, reaches the queue,
+the queue takes it at once, even when full, and discards it as a descriptor
+without a burst. A down port therefore never holds ``bwmap_ready``. A
+descriptor for a full queue waits in the intake buffer until the queue has
+room, which a window or a stale removal gives while the port is up. While it
+waits, a descriptor of the other port goes straight to that port's queue,
+and a further descriptor of the waiting one's port is dropped and counted.
+Descriptors without a burst come from four sources that can meet in one
+cycle: the discard at the queue, the removal of a stale or skipped head, a
+window that falls before the delimiter is found, and the drop at intake. Each
+is counted once.
 
 R and L are the fields of FRAME_MATCH. A window rises 96 bits, 12 bytes,
 ahead of the delimiter's end (32 bits of guard time, and the preamble and
@@ -304,6 +314,22 @@ after the rise, above R. The reset value L = 8 covers the ranging drift of an
 ONU, since G.984.3 re-ranges an ONU before its drift reaches that size. The
 descriptor is needed only when the delimiter is found, at least six cycles
 after the window rises, so matching leaves the latency of 237 cycles unchanged.
+
+A grant whose burst is not sent leaves its descriptor at the head. After an
+allocation of up to L + 5 bytes, the next window rises inside the head's
+range, so the entry after the head is compared as well. Its start S' lies at
+least 15 bytes after the head's start S, because the shortest allocation is
+the PLOu alone and the 15-byte rule follows it. The head's own burst raises
+its window at S - 15 or earlier, plus a late drift of at most L, while the
+next entry matches only from S' - R >= S + 15 - R. A window at which both
+match is therefore never the head's when R + L <= 29. The third entry starts
+at least 30 bytes after S and matches only from S + 30 - R, which lies beyond
+the head's stale bound S + L under the same condition, so one entry of look-
+ahead is enough. The reset values give R + L = 32. With them the rule holds
+for heads of 6 bytes or more, and for shorter heads it fails only for an ONU
+that drifts more than 5 bytes late, or for two heads of 8 bytes or less
+together, both without a burst, followed by a window raised more than 4
+bytes early.
 
 Decoder
 ~~~~~~~
@@ -337,7 +363,8 @@ the solver loads it exactly 201 cycles later, whether or not it is the
 codeword's last. A codeword whose syndromes are not complete by then (a PHY
 slower than its bound) is passed uncorrected and counted as uncorrectable
 and late. The queue holds the codewords started in the last 201 cycles, at
-most ceil(201 / 21) = 10, so it has 10 entries.
+most 10, since a shorter spacing follows only a full codeword, so it has 10
+entries.
 
 The solver is the reformulated inversionless Berlekamp-Massey algorithm (riBM)
 with 3t + 1 = 25 processing elements. Each iteration updates every element
@@ -400,8 +427,10 @@ Overhead, GEM and counters
 descriptor. A PLOAMu or DBRu whose CRC-8 checks is queued for the DBA port;
 one that fails is dropped and counted. The queue holds 4 messages. The fastest
 source of messages is a train of bursts that each carry a PLOAMu and a DBRu
-(18 data bytes, 34 with parity, 23 words with the gap, about 35 cycles), so
-the queue covers a DBA stall of 70 cycles. When it is full, a new message is
+(18 data bytes, 34 with parity, 23 words with the gap, so the first messages
+of bursts k and k + 2 are at least 68 cycles apart at the PHY bound), so the
+queue, its output register included, covers a DBA stall of 65 cycles. When it
+is full, a new message is
 dropped whole and counted, and the waiting ones stay unchanged.
 
 ``usrx_gem`` delineates the GEM bytes of P. It corrects the header, reads the
@@ -412,7 +441,9 @@ without a context access. A header that the HEC cannot correct ends the
 delineation for the rest of the burst, and is counted. The context holds
 whether a frame is open, its length so far and a sticky error.
 
-``usrx_counters`` keeps, per ONU, the stored BIP-8 and the counts below. The
+``usrx_counters`` keeps, per ONU, the stored BIP-8 and the counts below. A
+burst belongs to its descriptor's ONU-ID for the stored BIP-8, the counters
+and the DBRu message; the ONU-ID in its PLOu is not checked. The
 input side reads and writes the BIP fields once per burst, at its end. The
 output side adds the decode counts once per burst, after its last codeword.
 Each write uses the bit mask for its own fields, so the two users never
@@ -434,7 +465,7 @@ overwrite each other. APB reads take the free cycles.
      - BIP errors (bits), saturating
      - input side
    * - 47:24
-     - corrected symbols, saturating
+     - corrected symbols, parity included, saturating
      - output side
    * - 63:48
      - uncorrectable codewords, saturating
@@ -500,6 +531,20 @@ carries counter reads and the MBIST start. A ready flag, set in ``clk`` when
 the sweep has ended and the configuration is loaded, reaches ``pclk`` through
 a synchronizer. Every crossing is bounded by a maximum delay of 8.5 ns.
 
+A request is launched by inverting the request toggle, and ``clk`` answers by
+copying the toggle to the acknowledge toggle. The two toggles, the response
+flag and the flag of a snapshot read in progress each cross through a
+two-stage synchronizer. The request's kind, data and phase (the toggle value
+of its launch) have no reset and change only at a launch. A launch waits until
+the acknowledge equals the toggle, no snapshot read is in progress and 15
+``pclk`` cycles have passed since ``presetn``, so a reset of either domain
+leaves them as ``clk`` may still take them. ``clk`` acts on a request only
+while the synchronized toggle equals its phase, and only acknowledges a toggle
+that ``presetn`` returned to zero. ``pclk`` takes the response flag one cycle
+after the acknowledge changes. It ends a core request with ``apb_pslverr``
+when the synchronized configuration flag of ``clk``, which only ``rst_n``
+clears, falls before the response.
+
 ``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Each
 is asserted asynchronously and released through ``usrx_reset_sync``. A reset
 of one domain alone has the effects below.
@@ -512,14 +557,19 @@ of one domain alone has the effects below.
    * - ``rst_n`` alone
      - bursts in flight are lost, outputs are idle, ``bwmap_ready`` is low
        and windows are ignored until the sweep ends and the configuration is
-       loaded again; core accesses end with ``apb_pslverr`` until then;
-       counters restart at zero; both ports are down until their next frame
-       pulse after the release
+       loaded again; core accesses end with ``apb_pslverr`` until then, and
+       one that waits for the core as ``rst_n`` falls ends so within four
+       ``pclk`` cycles; counters restart at zero; both ports are down until
+       their next frame pulse after the release; an MBIST run ends without
+       done or result
    * - ``presetn`` alone
-     - ``apb_pready`` is low; registers return to their reset values; after
-       the release the configuration is loaded again, and APB accesses wait
-       until the load is acknowledged; the core applies it from the next burst
-       of each port
+     - ``apb_pready`` is low; registers return to their reset values; a
+       request that ``clk`` has taken is carried out and its response is
+       dropped; after the release and the end of that request the
+       configuration is loaded again, and APB accesses wait until the load is
+       acknowledged; the core applies it from the next burst of each port; an
+       MBIST run goes on, and STATUS and MBIST_RESULT show its end after the
+       release
 
 In the first cycle after a reset of one domain ends, requests at the ports
 have the outcomes below.
@@ -625,7 +675,8 @@ its own, which costs one more guard time, preamble, delimiter and PLOu
 extra shortened codeword, at most 31 bytes or 0.16% of a frame. The map
 source must also offer each port's descriptors in order of frame and start,
 and run at most 7 frames ahead of the bursts, since frame numbers are
-compared modulo 16.
+compared modulo 16. A port holds at most 9 descriptors ahead of its windows,
+8 in its queue and one in the intake buffer.
 
 A burst whose window rises between a misplaced frame pulse and the pulse that
 confirms it is matched against the old frame time. After a real move of the

@@ -39,7 +39,7 @@ usrx_align
    * - ``cfg_delimiter``, ``cfg_threshold``
      - in
      - 24, 3
-     - sampled at each rising window
+     - sampled when a window is taken
    * - ``desc_valid``
      - in
      - 1
@@ -315,6 +315,8 @@ usrx_desc_queue
 
 Eight descriptors wait for a window, one is current between a window's rise
 and its lock, and twelve are in flight between a lock and the output side.
+The head and the entry after it are compared with the port's bounds, and the
+current descriptor loads the entry after the head when that one matches.
 
 .. list-table::
    :header-rows: 1
@@ -327,6 +329,10 @@ and its lock, and twelve are in flight between a lock and the output side.
      - in, out
      - 1, 1
      - ``push_ready`` is high with room in the waiting list
+   * - ``push_full``, ``push_spare``
+     - out
+     - 1, 1
+     - no entry free, at least two entries free
    * - ``push_onu``, ``push_alloc``, ``push_length``, ``push_flags``
      - in
      - 8, 12, 16, 5
@@ -356,8 +362,11 @@ and its outputs ``mbist_running``, ``mbist_done`` and ``mbist_fail[9:0]``,
 which stay until the next start.
 
 ``usrx_cdc`` carries requests from ``pclk`` to ``clk`` with a toggle and a
-two-stage synchronizer each way, the request's data held in ``pclk`` until the
-acknowledge returns and the response held in ``clk`` likewise. Requests are a
+two-stage synchronizer each way. The request's kind, data and phase are held
+in ``pclk`` without a reset from the launch until the acknowledge returns and
+the snapshot read has ended. The response flag and ``snap_wait`` return to
+``pclk`` through the acknowledge's synchronizer, and the snapshot words are
+held in ``clk`` without a reset until the next snapshot read. Requests are a
 configuration load (delimiter, threshold, MAX_FRAME), a snapshot (port, ONU)
 and an MBIST start. ``core_ready`` and the MBIST status reach ``pclk`` through
 ``usrx_sync``.
@@ -365,6 +374,9 @@ and an MBIST start. ``core_ready`` and the MBIST status reach ``pclk`` through
 ``usrx_apb`` holds the registers of the interface document and sequences the
 requests. ``usrx_bwmap`` registers each accepted descriptor in one buffer,
 so ``bwmap_ready`` comes from a register, and moves it to the queue of its
-port when that queue has room. A descriptor still in the buffer after 14,688
-cycles is dropped, and ``push_expired`` tells its port to count it with the
-descriptors without a burst.
+port when that queue has room. While the buffer waits for a full queue, a
+descriptor of the other port is passed from the ``bwmap_*`` inputs straight
+to its queue, and one of the same port is dropped, which ``push_dropped``
+tells the port to count with the descriptors without a burst.
+``bwmap_ready`` judges the other queue's room for the next cycle from
+``push_full`` and ``push_spare`` alone, without that cycle's removals.

@@ -56,8 +56,8 @@ records that follow.
      - driven in its cycle
    * - ``bwmap.hex``
      - one per descriptor, 98 bits: the ``bwmap_*`` fields, whether it is
-       dropped after a frame at intake, the earliest cycle, and whether and at
-       what level ``bwmap_ready`` is checked in that cycle
+       dropped at intake, the earliest cycle, and whether and at what level
+       ``bwmap_ready`` is checked in that cycle
      - presented in order, each held until ``bwmap_ready``
    * - ``gem0.hex``, ``gem1.hex``
      - one per GEM output word, 64 bits: data, valid, Port-ID, sof, eof,
@@ -119,9 +119,8 @@ Checks
      - ``dba<p>_valid`` high in a cycle after one with valid high and ready low
    * - APB read data under the mask, and ``apb_pslverr``
      - end of every normal operation
-   * - ``bwmap_ready`` low for 14,687 to 14,690 cycles after taking a
-       descriptor that is dropped at intake, and for at most 14,690 after
-       any other
+   * - ``bwmap_ready`` low for at most 14,690 cycles after taking a
+       descriptor
      - every handshake, until ``rst_n`` falls
    * - ``bwmap_valid`` high and ``bwmap_ready`` at the level of the record
      - the earliest cycle of a descriptor that is marked for it
@@ -136,10 +135,6 @@ makes it zero only when both valid bits are low. The zero checks are left out
 while ``rst_n`` is low, when the interface asks only that the outputs are
 idle. ``scan_out`` is not checked, because in a netlist with scan it shows the
 last flip-flop of each chain.
-
-The intake wait of 14,688 cycles may appear one cycle shorter, when the
-handshake cycle counts as the first, or up to two cycles longer for registers
-between the full queue and ``bwmap_ready``.
 
 Assertions stop a Verilator run at once and name the cycle. In a simulator
 that goes on after ``$error`` they count as errors.
@@ -321,14 +316,15 @@ together take about 6 s of Verilator time (about 1.6 ms of simulated time).
        returns, down until its next pulse, with two bursts whose windows are
        counted. Port 1 gets two misplaced pulses and misses its next frame
        pulse. Port 1's queue then fills with eight grants of its next frame
-       and a ninth waits a frame and is dropped, and the eight are received a
-       frame later. The same follows on port 0.
-     - matching by frame and start, stale removal, EVENT0, intake drop after
-       one frame on either port, S1, S2, A3, A5
+       and a ninth waits in the intake buffer for the first window, while
+       port 0's grants pass it, and all nine are received a frame later. The
+       same follows on port 0.
+     - matching by frame and start, stale removal, EVENT0, intake wait on
+       either port, S1, S2, A3, A5
 
-The bench entry of the design holds twelve runs, so a thirteenth run of the
-same bench, ``snapshots``, is given to sign-off as an extra bench. It runs in
-the coverage and mutant checks, and not in the bench check of a release run.
+The bench entry of the design holds twelve runs, so the further runs of the
+same bench below are given to sign-off as extra benches. They run in the
+coverage and mutant checks, and not in the bench check of a release run.
 
 .. list-table::
    :header-rows: 1
@@ -348,6 +344,20 @@ the coverage and mutant checks, and not in the bench check of a release run.
        ports, then with a second write straight after the first.
      - snapshot of the selected ONU while the counter unit's clock gate is
        closed, C1
+   * - ``intake_ports``
+     - Nine grants of port 0 for the frame after next, offered back to back
+       at bytes 1,000 to 5,800, and a tenth offered 40 cycles later with
+       ``bwmap_ready`` checked high at its offer. From 75 cycles after the
+       first, four grants of port 1 for bursts 1,500 to 4,500 words ahead.
+     - the intake wait, straight writes to the other port's queue, the drop
+       of the tenth, S2
+   * - ``missing_burst``
+     - Port 0 at the reset FRAME_MATCH. Grants of ONU 20 of 3, 5, 8, 9 and 11
+       bytes without a burst, each followed by a 30-byte burst of ONU 21 at
+       the least distance. Then a 3-byte grant at byte 19,428 followed by one
+       at byte 3 of the next frame, whose window rises in the frame before
+       (d = 1).
+     - look-ahead to the entry after the head, S1
 
 The new cases of the frame reference are held by these runs.
 
@@ -520,6 +530,89 @@ capture and fails the first of the two. On the placed database of run
 stitched netlist with the test enable of all 73 gates on ``test_mode``; on
 that copy (``--netlist``) the hold check fails on all 136 flip-flops and the
 load check passes.
+
+Placed design
+-------------
+
+``make ci`` runs the flow through global placement in a variant of its own
+(``ci``, placed without timing), and then ``scripts/check_floorplan.py`` on the
+placed database. The script also reads the flow's ``config.mk``, the locked
+limits, the chain report that the scan hook writes beside the database
+(``scan_chains.txt``) and the floorplan generator's record
+(``floorplan.json``). It fails on any item below, and on an input that is
+missing or cannot be read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Passes when
+   * - Routing layers
+     - ``MAX_ROUTING_LAYER`` is Metal5, and every signal pin is on Metal1 to
+       Metal5.
+   * - Die
+     - The die area is within the goal of the locked limits.
+   * - Macros
+     - The ten macros face their logic with their pins, stand on the placement
+       grid and clear of each other's halos, and each port's context banks are
+       east-justified 40 um apart.
+   * - Keep-outs
+     - Every halo is covered by a hard placement blockage. Cells over a halo
+       are only counted, because global placement does not legalize.
+   * - Starting utilization
+     - The generator's standard-cell area with scan, over the core less the
+       macros and their halos of the database, is at most 53.0%
+       (specification, section Floorplan) and agrees with the record within
+       0.1 point.
+   * - Pins
+     - Each interface is on its edge and half, every signal pin belongs to an
+       interface, and the supply pins are exactly the taps of the locked
+       limits.
+   * - Scan flip-flops
+     - Every flip-flop is a scan flip-flop with its enable on ``scan_en``.
+   * - Scan chains
+     - The chain report meets the rules of the chain file under Scan chains
+       above, every flip-flop of a chain is clocked from the chain's clock, and
+       every scan flip-flop is in exactly one chain.
+
+The placed cell area is printed as a note only. Until detailed placement
+every tied pin has a tie cell of its own, which adds about 3 points. On run
+``ci`` of the current RTL the starting utilization is 52.1% and the placed
+cells take 55.2% (tie cells 3.1 points). Chain 0 holds 392 flip-flops and
+chains 1 to 15 hold 797 or 798, which leaves room for 34 more ``clk``
+flip-flops.
+
+``make floorplan-bad``, which ``make ci`` runs after the flow, runs the script
+on bad inputs beside the placed database. It fails unless every run fails,
+and fails on the items given for its case. The chain reports are written from
+the run's own report by ``tests/cases/floorplan_bad_chains/make_reports.py``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Input
+     - Items that fail
+   * - ``settings``
+     - ``tests/cases/floorplan_bad``: ``MAX_ROUTING_LAYER`` of TopMetal1, a die
+       area goal below the die and a VDD tap 10 um west of its pin
+     - routing layer, die area, supply pins
+   * - ``long``
+     - four flip-flops added to every ``clk`` chain (801 or 802)
+     - chain length, chain membership
+   * - ``unbalanced``
+     - two flip-flops moved from chain 2 to chain 1
+     - balance of the ``clk`` chains
+   * - ``mixed``
+     - the first flip-flops of chains 0 and 1 swapped
+     - chain clocks
+   * - ``missing``
+     - chain 15 left out
+     - chain numbers and clocks, chain membership
+   * - ``crowded``
+     - ``tests/cases/floorplan_crowded/floorplan.json``: the record with 7%
+       more standard-cell area, at 55.3%
+     - starting utilization
 
 Running the bench
 -----------------

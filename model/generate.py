@@ -222,8 +222,9 @@ class Case:
     def poll(self, name, data, mask, earliest=0):
         return self.operation(name, data=data, mask=mask, earliest=earliest, poll=True, fill=False)
 
-    def apb_reset(self, earliest):
-        return self.operation(0, earliest=earliest, reset=True, mask=0, fill=False)
+    def apb_reset(self, earliest, cut=False):
+        # a cut reset falls during the access before it or during that access's load
+        return self.operation(0, data=int(cut), earliest=earliest, reset=True, mask=0, fill=False)
 
     def counters(self, port, onus, earliest, events=True):
         for index, onu in enumerate(onus):
@@ -281,7 +282,7 @@ class Case:
     def run(self):
         for descriptor in self.descriptors:
             descriptor.early = descriptor.late = None
-            descriptor.expires = False
+            descriptor.dropped = False
             descriptor.fate = None
         operations = [ApbOperation(**{key: value for key, value in vars(item).items()})
                       for item in self.operations]
@@ -363,7 +364,7 @@ class Case:
         records = []
         for item in self.descriptors:
             records.append(item.flags | item.length << 5 | item.start << 21 | item.alloc << 37 | item.onu << 49
-                           | item.port << 57 | item.expires << 58 | item.frame << 59 | item.earliest << 64
+                           | item.port << 57 | item.dropped << 58 | item.frame << 59 | item.earliest << 64
                            | item.check << 96 | item.level << 97)
         emit("bwmap.hex", 25, records)
 
@@ -399,9 +400,10 @@ class Case:
                             sum(result.late for result in codewords), sum(result.corrected for result in codewords),
                             len(model.gem[port]), len(model.dba[port]), model.dba_drops[port], window, rate))
         fates = [descriptor.fate for descriptor in self.descriptors]
-        lines.append("  %d descriptors (%d discarded at intake, %d removed stale, %d dropped after a frame), "
+        lines.append("  %d descriptors (%d discarded at intake, %d removed stale, %d dropped at intake, %d skipped), "
                      "%d frame slips, %d APB operations"
-                     % (len(self.descriptors), fates.count("discarded"), fates.count("removed"), len(model.expired),
+                     % (len(self.descriptors), fates.count("discarded"), fates.count("removed"), fates.count("dropped"),
+                        fates.count("skipped"),
                         sum(len(items) for items in model.slips), len(model.operations)))
         return "\n".join(lines)
 
@@ -1088,12 +1090,11 @@ def descriptors(case):
         line1.glitch(line1.word_of_cycle(case.cycle(1) + offset), rng.randrange(16))
     line1.skip(line1.wire[0].pulse_word + FRAME_WORDS)
 
-    # port 1's queue full of next-frame grants, the ninth dropped
+    # port 1's queue full of next-frame grants, the ninth waiting for the first window
     first = max(case.cycle(0), case.cycle(1)) + 300
     case.idle_until(first + FRAME_CYCLES + 300, ports=(1,))
     for number in range(DESCRIPTOR_DEPTH + 1):
-        options = dict(window="none", expect="expired") if number == DESCRIPTOR_DEPTH else {}
-        case.send(1, make_burst(rng, 43, rng.randint(40, 400), ploam=True), errors=8, earliest=first, **options)
+        case.send(1, make_burst(rng, 43, rng.randint(40, 400), ploam=True), errors=8, earliest=first)
     earliest = pclk_of_clk(first + 400)
     case.counters(0, [42], earliest)
     case.counters(1, [41], 0)
@@ -1108,12 +1109,11 @@ def descriptors(case):
     third = case.cycle(0) + 20
     index, position = case.frame_at(0, third)
     for number in range(DESCRIPTOR_DEPTH + 1):
-        options = dict(window="none", expect="expired") if number == DESCRIPTOR_DEPTH else {}
         burst = make_burst(rng, 44, rng.randint(40, 400), ploam=True)
         if number == 0:
             case.send_at(0, index + 1, position + 400, burst, errors=8, earliest=third)
         else:
-            case.send(0, burst, errors=8, earliest=third, **options)
+            case.send(0, burst, errors=8, earliest=third)
     earliest = case.after_traffic()
     case.counters(0, [40, 44], earliest)
     case.read("EVENT_SLIP")
@@ -1178,6 +1178,154 @@ def snapshots(case):
                 raise SystemExit("snapshots: port %d %s of ONUs %s are %s" % (port, name, onus, seen))
 
 
+def intake_ports(case):
+    rng = case.rng
+    case.idle_until(START)
+
+    # nine grants of port 0 for the frame after next fill its queue and the intake buffer, a tenth is dropped
+    begin = max(case.pulse_cycle(0), case.pulse_cycle(1)) + 400
+    index, _ = case.frame_at(0, begin)
+    for number in range(DESCRIPTOR_DEPTH + 1):
+        burst = make_burst(rng, 50 + number % 3, rng.randint(60, 400), ploam=number % 2 == 0, dbru=number % 4)
+        case.send_at(0, index + 2, 1000 + 600 * number, burst, errors=4, earliest=begin)
+    case.descriptor_only(0, 53, begin + 40, index + 2, 1000 + 600 * (DESCRIPTOR_DEPTH + 1), expect="dropped")
+
+    # four grants of port 1 from 75 cycles on, 1,500 to 4,500 words ahead
+    later = begin + 75
+    index, position = case.frame_at(1, later)
+    for number in range(4):
+        place = index * 19440 + position + 3000 + 2000 * number
+        case.send_at(1, place // 19440, place % 19440, make_burst(rng, 60 + number, rng.randint(100, 500),
+                                                                 ploam=True), errors=4, earliest=later)
+    earliest = case.after_traffic()
+    case.counters(0, [50, 51, 52, 53], earliest)
+    case.counters(1, [60, 61, 62, 63], 0)
+    case.build()
+    for descriptor in case.descriptors:
+        if descriptor.onu == 53:
+            descriptor.check = True
+    case.build()
+
+
+def missing_burst(case):
+    rng = case.rng
+    case.idle_until(START)
+    index, position = case.frame_at(0, START + 100)
+    first = 819 if position + 200 < 819 else position + 400
+
+    # a grant whose burst does not come, then the next ONU at the least distance
+    def pair(frame, start, length, frame_next=None, start_next=None):
+        if start_next is None:
+            frame_next, start_next = frame, start + length + 12
+        case.descriptor_only(0, 20, 0, frame, start, length=length, flags=0, expect="skipped")
+        burst = make_burst(rng, 21, 30, fec=False, fill=False)
+        burst.frames = [gpon.Frame(rng.randint(0, 1023), payload(rng, burst.gem_room() - 5), 1)]
+        return case.send_at(0, frame_next, start_next, burst)
+
+    plans = [pair(index, first, 3)]
+    for number, length in enumerate((5, 8, 9, 11)):
+        plans.append(pair(index, first + 1000 * (number + 1), length))
+
+    # the same across the end of a frame
+    plans.append(pair(index, 19440 - 12, 3, index + 1, 3))
+    earliest = case.after_traffic()
+    case.counters(0, [20, 21], earliest)
+    case.build()
+    skipped = [entry for entry, _ in case.unpaired]
+    for plan, entry in zip(plans, skipped):
+        entry.earliest = plan.descriptor.earliest - 1
+    case.build()
+
+
+def core_reset_apb(case):
+    rng = case.rng
+    case.idle_until(START)
+    for port in range(2):
+        for _ in range(3):
+            case.send(port, random_burst(rng, 20 + port, largest=300), errors=6)
+    case.poll("STATUS", 1, 1, 40)
+
+    # Core writes that rst_n catches k clk cycles after their setup phase. The extra write
+    # before every other trial changes the toggle value that the caught write launches.
+    trials = [(name, data, k, extra) for name, data, offsets in (("COUNTER_SELECT", 0x014, (2, 11)),
+                                                                 ("MBIST_CONTROL", 1, (2, 5)))
+              for k in offsets for extra in (False, True)]
+    writes = []
+    release = case.last_end() + LATENCY + QUIET
+    for name, data, k, extra in trials:
+        case.poll("STATUS", 1, 1, pclk_of_clk(release) + 10)
+        if extra:
+            case.write("COUNTER_SELECT", 0x015)
+        setup = pclk_of_clk(release + 700) + 100
+        writes.append((case.write(name, data, setup), setup))
+        writes[-1][0].error = True
+        first = first_clk_after(setup) + k - 1
+        release = first + clk_of_pclk(400)
+        case.resets.append((first, release))
+
+    # MBIST_CONTROL writes that succeed, at seven phases of clk against pclk, since core_ready
+    # falls two cycles after the acknowledge as the run starts. Setups 851 pclk cycles apart
+    # share a phase, and each further cycle moves it by 2.98 ns.
+    case.poll("STATUS", 1, 1, pclk_of_clk(release) + 10)
+    first = 851 * (pclk_of_clk(release + 1000) // 851 + 1)
+    for index in range(7):
+        setup = first + 851 * 6 * index + index
+        writes.append((case.write("MBIST_CONTROL", 1, setup), setup))
+        case.poll("STATUS", 4, 4)
+        case.poll("STATUS", 1, 1)
+    release = clk_of_pclk(setup) + MBIST_RUN + 1000
+
+    case.counters(0, [20], 0)
+    case.counters(1, [21], 0)
+    case.read("STATUS", mask=0x0E)
+    case.idle_until(release + 1200)
+    case.build()
+
+    model = case.run()
+    for entry, setup in writes:
+        operation = model.operations[case.operations.index(entry)]
+        if operation.start != (setup, setup):
+            raise SystemExit("core_reset_apb: write at %d starts at %s" % (setup, operation.start))
+
+
+def preset_handshake(case):
+    rng = case.rng
+    case.idle_until(START)
+    for port in range(2):
+        for _ in range(4):
+            case.send(port, random_burst(rng, 24 + port, largest=300), errors=6)
+
+    # A THRESHOLD write whose load presetn cuts off 1 ns after the launch, before any clk edge.
+    # The core keeps threshold 2 until the reload, so a window in between locks with two flips.
+    earliest = case.after_traffic() + 40
+    case.counters(0, [24], earliest)
+    setup = earliest + 160
+    while (7.3 + 20.0 * (setup + 2) - 2.0) % CLOCK_PERIOD > CLOCK_PERIOD - 3.0:
+        setup += 1
+    case.write("THRESHOLD", 0, setup)
+    case.apb_reset(setup + 2, cut=True)
+    case.read("THRESHOLD")
+    launch = clk_of_pclk(setup + 2)
+    case.idle_until(launch + 12, ports=(0,))
+    flips = sum(1 << bit for bit in rng.sample(range(24), 2))
+    plan = case.send(0, random_burst(rng, 24, largest=200), errors=6, flips=flips)
+    rise = case.lines[0].cycle_of_bit(plan.placement.first_bit)
+    if not launch + 4 <= rise <= launch + 30:
+        raise SystemExit("preset_handshake: window at %d misses the cut load at %d" % (rise, launch))
+
+    # presetn alone in each pclk cycle of a snapshot request, from the launch to the response
+    earliest = case.after_traffic()
+    for phase in range(1, 10):
+        setup = earliest + 200 * phase
+        case.write("COUNTER_SELECT", 0x019, setup)
+        case.apb_reset(setup + phase, cut=True)
+        case.read("STATUS", mask=0x01)
+        case.read("THRESHOLD")
+        case.read("COUNTER_SELECT")
+        case.counters(phase % 2, [24 + phase % 2], 0)
+    case.build()
+
+
 BUILDERS = {
     "workload": (workload, 1, dict(hold=True)),
     "short_bursts": (short_bursts, 2, {}),
@@ -1192,6 +1340,10 @@ BUILDERS = {
     "slow_phy": (slow_phy, 11, dict(patterns=[SlowestPattern(), NominalPattern(4321)])),
     "descriptors": (descriptors, 12, {}),
     "snapshots": (snapshots, 13, {}),
+    "intake_ports": (intake_ports, 14, {}),
+    "missing_burst": (missing_burst, 15, {}),
+    "core_reset_apb": (core_reset_apb, 14, {}),
+    "preset_handshake": (preset_handshake, 15, {}),
 }
 
 

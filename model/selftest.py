@@ -311,7 +311,7 @@ def matching():
 
 
 def intake():
-    # ten grants two frames ahead, the last two dropped a frame apart
+    # ten grants two frames ahead, the ninth waiting in the buffer and the tenth dropped
     case = Case("selftest", 7)
     case.idle_until(900)
     index, position = case.frame_at(1, 900)
@@ -319,15 +319,13 @@ def intake():
         case.descriptor_only(1, 5, 900 + number, index + 2, position + 4000 + 40 * number)
     case.build(1000 + 2 * FRAME_CYCLES)
     model = case.run()
-    expect(len(model.expired) == 2, "%d drops instead of 2" % len(model.expired))
-    first, second = case.descriptors[8:10]
-    expect(second.early - first.early == FRAME_CYCLES and second.late - first.late == FRAME_CYCLES + 3,
-           "descriptor after a drop taken %d to %d cycles later" % (second.early - first.early,
-                                                                   second.late - first.late))
-    expect(not any(item.fate in ("expired", "discarded") for item in case.descriptors[:8]), "queued grants lost")
-    expect(not [doubt for doubt in model.doubts if "still queued" not in doubt], "doubts %s" % model.doubts[:2])
+    fates = [item.fate for item in case.descriptors]
+    expect(fates[8:] == ["waiting", "dropped"], "ninth and tenth grant %s" % fates[8:])
+    expect(case.descriptors[9].late - case.descriptors[8].late == 2, "tenth grant not taken at once")
+    expect(fates[:8] == ["queued"] * 8, "queued grants lost")
+    expect(not [doubt for doubt in model.doubts if "still" not in doubt], "doubts %s" % model.doubts[:2])
 
-    # a window that frees the queue during the wait is a doubt
+    # a window that frees the queue during the wait lets the ninth in
     case = Case("selftest", 8)
     case.idle_until(900)
     index, position = case.frame_at(1, 900)
@@ -336,7 +334,7 @@ def intake():
     case.send_at(1, index, position + 3000, make_burst(case.rng, 5, 17), descriptor=False, lock=False)
     case.build(1000 + 2 * FRAME_CYCLES)
     model = case.run()
-    expect(any("queue full" in doubt for doubt in model.doubts), "window during the wait not doubted")
+    expect(model.releases and case.descriptors[8].fate != "waiting", "window during the wait frees nothing")
 
     # grants of a port without valid words
     case = Case("selftest", 9)

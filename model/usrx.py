@@ -16,6 +16,8 @@ FRAME_CYCLES = 14688
 DBA_DEPTH = 4
 LOAD_WAIT = 40
 SNAPSHOT_WAIT = 45
+# pclk cycles after the setup phase within which a core reset still ends a core write with pslverr
+CORE_RESET_REACH = {"COUNTER_SELECT": 5, "MBIST_CONTROL": 3}
 FRAME_WORDS = 9720
 FRAME_BYTES = 2 * FRAME_WORDS
 IDLE_LIMIT = 64
@@ -98,7 +100,7 @@ class Descriptor:
     frame_index: int = 0
     early: int | None = None
     late: int | None = None
-    expires: bool = False
+    dropped: bool = False
     fate: str | None = None
     check: bool = False
     level: int = 0
@@ -785,37 +787,73 @@ class Model:
         self.queue_changes[port].append(cycle)
 
     def _intake(self, cycle):
-        # push, discard or a wait of one frame, decided at the push
+        # decided at the push, or at the handshake while the buffer waits for a full queue
         descriptor = self.offered
         if descriptor is None or cycle != descriptor.late + 1:
             return
         port = descriptor.port
         backend = self.backends[port]
+        waiting = self.waiting
+        if any(descriptor.early - 8 <= release <= descriptor.late + 3 for release in self.releases):
+            self.doubt("port %d: descriptor taken at %d..%d as the intake buffer empties" % (port, descriptor.early,
+                                                                                          descriptor.late))
+        if waiting is not None and waiting.port == port:
+            if len(self.queues[1 - port]) >= DESCRIPTOR_DEPTH - 1:
+                self.doubt("port %d: descriptor taken at %d..%d while both queues are nearly full"
+                           % (port, descriptor.early, descriptor.late))
+            descriptor.fate = "dropped"
+            descriptor.dropped = True
+            backend.event(descriptor.late, "no_burst")
+            self._next_times(descriptor, 1)
+            self.offered = None
+            return
+        first = descriptor.early - 3 if waiting is not None else descriptor.early + 1 - 3
         discards = {self._outcomes(descriptor, push, 0) == {"stale"}
-                    for push in range(descriptor.early + 1 - 3, descriptor.late + 1 + 4)}
-        hold = 0
+                    for push in range(first, descriptor.late + 1 + 4)}
         if len(discards) > 1:
             self.doubt("port %d: descriptor taken at %d..%d as its port changes" % (port, descriptor.early,
                                                                                  descriptor.late))
+        queue = self.queues[port]
         if True in discards:
             descriptor.fate = "discarded"
             backend.event(cycle, "no_burst")
-        elif len(self.queues[port]) < DESCRIPTOR_DEPTH:
+        elif waiting is not None:
+            # straight to the queue, whose room the intake judges without this cycle's removals
+            if len(queue) >= DESCRIPTOR_DEPTH - 1:
+                self.doubt("port %d: descriptor taken at %d..%d while both queues are nearly full"
+                           % (port, descriptor.early, descriptor.late))
             descriptor.fate = "queued"
-            self.queues[port].append(descriptor)
-            if len(self.queues[port]) == DESCRIPTOR_DEPTH:
+            queue.append(descriptor)
+        elif len(queue) < DESCRIPTOR_DEPTH:
+            descriptor.fate = "queued"
+            queue.append(descriptor)
+            if len(queue) == DESCRIPTOR_DEPTH:
                 self.full_checks.append((port, descriptor.early - 4, descriptor.late + 4))
         else:
-            descriptor.fate = "expired"
-            descriptor.expires = True
-            hold = FRAME_CYCLES
-            self.expired.append(descriptor)
-            backend.event(descriptor.late + FRAME_CYCLES + 1, "no_burst")
-            self.full_checks.append((port, descriptor.early - 4, descriptor.late + FRAME_CYCLES + 4))
-            self.waits.append(descriptor)
-        self.last_early = descriptor.early + (hold - 1 if hold else 0)
-        self.last_late = descriptor.late + (hold + 1 if hold else 0)
+            descriptor.fate = "waiting"
+            self.waiting = descriptor
+            self.full_checks.append((port, descriptor.early - 4, descriptor.late + 4))
+        self._next_times(descriptor, 1 if waiting is not None else 2)
         self.offered = None
+
+    def _next_times(self, descriptor, step):
+        self.last_early = descriptor.early
+        self.last_late = descriptor.late + step - 2
+
+    def _release(self, cycle):
+        # the waiting descriptor enters its queue a few cycles after the queue frees an entry
+        waiting = self.waiting
+        if waiting is None or len(self.queues[waiting.port]) >= DESCRIPTOR_DEPTH:
+            return
+        outcomes = set()
+        for push in range(cycle, cycle + 6):
+            outcomes |= self._outcomes(waiting, push, 0)
+        if "stale" in outcomes:
+            self.doubt("port %d: waiting descriptor turns stale at %d" % (waiting.port, cycle))
+        waiting.fate = "queued"
+        self.queues[waiting.port].append(waiting)
+        self.releases.append(cycle)
+        self.waiting = None
 
     def _offer(self, cycle):
         if self.offered is not None or self.next_offer >= len(self.descriptors):
@@ -861,12 +899,29 @@ class Model:
             return None
         if cycle - self.removed[port] <= 3:
             self.doubt("port %d: window at %d right after a stale descriptor's removal" % (port, cycle))
+        queue = self.queues[port]
+        if len(queue) > 1 and queue[1].early + 2 <= cycle:
+            second = queue[1]
+            if second.late + 2 > cycle:
+                self.doubt("port %d: descriptor acceptance near the window at %d" % (port, cycle))
+            outcomes = self._outcomes(second, cycle, 3)
+            if len(outcomes) > 1:
+                self.doubt("port %d: window at %d near a match boundary (%s)" % (port, cycle, sorted(outcomes)))
+            if outcomes == {"match"}:
+                # the head's burst did not come
+                queue.pop(0)
+                queue.pop(0)
+                self._queue_event(port, cycle)
+                head.fate = "skipped"
+                self.backends[port].event(cycle, "no_burst")
+                second.fate = "taken"
+                return second
         outcomes = self._outcomes(head, cycle, 3)
         if len(outcomes) > 1:
             self.doubt("port %d: window at %d near a match boundary (%s)" % (port, cycle, sorted(outcomes)))
         if outcomes != {"match"}:
             return None
-        self.queues[port].pop(0)
+        queue.pop(0)
         self._queue_event(port, cycle)
         head.fate = "taken"
         return head
@@ -893,20 +948,14 @@ class Model:
         if offered is not None and offered.port == port and offered.early <= cycle:
             self.doubt("port %d: descriptor taken at %d..%d near the clear at %d" % (port, offered.early,
                                                                                 offered.late, cycle))
-        for descriptor in self.waits:
-            if descriptor.port == port and descriptor.late <= cycle <= descriptor.late + FRAME_CYCLES + 4:
-                self.doubt("port %d: clear at %d while a descriptor waits" % (port, cycle))
+        if self.waiting is not None:
+            self.doubt("port %d: clear at %d while a descriptor waits" % (port, cycle))
 
     def _check_queues(self):
         # full queue outcomes against queue changes
         for port, first, last in self.full_checks:
             if any(first <= cycle <= last for cycle in self.queue_changes[port]):
                 self.doubt("port %d: descriptor queue full while it changes between %d and %d" % (port, first, last))
-        for descriptor in self.waits:
-            for cycle in range(descriptor.late + 1, descriptor.late + FRAME_CYCLES + 4):
-                if self._outcomes(descriptor, cycle, 0) == {"stale"}:
-                    self.doubt("port %d: waiting descriptor turns stale at %d" % (descriptor.port, cycle))
-                    break
 
     # APB
 
@@ -919,10 +968,18 @@ class Model:
         snapshot = {name: 0 for name in SNAPSHOT_REGISTERS}
         for name in CONFIGURATION:
             self.changes.append((0, 0, name, RESET_VALUES[name]))
-        for operation in self.operations:
+        for index, operation in enumerate(self.operations):
             start = (max(operation.earliest, end[0]), max(operation.earliest, end[1]))
             extra = LOAD_WAIT if waiting else 0
             operation.start = start
+            following = self.operations[index + 1] if index + 1 < len(self.operations) else None
+            if following is not None and following.reset and following.data & 1:
+                # cut off by the presetn that follows, so neither its outcome nor its load is modelled
+                if start[0] != start[1] or following.earliest <= start[1]:
+                    self.doubt("presetn at %d does not follow the access at %s" % (following.earliest, start))
+                operation.end = start
+                end = start
+                continue
             if operation.reset:
                 end = (start[0] + 4, start[1] + 5)
                 operation.end = end
@@ -940,7 +997,7 @@ class Model:
             high = clk_of_pclk(start[1] + 3 + extra)
             end = (start[0] + 2, start[1] + 3 + extra)
 
-            if name is None or (not operation.write and name == "MBIST_CONTROL"):
+            if name is None:
                 operation.error = True
                 if not operation.write:
                     operation.mask = 0
@@ -961,7 +1018,7 @@ class Model:
             elif operation.write and name in ("COUNTER_SELECT", "MBIST_CONTROL"):
                 high = clk_of_pclk(start[1] + SNAPSHOT_WAIT + extra)
                 end = (start[0] + 2, start[1] + SNAPSHOT_WAIT + extra)
-                outcome = self._core_access(low, high, start, ready_since)
+                outcome = self._core_access(low, high, start, ready_since, CORE_RESET_REACH[name])
                 operation.error = outcome != "done"
                 if outcome == "done" and name == "COUNTER_SELECT":
                     registers[name] = operation.data & WIDTH[name]
@@ -990,7 +1047,7 @@ class Model:
             operation.data = self._status(operation.mask, window)
         elif name in registers:
             operation.data = registers[name]
-        elif name == "MBIST_RESULT":
+        elif name in ("MBIST_RESULT", "MBIST_CONTROL"):
             operation.data = 0
         elif name in SNAPSHOT_REGISTERS:
             if isinstance(snapshot, Snapshot):
@@ -1000,16 +1057,17 @@ class Model:
         else:
             self.doubt("read of %s needs an explicit value" % name)
 
-    def _core_access(self, low, high, start, ready_since):
-        # an outage that begins as the access starts takes the request with it
+    def _core_access(self, low, high, start, ready_since, reach):
+        # an outage that begins before the response can come takes the request with it
         for outage in self.outages:
-            if low - 30 <= outage.first[0] <= clk_of_pclk(start[1] + 2):
+            if low - 30 <= outage.first[0] <= clk_of_pclk(start[1] + reach):
                 return "lost"
             if low - 30 <= outage.first[1] and outage.first[0] <= high:
                 self.doubt("core access at %d..%d meets an outage" % (low, high))
                 return "lost"
         before = self.ready_state(low)
-        if ready_since is not None and not any(ready_since <= outage.first[1] for outage in self.outages):
+        if ready_since is not None and not any(ready_since <= outage.first[1] and outage.first[0] <= high
+                                               for outage in self.outages):
             # a poll of STATUS has seen the core ready since then
             return "done"
         if before == "yes":
@@ -1089,8 +1147,8 @@ class Model:
         stimulus = self.stimulus
         self._reset_outages()
         self.lost = []
-        self.expired = []
-        self.waits = []
+        self.waiting = None
+        self.releases = []
         self.full_checks = []
         self.queue_changes = [[], []]
         self.queues = [[], []]
@@ -1134,6 +1192,7 @@ class Model:
                                              stimulus.window[port][cycle])
                 if self.ready_state(cycle) != "no":
                     self._remove_stale(port, cycle)
+            self._release(cycle)
         for port in range(2):
             if self.aligners[port].state in ("burst", "search"):
                 self.doubt("port %d: stimulus ends inside a burst" % port)
@@ -1143,6 +1202,8 @@ class Model:
         for descriptor in self.descriptors:
             if descriptor.fate is None:
                 self.doubt("descriptor for port %d never accepted" % descriptor.port)
+        if self.waiting is not None:
+            self.doubt("port %d: a descriptor still waits at the end" % self.waiting.port)
         self._check_queues()
         for port in range(2):
             self._queue_messages(port)

@@ -67,10 +67,12 @@ module usrx (
 
   // configuration and requests
   logic         request_toggle;
+  logic         request_phase;
   logic [1:0]   request_kind;
   logic [56:0]  request_data;
   logic         acknowledge_toggle;
   logic         response_ok;
+  logic         snap_wait;
   logic         config_loaded;
   logic         core_ready;
   logic [23:0]  cfg_delimiter;
@@ -104,13 +106,15 @@ module usrx (
   // descriptors to the ports
   logic [1:0]   push_valid;
   logic [1:0]   push_ready;
-  logic [1:0]   push_expired;
-  logic [7:0]   push_onu;
-  logic [11:0]  push_alloc;
-  logic [3:0]   push_frame;
-  logic [15:0]  push_start;
-  logic [15:0]  push_length;
-  logic [4:0]   push_flags;
+  logic [1:0]   push_full;
+  logic [1:0]   push_spare;
+  logic [1:0]   push_dropped;
+  logic [7:0]   push_onu [2];
+  logic [11:0]  push_alloc [2];
+  logic [3:0]   push_frame [2];
+  logic [15:0]  push_start [2];
+  logic [15:0]  push_length [2];
+  logic [4:0]   push_flags [2];
 
   // chains are stitched by the flow
   assign scan_out = '0;
@@ -141,10 +145,12 @@ module usrx (
     .apb_pready         (apb_pready),
     .apb_pslverr        (apb_pslverr),
     .request_toggle     (request_toggle),
+    .request_phase      (request_phase),
     .request_kind       (request_kind),
     .request_data       (request_data),
     .acknowledge_toggle (acknowledge_toggle),
     .response_ok        (response_ok),
+    .snap_wait          (snap_wait),
     .config_loaded      (config_loaded),
     .core_ready         (core_ready),
     .mbist_running      (mbist_running),
@@ -161,10 +167,12 @@ module usrx (
     .clk                (clk),
     .rst_n              (core_rst_n),
     .request_toggle     (request_toggle),
+    .request_phase      (request_phase),
     .request_kind       (request_kind),
     .request_data       (request_data),
     .acknowledge_toggle (acknowledge_toggle),
     .response_ok        (response_ok),
+    .snap_wait          (snap_wait),
     .sweep_done         (sweep_done),
     .mbist_running      (mbist_running),
     .port_clear         (port_clear),
@@ -196,13 +204,15 @@ module usrx (
     .bwmap_flags    (bwmap_flags),
     .push_valid     (push_valid),
     .push_ready     (push_ready),
+    .push_full      (push_full),
+    .push_spare     (push_spare),
     .push_onu       (push_onu),
     .push_alloc     (push_alloc),
     .push_frame     (push_frame),
     .push_start     (push_start),
     .push_length    (push_length),
     .push_flags     (push_flags),
-    .push_expired   (push_expired)
+    .push_dropped   (push_dropped)
   );
 
   usrx_mbist u_mbist (
@@ -244,13 +254,15 @@ module usrx (
     .cfg_late_margin  (cfg_late_margin),
     .push_valid       (push_valid[0]),
     .push_ready       (push_ready[0]),
-    .push_expired     (push_expired[0]),
-    .push_onu         (push_onu),
-    .push_alloc       (push_alloc),
-    .push_frame       (push_frame),
-    .push_start       (push_start),
-    .push_length      (push_length),
-    .push_flags       (push_flags),
+    .push_full        (push_full[0]),
+    .push_spare       (push_spare[0]),
+    .push_dropped     (push_dropped[0]),
+    .push_onu         (push_onu[0]),
+    .push_alloc       (push_alloc[0]),
+    .push_frame       (push_frame[0]),
+    .push_start       (push_start[0]),
+    .push_length      (push_length[0]),
+    .push_flags       (push_flags[0]),
     .gem_valid        (gem0_valid),
     .gem_data         (gem0_data),
     .gem_port_id      (gem0_port_id),
@@ -296,13 +308,15 @@ module usrx (
     .cfg_late_margin  (cfg_late_margin),
     .push_valid       (push_valid[1]),
     .push_ready       (push_ready[1]),
-    .push_expired     (push_expired[1]),
-    .push_onu         (push_onu),
-    .push_alloc       (push_alloc),
-    .push_frame       (push_frame),
-    .push_start       (push_start),
-    .push_length      (push_length),
-    .push_flags       (push_flags),
+    .push_full        (push_full[1]),
+    .push_spare       (push_spare[1]),
+    .push_dropped     (push_dropped[1]),
+    .push_onu         (push_onu[1]),
+    .push_alloc       (push_alloc[1]),
+    .push_frame       (push_frame[1]),
+    .push_start       (push_start[1]),
+    .push_length      (push_length[1]),
+    .push_flags       (push_flags[1]),
     .gem_valid        (gem1_valid),
     .gem_data         (gem1_data),
     .gem_port_id      (gem1_port_id),

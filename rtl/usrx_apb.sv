@@ -10,10 +10,12 @@ module usrx_apb (
   output logic         apb_pready,
   output logic         apb_pslverr,
   output logic         request_toggle,
+  output logic         request_phase,
   output logic [1:0]   request_kind,
   output logic [56:0]  request_data,
   input  logic         acknowledge_toggle,
   input  logic         response_ok,
+  input  logic         snap_wait,
   input  logic         config_loaded,
   input  logic         core_ready,
   input  logic         mbist_running,
@@ -26,7 +28,6 @@ module usrx_apb (
   input  logic [143:0] snap1_events
 );
 
-  localparam logic [1:0] REQUEST_NONE     = 2'd0;
   localparam logic [1:0] REQUEST_CONFIG   = 2'd1;
   localparam logic [1:0] REQUEST_SNAPSHOT = 2'd2;
   localparam logic [1:0] REQUEST_MBIST    = 2'd3;
@@ -51,6 +52,9 @@ module usrx_apb (
   localparam logic [4:0] INDEX_EVENT_SLIP     = 5'd17;
 
   logic         acknowledge_seen;
+  logic         acknowledge_late;
+  logic         response_ok_seen;
+  logic         snap_wait_seen;
   logic         config_loaded_seen;
   logic         core_ready_seen;
   logic         mbist_running_seen;
@@ -73,7 +77,9 @@ module usrx_apb (
   logic [15:0]  uncorrectable;
   logic [143:0] events;
   logic [9:0]   mbist_result;
-  logic         mbist_done_held;
+  logic [9:0]   mbist_shown;
+  logic [2:0]   mbist_done_history;
+  logic         mbist_done_shown;
 
   logic [4:0]   register_index;
   logic         address_listed;
@@ -82,14 +88,18 @@ module usrx_apb (
   logic         mbist_write;
   logic         core_write;
   logic         launch_needed;
+  logic         request_open;
+  logic         core_request_open;
   logic         access_open;
   logic         hold_off;
   logic         access_now;
   logic         access_error;
   logic         complete_now;
+  logic         channel_idle;
   logic         channel_free;
   logic         response;
   logic         complete_response;
+  logic         abort_request;
   logic         load_needed;
   logic         launch_load;
   logic         launch_access;
@@ -97,16 +107,18 @@ module usrx_apb (
 
   // clk status
   usrx_sync #(
-    .WIDTH (7)
+    .WIDTH (9)
   ) u_status_sync (
     .clk      (pclk),
     .rst_n    (presetn),
-    .async_in ({acknowledge_toggle, config_loaded, core_ready, mbist_running, mbist_done, port_up}),
-    .sync_out ({acknowledge_seen, config_loaded_seen, core_ready_seen, mbist_running_seen, mbist_done_seen,
-                port_up_seen})
+    .async_in ({acknowledge_toggle, response_ok, snap_wait, config_loaded, core_ready, mbist_running, mbist_done,
+                port_up}),
+    .sync_out ({acknowledge_seen, response_ok_seen, snap_wait_seen, config_loaded_seen, core_ready_seen,
+                mbist_running_seen, mbist_done_seen, port_up_seen})
   );
 
-  // launches wait 15 cycles after reset so that a request cut off by the reset drains in clk
+  // Launches wait 15 cycles after reset, so that a request that clk took as presetn fell is
+  // already seen in the synchronized acknowledge and snap_wait.
   assign settled = &settle_count;
 
   always_ff @(posedge pclk or negedge presetn) begin
@@ -130,35 +142,43 @@ module usrx_apb (
   assign launch_needed  = snapshot_write | (mbist_write & apb_pwdata[0]);
 
   // access sequencing
-  assign access_open  = apb_psel & ~apb_pready & ~request_kind[1];
+  assign core_request_open = request_open & request_kind[1];
+  assign access_open  = apb_psel & ~apb_pready & ~core_request_open;
   assign hold_off     = ~settled | (wait_for_load & core_ready_seen);
   assign access_now   = access_open & ~hold_off;
   assign access_error = ~address_listed | (core_write & ~core_ready_seen);
   assign complete_now = access_now & ~(launch_needed & core_ready_seen);
 
   // request channel
-  assign channel_free      = (request_kind == REQUEST_NONE) & (acknowledge_seen == request_toggle) & settled;
-  assign response          = (request_kind != REQUEST_NONE) & (acknowledge_seen == request_toggle);
+  // A response is taken a cycle after the synchronized acknowledge, so response_ok_seen is
+  // current even when rst_n cleared both together.
+  assign channel_idle      = (acknowledge_seen == request_toggle) & (acknowledge_late == request_toggle)
+                           & ~snap_wait_seen;
+  assign channel_free      = ~request_open & channel_idle & settled;
+  assign response          = request_open & (acknowledge_late == request_toggle);
   assign complete_response = response & request_kind[1];
+  // core_ready also falls as the request's own MBIST run starts, so a request is ended on
+  // config_loaded, which only rst_n clears.
+  assign abort_request     = core_request_open & ~response & ~config_loaded_seen;
   assign load_needed       = load_pending | ~config_loaded_seen;
   assign launch_load       = channel_free & load_needed;
   assign launch_access     = channel_free & ~load_needed & access_now & launch_needed & core_ready_seen;
 
   always_ff @(posedge pclk or negedge presetn) begin
     if (!presetn) begin
-      request_toggle <= 1'b0;
-      request_kind   <= REQUEST_NONE;
-      load_pending   <= 1'b1;
-      wait_for_load  <= 1'b1;
+      request_toggle   <= 1'b0;
+      request_open     <= 1'b0;
+      acknowledge_late <= 1'b0;
+      load_pending     <= 1'b1;
+      wait_for_load    <= 1'b1;
     end else begin
-      if (launch_load) begin
+      acknowledge_late <= acknowledge_seen;
+
+      if (launch_load || launch_access) begin
         request_toggle <= ~request_toggle;
-        request_kind   <= REQUEST_CONFIG;
-      end else if (launch_access) begin
-        request_toggle <= ~request_toggle;
-        request_kind   <= snapshot_write ? REQUEST_SNAPSHOT : REQUEST_MBIST;
-      end else if (response) begin
-        request_kind <= REQUEST_NONE;
+        request_open   <= 1'b1;
+      end else if (response || abort_request) begin
+        request_open <= 1'b0;
       end
 
       // a write in the launch cycle is not in the launched copy, so it keeps the load pending
@@ -174,10 +194,16 @@ module usrx_apb (
     end
   end
 
+  // Phase, kind and data have no reset, so that presetn leaves them as clk may still take them.
+  // The phase is the toggle of the last launch, so a toggle that presetn cleared is told apart.
   always_ff @(posedge pclk) begin
     if (launch_load) begin
-      request_data <= {late_margin, match_range, delimiter, threshold, max_frame};
+      request_phase <= ~request_toggle;
+      request_kind  <= REQUEST_CONFIG;
+      request_data  <= {late_margin, match_range, delimiter, threshold, max_frame};
     end else if (launch_access) begin
+      request_phase     <= ~request_toggle;
+      request_kind      <= snapshot_write ? REQUEST_SNAPSHOT : REQUEST_MBIST;
       request_data[8:0] <= apb_pwdata[8:0];
     end
   end
@@ -195,7 +221,10 @@ module usrx_apb (
       apb_pslverr <= access_error;
     end else if (complete_response) begin
       apb_pready  <= 1'b1;
-      apb_pslverr <= ~response_ok;
+      apb_pslverr <= ~response_ok_seen;
+    end else if (abort_request) begin
+      apb_pready  <= 1'b1;
+      apb_pslverr <= 1'b1;
     end
   end
 
@@ -205,9 +234,9 @@ module usrx_apb (
       INDEX_DELIMITER:      read_value = {8'd0, delimiter};
       INDEX_THRESHOLD:      read_value = {29'd0, threshold};
       INDEX_MAX_FRAME:      read_value = {18'd0, max_frame};
-      INDEX_STATUS:         read_value = {26'd0, port_up_seen, |mbist_result, mbist_done_seen, mbist_running_seen,
+      INDEX_STATUS:         read_value = {26'd0, port_up_seen, |mbist_shown, mbist_done_shown, mbist_running_seen,
                                           core_ready_seen};
-      INDEX_MBIST_RESULT:   read_value = {22'd0, mbist_result};
+      INDEX_MBIST_RESULT:   read_value = {22'd0, mbist_shown};
       INDEX_COUNTER_SELECT: read_value = {23'd0, counter_select};
       INDEX_BIP_ERRORS:     read_value = {17'd0, bip_errors};
       INDEX_CORRECTED:      read_value = {8'd0, corrected};
@@ -257,7 +286,7 @@ module usrx_apb (
       corrected      <= 24'd0;
       uncorrectable  <= 16'd0;
       events         <= 144'd0;
-    end else if (complete_response && request_kind == REQUEST_SNAPSHOT && response_ok) begin
+    end else if (complete_response && request_kind == REQUEST_SNAPSHOT && response_ok_seen) begin
       counter_select <= request_data[8:0];
       if (request_data[8]) begin
         {uncorrectable, corrected, bip_errors} <= snap1_word;
@@ -270,15 +299,20 @@ module usrx_apb (
   end
 
   // mbist result, taken when the synchronized done rises
+  // Done and the result are shown only once done has stayed high for three more cycles, because
+  // a rst_n at the taking edge can clear fail bits as they are taken, and done then falls in time.
+  assign mbist_done_shown = mbist_done_seen & mbist_done_history[2];
+  assign mbist_shown      = mbist_done_shown ? mbist_result : 10'd0;
+
   always_ff @(posedge pclk or negedge presetn) begin
     if (!presetn) begin
-      mbist_done_held <= 1'b0;
-      mbist_result    <= 10'd0;
+      mbist_done_history <= 3'd0;
+      mbist_result       <= 10'd0;
     end else begin
-      mbist_done_held <= mbist_done_seen;
+      mbist_done_history <= {mbist_done_history[1:0], mbist_done_seen};
       if (!mbist_done_seen) begin
         mbist_result <= 10'd0;
-      end else if (!mbist_done_held) begin
+      end else if (!mbist_done_history[0]) begin
         mbist_result <= mbist_fail;
       end
     end

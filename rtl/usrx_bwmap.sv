@@ -13,66 +13,90 @@ module usrx_bwmap (
   input  logic [4:0]  bwmap_flags,
   output logic [1:0]  push_valid,
   input  logic [1:0]  push_ready,
-  output logic [7:0]  push_onu,
-  output logic [11:0] push_alloc,
-  output logic [3:0]  push_frame,
-  output logic [15:0] push_start,
-  output logic [15:0] push_length,
-  output logic [4:0]  push_flags,
-  output logic [1:0]  push_expired
+  input  logic [1:0]  push_full,
+  input  logic [1:0]  push_spare,
+  output logic [7:0]  push_onu [2],
+  output logic [11:0] push_alloc [2],
+  output logic [3:0]  push_frame [2],
+  output logic [15:0] push_start [2],
+  output logic [15:0] push_length [2],
+  output logic [4:0]  push_flags [2],
+  output logic [1:0]  push_dropped
 );
 
-  // A descriptor that its port's queue has not taken within one upstream frame
-  // (125 us, 14,688 cycles) is dropped. A port that is down discards at intake,
-  // so this limit only backs up the frame match.
-  localparam logic [13:0] WAIT_LIMIT = 14'd14687;
-
   logic        accept;
-  logic        stalled;
-  logic        expire;
-  logic [13:0] wait_count;
-  logic [1:0]  buffer_next;
+  logic [1:0]  port_select;
+  logic [1:0]  held;
+  logic [1:0]  blocked;
+  logic [1:0]  kept;
+  logic [1:0]  direct;
+  logic [1:0]  room;
+  logic [1:0]  held_next;
+  logic        buffer_load;
+
+  logic [7:0]  buffer_onu;
+  logic [11:0] buffer_alloc;
+  logic [3:0]  buffer_frame;
+  logic [15:0] buffer_start;
+  logic [15:0] buffer_length;
+  logic [4:0]  buffer_flags;
 
   // one buffer, steered by port
-  assign accept  = bwmap_valid & bwmap_ready;
-  assign stalled = |(push_valid & ~push_ready);
-  assign expire  = stalled & (wait_count == WAIT_LIMIT);
+  assign accept      = bwmap_valid & bwmap_ready;
+  assign port_select = {bwmap_port, ~bwmap_port};
+  assign blocked     = held & push_full;
+  assign kept        = held & ~push_ready;
+  assign buffer_load = accept & (blocked == 2'b00);
+
+  // While the buffer waits for a full queue, a descriptor of the other port
+  // goes straight to its own queue, and one of the same port is dropped.
+  assign direct       = (accept && (blocked != 2'b00)) ? port_select & ~blocked : 2'b00;
+  assign push_dropped = (accept && (blocked != 2'b00)) ? port_select & blocked : 2'b00;
+  assign push_valid   = held | direct;
+
+  // room in the next cycle, not counting this cycle's removals
+  assign room = push_spare | (~push_full & ~direct);
 
   always_comb begin
     if (!core_ready) begin
-      buffer_next = 2'b00;
-    end else if (accept) begin
-      buffer_next = {bwmap_port, ~bwmap_port};
-    end else if (expire) begin
-      buffer_next = 2'b00;
+      held_next = 2'b00;
+    end else if (buffer_load) begin
+      held_next = port_select;
     end else begin
-      buffer_next = push_valid & ~push_ready;
+      held_next = kept;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      push_valid   <= 2'b00;
-      bwmap_ready  <= 1'b0;
-      wait_count   <= 14'd0;
-      push_expired <= 2'b00;
+      held        <= 2'b00;
+      bwmap_ready <= 1'b0;
     end else begin
-      push_valid   <= buffer_next;
-      bwmap_ready  <= core_ready & (buffer_next == 2'b00);
-      wait_count   <= (stalled & ~expire & core_ready) ? wait_count + 14'd1 : 14'd0;
-      push_expired <= (expire & core_ready) ? push_valid : 2'b00;
+      held        <= held_next;
+      bwmap_ready <= core_ready & ((held_next == 2'b00) | (kept[0] & room[1]) | (kept[1] & room[0]));
     end
   end
 
   always_ff @(posedge clk) begin
-    if (accept) begin
-      push_onu    <= bwmap_onu_id;
-      push_alloc  <= bwmap_alloc_id;
-      push_frame  <= bwmap_frame;
-      push_start  <= bwmap_start;
-      push_length <= bwmap_length;
-      push_flags  <= bwmap_flags;
+    if (buffer_load) begin
+      buffer_onu    <= bwmap_onu_id;
+      buffer_alloc  <= bwmap_alloc_id;
+      buffer_frame  <= bwmap_frame;
+      buffer_start  <= bwmap_start;
+      buffer_length <= bwmap_length;
+      buffer_flags  <= bwmap_flags;
     end
+  end
+
+  // A port takes the inputs whenever the other port's queue holds the buffer,
+  // so the select comes from registers and the inputs meet one multiplexer.
+  for (genvar port = 0; port < 2; port++) begin : g_push
+    assign push_onu[port]    = blocked[1 - port] ? bwmap_onu_id : buffer_onu;
+    assign push_alloc[port]  = blocked[1 - port] ? bwmap_alloc_id : buffer_alloc;
+    assign push_frame[port]  = blocked[1 - port] ? bwmap_frame : buffer_frame;
+    assign push_start[port]  = blocked[1 - port] ? bwmap_start : buffer_start;
+    assign push_length[port] = blocked[1 - port] ? bwmap_length : buffer_length;
+    assign push_flags[port]  = blocked[1 - port] ? bwmap_flags : buffer_flags;
   end
 
 endmodule

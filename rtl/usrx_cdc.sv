@@ -2,10 +2,12 @@ module usrx_cdc (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        request_toggle,
+  input  logic        request_phase,
   input  logic [1:0]  request_kind,
   input  logic [56:0] request_data,
   output logic        acknowledge_toggle,
   output logic        response_ok,
+  output logic        snap_wait,
   input  logic [1:0]  sweep_done,
   input  logic        mbist_running,
   input  logic        port_clear,
@@ -22,14 +24,15 @@ module usrx_cdc (
   output logic        mbist_start
 );
 
+  localparam logic [1:0] REQUEST_NONE     = 2'd0;
   localparam logic [1:0] REQUEST_CONFIG   = 2'd1;
   localparam logic [1:0] REQUEST_SNAPSHOT = 2'd2;
   localparam logic [1:0] REQUEST_MBIST    = 2'd3;
 
-  logic request_level;
-  logic request_pending;
-  logic load_finish;
-  logic snap_wait;
+  logic       request_level;
+  logic       request_pending;
+  logic [1:0] request_action;
+  logic       load_finish;
 
   usrx_sync u_request_sync (
     .clk      (clk),
@@ -38,8 +41,10 @@ module usrx_cdc (
     .sync_out (request_level)
   );
 
-  // request kind and data are held in pclk until the acknowledge returns
+  // A level that differs from the phase of the last launch comes from a presetn, and is only
+  // acknowledged.
   assign request_pending = (request_level != acknowledge_toggle) & ~load_finish & ~snap_wait;
+  assign request_action  = request_level == request_phase ? request_kind : REQUEST_NONE;
   assign snap_onu        = request_data[7:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -61,7 +66,7 @@ module usrx_cdc (
       mbist_start  <= 1'b0;
 
       if (request_pending) begin
-        case (request_kind)
+        case (request_action)
           REQUEST_CONFIG: begin
             config_loaded <= 1'b1;
             load_finish   <= 1'b1;
@@ -80,7 +85,6 @@ module usrx_cdc (
             response_ok        <= core_ready;
             acknowledge_toggle <= request_level;
           end
-          // a pclk reset leaves kind none, so a request it cut off is only acknowledged
           default: begin
             response_ok        <= 1'b0;
             acknowledge_toggle <= request_level;
@@ -104,7 +108,7 @@ module usrx_cdc (
 
   // configuration copy
   always_ff @(posedge clk) begin
-    if (request_pending && request_kind == REQUEST_CONFIG) begin
+    if (request_pending && request_action == REQUEST_CONFIG) begin
       cfg_late_margin <= request_data[56:49];
       cfg_match_range <= request_data[48:41];
       cfg_delimiter   <= request_data[40:17];

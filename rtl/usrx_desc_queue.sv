@@ -5,6 +5,8 @@ module usrx_desc_queue (
   input  logic        clear,
   input  logic        push_valid,
   output logic        push_ready,
+  output logic        push_full,
+  output logic        push_spare,
   input  logic [7:0]  push_onu,
   input  logic [11:0] push_alloc,
   input  logic [3:0]  push_frame,
@@ -59,9 +61,12 @@ module usrx_desc_queue (
   logic [3:0]                   waiting_count;
   logic [3:0]                   waiting_count_next;
   logic                         waiting_any;
+  logic                         waiting_many;
   logic                         push;
   logic                         take;
   logic                         remove;
+  logic                         skip;
+  logic                         head_leave;
 
   waiting_t                     head;
   logic [3:0]                   head_difference;
@@ -70,6 +75,13 @@ module usrx_desc_queue (
   logic                         head_wrap_near;
   logic                         head_stale;
   logic                         head_match;
+  waiting_t                     second;
+  logic [3:0]                   second_difference;
+  logic                         second_late_ok;
+  logic                         second_near;
+  logic                         second_wrap_near;
+  logic                         second_match;
+  logic                         use_second;
   logic [3:0]                   push_difference;
   logic                         push_late_ok;
   logic                         push_discard;
@@ -102,6 +114,17 @@ module usrx_desc_queue (
   assign head_match      = frame_up && (((head_difference == 4'd0) && head_late_ok && head_near)
                                         || ((head_difference == 4'd1) && head_wrap_near));
 
+  // the entry after the head, taken in its place when it matches too
+  assign second            = waiting[waiting_read + 3'd1];
+  assign second_difference = second.frame - frame_number;
+  assign second_late_ok    = late_floor[17] || ({1'b0, second.start} >= late_floor[16:0]);
+  assign second_near       = {1'b0, second.start} <= reach;
+  assign second_wrap_near  = !wrap_reach[17] && ({1'b0, second.start} <= wrap_reach[16:0]);
+  assign second_match      = frame_up && (((second_difference == 4'd0) && second_late_ok && second_near)
+                                          || ((second_difference == 4'd1) && second_wrap_near));
+  assign waiting_many      = waiting_count > 4'd1;
+  assign use_second        = waiting_many && second_match;
+
   // intake
   assign push_difference = push_frame - frame_number;
   assign push_late_ok    = late_floor[17] || ({1'b0, push_start} >= late_floor[16:0]);
@@ -110,14 +133,19 @@ module usrx_desc_queue (
   // waiting list
   // a stale descriptor is taken at once and discarded, even into a full list
   assign push_ready    = ~waiting_count[3] | push_discard;
+  assign push_full     = waiting_count[3];
+  assign push_spare    = ~waiting_count[3] & (waiting_count[2:0] != 3'd7);
   assign push          = push_valid && push_ready && !push_discard;
-  assign desc_valid    = waiting_any && head_match;
+  assign desc_valid    = waiting_any && (head_match || use_second);
   assign take          = desc_take && desc_valid;
+  assign skip          = take && use_second;
   assign remove        = waiting_any && head_stale;
+  assign head_leave    = take || remove;
   assign event_discard = push_valid && push_discard;
-  assign event_stale   = remove;
+  assign event_stale   = remove || skip;
 
-  assign waiting_count_next = waiting_count + 4'(push) - 4'(take) - 4'(remove);
+  // a skipped head and the taken entry leave together
+  assign waiting_count_next = waiting_count + 4'(push) - 4'(head_leave) - 4'(skip);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -132,7 +160,7 @@ module usrx_desc_queue (
       waiting_any   <= 1'b0;
     end else begin
       waiting_write <= waiting_write + 3'(push);
-      waiting_read  <= waiting_read + 3'(take | remove);
+      waiting_read  <= waiting_read + 3'(head_leave) + 3'(skip);
       waiting_count <= waiting_count_next;
       waiting_any   <= waiting_count_next != 4'd0;
     end
@@ -173,14 +201,14 @@ module usrx_desc_queue (
   end
 
   // The aligner leaves its idle state exactly when a window rises, so loading
-  // the head in every idle cycle holds the taken one, and keeps the match off the
-  // load enables.
+  // the candidate in every idle cycle holds the taken one, and keeps the match
+  // off the load enables.
   always_ff @(posedge clk) begin
     if (desc_idle) begin
-      current_onu    <= head.onu;
-      current_alloc  <= head.alloc;
-      current_length <= head.length;
-      current_flags  <= head.flags;
+      current_onu    <= use_second ? second.onu : head.onu;
+      current_alloc  <= use_second ? second.alloc : head.alloc;
+      current_length <= use_second ? second.length : head.length;
+      current_flags  <= use_second ? second.flags : head.flags;
     end
   end
 

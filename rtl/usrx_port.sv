@@ -21,7 +21,9 @@ module usrx_port (
 
   input  logic         push_valid,
   output logic         push_ready,
-  input  logic         push_expired,
+  output logic         push_full,
+  output logic         push_spare,
+  input  logic         push_dropped,
   input  logic [7:0]   push_onu,
   input  logic [11:0]  push_alloc,
   input  logic [3:0]   push_frame,
@@ -158,10 +160,10 @@ module usrx_port (
 
   // descriptors without a burst
   // Up to four sources can meet in one cycle, so they are counted one a cycle
-  // from a pending count. It stays below 11, since a port holds at most ten
+  // from a pending count. It stays below 12, since a port holds at most ten
   // uncounted descriptors (eight waiting, the current one and the one in the
-  // intake buffer) and receives a new one every second cycle at most.
-  assign lost_sources          = 3'(event_no_burst) + 3'(push_expired) + 3'(event_discard) + 3'(event_stale);
+  // intake buffer), each is counted once, and a port takes at most one a cycle.
+  assign lost_sources          = 3'(event_no_burst) + 3'(push_dropped) + 3'(event_discard) + 3'(event_stale);
   assign lost_total            = lost_pending + 4'(lost_sources);
   assign event_lost_descriptor = lost_total != 4'd0;
 
@@ -199,6 +201,8 @@ module usrx_port (
     .clear           (clear),
     .push_valid      (push_valid),
     .push_ready      (push_ready),
+    .push_full       (push_full),
+    .push_spare      (push_spare),
     .push_onu        (push_onu),
     .push_alloc      (push_alloc),
     .push_frame      (push_frame),

@@ -6,12 +6,18 @@ input or on a settings line that cannot be read.
 """
 
 import argparse
+import collections
+import json
 import os
 import re
 import subprocess
 import sys
 import tempfile
 import tomllib
+from pathlib import Path
+
+from port_registers import MAX_UTILIZATION
+from scan_shift_check import CHAIN_COUNT, MAX_LENGTH, PCLK_CHAIN, chain_problems, read_chains
 
 SITE_X = 0.48
 ROW_Y = 3.78
@@ -79,11 +85,42 @@ proc root {net} {
   set roots($start) $roots($net)
   return $roots($net)
 }
+# the clock port behind a net, through buffers, inverters and clock gates
+proc clock_root {net} {
+  global clock_roots
+  set start $net
+  while {![info exists clock_roots($net)]} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms]} {
+      set clock_roots($net) [[lindex $bterms 0] getName]
+      break
+    }
+    set driver [$net getFirstOutput]
+    set input NULL
+    if {$driver ne "NULL"} {
+      set master [[$driver getInst] getMaster]
+      if {[string match sg13g2_*gcp_* [$master getName]]} {
+        set input [[$driver getInst] findITerm CLK]
+      } elseif {[string match sg13g2_buf_* [$master getName]] || [string match sg13g2_inv_* [$master getName]]} {
+        set input [[$driver getInst] findITerm A]
+      }
+    }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      set clock_roots($net) -
+      break
+    }
+    set net [$input getNet]
+  }
+  set clock_roots($start) $clock_roots($net)
+  return $clock_roots($net)
+}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set enable [$inst findITerm SCE]
   set enable_net [expr {$enable eq "NULL" || [$enable getNet] eq "NULL" ? "-" : [root [$enable getNet]]}]
-  puts $output "inst [$inst getName] [$master getName] [$master getType] [$inst getOrient] [$inst getPlacementStatus] [box [$inst getBBox]] $enable_net"
+  set clock [$inst findITerm CLK]
+  set clock_net [expr {$clock eq "NULL" || [$clock getNet] eq "NULL" ? "-" : [clock_root [$clock getNet]]}]
+  puts $output "inst [$inst getName] [$master getName] [$master getType] [$inst getOrient] [$inst getPlacementStatus] [box [$inst getBBox]] $enable_net $clock_net"
 }
 foreach blockage [$block getBlockages] {
   puts $output "blockage [box [$blockage getBBox]] [$blockage isSoft]"
@@ -169,7 +206,7 @@ def parse_dump(lines):
             name, master, mtype, orient, status = fields[1:6]
             box = tuple(map(float, fields[6:10]))
             design["insts"].append({"name": name, "master": master, "type": mtype, "orient": orient,
-                                    "status": status, "box": box, "enable": fields[10]})
+                                    "status": status, "box": box, "enable": fields[10], "clock": fields[11]})
         elif kind == "blockage":
             design["blockages"].append({"box": tuple(map(float, fields[1:5])), "soft": fields[5] == "1"})
         elif kind == "pin":
@@ -280,15 +317,35 @@ def check_keepouts(design, macros, report, unlegalized):
         report.line("no cell inside a macro halo", not inside, detail)
 
 
-def check_utilization(design, macros, report, band):
+def check_utilization(design, macros, record, report):
     core = design["core"]
     halos = sum(area(halo_box(macro, core)) for macro in macros)
-    cells = sum(area(inst["box"]) for inst in design["insts"]
-                if inst["type"] not in ("BLOCK",) and not inst["master"].startswith(("sg13g2_fill", "sg13g2_decap")))
     free = area(core) - halos
-    utilization = cells / free if free > 0 else 1.0
-    report.line(f"utilization {100 * band[0]:.0f} to {100 * band[1]:.0f}% of the core less macros and halos",
-                band[0] <= utilization <= band[1], f"{100 * utilization:.1f}%")
+    cells = [inst for inst in design["insts"]
+             if inst["type"] != "BLOCK" and not inst["master"].startswith(("sg13g2_fill", "sg13g2_decap"))]
+    placed = sum(area(inst["box"]) for inst in cells)
+    ties = sum(area(inst["box"]) for inst in cells if inst["master"].startswith("sg13g2_tie"))
+    buffers = sum(area(inst["box"]) for inst in cells if inst["master"].startswith("sg13g2_buf_"))
+
+    # The starting figure takes the generator's cell area, from the netlist with
+    # scan flops, over the free core of the database. The placed area is no
+    # measure of it, because every tied pin has a tie cell of its own until
+    # detailed placement.
+    try:
+        with open(record) as handle:
+            floorplan = json.load(handle)
+        standard = floorplan["standard_cell_area"] + floorplan["scan_allowance"]
+        recorded = floorplan["utilization"]
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        report.line("floorplan record readable", False, f"{record}: {error}")
+        return
+    starting = standard / free if free > 0 else 1.0
+    report.line(f"starting utilization at most {100 * MAX_UTILIZATION:.1f}% of the core less macros and halos",
+                starting <= MAX_UTILIZATION and abs(starting - recorded) < 0.001,
+                f"{100 * starting:.1f}%, {standard:,.0f} um2 of cells over {free:,.0f} um2"
+                + ("" if abs(starting - recorded) < 0.001 else f", against {100 * recorded:.1f}% in the record"))
+    print(f"note  placed cells {100 * placed / free:.1f}% of the core less macros and halos, "
+          f"of which tie cells {100 * ties / free:.1f} points and buffers {100 * buffers / free:.1f}")
 
 
 def check_pins(design, macros, report):
@@ -388,6 +445,46 @@ def check_scan(design, report):
     report.line("scan enables on scan_en", len(enabled) == len(scan), f"{len(enabled)} of {len(scan)}")
 
 
+def check_chains(design, path, report):
+    try:
+        chains = read_chains(Path(path))
+    except OSError as error:
+        report.line("scan chain report readable", False, str(error))
+        return
+    problems = chain_problems(chains)
+    report.line(f"chains 0 to {CHAIN_COUNT - 1}, chain {PCLK_CHAIN} on pclk and the others on clk", not problems,
+                "; ".join(problems[:3]))
+
+    lengths = {number: len(chain["flops"]) for number, chain in chains.items()}
+    longest = max(lengths, key=lengths.get, default=None)
+    report.line(f"chains at most {MAX_LENGTH} flip-flops", longest is not None and lengths[longest] <= MAX_LENGTH,
+                f"chain {longest} holds {lengths[longest]}" if longest is not None else "no chains")
+    clk = [length for number, length in lengths.items() if number != PCLK_CHAIN]
+    report.line("clk chains within one flip-flop of each other", clk and max(clk) - min(clk) <= 1,
+                f"{min(clk)} to {max(clk)} flip-flops" if clk else "no clk chains")
+
+    # flops unknown to the database are left to the membership item below
+    clock_of = {inst["name"]: inst["clock"] for inst in design["insts"]}
+    mixed = []
+    for number, chain in sorted(chains.items()):
+        roots = collections.Counter(clock_of[flop] for flop in chain["flops"] if flop in clock_of)
+        strays = {root: count for root, count in roots.items() if root != chain["clock"]}
+        if strays:
+            mixed.append(f"chain {number} on {chain['clock']} holds "
+                         + ", ".join(f"{count} on {root}" for root, count in sorted(strays.items())))
+    report.line("every chain on its own clock alone", not mixed, "; ".join(mixed[:3]))
+
+    listed = collections.Counter(flop for chain in chains.values() for flop in chain["flops"])
+    scan = {inst["name"] for inst in design["insts"] if inst["master"].startswith("sg13g2_sdf")}
+    twice = [flop for flop, count in listed.items() if count > 1]
+    unknown = [flop for flop in listed if flop not in scan]
+    left_out = scan - set(listed)
+    report.line("every scan flip-flop in exactly one chain", scan and not (twice or unknown or left_out),
+                f"{len(scan)} scan flip-flops, {len(left_out)} in no chain, {len(twice)} in two, "
+                f"{len(unknown)} listed but no scan flip-flop of the database"
+                + (f", first {unknown[0]}" if unknown else ""))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     source = parser.add_mutually_exclusive_group(required=True)
@@ -395,14 +492,20 @@ def main():
     source.add_argument("--def", dest="def_file")
     parser.add_argument("--config", required=True, help="the flow's config.mk")
     parser.add_argument("--limits", required=True, help="the locked limits, with the die area goal and the taps")
-    parser.add_argument("--band", nargs=2, type=float, default=(0.48, 0.65), metavar=("LOW", "HIGH"))
+    parser.add_argument("--chains", help="the flow's scan chain report, by default scan_chains.txt beside the database")
+    parser.add_argument("--floorplan", help="the floorplan generator's record, by default that of the database's variant")
     parser.add_argument("--global-placement", action="store_true",
                         help="cells are not legalized yet: cells in halos are counted, not judged")
     args = parser.parse_args()
 
     report = Report()
-    missing = [path for path in (args.odb or args.def_file, args.config, args.limits)
-               if not os.path.isfile(path)]
+    database = args.odb or args.def_file
+    results = os.path.dirname(os.path.abspath(database))
+    chains = args.chains or os.path.join(results, "scan_chains.txt")
+    # results/<platform>/<design>/<variant> and floorplan/<variant> share the flow's work folder
+    work = os.path.dirname(os.path.dirname(os.path.dirname(os.path.dirname(results))))
+    record = args.floorplan or os.path.join(work, "floorplan", os.path.basename(results), "floorplan.json")
+    missing = [path for path in (database, args.config, args.limits, chains, record) if not os.path.isfile(path)]
     report.line("inputs present", not missing, " ".join(missing))
     if missing:
         return 1
@@ -425,11 +528,12 @@ def main():
     check_die(design, goal, report)
     macros = check_macros(design, report)
     check_keepouts(design, macros, report, args.global_placement)
-    check_utilization(design, macros, report, args.band)
+    check_utilization(design, macros, record, report)
     layers = check_pins(design, macros, report)
     report.line("signal pins on Metal1 to Metal5", not layers, " ".join(layers))
     check_taps(design, taps, report)
     check_scan(design, report)
+    check_chains(design, chains, report)
 
     print(f"{'FAIL' if report.failed else 'pass'}  floorplan: {report.failed} checks failed")
     return 1 if report.failed else 0

@@ -36,6 +36,32 @@ top = "usrx_tb"
 files = ["tb/usrx_tb.sv"]
 plusargs = ["+test=snapshots"]
 
+# a full queue of port 0 while port 1's grants arrive, and a tenth port 0 grant dropped
+[[extra_bench]]
+top = "usrx_tb"
+files = ["tb/usrx_tb.sv"]
+plusargs = ["+test=intake_ports"]
+
+# grants whose bursts do not come, each followed by the next ONU at the least distance
+[[extra_bench]]
+top = "usrx_tb"
+files = ["tb/usrx_tb.sv"]
+plusargs = ["+test=missing_burst"]
+
+# COUNTER_SELECT and MBIST_CONTROL writes caught by rst_n 2 to 11 clk cycles after
+# their setup phase with both toggle values, and MBIST starts at seven clk phases
+[[extra_bench]]
+top = "usrx_tb"
+files = ["tb/usrx_tb.sv"]
+plusargs = ["+test=core_reset_apb"]
+
+# presetn alone at the launch of a configuration load and in each pclk cycle of
+# a snapshot request, each followed by the reload, a STATUS read and a counter read
+[[extra_bench]]
+top = "usrx_tb"
+files = ["tb/usrx_tb.sv"]
+plusargs = ["+test=preset_handshake"]
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
@@ -144,8 +170,8 @@ reason = "no register is wider than 24 bits, so the top byte of a write is ignor
 # handshake toggles and status flags
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb.request_toggle", "u_cdc.acknowledge_toggle", "u_cdc.config_loaded", "u_cdc.core_ready", "u_mbist.mbist_done", "u_mbist.mbist_running", "u_port0.u_frame.up", "u_port1.u_frame.up"]
-reason = "each passes through a two-stage usrx_sync; the toggles carry the request and acknowledge, the flags are levels"
+from = ["u_apb.request_toggle", "u_cdc.acknowledge_toggle", "u_cdc.response_ok", "u_cdc.snap_wait", "u_cdc.config_loaded", "u_cdc.core_ready", "u_mbist.mbist_done", "u_mbist.mbist_running", "u_port0.u_frame.up", "u_port1.u_frame.up"]
+reason = "each passes through a two-stage usrx_sync; the toggles carry the request and acknowledge, the flags are levels, and pclk reads response_ok only a cycle after the acknowledge it changed with"
 
 # resets
 [[crossing]]
@@ -165,13 +191,13 @@ reason = "asserted asynchronously, released through usrx_reset_sync"
 # data held by the handshake
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb.request_data", "u_apb.request_kind"]
-reason = "held in pclk from the request toggle until the acknowledge returns, and taken in clk only after the synchronized toggle changes"
+from = ["u_apb.request_data", "u_apb.request_kind", "u_apb.request_phase"]
+reason = "reset by neither reset and loaded in pclk only at a launch, which waits until the synchronized acknowledge equals the toggle, snap_wait is low and 15 cycles have passed since presetn, so held while clk may take them; taken in clk only after the synchronized toggle changes"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_cdc.response_ok", "u_port0.u_counters.snap_word", "u_port1.u_counters.snap_word", "u_port0.u_counters.snap_events", "u_port1.u_counters.snap_events"]
-reason = "held in clk from the acknowledge toggle until the next request, and taken in pclk only after the synchronized acknowledge changes"
+from = ["u_port0.u_counters.snap_word", "u_port1.u_counters.snap_word", "u_port0.u_counters.snap_events", "u_port1.u_counters.snap_events"]
+reason = "reset by neither reset and loaded in clk only by a snapshot read, which needs the next request, so held from the acknowledge until pclk has taken them; taken in pclk a cycle after the synchronized acknowledge changes, with the synchronized response_ok high"
 
 [[crossing]]
 scheme = "qualified"

@@ -12,6 +12,9 @@ module usrx_tb;
   localparam int WATCHDOG_CYCLES = 40000;
   localparam int DRAIN_CYCLES = 400;
   localparam int PRESETN_CYCLES = 4;
+  localparam int CORE_RESET_WAIT = 4;
+  localparam logic [11:0] MBIST_CONTROL_ADDRESS = 12'h014;
+  localparam logic [11:0] COUNTER_SELECT_ADDRESS = 12'h020;
   localparam int FRAME_CYCLES = 14688;
   localparam int INTAKE_SLACK = 2;
 
@@ -123,7 +126,6 @@ module usrx_tb;
   int  offer_cycle [BWMAP_DEPTH];
   bit  offer_level [BWMAP_DEPTH];
   bit  intake_open = 1'b0;
-  bit  intake_expires = 1'b0;
   int  intake_cycle = 0;
   int  intake_expected = 0;
   int  intake_dropped = 0;
@@ -144,7 +146,9 @@ module usrx_tb;
   int  apb_done = 0;
   int  apb_reset_cycles = 0;
   int  apb_resets = 0;
+  int  apb_cuts = 0;
   int  poll_reads = 0;
+  int  core_reset_wait = 0;
 
   // case loading
   function automatic string case_path(string file);
@@ -285,9 +289,10 @@ module usrx_tb;
                gem_count[port], dba_seen[port], dba_count[port]);
     $display("SUMMARY bwmap: %0d of %0d descriptors taken, %0d of %0d offers checked", descriptors_taken,
              descriptor_count, offers_checked, offer_checks);
-    $display("SUMMARY intake: %0d of %0d descriptors dropped after a frame", intake_dropped, intake_expected);
-    $display("SUMMARY apb: %0d of %0d operations (%0d resets, %0d poll reads)", apb_done, apb_count, apb_resets,
-             poll_reads);
+    $display("SUMMARY intake: %0d of %0d descriptors to be dropped at intake taken", intake_dropped,
+             intake_expected);
+    $display("SUMMARY apb: %0d of %0d operations (%0d resets, %0d cut off, %0d poll reads)", apb_done, apb_count,
+             apb_resets, apb_cuts, poll_reads);
     $display("SUMMARY %0d clk cycles, %0d pclk cycles", core_cycle + 1, apb_cycle);
 
     // figures
@@ -487,18 +492,12 @@ module usrx_tb;
     dba_seen[port]++;
   endtask
 
-  // a descriptor that finds its queue full holds bwmap_ready low for one frame. The stretch may be a cycle
-  // shorter, when the handshake cycle counts as the first, or up to two cycles longer for registers on the way.
+  // no case fills both queues, so bwmap_ready never stays low for a frame after a handshake
   task automatic check_intake();
     int low;
 
     low = core_cycle - intake_cycle - (bwmap_ready === 1'b1 ? 1 : 0);
     if (bwmap_ready === 1'b1) begin
-      if (intake_expires && low < FRAME_CYCLES - 1)
-        report($sformatf("cycle %0d bwmap: ready low for only %0d cycles after the handshake in cycle %0d",
-                         core_cycle, low, intake_cycle));
-      else if (intake_expires)
-        intake_dropped++;
       intake_open = 1'b0;
     end else if (low > FRAME_CYCLES + INTAKE_SLACK) begin
       report($sformatf("cycle %0d bwmap: ready low for %0d cycles after the handshake in cycle %0d, more than %0d",
@@ -559,7 +558,7 @@ module usrx_tb;
     if (bwmap_valid && bwmap_ready) begin
       intake_open = 1'b1;
       intake_cycle = core_cycle;
-      intake_expires = descriptors[descriptors_taken + 1][58];
+      intake_dropped += descriptors[descriptors_taken + 1][58];
       descriptors_taken++;
       descriptor_pending = 1'b0;
     end
@@ -609,14 +608,26 @@ module usrx_tb;
       presetn = 1'b0;
       return;
     end
+
+    // a reset record marked in bit 0 cuts off the transfer before it, unchecked
+    operation = apb_records[apb_done + 2];
+    if ((apb_state == APB_SETUP || apb_state == APB_ACCESS) && apb_done + 1 < apb_count && operation[78] &&
+        operation[0] && apb_cycle >= int'(operation[111:80])) begin
+      apb_done++;
+      apb_cuts++;
+      apb_state = APB_IDLE;
+    end
+
     operation = apb_records[apb_done + 1];
     if (apb_state == APB_IDLE && apb_done < apb_count && apb_cycle >= int'(operation[111:80])) begin
       if (operation[78]) begin
         apb_state = APB_RESET;
         apb_reset_cycles = 0;
         apb_resets++;
-      end else
+      end else begin
         apb_state = APB_SETUP;
+        core_reset_wait = 0;
+      end
     end
 
     presetn = apb_state != APB_RESET;
@@ -697,12 +708,25 @@ module usrx_tb;
       end
       APB_SETUP:
         apb_state = APB_ACCESS;
-      APB_ACCESS:
+      APB_ACCESS: begin
+        if (core_write(apb_records[apb_done + 1]) && !rst_n) begin
+          core_reset_wait++;
+          if (core_reset_wait == CORE_RESET_WAIT + 1)
+            report($sformatf("pclk cycle %0d apb operation %0d: write of %h still waits after %0d cycles of rst_n low",
+                             apb_cycle, apb_done, apb_records[apb_done + 1][75:64], CORE_RESET_WAIT));
+        end
         if (apb_pready)
           complete_transfer();
+      end
       default: ;
     endcase
   endtask
+
+  // a write of COUNTER_SELECT or MBIST_CONTROL, which waits for the core
+  function automatic bit core_write(logic [111:0] operation);
+    return operation[76] && !operation[79] &&
+           (operation[75:64] == COUNTER_SELECT_ADDRESS || operation[75:64] == MBIST_CONTROL_ADDRESS);
+  endfunction
 
   task automatic run_apb_clock();
     #0.5 presetn = 1'b0;

@@ -120,9 +120,8 @@ Open:
 - Listed weaknesses: the port-register check uses the sign-off tool's
   internal `clock_arrival::measure`; the main bench does not run under Icarus
   because `apb_prdata` has no reset; the functional side of the `bist_hold`
-  rule is held by an assertion that mutants cannot see; snapshot timing of
-  the event counters against the ONU word is not defined in the interface
-  document; the flow's own final report reads its extraction unscaled;
+  rule is held by an assertion that mutants cannot see; the flow's own final
+  report reads its extraction unscaled;
   descriptors exactly at the match-range and late-margin boundaries are not
   tested; the capture test covers one gated group (port 0's syndrome
   results); `scripts/group_slack.tcl` and the gate-placement figures are
@@ -136,13 +135,17 @@ Open:
 The test command is `make ci`, which `.ci/run` calls. It checks the locked
 limits, runs the bench, coverage and the mutants under sign-off, runs the flow through
 global placement with its constraint, supply and floorplan checks, and runs
-the early sign-off on the placed database.
+the early sign-off on the placed database. The floorplan check holds the
+starting utilization to 53.0% and the scan chains to the specification's
+count, length and balance, and `make floorplan-bad` shows it failing on a bad
+input of each kind (verification, section Placed design).
 
 | Command | Does |
 |---|---|
 | `make bench`, `make mutants`, `make coverage` | function checks under sign-off |
 | `make four-state` | four-state reset simulation in Icarus |
 | `make scan-shift` | shift through every chain of the stitched netlist |
+| `make floorplan-bad` | the floorplan check of CI on its bad inputs, each of which it must fail |
 | `make power-report`, `make current-density` | static drop per rail and at each tap, and supply current density at 1.25 times the workload's power |
 | `make port-registers`, `make latency-table` | port-register arrivals and utilization, and the latency of every gate-level run |
 | `make mbist-fault` | MBIST on the final netlist, clean and with a stuck-at cell planted in each memory in turn |
