@@ -372,7 +372,7 @@ class Case:
             records = []
             for word in model.gem[port]:
                 records.append(word["data"] | word["valid"] << 16 | word["port_id"] << 18 | word["sof"] << 30
-                               | word["eof"] << 31 | word["error"] << 32 | word["t"] << 40)
+                               | word["eof"] << 31 | word["error"] << 32 | word["lost"] << 33 | word["t"] << 40)
             emit("gem%d.hex" % port, 16, records)
             emit("dba%d.hex" % port, 25, [value | kind << 96 for kind, value in model.dba[port]])
 
@@ -826,6 +826,108 @@ def mbist(case):
     case.read("EVENT_SLIP")
     case.counters(1, [51], 0)
     case.read("EVENT_SLIP")
+    case.build()
+
+
+def mbist_traffic(case):
+    rng = case.rng
+    case.poll("STATUS", 1, 1, 60)
+    case.idle_until(START)
+
+    def traffic(port, until):
+        # frames left open across bursts on a few Port-IDs, with the last burst ending before until
+        while True:
+            fec = rng.random() < 0.6
+            size = rng.randint(200, 700)
+            if case.cycle(port) + 0.76 * size + 400 > until:
+                size = int((until - case.cycle(port) - 40) / 0.76)
+                if size < 30:
+                    return
+            burst = make_burst(rng, 60 + port, size, fec=fec, port_ids=(200, 215), largest=120, end_chance=0.4,
+                               idle_chance=0.0)
+            case.send(port, burst, errors=3 if fec else 0, roles={"payload", "parity"})
+
+    # starts at several phases of the traffic
+    first = START + 2500
+    for point in range(3):
+        start = pclk_of_clk(first)
+        low = clk_of_pclk(start)
+        for port in range(2):
+            traffic(port, low - 10 - 9 * port - 7 * point)
+        case.write("MBIST_CONTROL", 1, start)
+        case.poll("STATUS", 4, 4)
+        case.poll("STATUS", 1, 1)
+        ready = low + MBIST_RUN + 512 + 300
+        case.idle_until(ready)
+        first = ready + 2500
+    for port in range(2):
+        traffic(port, first)
+    case.build()
+
+
+def max_frame_burst(case):
+    rng = case.rng
+    F = gpon.Frame
+    case.write("MAX_FRAME", 100, 20)
+    case.idle_until(START)
+    onu = 40
+
+    def burst(port, fec):
+        frames = [F(300 + index, payload(rng, 50), 1) for index in range(5)]
+        size = 5 * 55 + 3
+        if fec:
+            return case.send(port, make_burst(rng, onu, 0, fec=True, frames=frames, port_ids=(310, 320)),
+                             errors=2, roles={"payload", "parity"})
+        return case.send(port, make_burst(rng, onu, size, fec=False, frames=frames, fill=False))
+
+    # a write in the middle of the input, then one after the last word, in both directions
+    for fec in (False, True):
+        for limit, middle in ((30, True), (100, True), (30, False), (100, False)):
+            plan = burst(0, fec)
+            when = case.lines[0].cycle_of_bit(plan.placement.first_bit) + 40 if middle else plan.end + 20
+            case.write("MAX_FRAME", limit, pclk_of_clk(when))
+            case.idle_until(plan.end + 500, ports=(0,))
+
+    # presetn while a burst is in flight reloads MAX_FRAME to its reset value
+    case.write("MAX_FRAME", 30, pclk_of_clk(case.lines[0].next_cycle()))
+    case.idle_until(case.lines[0].next_cycle() + 300, ports=(0,))
+    plan = burst(0, False)
+    case.apb_reset(pclk_of_clk(plan.end + 20))
+    case.idle_until(plan.end + 500, ports=(0,))
+    burst(0, False)
+    case.build()
+
+
+def fragment_codeword(case):
+    rng = case.rng
+    F = gpon.Frame
+    case.idle_until(START)
+    parity_only = {"parity"}
+
+    # A ends at data byte 233 of codeword 0, B's header holds bytes 234 to 238, and codeword 0 fails
+    first = [F(500, payload(rng, 226), 0), F(501, payload(rng, 20), 1)]
+    case.send(0, make_burst(rng, 70, 255 + 36, frames=first, fill=False), errors=lambda index: 10 * (index == 0),
+              roles=parity_only)
+    case.send(0, make_burst(rng, 70, 18, fec=False, frames=[F(500, payload(rng, 10), 1)], fill=False))
+
+    # the header after the fragment cannot be corrected, so the codeword fails in a dead stretch
+    second = [F(502, payload(rng, 200), 0), F(503, payload(rng, 26), 1, header_flips=(1 << 30) | (1 << 12))]
+    case.send(0, make_burst(rng, 71, 255, frames=second, fill=False), errors=10, roles=parity_only)
+    case.send(0, make_burst(rng, 71, 18, fec=False, frames=[F(502, payload(rng, 10), 1)], fill=False))
+
+    # two fragments end in the failed codeword, and only the later one is held
+    third = [F(504, payload(rng, 224), 0), F(505, payload(rng, 1), 0), F(506, payload(rng, 20), 1)]
+    case.send(0, make_burst(rng, 72, 255 + 40, frames=third, fill=False), errors=lambda index: 10 * (index == 0),
+              roles=parity_only)
+    closing = [F(504, payload(rng, 10), 1), F(505, payload(rng, 10), 1)]
+    case.send(0, make_burst(rng, 72, 33, fec=False, frames=closing, fill=False))
+
+    # port 1: random fragments over a few Port-IDs, some codewords failing
+    case.idle_until(START + 25, ports=(1,))
+    for index in range(12):
+        burst = random_burst(rng, 80 + index % 2, port_ids=(600, 605), largest=90, end_chance=0.4, idle_chance=0.05)
+        failing = [rng.random() < 0.4 for _ in range(40)]
+        case.send(1, burst, errors=lambda position: 10 if failing[position] else 2, roles={"payload", "parity"})
     case.build()
 
 
@@ -1344,6 +1446,9 @@ BUILDERS = {
     "missing_burst": (missing_burst, 15, {}),
     "core_reset_apb": (core_reset_apb, 14, {}),
     "preset_handshake": (preset_handshake, 15, {}),
+    "mbist_traffic": (mbist_traffic, 14, {}),
+    "max_frame_burst": (max_frame_burst, 15, {}),
+    "fragment_codeword": (fragment_codeword, 16, {}),
 }
 
 

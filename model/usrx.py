@@ -32,6 +32,7 @@ COUNT_DELAY = 230
 BIP_DELAY = 4
 LATE_DELAY = 222
 TOLERANCE = 8
+START_MARGIN = 30
 
 ADDRESSES = {
     0x000: "ID",
@@ -275,6 +276,7 @@ class DataByte:
     t: int
     lane: int
     mark: bool
+    last: bool = False
 
 
 @dataclass
@@ -362,7 +364,8 @@ class Backend:
                 last = size - reed_solomon.PARITY - 1
                 for index in range(last + 1):
                     item = chunk[index]
-                    data.append(DataByte(result.codeword[index], item.t, item.lane, result.failed and index == last))
+                    data.append(DataByte(result.codeword[index], item.t, item.lane, result.failed and index == last,
+                                         index == last))
                 corrected += result.corrected
                 failed += result.failed
                 offset += size
@@ -422,17 +425,27 @@ class Backend:
         fragment = None
         skip = 0
         outputs = []
+        # A fragment that ends inside a codeword without ending its frame takes the codeword's failure from its
+        # last data byte. The core holds one such fragment, the last, except that every fragment ending in the
+        # word of the codeword's last data byte takes it directly.
+        ends = {item.t for item in data if item.last}
+        failures = {item.t for item in data if item.mark}
+        held = None
         for item in data:
+            if item.last:
+                context = self.contexts.get(held)
+                if item.mark and context is not None and context.open:
+                    context.error = True
+                held = None
             if state == "dead":
                 continue
             if state == "header":
-                if item.mark:
-                    self.model.doubt("port %d: a failed codeword ends in a GEM header at %d" % (self.port, item.t))
                 collected.append(item)
                 if len(collected) < 5:
                     continue
                 header = gpon.header_decode(int.from_bytes(bytes(entry.value for entry in collected), "big"))
                 time = item.t + HEADER_DELAY
+                marked = any(entry.mark for entry in collected)
                 collected = []
                 if header is None:
                     self.event(time, "header")
@@ -446,7 +459,7 @@ class Backend:
                 else:
                     context = self.contexts.get(header.port_id, Context())
                     fragment = Fragment(header.port_id, header.pti, header.pli, not context.open,
-                                        context.length + header.pli, context.error)
+                                        context.length + header.pli, context.error or marked)
                     state = "payload"
                 continue
             if state == "skip":
@@ -467,7 +480,10 @@ class Backend:
                     output.error |= fragment.error or fragment.length > maximum
                     self.contexts[fragment.port_id] = Context()
                 else:
-                    self.contexts[fragment.port_id] = Context(True, fragment.length, fragment.error)
+                    error = fragment.error or item.t in failures
+                    self.contexts[fragment.port_id] = Context(True, fragment.length, error)
+                    if item.t not in ends and item.t != data[-1].t:
+                        held = fragment.port_id
                 state = "header"
             outputs.append(output)
 
@@ -1217,17 +1233,26 @@ class Model:
     # outputs
 
     def _collect_gem(self, port):
-        clears = self.backends[port].clears
+        starts = [outage.first for outage in self.outages if outage.kind == "mbist"]
+        clears = [cycle for cycle in self.backends[port].clears if cycle not in {low for low, _ in starts}]
         words = {}
+        lost = set()
         for item in self.backends[port].outputs:
             if any(item.t < cycle <= item.t + LATENCY for cycle in clears):
                 continue
+            # an MBIST start clears the port somewhere in its range, so words due near it are marked
+            due = item.t + LATENCY
+            ranges = [(low, high) for low, high in starts if item.t < low and due >= low - START_MARGIN]
+            if any(due > high + START_MARGIN for _, high in ranges):
+                continue
+            if ranges:
+                lost.add(item.t)
             words.setdefault(item.t, []).append(item)
         records = []
         for t in sorted(words):
             items = words[t]
             record = {"t": t, "data": 0, "valid": 0, "port_id": items[0].port_id,
-                      "sof": False, "eof": False, "error": False}
+                      "sof": False, "eof": False, "error": False, "lost": t in lost}
             for item in items:
                 if item.port_id != record["port_id"]:
                     self.doubt("port %d: word at %d holds two frames" % (port, t))

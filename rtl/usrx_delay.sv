@@ -9,6 +9,8 @@ module usrx_delay (
   input  logic [1:0]  a_parity,
   input  logic [1:0]  a_cw_data_last,
   input  logic [1:0]  a_burst_data_last,
+  input  logic        a_idle,
+  input  logic [13:0] cfg_max_frame,
   output logic [1:0]  x_valid,
   output logic [15:0] x_data,
   output logic [1:0]  x_burst_first,
@@ -43,7 +45,19 @@ module usrx_delay (
   // a word spends an odd number of cycles in a bank that alternates writes
   // and reads, and the read path adds three, so this stage makes 219
   always_ff @(posedge clk) begin
-    line_word <= {a_burst_data_last, a_cw_data_last, a_parity, a_cw_first, a_burst_first, a_valid, a_data};
+    line_word[27:16] <= {a_burst_data_last, a_cw_data_last, a_parity, a_cw_first, a_burst_first, a_valid};
+  end
+
+  // The data field of a word without a valid byte carries MAX_FRAME as it was
+  // when the aligner last left idle, so the word ahead of a burst's first word
+  // holds the burst's limit. After a valid word the value is sampled again,
+  // which covers a window that is taken in the cycle after a burst's end.
+  always_ff @(posedge clk) begin
+    if (a_valid != 2'b00) begin
+      line_word[15:0] <= a_data;
+    end else if (a_idle || line_word[17:16] != 2'b00) begin
+      line_word[15:0] <= {2'b00, cfg_max_frame};
+    end
   end
 
   // a BIST run holds off functional access and restarts the line like a clear

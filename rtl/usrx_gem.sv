@@ -8,7 +8,8 @@ module usrx_gem (
   input  logic [1:0]  p_first,
   input  logic [1:0]  p_last,
   input  logic [1:0]  p_error,
-  input  logic [13:0] cfg_max_frame,
+  input  logic [1:0]  y_burst_first,
+  input  logic        y_cw_end,
   output logic [1:0]  gem_valid,
   output logic [15:0] gem_data,
   output logic [11:0] gem_port_id,
@@ -43,7 +44,7 @@ module usrx_gem (
   logic [1:0]  mode;
   logic        decoding;
   logic [2:0]  header_count;
-  logic [39:0] header;
+  logic [39:8] header;
   logic        header_error;
   logic [11:0] remaining;
   logic        fragment_drop;
@@ -58,7 +59,7 @@ module usrx_gem (
   logic [11:0] decode_port;
   logic        decode_frame_end;
   logic        decode_bad;
-  logic [11:0] info_port;
+  logic [9:0]  info_port;
   logic [11:0] info_pli;
   logic        info_end;
   logic        info_error;
@@ -74,8 +75,20 @@ module usrx_gem (
   logic        merge_error;
   logic [8:0]  sweep_address;
 
+  // fragment left open inside the codeword in flight
+  logic        codeword_end;
+  logic        previous_end;
+  logic        codeword_fail;
+  logic        word_closing;
+  logic        held_valid;
+  logic        held_fail;
+  logic [9:0]  held_port;
+  logic        held_set;
+  logic        held_merge;
+  logic        held_write;
+
   // frame state for the output stage
-  logic [11:0] record_port;
+  logic [9:0]  record_port;
   logic        record_new;
   logic        record_error;
   logic        record_over;
@@ -108,7 +121,7 @@ module usrx_gem (
 
   always_comb begin
     logic [2:0] position;
-    arriving = header;
+    arriving = {header, 8'd0};
     position = header_count;
     for (int lane = 0; lane < 2; lane++) begin
       if (p_valid[lane]) begin
@@ -351,16 +364,17 @@ module usrx_gem (
   end
 
   // header bytes, first byte in [39:32]
+  // the fifth byte completes the header in the cycle it arrives, so it is not stored
   always_ff @(posedge gated_clk) begin
     for (int slot = 0; slot < 3; slot++) begin
-      for (int position = 0; position < 5; position++) begin
+      for (int position = 0; position < 4; position++) begin
         if (header_write[slot] && header_position[slot] == 3'(position)) begin
           header[39-8*position -: 8] <= byte_data[slot];
         end
       end
     end
     if (decoding) begin
-      info_port  <= decode_port;
+      info_port  <= decode_port[9:0];
       info_pli   <= decode_pli;
       info_end   <= decode_frame_end;
       info_error <= header_error;
@@ -396,6 +410,18 @@ module usrx_gem (
   assign fix_need  = fix_valid & ~info_end & (fix_cut | fix_error);
   assign fix_alone = fix_need & ~access_read & ~access_wait & ~access_write;
   assign bank      = info_port[0];
+
+  // A codeword's failure is marked on its last data byte, so a fragment that
+  // ended earlier in it without ending its frame is held until the codeword
+  // ends. The last data byte's word holds no byte of the next codeword, so a
+  // fragment that ends in that word takes the mark with its own fix-up. The
+  // error bit of a held fragment is set in a free memory cycle, or merged into
+  // the write-back of its own Port-ID when that context has been read already.
+  assign codeword_fail = |p_error;
+  assign word_closing  = byte_last[0] ? (previous_end | deferred_last) : (codeword_end | (|p_last));
+  assign held_set      = end_event & ~end_cut & ~info_end & ~word_closing & ~held_fail;
+  assign held_merge    = held_fail & (access_read | access_wait) & (info_port == held_port);
+  assign held_write    = held_fail & ~held_merge & ~access_read & ~access_write & ~fix_alone;
 
   logic [15:0] context_word;
   logic        context_open;
@@ -438,9 +464,14 @@ module usrx_gem (
       ram_write        = access_write | fix_alone;
       if (access_write) begin
         ram_write_data[15:0] = writeback_word;
-      end else if (!fix_cut) begin
+      end else if (!fix_cut || held_write) begin
         ram_write_data[ERROR_BIT] = 1'b1;
         ram_write_mask            = 64'd1 << ERROR_BIT;
+      end
+      if (held_write) begin
+        ram_enable[held_port[0]] = 1'b1;
+        ram_write                = 1'b1;
+        ram_address              = held_port[9:1];
       end
     end
   end
@@ -494,6 +525,10 @@ module usrx_gem (
       fix_error        <= 1'b0;
       merge_cut        <= 1'b0;
       merge_error      <= 1'b0;
+      codeword_end     <= 1'b0;
+      previous_end     <= 1'b0;
+      held_valid       <= 1'b0;
+      held_fail        <= 1'b0;
       sweep_address    <= 9'd0;
       sweep_done       <= 1'b0;
       event_hec        <= 1'b0;
@@ -507,6 +542,10 @@ module usrx_gem (
       fix_error        <= 1'b0;
       merge_cut        <= 1'b0;
       merge_error      <= 1'b0;
+      codeword_end     <= 1'b0;
+      previous_end     <= 1'b0;
+      held_valid       <= 1'b0;
+      held_fail        <= 1'b0;
       sweep_address    <= 9'd0;
       sweep_done       <= 1'b0;
       event_hec        <= 1'b0;
@@ -517,13 +556,30 @@ module usrx_gem (
       access_write <= access_wait;
       fix_valid    <= end_event;
       fix_cut      <= end_cut;
-      fix_error    <= end_error;
+      fix_error    <= end_error | codeword_fail;
       if (access_write) begin
         merge_cut   <= 1'b0;
         merge_error <= 1'b0;
       end else if (fix_need && (access_read || access_wait)) begin
         merge_cut   <= merge_cut | fix_cut;
-        merge_error <= merge_error | fix_error;
+        merge_error <= merge_error | fix_error | held_merge;
+      end else if (held_merge) begin
+        merge_error <= 1'b1;
+      end
+
+      // held fragment
+      codeword_end <= y_cw_end;
+      previous_end <= codeword_end;
+      if (held_merge || held_write) begin
+        held_fail <= 1'b0;
+      end
+      if (held_valid && codeword_end) begin
+        held_valid <= 1'b0;
+        held_fail  <= codeword_fail;
+      end else if (held_valid && (|p_last)) begin
+        held_valid <= 1'b0;
+      end else if (held_set) begin
+        held_valid <= 1'b1;
       end
       if (sweeping) begin
         sweep_address <= sweep_address + 9'd1;
@@ -534,13 +590,30 @@ module usrx_gem (
     end
   end
 
+  // The limit of a burst travels in the word ahead of its first word, which is
+  // in p_data while the first word is in y. Bursts are at least seven cycles
+  // apart, so the last header of the previous burst has been judged by then.
+  logic [13:0] limit;
+
+  always_ff @(posedge gated_clk) begin
+    if (|y_burst_first) begin
+      limit <= p_data[13:0];
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (held_set) begin
+      held_port <= info_port;
+    end
+  end
+
   // frame state, taken with the context
   always_ff @(posedge gated_clk) begin
     if (access_write) begin
       record_port  <= info_port;
       record_new   <= ~context_open;
       record_error <= base_error | info_error;
-      record_over  <= total_length > {1'b0, cfg_max_frame};
+      record_over  <= total_length > {1'b0, limit};
       record_end   <= info_end;
     end
   end
@@ -645,7 +718,7 @@ module usrx_gem (
       end
       gem_valid   <= stage_valid[6];
       gem_data    <= stage_data[6] & {{8{stage_valid[6][1]}}, {8{stage_valid[6][0]}}};
-      gem_port_id <= word ? record_port : 12'd0;
+      gem_port_id <= word ? {2'b00, record_port} : 12'd0;
       gem_sof     <= word & stage_first[6] & record_new;
       gem_eof     <= word & end_of_frame;
       gem_error   <= word & (last_error | (end_of_frame & (stage_cut[6] | record_over | frame_error)));
@@ -657,7 +730,8 @@ module usrx_gem (
                         (|stage_valid[1]) | (|stage_valid[2]) | (|stage_valid[3]) |
                         (|stage_valid[4]) | (|stage_valid[5]) | (|stage_valid[6]) |
                         (|gem_valid) | access_read | access_wait | access_write |
-                        fix_valid | event_hec | event_port_range;
+                        fix_valid | event_hec | event_port_range | (|y_burst_first) |
+                        y_cw_end | codeword_end | held_fail;
 
   usrx_clock_gate u_clock_gate (
     .clk         (clk),

@@ -78,6 +78,7 @@ module usrx_mbist (
             mbist_done    <= 1'b0;
             bist_hold     <= 1'b1;
             bist_clear    <= 1'b1;
+            port_clear    <= 1'b1;
           end
         end
 

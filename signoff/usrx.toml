@@ -62,6 +62,24 @@ top = "usrx_tb"
 files = ["tb/usrx_tb.sv"]
 plusargs = ["+test=preset_handshake"]
 
+# MBIST starts while bursts with open frames are in flight on both ports
+[[extra_bench]]
+top = "usrx_tb"
+files = ["tb/usrx_tb.sv"]
+plusargs = ["+test=mbist_traffic"]
+
+# MAX_FRAME written, and presetn raised, while a burst is on its way through the core
+[[extra_bench]]
+top = "usrx_tb"
+files = ["tb/usrx_tb.sv"]
+plusargs = ["+test=max_frame_burst"]
+
+# fragments that end inside a codeword which fails after them
+[[extra_bench]]
+top = "usrx_tb"
+files = ["tb/usrx_tb.sv"]
+plusargs = ["+test=fragment_codeword"]
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 

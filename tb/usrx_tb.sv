@@ -130,6 +130,10 @@ module usrx_tb;
   int  intake_expected = 0;
   int  intake_dropped = 0;
   int  gem_seen [2] = '{0, 0};
+  int  gem_lost [2] = '{0, 0};
+  int  flagged_due [2] = '{-1, -1};
+  bit  ready_last = 1'b0;
+  bit  taken_last = 1'b0;
   int  dba_seen [2] = '{0, 0};
   bit  dba_stalled [2] = '{1'b0, 1'b0};
   logic [96:0] dba_held [2] = '{'0, '0};
@@ -285,8 +289,8 @@ module usrx_tb;
     end
 
     for (int port = 0; port < 2; port++)
-      $display("SUMMARY port %0d: %0d of %0d GEM words, %0d of %0d DBA messages", port, gem_seen[port],
-               gem_count[port], dba_seen[port], dba_count[port]);
+      $display("SUMMARY port %0d: %0d of %0d GEM words (%0d lost to MBIST starts), %0d of %0d DBA messages", port,
+               gem_seen[port], gem_count[port], gem_lost[port], dba_seen[port], dba_count[port]);
     $display("SUMMARY bwmap: %0d of %0d descriptors taken, %0d of %0d offers checked", descriptors_taken,
              descriptor_count, offers_checked, offer_checks);
     $display("SUMMARY intake: %0d of %0d descriptors to be dropped at intake taken", intake_dropped,
@@ -458,6 +462,8 @@ module usrx_tb;
     if (latency > latency_max)
       latency_max = latency;
 
+    if (expected[33])
+      flagged_due[port] = int'(expected[63:40]) + LATENCY;
     if (valid !== expected[17:16] || (data & lanes) !== (expected[15:0] & lanes) ||
         port_id !== expected[29:18] || sof !== expected[30] || eof !== expected[31] || error !== expected[32] ||
         latency != LATENCY)
@@ -503,6 +509,23 @@ module usrx_tb;
       report($sformatf("cycle %0d bwmap: ready low for %0d cycles after the handshake in cycle %0d, more than %0d",
                        core_cycle, low, intake_cycle, FRAME_CYCLES + INTAKE_SLACK));
       intake_open = 1'b0;
+    end
+  endtask
+
+  // Words marked in bit 33 may meet an MBIST start, which the model places only within a range. The start is
+  // seen where bwmap_ready falls without an intake, one cycle after the clear has emptied the outputs.
+  task automatic mbist_cut(int port, int first);
+    logic [63:0] expected;
+
+    if (flagged_due[port] >= first)
+      report($sformatf("cycle %0d gem%0d: word due in cycle %0d left after the MBIST start", core_cycle, port,
+                       flagged_due[port]));
+    while (gem_seen[port] < gem_count[port]) begin
+      expected = port == 0 ? gem0_records[gem_seen[port] + 1] : gem1_records[gem_seen[port] + 1];
+      if (!expected[33] || int'(expected[63:40]) + LATENCY < first)
+        break;
+      gem_seen[port]++;
+      gem_lost[port]++;
     end
   endtask
 
@@ -562,6 +585,15 @@ module usrx_tb;
       descriptors_taken++;
       descriptor_pending = 1'b0;
     end
+
+    // mbist start
+    if (rst_n && ready_last && bwmap_ready === 1'b0 && !taken_last) begin
+      $display("cycle %0d: MBIST start, words due from cycle %0d are lost", core_cycle, core_cycle - 1);
+      mbist_cut(0, core_cycle - 1);
+      mbist_cut(1, core_cycle - 1);
+    end
+    ready_last = rst_n && bwmap_ready === 1'b1;
+    taken_last = bwmap_valid && bwmap_ready;
 
     check_gem(0, gem0_valid, gem0_data, gem0_port_id, gem0_sof, gem0_eof, gem0_error);
     check_gem(1, gem1_valid, gem1_data, gem1_port_id, gem1_sof, gem1_eof, gem1_error);
