@@ -173,3 +173,23 @@ before the tree). Area is standard-cell area after placement.
      - 0 (router), DRC and LVS pass
      - 1.733
      - tree step
+   * - ``probe``, intake and matching repairs
+     - f49ee94 before the select change
+     - tree step
+     - -0.71
+     - -8.57
+     - not judged
+     - not run
+     - not run
+     - not measured
+     - rtl repairs
+   * - ``probe2``, intake, matching and handshake repairs
+     - f49ee94
+     - detailed placement
+     - -0.30
+     - -1.65
+     - not judged
+     - not run
+     - not run
+     - not measured
+     - rtl repairs

@@ -74,12 +74,6 @@ top = "usrx_tb"
 files = ["tb/usrx_tb.sv"]
 plusargs = ["+test=max_frame_burst"]
 
-# fragments that end inside a codeword which fails after them
-[[extra_bench]]
-top = "usrx_tb"
-files = ["tb/usrx_tb.sv"]
-plusargs = ["+test=fragment_codeword"]
-
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 

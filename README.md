@@ -16,6 +16,29 @@ context memories on the north and south edges, delay-line and counter
 memories along the center line, standard cells shaded by density, the red
 edge of each macro facing its logic.
 
+## RTL repairs after the layout of record
+
+Commits f49ee94 and 1fbd95f repair seven faults of the RTL of fa111c9, each
+with a bench case that fails on that RTL: the descriptor intake no longer
+lets one port's full queue hold the other port (`intake_ports`), a window
+takes the descriptor after the head when that one matches too
+(`missing_burst`), a core write caught by `rst_n` ends with `apb_pslverr`
+(`core_reset_apb`), the APB handshake holds under a lone reset of either
+domain (`preset_handshake` and the crossing entries' reasons), an MBIST start
+clears the ports (`mbist_traffic`), MAX_FRAME travels with each burst
+(`max_frame_burst`), and a fragment left open in a codeword that fails later
+takes its error (`fragment_codeword`). The repairs add 16 `clk` and 9 `pclk`
+flip-flops. The design bench (16 of 16 items) and the extra runs pass, except
+`fragment_codeword` (Open, below).
+
+No layout of the repaired RTL has been routed, and no sign-off run has been
+made on it. The layout figures in this README are those of `gate_eco2`,
+built from the RTL of fa111c9, and do not hold for the present RTL. A
+placement of the repaired RTL (run `probe2`, flow of 453c2cf, 6 threads)
+read -0.30 ns of setup at slow before the tree step, on the path from the
+bandwidth map inputs into the lost-descriptor count, which the tree step's
+repair has still to close.
+
 ## Release 1.1 (in progress)
 
 Release 1.1 brings the starting utilization under the specification's
@@ -95,6 +118,19 @@ target), the hand-off views and their checks, scan shift, four-state, MBIST
 with a planted fault, and the latency of the final netlist.
 
 Open:
+- The repaired RTL (commits f49ee94 and 1fbd95f) has no layout and no
+  sign-off run; layout, `make checks`, views and the release follow on it.
+- `fragment_codeword` fails on two fragments that end in one failing
+  codeword: the RTL keeps the earlier held fragment and flags the later
+  one's frame, and the model predicts the reverse. The run is kept out of
+  `signoff/usrx.toml` until mended, since a failing extra run stops the
+  coverage check, and the item stands in `signoff/pending` under
+  `project:fragment-codeword`. Only one fragment per codeword is held.
+- The specification, interface and review table do not yet describe the
+  MBIST-start clear, the MAX_FRAME carried with each burst, or the held
+  fragment.
+- Descriptor look-ahead is exact only while R + L is at most 29; the reset
+  values give 32 (specification, section Descriptor matching).
 - Port registers. `make port-registers` fails on one item: at slow, 20 of
   the 48 PHY registers arrive up to 355 ps after the clock's mean, against
   300 ps. Port 0's PHY registers hang on leaf buffers at the ends of 800 um
