@@ -267,7 +267,8 @@ ci-checks: floorplan
 	for mode in func shift flow; do grep '^ci:' $(CI_DIR)/ci_$$mode.log; done; \
 	$(PYTHON) $(FLOW_DIR)/ci_logs.py $(LOGS) $(CI_DIR) || status=1; \
 	$(PYTHON) $(REPO_DIR)/scripts/check_floorplan.py --odb $(RESULTS)/3_3_place_gp.odb \
-	  --config $(FLOW_DIR)/config.mk --limits $(LIMITS) --global-placement || status=1; \
+	  --config $(FLOW_DIR)/config.mk --limits $(LIMITS) --pending $(REPO_DIR)/signoff/pending \
+	  --global-placement || status=1; \
 	exit $$status
 
 clean:

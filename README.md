@@ -118,6 +118,10 @@ target), the hand-off views and their checks, scan shift, four-state, MBIST
 with a planted fault, and the latency of the final netlist.
 
 Open:
+- Starting utilization of the repaired RTL: 53.1% (run `ci`), against the
+  specification's at most 53.0%. The CI floorplan check prints it as a miss
+  listed in `signoff/pending` (`project:starting-utilization`) and fails on
+  any other.
 - The repaired RTL (commits f49ee94 and 1fbd95f) has no layout and no
   sign-off run; layout, `make checks`, views and the release follow on it.
 - `fragment_codeword` fails on two fragments that end in one failing
