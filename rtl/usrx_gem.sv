@@ -83,6 +83,9 @@ module usrx_gem (
   logic        held_valid;
   logic        held_fail;
   logic [9:0]  held_port;
+  logic [9:0]  fail_port;
+  logic [9:0]  ending_port;
+  logic        ending_end;
   logic        held_set;
   logic        held_merge;
   logic        held_write;
@@ -413,14 +416,21 @@ module usrx_gem (
 
   // A codeword's failure is marked on its last data byte, so a fragment that
   // ended earlier in it without ending its frame is held until the codeword
-  // ends. The last data byte's word holds no byte of the next codeword, so a
-  // fragment that ends in that word takes the mark with its own fix-up. The
-  // error bit of a held fragment is set in a free memory cycle, or merged into
-  // the write-back of its own Port-ID when that context has been read already.
+  // ends. One fragment is held, the last to end: a fragment that ends while
+  // another is held replaces it. The last data byte's word holds no byte of
+  // the next codeword, so a fragment that ends in that word takes the mark
+  // with its own fix-up. A fragment whose last byte is the deferred byte
+  // belongs to the header being decoded, and its word is the one before p. At
+  // the codeword's end the held Port-ID moves to fail_port, whose error bit is
+  // set in a free memory cycle, or merged into the write-back of its own
+  // Port-ID when that context has been read already; meanwhile the next
+  // fragment can be held.
   assign codeword_fail = |p_error;
+  assign ending_port   = decoding ? decode_port[9:0] : info_port;
+  assign ending_end    = decoding ? decode_frame_end : info_end;
   assign word_closing  = byte_last[0] ? (previous_end | deferred_last) : (codeword_end | (|p_last));
-  assign held_set      = end_event & ~end_cut & ~info_end & ~word_closing & ~held_fail;
-  assign held_merge    = held_fail & (access_read | access_wait) & (info_port == held_port);
+  assign held_set      = end_event & ~end_cut & ~ending_end & ~word_closing;
+  assign held_merge    = held_fail & (access_read | access_wait) & (info_port == fail_port);
   assign held_write    = held_fail & ~held_merge & ~access_read & ~access_write & ~fix_alone;
 
   logic [15:0] context_word;
@@ -469,9 +479,9 @@ module usrx_gem (
         ram_write_mask            = 64'd1 << ERROR_BIT;
       end
       if (held_write) begin
-        ram_enable[held_port[0]] = 1'b1;
+        ram_enable[fail_port[0]] = 1'b1;
         ram_write                = 1'b1;
-        ram_address              = held_port[9:1];
+        ram_address              = fail_port[9:1];
       end
     end
   end
@@ -556,7 +566,7 @@ module usrx_gem (
       access_write <= access_wait;
       fix_valid    <= end_event;
       fix_cut      <= end_cut;
-      fix_error    <= end_error | codeword_fail;
+      fix_error    <= end_error | (codeword_fail & ~(byte_last[0] & previous_end));
       if (access_write) begin
         merge_cut   <= 1'b0;
         merge_error <= 1'b0;
@@ -573,7 +583,7 @@ module usrx_gem (
       if (held_merge || held_write) begin
         held_fail <= 1'b0;
       end
-      if (held_valid && codeword_end) begin
+      if ((held_valid || held_set) && codeword_end) begin
         held_valid <= 1'b0;
         held_fail  <= codeword_fail;
       end else if (held_valid && (|p_last)) begin
@@ -603,7 +613,10 @@ module usrx_gem (
 
   always_ff @(posedge gated_clk) begin
     if (held_set) begin
-      held_port <= info_port;
+      held_port <= ending_port;
+    end
+    if (codeword_end) begin
+      fail_port <= held_set ? ending_port : held_port;
     end
   end
 

@@ -159,11 +159,23 @@ module usrx_port (
   assign sweep_done = gem_sweep_done & counter_sweep_done;
 
   // descriptors without a burst
-  // Up to four sources can meet in one cycle, so they are counted one a cycle
-  // from a pending count. It stays below 12, since a port holds at most ten
-  // uncounted descriptors (eight waiting, the current one and the one in the
-  // intake buffer), each is counted once, and a port takes at most one a cycle.
-  assign lost_sources          = 3'(event_no_burst) + 3'(push_dropped) + 3'(event_discard) + 3'(event_stale);
+  // Up to four sources can meet in one cycle, so they are summed into a
+  // register and counted one a cycle from a pending count. The register cuts
+  // the path from the bandwidth map inputs (a drop or a discard on intake) to
+  // the count. Pending and summed counts together stay below 12, since a port
+  // holds at most ten uncounted descriptors (eight waiting, the current one
+  // and the one in the intake buffer), each is counted once, and a port takes
+  // at most one a cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lost_sources <= 3'd0;
+    end else if (clear) begin
+      lost_sources <= 3'd0;
+    end else begin
+      lost_sources <= 3'(event_no_burst) + 3'(push_dropped) + 3'(event_discard) + 3'(event_stale);
+    end
+  end
+
   assign lost_total            = lost_pending + 4'(lost_sources);
   assign event_lost_descriptor = lost_total != 4'd0;
 

@@ -74,6 +74,14 @@ top = "usrx_tb"
 files = ["tb/usrx_tb.sv"]
 plusargs = ["+test=max_frame_burst"]
 
+# fragments left open inside codewords that fail later: one alone, one before an
+# uncorrectable header, two in one codeword (the later one on the deferred byte),
+# and random fragments over a few Port-IDs with failing codewords
+[[extra_bench]]
+top = "usrx_tb"
+files = ["tb/usrx_tb.sv"]
+plusargs = ["+test=fragment_codeword"]
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
