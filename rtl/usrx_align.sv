@@ -149,7 +149,7 @@ module usrx_align (
   assign desc_take = (state == IDLE) && line_window && ready && desc_valid;
   assign desc_idle = state == IDLE;
 
-  // sampled in every idle cycle, so the value at the rise is held
+  // sampled while idle, so the value of the last idle cycle is held
   always_ff @(posedge clk) begin
     if (desc_idle) begin
       delimiter <= cfg_delimiter;

@@ -200,9 +200,10 @@ module usrx_desc_queue (
     end
   end
 
-  // The aligner leaves its idle state exactly when a window rises, so loading
-  // the candidate in every idle cycle holds the taken one, and keeps the match
-  // off the load enables.
+  // The aligner leaves its idle state only with the window high, at the
+  // window's rise or at the end of a burst during which the next window rose.
+  // Loading the candidate in every idle cycle holds the one taken then, and
+  // keeps the match off the load enables.
   always_ff @(posedge clk) begin
     if (desc_idle) begin
       current_onu    <= use_second ? second.onu : head.onu;
