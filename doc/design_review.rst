@@ -201,6 +201,32 @@ Second review
        flag crosses through the acknowledge's synchronizer and is taken a
        cycle after the acknowledge.
      - sign-off's crossing check, extra bench run ``preset_handshake``
+   * - S8
+     - An MBIST start during traffic let GEM words of bursts in flight leave
+       with a false or missing ``gem<p>_sof``, because only the end of a run
+       cleared the ports.
+     - serious
+     - The start of a run clears both ports as well as its end.
+     - extra bench run ``mbist_traffic``
+   * - S9
+     - A MAX_FRAME write, or the reload after ``presetn``, reached a burst in
+       flight, because the GEM unit compared with the live register about
+       230 cycles after the burst's window.
+     - serious
+     - The limit at the window's take travels through the delay line with the
+       burst, and the GEM unit judges the burst's frames by it.
+     - extra bench run ``max_frame_burst``
+   * - S10
+     - A frame whose fragment ended inside a codeword that failed later left
+       without ``gem<p>_error``, because the failure is marked on the
+       codeword's last data byte, after the fragment's context was written.
+     - serious
+     - The last fragment to end in a codeword is held, and its context's error
+       bit is set when the codeword fails. Not fully closed, since one
+       fragment is held per codeword. Where fragments of two or more frames
+       end so in one codeword, the earlier frames still leave without the
+       flag, which the specification lists as a limitation.
+     - extra bench run ``fragment_codeword``
 
 Review of the frame reference
 -----------------------------

@@ -275,9 +275,14 @@ whose last valid byte is one of these:
 - the last byte of a fragment cut off by the end of the burst.
 
 A frame that ended earlier inside an uncorrectable codeword has already left
-without the flag. Fewer than 5 bytes left after a burst's last frame are
-ignored. Every byte leaves exactly 237 cycles after the PHY word that
-carries its last bit.
+without the flag. A frame whose fragment ends inside an uncorrectable codeword
+without ending the frame carries the flag on its last byte, in a later
+fragment. Where fragments of two or more frames end in one uncorrectable
+codeword without ending their frames, each before the PHY word that completes
+the codeword's last data byte, only the frame of the last of them carries the
+flag. The earlier frames leave without the flag for that codeword. Fewer than
+5 bytes left after a burst's last frame are ignored. Every byte leaves exactly
+237 cycles after the PHY word that carries its last bit.
 
 DBA output
 ----------
@@ -476,6 +481,8 @@ Conflicts
      - traffic goes on with the core's copy of the configuration, which is
        reloaded with the reset values after the release
    * - MBIST start during traffic
-     - bursts in flight are lost; the ports behave as after a ``clk`` reset,
-       except that the configuration and the frame time are kept; descriptors
-       of bursts that passed during the run are discarded as stale
+     - bursts in flight are lost, and no byte or message of them leaves once
+       the core has taken the start; the ports behave as after a ``clk``
+       reset, except that the configuration and the frame time are kept;
+       descriptors of bursts that passed during the run are discarded as
+       stale

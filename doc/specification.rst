@@ -434,12 +434,37 @@ is full, a new message is
 dropped whole and counted, and the waiting ones stay unchanged.
 
 ``usrx_gem`` delineates the GEM bytes of P. It corrects the header, reads the
-fragment context of Port-IDs 0 to 1023, and writes it back two cycles later. A
-header of the same Port-ID that arrives before the write-back takes the pending
-state. Frames with a Port-ID above 1023 are delineated by PLI and discarded
-without a context access. A header that the HEC cannot correct ends the
-delineation for the rest of the burst, and is counted. The context holds
-whether a frame is open, its length so far and a sticky error.
+fragment context of Port-IDs 0 to 1023, and writes it back two cycles later.
+Headers that access a context end at least three cycles apart, so each
+write-back lands before the next read, and a header of the same Port-ID reads
+the state that the previous one wrote. Frames with a Port-ID above 1023 are
+delineated by PLI and discarded without a context access. A header that the
+HEC cannot correct ends the delineation for the rest of the burst, and is
+counted. The context holds whether a frame is open, its length so far and a
+sticky error.
+
+MAX_FRAME travels with each burst. The delay line writes it into the data
+field of every word without a valid byte, sampled while the aligner is idle
+and again after each valid word. The word ahead of a burst's first word
+therefore carries the value of the cycle in which the aligner left idle for
+that burst, when it took the window. The GEM unit loads this value as the
+burst's limit with the burst's first byte, and judges by it every frame that
+ends in the burst, over the length of all its fragments. A MAX_FRAME write, or
+the reload of the reset values after ``presetn``, applies from the first burst
+whose window is taken after the new value has reached the core, and never to a
+burst in flight.
+
+A codeword's failure is known only on its last data byte, after the contexts
+of fragments that ended earlier in it have been written. A fragment that ends
+inside a codeword without ending its frame (bit 0 of its PTI clear), in a word
+before the one that completes the codeword's last data byte, is therefore held
+until the codeword ends. If the codeword fails, the error bit of the held
+Port-ID's context is set in a free memory cycle, or merged into the write-back
+of a header of the same Port-ID that has already read it, and the frame's last
+byte, in a later fragment, carries ``gem<p>_error``. A fragment that ends in
+the word of the last data byte takes the failure with its own context update,
+as it takes an error in its payload. One fragment is held per codeword, the
+last one to end (section Limitations).
 
 ``usrx_counters`` keeps, per ONU, the stored BIP-8 and the counts below. A
 burst belongs to its descriptor's ONU-ID for the stored BIP-8, the counters
@@ -498,6 +523,13 @@ A delay-line word holds the two data bytes and six marks for each lane. After a
 ``clk`` reset or an MBIST run the delay line's output is masked for 219 cycles,
 and the context and counter memories are cleared by a sweep of 512 cycles,
 during which the port is not ready.
+
+An MBIST run clears both ports as it starts and again as it ends. The clear
+at the start empties the delay line, the decoder and the GEM unit, like the
+other units of a port, so nothing of a burst in flight leaves once the core
+has taken the start. Frames left open are closed by the sweep after the run,
+as after a ``clk`` reset. Only the frame reference and the configuration are
+kept.
 
 The BIST port of every macro is driven by ``usrx_mbist`` over one command bus
 (hold, enable, valid, write, a 9-bit address and a 2-bit background) to each
@@ -682,6 +714,14 @@ A burst whose window rises between a misplaced frame pulse and the pulse that
 confirms it is matched against the old frame time. After a real move of the
 frame, the descriptors of that one frame can therefore go stale and their
 bursts be ignored and counted.
+
+The GEM unit holds one fragment per codeword for a failure that is known only
+at the codeword's end. Where fragments of two or more frames end inside one
+uncorrectable codeword without ending their frames, each in a word before the
+one that completes the codeword's last data byte, only the last of them passes
+the failure to its frame. The earlier frames leave without ``gem<p>_error``
+for that codeword, as does a frame that ends inside an uncorrectable codeword
+before its last data byte.
 
 Floorplan
 ---------

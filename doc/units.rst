@@ -5,10 +5,11 @@ This document gives the ports and cycle timing of every unit inside
 ``usrx_port`` and of the shared logic, as ``usrx_port`` and ``usrx`` connect
 them. Stream names and cycle references are those of the specification. Every
 unit has ``clk`` and ``rst_n`` (the synchronized core reset, asynchronous
-assert), and the units of a port also have ``clear``, a synchronous clear that
-is high for at least one cycle after an MBIST run and returns every control
-register to its reset value. Units with memories or clock gates also have
-``test_mode``. All unit outputs are registered unless marked combinational.
+assert), and the units of a port except ``usrx_frame`` also have ``clear``, a
+synchronous clear that is high for one cycle as an MBIST run starts and again
+as it ends, and returns every control register to its reset value. Units with
+memories or clock gates also have ``test_mode``. All unit outputs are
+registered unless marked combinational.
 
 Common conventions
 ------------------
@@ -48,6 +49,11 @@ usrx_align
      - out, comb
      - 1
      - takes the queue head into the queue's current register
+   * - ``desc_idle``
+     - out, comb
+     - 1
+     - high while the aligner is idle, when the queue loads its candidate and
+       the delay line samples MAX_FRAME
    * - ``current_length``, ``current_flags``, ``current_onu``
      - in
      - 16, 5, 8
@@ -151,12 +157,23 @@ usrx_delay
      - in
      - 2 + 16 + 5 x 2
      - 28 bits per cycle
+   * - ``a_idle``
+     - in
+     - 1
+     - ``desc_idle`` of ``usrx_align``
+   * - ``cfg_max_frame``
+     - in
+     - 14
+     - written into the data field of a word without a valid byte, sampled
+       while ``a_idle`` is high and in the first such word after a valid one
    * - X stream: ``x_valid``, ``x_data``, ``x_burst_first``, ``x_cw_first``,
        ``x_parity``, ``x_cw_data_last``, ``x_burst_data_last``
      - out
      - 2, 16, 2 each
-     - exactly 219 cycles after A; all zero for 219 cycles after reset or
-       ``clear``
+     - exactly 219 cycles after A, all zero while ``bist_hold`` is high and
+       for 219 cycles after reset, ``clear`` or the fall of ``bist_hold``.
+       ``x_data`` of the word ahead of a burst's first word holds the burst's
+       MAX_FRAME
    * - BIST bus and ``bist_fail``
      - in, out
      - see usrx_mbist, 2
@@ -245,10 +262,16 @@ usrx_gem
      - in
      -
      - from ``usrx_burst``
-   * - ``cfg_max_frame``
+   * - ``y_burst_first``
      - in
-     - 14
-     - longest frame
+     - 2
+     - from ``usrx_chien``. In its cycle ``p_data`` holds the word ahead of
+       the burst's first word, whose bits [13:0] load ``limit``
+   * - ``y_cw_end``
+     - in
+     - 1
+     - ``cw_stats_valid`` of ``usrx_chien``, the Y cycle of a codeword's last
+       data byte
    * - ``gem_valid``, ``gem_data``, ``gem_port_id``, ``gem_sof``, ``gem_eof``,
        ``gem_error``
      - out
@@ -266,6 +289,30 @@ usrx_gem
      - in, out
      - 2
      - banks 0 and 1
+
+``limit`` holds the burst's MAX_FRAME from ``y_burst_first`` on. In the cycle
+of each context write-back, ``record_over`` compares the frame's length over
+all its fragments with it, and the output stage applies it at the frame's
+end. Bursts
+are at least seven cycles apart, so the last header of the previous burst has
+been judged before ``limit`` loads.
+
+A codeword's failure shows as ``p_error`` on its last data byte, in the P
+cycle after ``y_cw_end`` (``codeword_end``). ``held_set`` marks a fragment
+that ends without ending its frame and without a cut, outside the word that
+holds a codeword's last data byte or the burst's last byte. Its Port-ID and
+frame-end flag, ``ending_port`` and ``ending_end``, come from the header being
+decoded when its last byte is the deferred byte, and from the current header
+otherwise. ``held_port`` takes the Port-ID and ``held_valid`` is set, and a
+later fragment of the same codeword replaces it. At ``codeword_end`` the held
+Port-ID moves to ``fail_port``, ``held_fail`` takes the codeword's failure,
+and ``held_valid`` is free for the next codeword. ``held_merge`` folds the
+failure into the write-back when the context of ``fail_port`` is being read,
+and ``held_write`` otherwise sets its error bit alone under the bit mask, in a
+cycle without a read, write-back or fix-up. Either clears ``held_fail``. A
+fragment that ends in the word of the last data byte takes the failure with
+its own fix-up (``fix_error``). A burst without FEC drops its held fragment at
+its last byte.
 
 usrx_counters
 -------------
@@ -291,16 +338,19 @@ usrx_counters
      - from ``usrx_burst``; adds the sums of the burst
    * - ``event_*``
      - in
-     - 8 pulses
-     - from the other units (``kes_done & kes_late`` for late codewords)
+     - 9 pulses
+     - from the other units (``kes_done & kes_late`` for late codewords).
+       ``event_no_burst`` comes from ``usrx_port``, which sums the four
+       sources of descriptors without a burst into ``lost_sources`` and
+       counts them out one a cycle from ``lost_pending``
    * - ``snap_request``, ``snap_onu``
      - in
      - 1, 8
      - pulse; read the ONU's word
    * - ``snap_done``, ``snap_word``, ``snap_events``
      - out
-     - 1, 64, 128
-     - pulse; the memory word and EVENT0..3, held until the next
+     - 1, 64, 144
+     - pulse; the memory word, EVENT0..3 and EVENT_SLIP, held until the next
    * - ``sweep_done``
      - out
      - 1
@@ -356,10 +406,13 @@ Shared logic
 ten ``bist_fail`` bits. It raises ``bist_hold`` one cycle before
 ``bist_enable`` rises and drops it one cycle after ``bist_enable`` falls. It
 runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0) over
-addresses 0 to 511, once with a solid and once with an alternating background,
-then pulses ``clear`` to both ports. Its inputs are ``mbist_start`` (pulse)
-and its outputs ``mbist_running``, ``mbist_done`` and ``mbist_fail[9:0]``,
-which stay until the next start.
+addresses 0 to 511, once with a solid and once with an alternating background.
+Its ``port_clear`` drives ``clear`` of both ports. It is high in the cycle in
+which ``bist_hold`` rises, so that nothing of a burst in flight leaves after
+the start, and again with the rise of ``mbist_done``, one cycle after
+``bist_hold`` falls. Its input is ``mbist_start`` (pulse), and
+``mbist_running``, ``mbist_done`` and ``mbist_fail[9:0]`` stay until the next
+start.
 
 ``usrx_cdc`` carries requests from ``pclk`` to ``clk`` with a toggle and a
 two-stage synchronizer each way. The request's kind, data and phase are held

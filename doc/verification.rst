@@ -358,6 +358,57 @@ coverage and mutant checks, and not in the bench check of a release run.
        at byte 3 of the next frame, whose window rises in the frame before
        (d = 1).
      - look-ahead to the entry after the head, S1
+   * - ``core_reset_apb``
+     - Three bursts on each port, then COUNTER_SELECT writes caught by
+       ``rst_n`` 2 or 11 ``clk`` cycles after their setup phase and
+       MBIST_CONTROL writes caught 2 or 5 cycles after it, each with both
+       toggle values, since an extra COUNTER_SELECT write comes before every
+       other one. Then seven MBIST_CONTROL writes whose setup cycles fall at
+       seven phases of ``clk`` against ``pclk``, each followed by polls of
+       STATUS for MBIST done and core ready, and counter reads. The generator refuses the case
+       unless every one of these writes starts in its setup cycle.
+     - ``apb_pslverr`` on a core write caught by ``rst_n`` with either toggle
+       value, MBIST starts that complete at every phase, S6
+   * - ``preset_handshake``
+     - Four bursts on each port, then ``presetn`` alone 1 ns after the launch
+       of a THRESHOLD load, before any ``clk`` edge, followed by a THRESHOLD
+       read and a burst whose delimiter has two bit errors and whose window
+       rises 4 to 30 cycles after the launch. Then ``presetn`` alone in each
+       ``pclk`` cycle of a COUNTER_SELECT snapshot request from its launch to
+       its response, each followed by the reload, reads of STATUS, THRESHOLD
+       and COUNTER_SELECT, and a counter read.
+     - the core's configuration kept through a load cut by ``presetn`` until
+       the reload, a snapshot request carried out through ``presetn``, APB
+       accesses after the reload, S7
+   * - ``mbist_traffic``
+     - Bursts of 200 to 700 bytes on both ports, with FEC and three symbol
+       errors in each codeword or without FEC, carrying fragments of up to
+       120 bytes over Port-IDs 200 to 215, most of which leave their frame
+       open across bursts. Three MBIST runs start while the last bursts
+       before them are in flight on both ports, each followed by polls of
+       STATUS and by further traffic.
+     - nothing of a burst in flight leaving after the start, frames open at
+       the start closed, ``gem<p>_sof`` of the first frames after the run, S8
+   * - ``max_frame_burst``
+     - MAX_FRAME at 100, then bursts of five frames of 50 bytes on port 0,
+       without and with FEC. MAX_FRAME is written to 30 or 100 about 40
+       cycles after a burst's first bit or 20 cycles after its last word, so
+       that each burst is judged by the value before the write. Then
+       MAX_FRAME at 30 and ``presetn`` about 20 cycles after a burst's last
+       word, followed by a burst under the reset value.
+     - the limit of each burst taken at its window, the reload after
+       ``presetn`` from the next burst on, S9
+   * - ``fragment_codeword``
+     - On port 0, three bursts whose first codeword fails, each followed by
+       a burst without FEC that closes the frames left open. In the first a
+       fragment ends alone before a header that holds the codeword's last
+       data byte, in the second a fragment is followed by a header with two
+       bit errors, and in the third two fragments of different frames end,
+       the later one on the deferred byte. On port 1, twelve bursts of random
+       fragments over Port-IDs 600 to 605, in which about two codewords in
+       five fail.
+     - a codeword's failure passed to the frame of a fragment held in it, one
+       held fragment per codeword, S10
 
 The new cases of the frame reference are held by these runs.
 

@@ -922,6 +922,27 @@ def fragment_codeword(case):
     closing = [F(504, payload(rng, 10), 1), F(505, payload(rng, 10), 1)]
     case.send(0, make_burst(rng, 72, 33, fec=False, frames=closing, fill=False))
 
+    # The two bursts of each part below add up to an even number of bytes, which keeps data byte k in lane k % 2.
+
+    # fragment on the deferred byte 203 after a frame end
+    fourth = [F(507, payload(rng, 190), 1), F(508, payload(rng, 1), 0), F(509, payload(rng, 54), 1)]
+    case.send(0, make_burst(rng, 73, 255 + 40, frames=fourth, fill=False), errors=lambda index: 10 * (index == 0),
+              roles=parity_only)
+    case.send(0, make_burst(rng, 73, 19, fec=False, frames=[F(508, payload(rng, 11), 1)], fill=False))
+
+    # fragment on the deferred byte 237 after a frame end, taken with the closing word
+    fifth = [F(510, payload(rng, 224), 1), F(511, payload(rng, 1), 0), F(512, payload(rng, 20), 1)]
+    case.send(0, make_burst(rng, 74, 255 + 40, frames=fifth, fill=False), errors=lambda index: 10 * (index == 0),
+              roles=parity_only)
+    case.send(0, make_burst(rng, 74, 19, fec=False, frames=[F(511, payload(rng, 11), 1)], fill=False))
+
+    # held fragments at data bytes 231 and 239, both codewords failing
+    sixth = [F(513, payload(rng, 224), 0), F(514, payload(rng, 3), 0), F(515, payload(rng, 18), 1)]
+    case.send(0, make_burst(rng, 75, 255 + 40, frames=sixth, fill=False), errors=lambda index: 10 * (index < 2),
+              roles=parity_only)
+    closing = [F(513, payload(rng, 10), 1), F(514, payload(rng, 10), 1)]
+    case.send(0, make_burst(rng, 75, 33, fec=False, frames=closing, fill=False))
+
     # port 1: random fragments over a few Port-IDs, some codewords failing
     case.idle_until(START + 25, ports=(1,))
     for index in range(12):

@@ -76,7 +76,9 @@ plusargs = ["+test=max_frame_burst"]
 
 # fragments left open inside codewords that fail later: one alone, one before an
 # uncorrectable header, two in one codeword (the later one on the deferred byte),
-# and random fragments over a few Port-IDs with failing codewords
+# one on the deferred byte after a finished frame, early in the codeword and next
+# to its closing word, one in each of two failing codewords that meet at their
+# boundary, and random fragments over a few Port-IDs with failing codewords
 [[extra_bench]]
 top = "usrx_tb"
 files = ["tb/usrx_tb.sv"]
