@@ -304,15 +304,17 @@ holds a codeword's last data byte or the burst's last byte. Its Port-ID and
 frame-end flag, ``ending_port`` and ``ending_end``, come from the header being
 decoded when its last byte is the deferred byte, and from the current header
 otherwise. ``held_port`` takes the Port-ID and ``held_valid`` is set, and a
-later fragment of the same codeword replaces it. At ``codeword_end`` the held
-Port-ID moves to ``fail_port``, ``held_fail`` takes the codeword's failure,
-and ``held_valid`` is free for the next codeword. ``held_merge`` folds the
-failure into the write-back when the context of ``fail_port`` is being read,
-and ``held_write`` otherwise sets its error bit alone under the bit mask, in a
-cycle without a read, write-back or fix-up. Either clears ``held_fail``. A
-fragment that ends in the word of the last data byte takes the failure with
-its own fix-up (``fix_error``). A burst without FEC drops its held fragment at
-its last byte.
+later fragment of the same codeword replaces it. At ``codeword_end``
+``held_fail`` takes the codeword's failure and ``held_valid`` is cleared.
+``held_merge`` folds the failure into the write-back when the context of
+``held_port`` is being read, and ``held_write`` otherwise sets its error bit
+alone under the bit mask, in a cycle without a read, write-back or fix-up.
+Either clears ``held_fail`` within a few cycles, well before a fragment of the
+next codeword can end, since that codeword's data follows its parity. An
+assertion in the unit holds this: no fragment to be held ends while
+``held_fail`` is set. A fragment that ends in the word of the last data byte
+takes the failure with its own fix-up (``fix_error``). A burst without FEC
+drops its held fragment at its last byte.
 
 usrx_counters
 -------------

@@ -83,10 +83,10 @@ module usrx_gem (
   logic        held_valid;
   logic        held_fail;
   logic [9:0]  held_port;
-  logic [9:0]  fail_port;
   logic [9:0]  ending_port;
   logic        ending_end;
   logic        held_set;
+  logic        hold_candidate;
   logic        held_merge;
   logic        held_write;
 
@@ -420,18 +420,26 @@ module usrx_gem (
   // another is held replaces it. The last data byte's word holds no byte of
   // the next codeword, so a fragment that ends in that word takes the mark
   // with its own fix-up. A fragment whose last byte is the deferred byte
-  // belongs to the header being decoded, and its word is the one before p. At
-  // the codeword's end the held Port-ID moves to fail_port, whose error bit is
-  // set in a free memory cycle, or merged into the write-back of its own
-  // Port-ID when that context has been read already; meanwhile the next
-  // fragment can be held.
-  assign codeword_fail = |p_error;
-  assign ending_port   = decoding ? decode_port[9:0] : info_port;
-  assign ending_end    = decoding ? decode_frame_end : info_end;
-  assign word_closing  = byte_last[0] ? (previous_end | deferred_last) : (codeword_end | (|p_last));
-  assign held_set      = end_event & ~end_cut & ~ending_end & ~word_closing;
-  assign held_merge    = held_fail & (access_read | access_wait) & (info_port == fail_port);
-  assign held_write    = held_fail & ~held_merge & ~access_read & ~access_write & ~fix_alone;
+  // belongs to the header being decoded, and its word is the one before p.
+  // The error bit of a held fragment is set in a free memory cycle, or merged
+  // into the write-back of its own Port-ID when that context has been read
+  // already. That takes a few cycles, and the next codeword's data follows
+  // its parity, so no fragment of it has ended by then (asserted below).
+  assign codeword_fail  = |p_error;
+  assign ending_port    = decoding ? decode_port[9:0] : info_port;
+  assign ending_end     = decoding ? decode_frame_end : info_end;
+  assign word_closing   = byte_last[0] ? (previous_end | deferred_last) : (codeword_end | (|p_last));
+  assign hold_candidate = end_event & ~end_cut & ~ending_end & ~word_closing;
+  assign held_set       = hold_candidate & ~held_fail;
+  assign held_merge     = held_fail & (access_read | access_wait) & (info_port == held_port);
+  assign held_write     = held_fail & ~held_merge & ~access_read & ~access_write & ~fix_alone;
+
+  always_ff @(posedge clk) begin
+    if (rst_n && !clear) begin
+      assert (!(hold_candidate && held_fail))
+      else $error("%m: a fragment to hold ended while a held failure waits for its write");
+    end
+  end
 
   logic [15:0] context_word;
   logic        context_open;
@@ -479,9 +487,9 @@ module usrx_gem (
         ram_write_mask            = 64'd1 << ERROR_BIT;
       end
       if (held_write) begin
-        ram_enable[fail_port[0]] = 1'b1;
+        ram_enable[held_port[0]] = 1'b1;
         ram_write                = 1'b1;
-        ram_address              = fail_port[9:1];
+        ram_address              = held_port[9:1];
       end
     end
   end
@@ -614,9 +622,6 @@ module usrx_gem (
   always_ff @(posedge gated_clk) begin
     if (held_set) begin
       held_port <= ending_port;
-    end
-    if (codeword_end) begin
-      fail_port <= held_set ? ending_port : held_port;
     end
   end
 
