@@ -949,6 +949,20 @@ def fragment_codeword(case):
         burst = random_burst(rng, 80 + index % 2, port_ids=(600, 605), largest=90, end_chance=0.4, idle_chance=0.05)
         failing = [rng.random() < 0.4 for _ in range(40)]
         case.send(1, burst, errors=lambda position: 10 if failing[position] else 2, roles={"payload", "parity"})
+
+    # port 1: a fragment held in a codeword that passes, and the next codeword of the burst fails
+    case.idle_until(case.cycle(1) + 20, ports=(1,))
+    seventh = [F(610, payload(rng, 100), 0), F(611, payload(rng, 150), 1)]
+    case.send(1, make_burst(rng, 82, 255 + 40, frames=seventh, fill=False), errors=lambda index: 10 * (index == 1),
+              roles=parity_only)
+    case.send(1, make_burst(rng, 82, 19, fec=False, frames=[F(610, payload(rng, 11), 1)], fill=False))
+
+    # port 1: fragment on the deferred byte 203 after a frame end
+    case.idle_until(case.cycle(1) + 20, ports=(1,))
+    eighth = [F(620, payload(rng, 190), 1), F(621, payload(rng, 1), 0), F(622, payload(rng, 54), 1)]
+    case.send(1, make_burst(rng, 83, 255 + 40, frames=eighth, fill=False), errors=lambda index: 10 * (index == 0),
+              roles=parity_only)
+    case.send(1, make_burst(rng, 83, 19, fec=False, frames=[F(621, payload(rng, 11), 1)], fill=False))
     case.build()
 
 
@@ -1351,12 +1365,20 @@ def missing_burst(case):
 
     # the same across the end of a frame
     plans.append(pair(index, 19440 - 12, 3, index + 1, 3))
+
+    # one ONU at the same start in two frames, the later grant queued behind the earlier one
+    repeated = []
+    for frame in (index + 1, index + 2):
+        burst = make_burst(rng, 22, 30, fec=False, fill=False)
+        burst.frames = [gpon.Frame(rng.randint(0, 1023), payload(rng, burst.gem_room() - 5), 1)]
+        repeated.append(case.send_at(0, frame, 1000, burst))
     earliest = case.after_traffic()
-    case.counters(0, [20, 21], earliest)
+    case.counters(0, [20, 21, 22], earliest)
     case.build()
     skipped = [entry for entry, _ in case.unpaired]
     for plan, entry in zip(plans, skipped):
         entry.earliest = plan.descriptor.earliest - 1
+    repeated[1].descriptor.earliest = repeated[0].descriptor.earliest + 1
     case.build()
 
 

@@ -42,7 +42,9 @@ top = "usrx_tb"
 files = ["tb/usrx_tb.sv"]
 plusargs = ["+test=intake_ports"]
 
-# grants whose bursts do not come, each followed by the next ONU at the least distance
+# grants whose bursts do not come, each followed by the next ONU at the least distance,
+# and one ONU granted at the same start in two frames in a row, the later grant
+# queued behind the earlier one
 [[extra_bench]]
 top = "usrx_tb"
 files = ["tb/usrx_tb.sv"]
@@ -78,7 +80,9 @@ plusargs = ["+test=max_frame_burst"]
 # uncorrectable header, two in one codeword (the later one on the deferred byte),
 # one on the deferred byte after a finished frame, early in the codeword and next
 # to its closing word, one in each of two failing codewords that meet at their
-# boundary, and random fragments over a few Port-IDs with failing codewords
+# boundary, random fragments over a few Port-IDs with failing codewords, and on
+# port 1 a fragment held in a passing codeword ahead of a failing one in the same
+# burst, and a fragment on the deferred byte after a finished frame
 [[extra_bench]]
 top = "usrx_tb"
 files = ["tb/usrx_tb.sv"]
