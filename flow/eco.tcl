@@ -191,6 +191,43 @@ foreach pin [all_registers -clock_pins] {
 }
 utl::info FLW 924 "$leaf_buffers register clock pins given a leaf buffer"
 
+# port registers behind the tree
+# Port 0's PHY registers of gate_eco2 hung on leaf buffers at the ends of 800 um
+# tree wires, 0.35 ns after the clock's mean at slow on sign-off's parasitics,
+# against the 0.3 ns that the port budgets allow. A port register more than
+# 0.25 ns after the mean moves to the input net of its leaf buffer, one stage
+# earlier, when that buffer belongs to the tree.
+set late_moved 0
+dict for {name inst} [usrx_port_registers] {
+  set pin [$inst find_pin CLK]
+  set pin_name [get_full_name $pin]
+  if {![dict exists $register_arrival $pin_name]} {
+    continue
+  }
+  set late [expr {[get_property $pin arrival_max_rise] - [dict get $clock_mean [dict get $register_arrival $pin_name]]}]
+  if {$late <= 0.25} {
+    continue
+  }
+  set clock_iterm [[sta::sta_to_db_inst $inst] findITerm CLK]
+  set leaf_net [$clock_iterm getNet]
+  set leaf ""
+  foreach iterm [$leaf_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf [$iterm getInst]
+    }
+  }
+  if {$leaf eq "" || ![string match clkbuf* [$leaf getName]]} {
+    continue
+  }
+  set upper_net [[$leaf findITerm A] getNet]
+  $clock_iterm disconnect
+  $clock_iterm connect $upper_net
+  incr late_moved
+  utl::info FLW 927 [format "%s: %.3f ns after the mean, moved from %s to %s" $pin_name $late \
+    [$leaf_net getName] [$upper_net getName]]
+}
+utl::info FLW 928 "$late_moved port registers moved one tree stage up"
+
 # Nets made by the repair have no extracted parasitics and count as bare pins, which
 # left a new buffer with 1.4 ns of slew. Another pass on estimates sizes them for their wire.
 estimate_parasitics -placement
