@@ -501,8 +501,11 @@ the whole design and from its control logic and runs the bench against each.
 A mutant that no run catches is given a test where an input allowed by the
 specification can show it. The mutants below change no output that the
 specification defines, for the reasons given. Numbers and places are those of
-the check's draw on the RTL of release 1.1 (run ``fn_gate``); release 1.0's
-draw also left mutants 12 and 102, whose sites that draw no longer picks.
+the check's draw on the repaired RTL (run ``ci4``). Of its 30 mutants over the
+whole design, the design's own 12 runs catch 25 and the extra runs one more;
+of the 20 in control logic they catch 15 and the extra runs four more. A
+release counts the design's own runs alone, where the whole design's draw
+needs 26.
 
 .. list-table::
    :header-rows: 1
@@ -511,7 +514,7 @@ draw also left mutants 12 and 102, whose sites that draw no longer picks.
    * - Mutant
      - Change
      - Reason
-   * - 3
+   * - 4
      - ``staged_event_no_burst`` of port 0's counter unit loses its reset
        (``usrx_counters.sv`` line 114)
      - The register loads the lost-descriptor pulse on every ``clk`` edge.
@@ -519,7 +522,7 @@ draw also left mutants 12 and 102, whose sites that draw no longer picks.
        and on those edges the pulse comes from registers that are still held
        in reset, so the register is zero before the event counters leave
        reset.
-   * - 16
+   * - 17
      - port 0's syndrome queue clears ``syndrome_entry`` in every cycle
        (``usrx_kes_queue.sv`` line 104)
      - The register only picks the schedule entry that is marked lost when a
@@ -528,7 +531,7 @@ draw also left mutants 12 and 102, whose sites that draw no longer picks.
        which takes at least 139 words (ten 17-byte codewords and nine 96-bit
        gaps), while the PHY presents at most 133 in that time, so the store
        never fills at the specification's rates.
-   * - 23
+   * - 24
      - the functional enable of port 1's context bank 0 ignores ``bist_hold``
        (``usrx_sram_512x64.sv`` line 32)
      - The macro takes its BIST pins while ``A_BIST_EN`` is high, so only the
@@ -537,19 +540,12 @@ draw also left mutants 12 and 102, whose sites that draw no longer picks.
        MBIST start, which the interface declares lost, and what it writes is
        overwritten by the march or by the sweep after it. The hold serves a
        timing rule of the macro that its behavioral model does not check.
-   * - 90
+   * - 92
      - in port 1's burst unit, a DBRu byte in lane 1 is never written at
        message position 10 (``usrx_burst.sv`` line 221)
      - A DBRu byte takes its offset in the report as its position, which is 0
        to 3, so the term is always zero at position 10. The mutant is
        equivalent.
-   * - 106
-     - the clock gate of port 1's GEM unit is always open (``usrx_gem.sv``
-       line 664)
-     - While the gate's enable is low, no lane is valid, the delineation is
-       idle and no context access is under way, so every gated register would
-       load its own value, or data that zero valid bits mask. The gate only
-       saves power.
 
 Scan chains
 -----------
