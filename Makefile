@@ -2,13 +2,14 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/usrx.toml
 
-# The layout of record is run VARIANT, mended by two ECO rounds into VARIANT_eco2,
-# which signoff/usrx.toml names. Runs repeat exactly only at one thread count.
-VARIANT ?= gate
+# The layout of record is run VARIANT, mended by two ECO rounds and the final ECO
+# stage into VARIANT_final, which signoff/usrx.toml names. Runs repeat exactly only
+# at one thread count.
+VARIANT ?= repair
 NUM_CORES ?= 12
 FLOW := $(MAKE) -C flow VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES)
 PLACED_ODB := build/flow/results/ihp-sg13g2/usrx/ci/3_3_place_gp.odb
-FINAL_VARIANT := $(VARIANT)_eco2
+FINAL_VARIANT := $(VARIANT)_final
 FINAL_RESULTS := build/flow/results/ihp-sg13g2/usrx/$(FINAL_VARIANT)
 SIGNOFF_OUT := build/signoff/usrx
 
@@ -98,7 +99,10 @@ floorplan-bad:
 # the routed layout of record
 # Two ECO rounds repair the routed layout on sign-off's own parasitics. The second
 # round reads the extraction of the first round's layout and mends the few nets
-# that the first round's rerouting left over a limit.
+# that the first round's rerouting left over a limit. The final stage
+# (eco_final.tcl) mends what the second round leaves: clock nets that its port
+# register moves took over the fanout limit, and clock pins that its rerouting
+# slowed.
 ECO_VARS = FLOORPLAN_DIR=$(CURDIR)/build/flow/floorplan/$(VARIANT)
 RESULTS_OF = build/flow/results/ihp-sg13g2/usrx/$(1)
 
@@ -124,9 +128,13 @@ layout: final
 	  ECO_SPEF_SLOW=$(CURDIR)/build/signoff/extraction/parasitics/slow_1p08V_125C.spef \
 	  ECO_SPEF_FAST=$(CURDIR)/build/signoff/extraction/parasitics/fast_1p32V_m40C.spef
 	$(call extraction,$(VARIANT)_eco,extraction_eco)
-	$(FLOW) eco $(ECO_VARS) VARIANT=$(VARIANT)_eco ECO_VARIANT=$(FINAL_VARIANT) \
+	$(FLOW) eco $(ECO_VARS) VARIANT=$(VARIANT)_eco ECO_VARIANT=$(VARIANT)_eco2 \
 	  ECO_SPEF_SLOW=$(CURDIR)/build/signoff/extraction_eco/parasitics/slow_1p08V_125C.spef \
 	  ECO_SPEF_FAST=$(CURDIR)/build/signoff/extraction_eco/parasitics/fast_1p32V_m40C.spef
+	$(call extraction,$(VARIANT)_eco2,extraction_eco2)
+	$(FLOW) eco $(ECO_VARS) VARIANT=$(VARIANT)_eco2 ECO_VARIANT=$(FINAL_VARIANT) ECO_SCRIPT=eco_final.tcl \
+	  ECO_SPEF_SLOW=$(CURDIR)/build/signoff/extraction_eco2/parasitics/slow_1p08V_125C.spef \
+	  ECO_SPEF_FAST=$(CURDIR)/build/signoff/extraction_eco2/parasitics/fast_1p32V_m40C.spef
 	$(call extraction,$(FINAL_VARIANT),extraction_final)
 
 # the project's own checks on the layout of record; each runs, and any failure fails the target

@@ -217,13 +217,14 @@ ECO_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/usrx/$(ECO_VARIANT)
 ECO_SPEF_SLOW ?= $(RESULTS)/6_final.spef
 ECO_SPEF_FAST ?= $(RESULTS)/6_final.spef
 ECO_HOLD_MARGIN ?= 0.06
+ECO_SCRIPT ?= eco.tcl
 ECO_ORFS = mkdir -p $(WORK_HOME) && cd $(WORK_HOME) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   $(filter-out FLOW_VARIANT=%,$(ORFS_VARS)) FLOW_VARIANT=$(ECO_VARIANT)
 
 # The round is kept while the checksums of its inputs are those it was built from:
 # the layout before it, both parasitics files, this script and the flow's files.
 ECO_SETTINGS = hold_margin $(ECO_HOLD_MARGIN) threads $(NUM_CORES) dont_use $(DONT_USE)
-ECO_INPUTS = $(RESULTS)/6_final.odb $(abspath $(ECO_SPEF_SLOW)) $(abspath $(ECO_SPEF_FAST)) $(FLOW_DIR)/eco.tcl \
+ECO_INPUTS = $(RESULTS)/6_final.odb $(abspath $(ECO_SPEF_SLOW)) $(abspath $(ECO_SPEF_FAST)) $(FLOW_DIR)/$(ECO_SCRIPT) \
   $(sort $(foreach stage,$(STAGES.final),$(call stage_inputs,$(stage))))
 
 eco:
@@ -236,7 +237,7 @@ eco:
 	else \
 	  rm -f $(ECO_RESULTS)/eco.md5 $(ECO_RESULTS)/6_* && \
 	  cp $(RESULTS)/1_2_yosys.v $(RESULTS)/scan_chains.txt $(ECO_RESULTS)/ && \
-	  $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco USRX_ECO_SOURCE=$(RESULTS) \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_0_eco USRX_ECO_SOURCE=$(RESULTS) \
 	    USRX_ECO_SPEF_slow=$(abspath $(ECO_SPEF_SLOW)) USRX_ECO_SPEF_fast=$(abspath $(ECO_SPEF_FAST)) \
 	    USRX_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) && \
 	  test -e $(ECO_RESULTS)/6_1_fill.odb && \

@@ -2,9 +2,10 @@ include = ["signoff/usrx.limits.toml"]
 design = "design.json"
 patience = 4
 
-# the routed layout of record after two ECO rounds, each on sign-off's extraction of the layout before it
+# the routed layout of record after two ECO rounds and the final ECO stage, each on
+# sign-off's extraction of the layout before it
 [vars]
-variant = "gate_eco2"
+variant = "repair_final"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/usrx/$variant/1_2_yosys.v"
