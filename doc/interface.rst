@@ -265,7 +265,8 @@ DBRu, headers, idle frames and parity do not. A word never holds bytes of two
 frames. ``gem<p>_sof`` marks the word with a frame's first byte, when the
 frame's first fragment begins. ``gem<p>_eof`` marks the word with a frame's
 last byte, when bit 0 of the fragment's PTI is set, for every PTI value, or
-when the burst ends inside the fragment. ``gem<p>_error`` is set on a word
+when the burst ends inside the fragment. Frames with a Port-ID above 1023 are
+discarded, so bits 11 and 10 of ``gem<p>_port_id`` are always 0. ``gem<p>_error`` is set on a word
 whose last valid byte is one of these:
 
 - the last data byte of an uncorrectable or late codeword;

@@ -194,6 +194,11 @@ what = "unread_input"
 names = ["apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "no register is wider than 24 bits, so the top byte of a write is ignored"
 
+[[allow]]
+what = "constant_output"
+names = ["gem0_port_id[10]", "gem0_port_id[11]", "gem1_port_id[10]", "gem1_port_id[11]"]
+reason = "frames with a Port-ID above 1023 are discarded, so bits 11 and 10 of an output Port-ID are always 0 (interface, section GEM output)"
+
 # handshake toggles and status flags
 [[crossing]]
 scheme = "synchroniser"
