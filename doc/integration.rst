@@ -8,15 +8,16 @@ place, connect, time and test it. The function, ports and registers are given
 in the specification and the interface document.
 
 The views in ``views/``, the pin and clock tables and the supply table come
-from layout ``gate_eco2`` of release 1.1 (built with the flow of commit
-453c2cf), which is not yet released: the views from the parasitics of its
-sign-off run ``extraction_final``, the supply table from its whole sign-off
-run ``full_tree``. The rest of the text's measured figures are still those of
-release 1.0 (layout ``frame_eco2``, release run ``release_1_0``) unless they
-name ``gate_eco2``. The generated tables name the layout and run they were
-written from. On ``gate_eco2`` the harness read the LEF and Liberty within
-2.2 ps of flat timing at every corner (tolerance 10 ps), and the GDS matched
-the LEF's outline and its 495 pins (``make handoff-check``).
+from layout ``repair_final`` of the repaired RTL (commit 1c1a78b, flow of
+commit c156ed9), which is not yet released: the views from the parasitics of
+its sign-off run ``extraction_final``, the supply table from its whole
+sign-off run ``full_repair``. The rest of the text's measured figures are
+still those of release 1.0 (layout ``frame_eco2``, release run
+``release_1_0``) unless they name ``repair_final``. The generated tables name
+the layout and run they were written from. On ``repair_final`` the harness
+read the LEF and Liberty within 1.8 ps of flat timing at every corner
+(tolerance 10 ps), and the GDS matched the LEF's outline and its 495 pins
+(``make handoff-check``).
 
 Outline and pins
 ----------------

@@ -193,3 +193,34 @@ before the tree). Area is standard-cell area after placement.
      - not run
      - not measured
      - rtl repairs
+   * - ``repair``, first start, held Port-ID in a second register
+     - 3cb4744
+     - resizing after placement (stopped: chain 1 held 801 flip-flops)
+     - +0.02
+     - 0
+     - not judged
+     - not run
+     - not run
+     - not measured
+     - repair layout
+   * - ``repair``
+     - 1c1a78b
+     - GDS, sign-off extraction ``extraction``
+     - -0.19 at placement; +0.023 at global route
+     - 0 at global route
+     - +0.030 at global route
+     - 0
+     - 0 (router)
+     - 1.554 (placed)
+     - repair layout
+   * - ``repair_final``, two ECO rounds and the final ECO stage (flow c156ed9)
+     - 1c1a78b
+     - GDS, views, whole sign-off run ``full_repair`` (FAIL on ``rtl`` alone,
+       now listed)
+     - +0.034
+     - 0
+     - +0.068 at slow, +0.060 at fast
+     - 0
+     - 0 (router), DRC and LVS pass
+     - 1.554 (placed)
+     - repair layout
