@@ -323,7 +323,7 @@ class Case:
                         if count > reed_solomon.CAPABILITY and not result.failed:
                             problems.append("port %d: %d errors miscorrected at %d" % (plan.port, count, plan.end))
         for descriptor, wanted in self.unpaired:
-            if descriptor.fate != wanted:
+            if descriptor.fate not in (wanted if isinstance(wanted, tuple) else (wanted,)):
                 problems.append("port %d: descriptor offered at %d %s, expected %s"
                                 % (descriptor.port, descriptor.earliest, descriptor.fate, wanted))
         for intended, operation in zip(self.operations, model.operations):
@@ -1382,6 +1382,71 @@ def missing_burst(case):
     case.build()
 
 
+def window_choice(case):
+    rng = case.rng
+    case.idle_until(START)
+    index, position = case.frame_at(0, START + 100)
+    slot = [index, position + 400]
+
+    # starts of both parities, since a position is even
+    def next_start(span):
+        if slot[1] + span > 19440 - 200:
+            slot[0] += 1
+            slot[1] = 300
+        start = slot[1]
+        slot[1] += span + 1
+        return slot[0], start
+
+    def short_burst(onu, length):
+        # the PLOu alone, with a DBRu of mode 1, or with one frame
+        burst = make_burst(rng, onu, length, fec=False, dbru=int(length == 5), fill=False)
+        if length > 5:
+            burst.frames = [gpon.Frame(rng.randint(0, 1023), payload(rng, burst.gem_room() - 5), 1)]
+        return burst
+
+    def sent(frame, start, burst, late=0, lead=96):
+        # two guard words more, so that the window can rise up to two words early
+        return case.send_at(0, frame, start + late - 4, burst, gap=128, lead=lead, shift=late)
+
+    # two grants without a burst, then the next ONU at the least distance, its window on time
+    # or up to two words early
+    silent = []
+    for first_length in (3, 5):
+        for second_length in (3, 5):
+            for lead in (96, 112, 128):
+                frame, first = next_start(700)
+                second = first + first_length + 12
+                # the first one may turn stale before the window rises
+                case.descriptor_only(0, 30, 0, frame, first, length=first_length, flags=0,
+                                     expect=("removed", "skipped"))
+                case.descriptor_only(0, 31, 0, frame, second, length=second_length, flags=0, expect="skipped")
+                plan = sent(frame, second + second_length + 12, short_burst(32, 42), lead=lead)
+                silent.append(plan)
+
+    # an ONU up to L bytes late, the next grant without a burst
+    late = []
+    for length in (3, 5):
+        for drift in range(9):
+            for lead in ((96, 128) if drift in (0, 4, 8) else (96,)):
+                frame, start = next_start(700)
+                plan = sent(frame, start, short_burst(20, length), late=drift, lead=lead)
+                late.append((plan, case.descriptor_only(0, 21, 0, frame, start + length + 12, length=42,
+                                                        flags=0, expect="removed")))
+
+    earliest = case.after_traffic()
+    case.counters(0, [20, 21, 30, 31, 32], earliest)
+    case.build()
+
+    # each silent grant offered just ahead of the grant after it, in order of start
+    entries = [entry for entry, _ in case.unpaired]
+    for number, plan in enumerate(silent):
+        entries[2 * number].earliest = plan.descriptor.earliest - 2
+        entries[2 * number + 1].earliest = plan.descriptor.earliest - 1
+    for plan, entry in late:
+        entry.earliest = plan.descriptor.earliest + 1
+    case.build()
+
+
 def core_reset_apb(case):
     rng = case.rng
     case.idle_until(START)
@@ -1492,6 +1557,7 @@ BUILDERS = {
     "mbist_traffic": (mbist_traffic, 14, {}),
     "max_frame_burst": (max_frame_burst, 15, {}),
     "fragment_codeword": (fragment_codeword, 16, {}),
+    "window_choice": (window_choice, 17, {}),
 }
 
 

@@ -20,6 +20,7 @@ SNAPSHOT_WAIT = 45
 CORE_RESET_REACH = {"COUNTER_SELECT": 5, "MBIST_CONTROL": 3}
 FRAME_WORDS = 9720
 FRAME_BYTES = 2 * FRAME_WORDS
+ON_TIME_LEAD = 17
 IDLE_LIMIT = 64
 AHEAD_LIMIT = 7
 BURST_OVERHEAD = 15
@@ -218,6 +219,28 @@ def compare(descriptor, track, match_range, late_margin):
     if difference == 1 and start + FRAME_BYTES <= position + match_range:
         return "match"
     return "wait"
+
+
+def classify(descriptor, track, match_range, late_margin):
+    # a match fits when a burst at most L bytes late can raise its window at the position
+    outcome = compare(descriptor, track, match_range, late_margin)
+    if outcome != "match":
+        return outcome
+    start = descriptor.start
+    if (descriptor.frame - track.frame) % 16 == 1:
+        start += FRAME_BYTES
+    return "fit" if start + late_margin >= track.position + ON_TIME_LEAD else "match"
+
+
+def choose(outcomes):
+    # the first of the head and the two entries after it that fits, else the first of two that matches
+    for index, outcome in enumerate(outcomes):
+        if outcome == "fit":
+            return index
+    for index, outcome in enumerate(outcomes[:2]):
+        if outcome == "match":
+            return index
+    return None
 
 
 def check_map(descriptors, frame_index):
@@ -906,41 +929,49 @@ class Model:
             return head, None
         return None, False
 
+    def _choices(self, port, cycle, entries):
+        # the position is that of the words before the rise, exactly
+        track = self.track(port, cycle - 1)
+        choices = {}
+        for match_range, late_margin in self._frame_match(cycle):
+            index = choose([classify(entry, track, match_range, late_margin) for entry in entries])
+            chosen = None if index is None else entries[index]
+            choices[id(chosen)] = chosen
+        return choices
+
     def take_descriptor(self, port, cycle):
-        head, present = self._head(port, cycle)
-        if head is None:
-            return None
-        if present is None:
-            self.doubt("port %d: descriptor acceptance near the window at %d" % (port, cycle))
-            return None
-        if cycle - self.removed[port] <= 3:
-            self.doubt("port %d: window at %d right after a stale descriptor's removal" % (port, cycle))
         queue = self.queues[port]
-        if len(queue) > 1 and queue[1].early + 2 <= cycle:
-            second = queue[1]
-            if second.late + 2 > cycle:
+        entries = []
+        for descriptor in queue[:3]:
+            if descriptor.late + 2 <= cycle:
+                entries.append(descriptor)
+            elif descriptor.early + 2 <= cycle:
                 self.doubt("port %d: descriptor acceptance near the window at %d" % (port, cycle))
-            outcomes = self._outcomes(second, cycle, 3)
-            if len(outcomes) > 1:
-                self.doubt("port %d: window at %d near a match boundary (%s)" % (port, cycle, sorted(outcomes)))
-            if outcomes == {"match"}:
-                # the head's burst did not come
-                queue.pop(0)
-                queue.pop(0)
-                self._queue_event(port, cycle)
-                head.fate = "skipped"
-                self.backends[port].event(cycle, "no_burst")
-                second.fate = "taken"
-                return second
-        outcomes = self._outcomes(head, cycle, 3)
-        if len(outcomes) > 1:
-            self.doubt("port %d: window at %d near a match boundary (%s)" % (port, cycle, sorted(outcomes)))
-        if outcomes != {"match"}:
+                return None
+            else:
+                break
+        if not entries:
             return None
-        queue.pop(0)
+        choices = self._choices(port, cycle, entries)
+        removed_cycle, removed = self.removed[port]
+        if cycle - removed_cycle <= 3:
+            # the queue may still hold the head removed just before
+            choices.update(self._choices(port, cycle, [removed] + entries[:2]))
+        if len(choices) > 1:
+            self.doubt("port %d: window at %d near a match boundary" % (port, cycle))
+            return None
+        taken = next(iter(choices.values()))
+        if taken is None:
+            return None
+        choice = entries.index(taken)
+        for skipped in entries[:choice]:
+            # its burst did not come
+            skipped.fate = "skipped"
+            self.backends[port].event(cycle, "no_burst")
+        del queue[:choice + 1]
         self._queue_event(port, cycle)
-        head.fate = "taken"
-        return head
+        taken.fate = "taken"
+        return taken
 
     def _remove_stale(self, port, cycle):
         head, present = self._head(port, cycle)
@@ -949,7 +980,7 @@ class Model:
         if self._outcomes(head, cycle, 0) == {"stale"}:
             self.queues[port].pop(0)
             self._queue_event(port, cycle)
-            self.removed[port] = cycle
+            self.removed[port] = (cycle, head)
             head.fate = "removed"
             self.backends[port].event(cycle, "no_burst")
 
@@ -1168,7 +1199,7 @@ class Model:
         self.full_checks = []
         self.queue_changes = [[], []]
         self.queues = [[], []]
-        self.removed = [-10, -10]
+        self.removed = [(-10, None), (-10, None)]
         self.offered = None
         self.next_offer = 0
         self.last_early = self.last_late = -10

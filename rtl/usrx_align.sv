@@ -62,7 +62,8 @@ module usrx_align (
     return (count[15:8] != 8'd0) ? 8'd255 : count[7:0];
   endfunction
 
-  state_t      state;
+  // Synthesis keeps this encoding, so that the final netlist holds the RTL's state bits.
+  (* fsm_encoding = "none" *) state_t state;
   state_t      state_next;
 
   logic        line_valid;

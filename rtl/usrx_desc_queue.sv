@@ -19,7 +19,7 @@ module usrx_desc_queue (
   input  logic [16:0] reach,
   input  logic [17:0] wrap_reach,
   output logic        event_discard,
-  output logic        event_stale,
+  output logic [1:0]  event_stale,
   output logic        desc_valid,
   input  logic        desc_take,
   input  logic        desc_idle,
@@ -37,6 +37,10 @@ module usrx_desc_queue (
 
   localparam int WAITING_DEPTH = 8;
   localparam int RING_DEPTH    = 11;
+
+  // the latest window of a burst on time lies 17 bytes ahead of its start
+  localparam logic [17:0] ON_TIME_LEAD = 18'd17;
+  localparam logic [17:0] FRAME_BYTES  = 18'd19440;
 
   typedef struct packed {
     logic [3:0]  frame;
@@ -61,27 +65,32 @@ module usrx_desc_queue (
   logic [3:0]                   waiting_count;
   logic [3:0]                   waiting_count_next;
   logic                         waiting_any;
-  logic                         waiting_many;
   logic                         push;
   logic                         take;
   logic                         remove;
-  logic                         skip;
+  logic [1:0]                   skip;
   logic                         head_leave;
 
+  typedef struct packed {
+    logic stale;
+    logic match;
+    logic fits;
+  } judgement_t;
+
   waiting_t                     head;
-  logic [3:0]                   head_difference;
-  logic                         head_late_ok;
-  logic                         head_near;
-  logic                         head_wrap_near;
-  logic                         head_stale;
-  logic                         head_match;
   waiting_t                     second;
-  logic [3:0]                   second_difference;
-  logic                         second_late_ok;
-  logic                         second_near;
-  logic                         second_wrap_near;
-  logic                         second_match;
-  logic                         use_second;
+  waiting_t                     third;
+  judgement_t                   head_judgement;
+  judgement_t                   second_judgement;
+  judgement_t                   third_judgement;
+  logic                         head_stale;
+  logic                         waiting_two;
+  logic                         waiting_three;
+  logic [17:0]                  burst_floor;
+  logic [17:0]                  burst_wrap_floor;
+  logic [1:0]                   choice;
+  logic                         choice_valid;
+  waiting_t                     chosen;
   logic [3:0]                   push_difference;
   logic                         push_late_ok;
   logic                         push_discard;
@@ -104,26 +113,71 @@ module usrx_desc_queue (
     return (index == 4'(RING_DEPTH - 1)) ? 4'd0 : index + 4'd1;
   endfunction
 
-  // head of the waiting list
-  assign head            = waiting[waiting_read];
-  assign head_difference = head.frame - frame_number;
-  assign head_late_ok    = late_floor[17] || ({1'b0, head.start} >= late_floor[16:0]);
-  assign head_near       = {1'b0, head.start} <= reach;
-  assign head_wrap_near  = !wrap_reach[17] && ({1'b0, head.start} <= wrap_reach[16:0]);
-  assign head_stale      = !frame_up || head_difference[3] || ((head_difference == 4'd0) && !head_late_ok);
-  assign head_match      = frame_up && (((head_difference == 4'd0) && head_late_ok && head_near)
-                                        || ((head_difference == 4'd1) && head_wrap_near));
+  function automatic logic at_or_above(input logic [15:0] start, input logic [17:0] floor);
+    return floor[17] || ({1'b0, start} >= floor[16:0]);
+  endfunction
 
-  // the entry after the head, taken in its place when it matches too
-  assign second            = waiting[waiting_read + 3'd1];
-  assign second_difference = second.frame - frame_number;
-  assign second_late_ok    = late_floor[17] || ({1'b0, second.start} >= late_floor[16:0]);
-  assign second_near       = {1'b0, second.start} <= reach;
-  assign second_wrap_near  = !wrap_reach[17] && ({1'b0, second.start} <= wrap_reach[16:0]);
-  assign second_match      = frame_up && (((second_difference == 4'd0) && second_late_ok && second_near)
-                                          || ((second_difference == 4'd1) && second_wrap_near));
-  assign waiting_many      = waiting_count > 4'd1;
-  assign use_second        = waiting_many && second_match;
+  // An entry matches inside its range, and fits when its burst, at most L
+  // bytes late, can have raised a window at this position.
+  function automatic judgement_t judge(input waiting_t entry);
+    logic [3:0] difference;
+    logic       late_ok;
+    logic       near;
+    logic       wrap_near;
+    difference  = entry.frame - frame_number;
+    late_ok     = at_or_above(entry.start, late_floor);
+    near        = {1'b0, entry.start} <= reach;
+    wrap_near   = !wrap_reach[17] && ({1'b0, entry.start} <= wrap_reach[16:0]);
+    judge.stale = !frame_up || difference[3] || ((difference == 4'd0) && !late_ok);
+    judge.match = frame_up && (((difference == 4'd0) && late_ok && near)
+                               || ((difference == 4'd1) && wrap_near));
+    judge.fits  = frame_up && (((difference == 4'd0) && near && at_or_above(entry.start, burst_floor))
+                               || ((difference == 4'd1) && wrap_near && at_or_above(entry.start, burst_wrap_floor)));
+  endfunction
+
+  // The earliest start whose burst, at most L bytes late, can raise a window
+  // at this position. The adders work beside the entry multiplexers.
+  assign burst_floor      = late_floor + ON_TIME_LEAD;
+  assign burst_wrap_floor = late_floor + ON_TIME_LEAD - FRAME_BYTES;
+
+  // head of the waiting list and the two entries after it
+  assign head             = waiting[waiting_read];
+  assign second           = waiting[waiting_read + 3'd1];
+  assign third            = waiting[waiting_read + 3'd2];
+  assign head_judgement   = judge(head);
+  assign second_judgement = judge(second);
+  assign third_judgement  = judge(third);
+  assign head_stale       = head_judgement.stale;
+  assign waiting_two      = waiting_count > 4'd1;
+  assign waiting_three    = waiting_count > 4'd2;
+
+  // A window takes the first of the three that fits, or else the first that
+  // matches. The entries ahead of the one taken had no burst.
+  always_comb begin
+    choice       = 2'd0;
+    choice_valid = 1'b1;
+    if (head_judgement.fits) begin
+      choice = 2'd0;
+    end else if (waiting_two && second_judgement.fits) begin
+      choice = 2'd1;
+    end else if (waiting_three && third_judgement.fits) begin
+      choice = 2'd2;
+    end else if (head_judgement.match) begin
+      choice = 2'd0;
+    end else if (waiting_two && second_judgement.match) begin
+      choice = 2'd1;
+    end else begin
+      choice_valid = 1'b0;
+    end
+  end
+
+  always_comb begin
+    case (choice)
+      2'd1:    chosen = second;
+      2'd2:    chosen = third;
+      default: chosen = head;
+    endcase
+  end
 
   // intake
   assign push_difference = push_frame - frame_number;
@@ -136,15 +190,15 @@ module usrx_desc_queue (
   assign push_full     = waiting_count[3];
   assign push_spare    = ~waiting_count[3] & (waiting_count[2:0] != 3'd7);
   assign push          = push_valid && push_ready && !push_discard;
-  assign desc_valid    = waiting_any && (head_match || use_second);
+  assign desc_valid    = waiting_any && choice_valid;
   assign take          = desc_take && desc_valid;
-  assign skip          = take && use_second;
+  assign skip          = take ? choice : 2'd0;
   assign remove        = waiting_any && head_stale;
   assign head_leave    = take || remove;
   assign event_discard = push_valid && push_discard;
-  assign event_stale   = remove || skip;
+  assign event_stale   = take ? choice : 2'(remove);
 
-  // a skipped head and the taken entry leave together
+  // skipped entries and the taken one leave together
   assign waiting_count_next = waiting_count + 4'(push) - 4'(head_leave) - 4'(skip);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -206,10 +260,10 @@ module usrx_desc_queue (
   // keeps the match off the load enables.
   always_ff @(posedge clk) begin
     if (desc_idle) begin
-      current_onu    <= use_second ? second.onu : head.onu;
-      current_alloc  <= use_second ? second.alloc : head.alloc;
-      current_length <= use_second ? second.length : head.length;
-      current_flags  <= use_second ? second.flags : head.flags;
+      current_onu    <= chosen.onu;
+      current_alloc  <= chosen.alloc;
+      current_length <= chosen.length;
+      current_flags  <= chosen.flags;
     end
   end
 

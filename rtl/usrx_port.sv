@@ -143,7 +143,7 @@ module usrx_port (
   logic         event_no_descriptor;
   logic         event_no_burst;
   logic         event_discard;
-  logic         event_stale;
+  logic [1:0]   event_stale;
   logic [2:0]   lost_sources;
   logic [3:0]   lost_total;
   logic [3:0]   lost_pending;

@@ -89,6 +89,13 @@ top = "usrx_tb"
 files = ["tb/usrx_tb.sv"]
 plusargs = ["+test=fragment_codeword"]
 
+# grants whose bursts do not come ahead of a burst whose window rises on time or up
+# to two words early, and ONUs up to 8 bytes late whose next grant has no burst
+[[extra_bench]]
+top = "usrx_tb"
+files = ["tb/usrx_tb.sv"]
+plusargs = ["+test=window_choice"]
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
