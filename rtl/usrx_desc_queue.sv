@@ -120,19 +120,21 @@ module usrx_desc_queue (
   // An entry matches inside its range, and fits when its burst, at most L
   // bytes late, can have raised a window at this position.
   function automatic judgement_t judge(input waiting_t entry);
+    judgement_t result;
     logic [3:0] difference;
     logic       late_ok;
     logic       near;
     logic       wrap_near;
-    difference  = entry.frame - frame_number;
-    late_ok     = at_or_above(entry.start, late_floor);
-    near        = {1'b0, entry.start} <= reach;
-    wrap_near   = !wrap_reach[17] && ({1'b0, entry.start} <= wrap_reach[16:0]);
-    judge.stale = !frame_up || difference[3] || ((difference == 4'd0) && !late_ok);
-    judge.match = frame_up && (((difference == 4'd0) && late_ok && near)
-                               || ((difference == 4'd1) && wrap_near));
-    judge.fits  = frame_up && (((difference == 4'd0) && near && at_or_above(entry.start, burst_floor))
-                               || ((difference == 4'd1) && wrap_near && at_or_above(entry.start, burst_wrap_floor)));
+    difference   = entry.frame - frame_number;
+    late_ok      = at_or_above(entry.start, late_floor);
+    near         = {1'b0, entry.start} <= reach;
+    wrap_near    = !wrap_reach[17] && ({1'b0, entry.start} <= wrap_reach[16:0]);
+    result.stale = !frame_up || difference[3] || ((difference == 4'd0) && !late_ok);
+    result.match = frame_up && (((difference == 4'd0) && late_ok && near)
+                                || ((difference == 4'd1) && wrap_near));
+    result.fits  = frame_up && (((difference == 4'd0) && near && at_or_above(entry.start, burst_floor))
+                                || ((difference == 4'd1) && wrap_near && at_or_above(entry.start, burst_wrap_floor)));
+    return result;
   endfunction
 
   // The earliest start whose burst, at most L bytes late, can raise a window
@@ -144,12 +146,17 @@ module usrx_desc_queue (
   assign head             = waiting[waiting_read];
   assign second           = waiting[waiting_read + 3'd1];
   assign third            = waiting[waiting_read + 3'd2];
-  assign head_judgement   = judge(head);
-  assign second_judgement = judge(second);
-  assign third_judgement  = judge(third);
   assign head_stale       = head_judgement.stale;
   assign waiting_two      = waiting_count > 4'd1;
   assign waiting_three    = waiting_count > 4'd2;
+
+  // called in a process, since Icarus would not re-evaluate a continuous
+  // assignment when the bounds that the function reads change
+  always_comb begin
+    head_judgement   = judge(head);
+    second_judgement = judge(second);
+    third_judgement  = judge(third);
+  end
 
   // A window takes the first of the three that fits, or else the first that
   // matches. The entries ahead of the one taken had no burst.
