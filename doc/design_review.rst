@@ -140,14 +140,21 @@ Second review
        pulse and number at new PHY ports, each descriptor carries its frame
        (``bwmap_frame``) and start, and a window takes a descriptor only if
        its frame and start match the port's frame and position. Descriptors
-       whose burst has passed are discarded and counted. A window at which
-       the entry after the head matches takes that entry, and the head, whose
-       burst did not come, is counted.
+       whose burst has passed are discarded and counted. A window takes the
+       first of the head and the two entries after it that matches and whose
+       burst, at most L bytes late, can have raised it, or else the first of
+       the head and the entry after it that matches. The entries ahead of the
+       one taken, whose bursts did not come, are counted.
      - bench runs ``core_reset`` and ``mbist`` (descriptors of missed bursts
        offered after a ``clk`` reset and an MBIST run in mid-traffic),
        ``descriptors`` (a lost descriptor, a missing window and a window
        without a descriptor) and ``missing_burst`` (grants of 3 to 11 bytes
-       whose bursts do not come); the first three fail on the frozen RTL
+       whose bursts do not come); the first three fail on the frozen RTL.
+       The extra bench run ``window_choice`` (two grants of 3 or 5 bytes
+       without a burst ahead of a burst whose window rises on time or one or
+       two words early, and an ONU 0 to 8 bytes late with grants of 3 or 5
+       bytes, whose next grant has no burst) fails on the RTL without this
+       choice and passes with it
    * - S2
      - A full descriptor queue of a port whose PHY is down holds
        ``bwmap_ready`` low, and the other port's descriptors wait behind it.

@@ -251,17 +251,24 @@ cycles without a valid word. A single pulse away from the expected word is
 counted as a frame slip (EVENT_SLIP) and moves nothing. A new frame time is
 taken only when a second pulse confirms it one frame later.
 
-A rising window takes the head of its port's queue only if the head's frame
-and start match the port's frame and position, within the match range R and
-the late margin L of FRAME_MATCH (reset values 24 and 8 bytes). A head whose
-burst has passed, or any descriptor of a port that is down, is discarded and
-counted, so a down port never holds ``bwmap_ready``. The map source must keep
-to these rules:
+A rising window takes the first of the three oldest descriptors in its
+port's queue whose frame and start match the port's frame and position,
+within the match range R and the late margin L of FRAME_MATCH (reset values
+24 and 8 bytes), and whose burst, at most L bytes late, can have raised it,
+or else the first of the two oldest that matches. Every burst takes its own
+descriptor while its window lies at most 4 bytes ahead of the latest point
+that the interface allows and it arrives at most L bytes late, with L and
+those early bytes together at most 13, which the reset values meet. A head
+whose burst has passed, or any descriptor of a port that is down, is
+discarded and counted, so a down port never holds ``bwmap_ready``. The map
+source must keep to these rules:
 
 - the descriptors of a port are offered in order of frame and start;
 - they are offered at most 7 frames ahead of the port's bursts;
 - each burst carries exactly one allocation, so an ONU's allocations are
-  granted in bursts of their own.
+  granted in bursts of their own;
+- a port is offered at most 9 descriptors ahead of its windows, 8 for its
+  queue and 1 for the intake buffer, and a tenth is dropped and counted.
 
 Test
 ----

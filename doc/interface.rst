@@ -205,10 +205,17 @@ PHY
 ignored. The window must rise at least 96 bits ahead of the burst's last
 delimiter bit, be low for at least one cycle between bursts, and stay high
 until the delimiter is found. Its fall has no effect once the delimiter has
-been found. A rising window takes the port's next descriptor only if that
-descriptor matches the port's frame and position, as the specification
-defines. A window that rises more than R bytes (FRAME_MATCH) ahead of its
-burst's start finds no descriptor.
+been found. A rising window takes one of the oldest descriptors of the port's
+queue by their frame and start, as given under Bandwidth map below and
+defined in the specification. A window that rises more than R bytes
+(FRAME_MATCH) ahead of its burst's start finds no descriptor.
+
+Every burst is received with its own descriptor while each window lies at
+most 4 bytes, two words, ahead of the latest point allowed above, whether the
+PHY raises it early or the ONU sends early, and each burst arrives at most L
+bytes late. L and those early bytes must together be at most 13, and R at
+least 18 more than the early bytes. The reset values of FRAME_MATCH meet
+this.
 
 ``phy<p>_frame`` is high for one cycle, together with ``phy<p>_valid``, on the
 word that carries byte 0 of each upstream frame (every 9,720 words), and
@@ -231,10 +238,13 @@ frame lies one to eight frames before the port's (modulo 16), or once the
 port's position is more than L bytes past its start in its own frame. A stale
 descriptor is removed from the head of the queue, or discarded at once when
 it arrives, and counted as a descriptor without a burst in the port's EVENT0.
-When the descriptor after the head also matches a rising window, the window
-takes it, and the head, whose burst did not come, is counted in the same way.
-A port that is down takes and discards every descriptor at once, so it never
-holds ``bwmap_ready``.
+A rising window takes the first of the three oldest descriptors in its
+port's queue that matches and whose burst, at most L bytes late, can have
+raised it. When there is none, it takes the first of the two oldest that
+matches. The descriptors ahead of the one it takes had no burst, and are
+removed and counted in the same way, up to two in one cycle. A port that is
+down takes and discards every descriptor at once, so it never holds
+``bwmap_ready``.
 
 A descriptor that finds its port's queue full waits in the intake buffer
 until a window or a stale removal frees an entry. While it waits,
@@ -446,9 +456,8 @@ Conflicts
    * - a full DBA queue and a new message
      - the new message is dropped whole and counted; waiting messages stay
        unchanged
-   * - a window with no descriptor queued, or whose next descriptor does not
-       match
-     - the window is ignored and counted, and the descriptor stays
+   * - a window with no descriptor queued, or none that it can take
+     - the window is ignored and counted, and the descriptors stay
    * - a descriptor whose burst has passed (stale)
      - the descriptor is removed, one a cycle, or discarded on arrival, and
        counted as a descriptor without a burst

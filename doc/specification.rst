@@ -194,18 +194,18 @@ byte of the burst.
 Alignment
 ~~~~~~~~~
 
-A rising ``phy<p>_window`` takes the head of the port's waiting list if the
-head matches the port's frame and position, as given under descriptor
-matching. Otherwise the burst is ignored and counted as a window without a
-descriptor, and the head stays. With a descriptor, the aligner searches each
-valid word for the delimiter (24 bits, ``DELIMITER``) ending at any of its 16
-bit positions, over the last three words, and locks on the earliest position
-whose Hamming distance is at most ``THRESHOLD``. The word in which the window
-rises is not searched. The delimiter and threshold are sampled when the
-aligner takes the window, so a configuration change applies from the next
-burst. If the window falls before a lock, the descriptor is dropped and
-counted. After the lock the burst runs for ``bwmap_length`` bytes whatever the
-window does, and words after the last byte are ignored until the window falls.
+A rising ``phy<p>_window`` takes a descriptor from the port's waiting list by
+the choice given under descriptor matching. When it finds none, the burst is
+ignored and counted as a window without a descriptor, and the waiting list
+stays. With a descriptor, the aligner searches each valid word for the
+delimiter (24 bits, ``DELIMITER``) ending at any of its 16 bit positions,
+over the last three words, and locks on the earliest position whose Hamming
+distance is at most ``THRESHOLD``. The word in which the window rises is not
+searched. The delimiter and threshold are sampled when the aligner takes the
+window, so a configuration change applies from the next burst. If the window
+falls before a lock, the descriptor is dropped and counted. After the lock
+the burst runs for ``bwmap_length`` bytes whatever the window does, and words
+after the last byte are ignored until the window falls.
 
 Bytes are paired by the word that completes them. If the delimiter leaves 8 to
 15 bits of its word, that word completes only the burst's first byte, which
@@ -262,14 +262,15 @@ A descriptor carries its frame D (``bwmap_frame``) and its start S
 (``bwmap_start``), the byte of frame D that follows the burst's PLOu, which
 is the first byte of the allocation. Guard time, preamble, delimiter and
 PLOu are sent ahead of the start, as in G.984.3. The intake buffer and the
-waiting list keep both fields. In every cycle the head of the waiting list is
-compared with the port's F and P, with the frame difference
-d = (D - F) modulo 16, the match range R and the late margin L.
+waiting list keep both fields. In every cycle the head of the waiting list and
+the two entries after it are each compared with the port's F and P, with the
+frame difference d = (D - F) modulo 16, the match range R and the late margin
+L.
 
 .. list-table::
    :header-rows: 1
 
-   * - Head
+   * - Entry
      - Condition
    * - stale
      - port down, or d of 8 to 15, or d = 0 and P > S + L
@@ -279,16 +280,23 @@ d = (D - F) modulo 16, the match range R and the late margin L.
    * - waiting
      - any other case, a later frame or a start more than R ahead
 
+A matching entry also fits when a burst at most L bytes late can have raised
+a window at this position, that is when P <= S + L - 17 for d = 0, or
+P <= S + 19,440 + L - 17 for d = 1.
+
 A stale head is removed, one a cycle, and counted as a descriptor without a
 burst. A rising window takes a descriptor only when the aligner is idle and
-the core ready. It takes the entry after the head if that one matches, and
-the head is then removed and counted as a descriptor without a burst.
-Otherwise it takes the head if the head matches. A window that rises while
-the aligner still receives the previous burst is held until that burst ends,
-and is then matched and samples the delimiter and threshold as if it rose in
-that cycle. The position used is that of the last valid word presented at
-least one cycle before the window rose at the port. A down port never
-matches, so its windows are ignored and counted.
+the core ready. It takes the first of the head and the two entries after it
+that fits. If none fits, it takes the first of the head and the entry after
+it that matches. The entries ahead of the one taken leave with it and are
+counted as descriptors without a burst in EVENT0[31:16], so up to two are
+counted in that cycle. Otherwise the window is ignored and counted as a
+window without a descriptor. A window that rises while the aligner still
+receives the previous burst is held until that burst ends, and is then
+matched and samples the delimiter and threshold as if it rose in that cycle.
+The position used is that of the last valid word presented at least one
+cycle before the window rose at the port. A down port never matches, so its
+windows are ignored and counted.
 
 When a descriptor whose port is down, or which is stale, reaches the queue,
 the queue takes it at once, even when full, and discards it as a descriptor
@@ -298,9 +306,9 @@ room, which a window or a stale removal gives while the port is up. While it
 waits, a descriptor of the other port goes straight to that port's queue,
 and a further descriptor of the waiting one's port is dropped and counted.
 Descriptors without a burst come from four sources that can meet in one
-cycle: the discard at the queue, the removal of a stale or skipped head, a
-window that falls before the delimiter is found, and the drop at intake. Each
-is counted once.
+cycle: the discard at the queue, the removal of a stale head or of the
+entries that a window skips, a window that falls before the delimiter is
+found, and the drop at intake. Each is counted once.
 
 R and L are the fields of FRAME_MATCH. A window rises 96 bits, 12 bytes,
 ahead of the delimiter's end (32 bits of guard time, and the preamble and
@@ -315,21 +323,30 @@ ONU, since G.984.3 re-ranges an ONU before its drift reaches that size. The
 descriptor is needed only when the delimiter is found, at least six cycles
 after the window rises, so matching leaves the latency of 237 cycles unchanged.
 
-A grant whose burst is not sent leaves its descriptor at the head. After an
-allocation of up to L + 5 bytes, the next window rises inside the head's
-range, so the entry after the head is compared as well. Its start S' lies at
-least 15 bytes after the head's start S, because the shortest allocation is
-the PLOu alone and the 15-byte rule follows it. The head's own burst raises
-its window at S - 15 or earlier, plus a late drift of at most L, while the
-next entry matches only from S' - R >= S + 15 - R. A window at which both
-match is therefore never the head's when R + L <= 29. The third entry starts
-at least 30 bytes after S and matches only from S + 30 - R, which lies beyond
-the head's stale bound S + L under the same condition, so one entry of look-
-ahead is enough. The reset values give R + L = 32. With them the rule holds
-for heads of 6 bytes or more, and for shorter heads it fails only for an ONU
-that drifts more than 5 bytes late, or for two heads of 8 bytes or less
-together, both without a burst, followed by a window raised more than 4
-bytes early.
+The bound of the fit comes from the latest window that the interface
+allows, which rises exactly 96 bits ahead of the delimiter's end. The
+position used is that of the word before the rise, so S - P is 17 or 18 for
+that window, P being even. A burst d bytes late raises its window d bytes
+later, so for d <= L its window has P <= S + L - 17.
+
+A window can lie e bytes ahead of the latest point, because the PHY raises
+it early or the ONU sends early. Its own entry fits when its burst is at
+most L bytes late. An entry ahead of its own starts at least 15 bytes
+earlier, since the shortest allocation is the PLOu alone and the 15-byte
+rule follows it, so that entry fits only for P <= S - 32 + L. The window's
+least position is S - 18 - e, which lies above that bound when
+L + e <= 13. Its own entry must also match, which needs R >= 18 + e. At most
+two entries ahead of its own are not yet stale, with starts at least 15 and
+30 bytes earlier, and a head that turns stale in the window's cycle is one
+of them, so three entries are enough. Under these conditions every burst
+that is sent takes its own descriptor, and a grant without a burst costs
+only its own descriptor.
+
+At the reset values R = 24 and L = 8 this holds for bursts up to 8 bytes late
+and for windows up to 4 bytes, two words, ahead of the latest point. A window
+further ahead, or a burst more than L bytes late, can take a neighbour's
+descriptor. The 7 bytes that R = 24 leaves for a window raised early still
+let a descriptor alone in the waiting list match such a window.
 
 Decoder
 ~~~~~~~

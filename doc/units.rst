@@ -367,8 +367,9 @@ usrx_desc_queue
 
 Eight descriptors wait for a window, one is current between a window's rise
 and its lock, and twelve are in flight between a lock and the output side.
-The head and the entry after it are compared with the port's bounds, and the
-current descriptor loads the entry after the head when that one matches.
+The head and the two entries after it are compared with the port's bounds,
+and while the aligner is idle the current descriptor loads the entry that a
+rising window would take.
 
 .. list-table::
    :header-rows: 1

@@ -80,12 +80,15 @@ The model gives each port's frame a random phase and number in every case,
 with the first pulse before the first window. Between pulses the frame
 number inputs carry random values. Every burst has a descriptor with the
 frame and start of the byte after its PLOu, and every window rises 96 bits
-ahead of its delimiter's end, so that the start lies 14 to 17 bytes after the
-position the window sees, clear of R and L by at least 6 bytes. The model
-refuses a case whose descriptors break the map source rules of the interface
-document, and it leaves as a doubt any outcome that a change of a few bytes
-in the position, or of a few cycles in the descriptor intake or in the ready
-flag, could alter.
+ahead of its delimiter's end, or up to three cycles later where the previous
+window has to fall first. The start then lies 14 to 18 bytes after the
+position the window sees, at least 6 bytes inside R and 5 bytes clear of the
+fit bound at the reset values. The model refuses a case whose descriptors
+break the map source rules of the interface document. It makes the choice of
+a window at the exact position that the specification defines, and leaves as
+a doubt a choice that depends on whether a head removed in the last three
+cycles is still queued, and any outcome that a change of a few cycles in the
+descriptor intake or in the ready flag could alter.
 
 An APB operation is one of three kinds. A normal operation is one transfer (a
 setup cycle, then access cycles until ``apb_pready``), and it checks
@@ -357,7 +360,7 @@ coverage and mutant checks, and not in the bench check of a release run.
        the least distance. Then a 3-byte grant at byte 19,428 followed by one
        at byte 3 of the next frame, whose window rises in the frame before
        (d = 1).
-     - look-ahead to the entry after the head, S1
+     - a window that skips the head, S1
    * - ``core_reset_apb``
      - Three bursts on each port, then COUNTER_SELECT writes caught by
        ``rst_n`` 2 or 11 ``clk`` cycles after their setup phase and
@@ -409,6 +412,19 @@ coverage and mutant checks, and not in the bench check of a release run.
        five fail.
      - a codeword's failure passed to the frame of a fragment held in it, one
        held fragment per codeword, S10
+   * - ``window_choice``
+     - Port 0 at the reset FRAME_MATCH. Two grants without a burst, of 3 or 5
+       bytes each and at the least distance, ahead of a 42-byte burst of
+       ONU 32 at the least distance, whose window rises on time or one or two
+       words early, in every combination. Then bursts of ONU 20 of 3 or 5
+       bytes, 0 to 8 bytes late (at 0, 4 and 8 bytes also with the window
+       two words early), each followed at the least distance by a grant
+       without a burst. Every grant without a burst is offered one or two
+       cycles from the burst's grant beside it, in order of start.
+     - the choice among the head and the two entries after it, the skipped
+       grants counted in EVENT0, a late burst that takes its own grant and
+       not the next one, S1. The case fails on the RTL without this
+       choice.
 
 The new cases of the frame reference are held by these runs.
 
