@@ -18,6 +18,11 @@ module usrx_desc_queue (
   input  logic [17:0] late_floor,
   input  logic [16:0] reach,
   input  logic [17:0] wrap_reach,
+  input  logic        frame_up_next,
+  input  logic [3:0]  frame_number_next,
+  input  logic [17:0] late_floor_next,
+  input  logic [16:0] reach_next,
+  input  logic [17:0] wrap_reach_next,
   output logic        event_discard,
   output logic [1:0]  event_stale,
   output logic        desc_valid,
@@ -63,31 +68,43 @@ module usrx_desc_queue (
   logic [2:0]                   waiting_write;
   logic [2:0]                   waiting_read;
   logic [3:0]                   waiting_count;
-  logic [3:0]                   waiting_count_next;
+  logic [2:0]                   read_after [4];
+  logic [3:0]                   count_after [2][4];
   logic                         waiting_any;
   logic                         push;
   logic                         take;
   logic                         remove;
-  logic [1:0]                   skip;
-  logic                         head_leave;
+  logic [1:0]                   leaving;
 
   typedef struct packed {
-    logic stale;
-    logic match;
-    logic fits;
+    logic        up;
+    logic [3:0]  frame;
+    logic [17:0] late_floor;
+    logic [16:0] reach;
+    logic [17:0] wrap_reach;
+  } bounds_t;
+
+  // an entry's standing against the port's frame and position
+  typedef enum logic [1:0] {
+    WAITS,
+    STALE,
+    MATCHES,
+    FITS
   } judgement_t;
 
   waiting_t                     head;
   waiting_t                     second;
   waiting_t                     third;
+  bounds_t                      bounds_next;
+  judgement_t                   incoming_judgement;
+  judgement_t                   slot_judgement [WAITING_DEPTH];
+  judgement_t                   slot_judgement_next [WAITING_DEPTH];
   judgement_t                   head_judgement;
   judgement_t                   second_judgement;
   judgement_t                   third_judgement;
   logic                         head_stale;
   logic                         waiting_two;
   logic                         waiting_three;
-  logic [17:0]                  burst_floor;
-  logic [17:0]                  burst_wrap_floor;
   logic [1:0]                   choice;
   logic                         choice_valid;
   waiting_t                     chosen;
@@ -118,60 +135,87 @@ module usrx_desc_queue (
   endfunction
 
   // An entry matches inside its range, and fits when its burst, at most L
-  // bytes late, can have raised a window at this position.
-  function automatic judgement_t judge(input waiting_t entry);
-    judgement_t result;
-    logic [3:0] difference;
-    logic       late_ok;
-    logic       near;
-    logic       wrap_near;
-    difference   = entry.frame - frame_number;
-    late_ok      = at_or_above(entry.start, late_floor);
-    near         = {1'b0, entry.start} <= reach;
-    wrap_near    = !wrap_reach[17] && ({1'b0, entry.start} <= wrap_reach[16:0]);
-    result.stale = !frame_up || difference[3] || ((difference == 4'd0) && !late_ok);
-    result.match = frame_up && (((difference == 4'd0) && late_ok && near)
-                                || ((difference == 4'd1) && wrap_near));
-    result.fits  = frame_up && (((difference == 4'd0) && near && at_or_above(entry.start, burst_floor))
-                                || ((difference == 4'd1) && wrap_near && at_or_above(entry.start, burst_wrap_floor)));
-    return result;
+  // bytes late, can have raised a window at this position. A fitting entry
+  // also matches.
+  function automatic judgement_t judge(input logic [3:0] frame, input logic [15:0] start, input bounds_t bounds);
+    logic [3:0]  difference;
+    logic [17:0] burst_floor;
+    logic [17:0] burst_wrap_floor;
+    logic        late_ok;
+    logic        near;
+    logic        wrap_near;
+    logic        fits;
+    difference       = frame - bounds.frame;
+    burst_floor      = bounds.late_floor + ON_TIME_LEAD;
+    burst_wrap_floor = bounds.late_floor + ON_TIME_LEAD - FRAME_BYTES;
+    late_ok          = at_or_above(start, bounds.late_floor);
+    near             = {1'b0, start} <= bounds.reach;
+    wrap_near        = !bounds.wrap_reach[17] && ({1'b0, start} <= bounds.wrap_reach[16:0]);
+    fits             = ((difference == 4'd0) && near && at_or_above(start, burst_floor))
+                       || ((difference == 4'd1) && wrap_near && at_or_above(start, burst_wrap_floor));
+    if (!bounds.up || difference[3] || ((difference == 4'd0) && !late_ok)) begin
+      return STALE;
+    end else if (fits) begin
+      return FITS;
+    end else if (((difference == 4'd0) && late_ok && near) || ((difference == 4'd1) && wrap_near)) begin
+      return MATCHES;
+    end
+    return WAITS;
   endfunction
 
-  // The earliest start whose burst, at most L bytes late, can raise a window
-  // at this position. The adders work beside the entry multiplexers.
-  assign burst_floor      = late_floor + ON_TIME_LEAD;
-  assign burst_wrap_floor = late_floor + ON_TIME_LEAD - FRAME_BYTES;
+  // Each slot is judged a cycle ahead, with the bounds of the next cycle and
+  // the entry it will hold then, so that the choice starts from registers.
+  // A slot written in this cycle is judged from the intake's entry.
+  assign bounds_next = {frame_up_next, frame_number_next, late_floor_next, reach_next, wrap_reach_next};
+
+  always_comb begin
+    incoming_judgement = judge(push_frame, push_start, bounds_next);
+    for (int slot = 0; slot < WAITING_DEPTH; slot++) begin
+      if (waiting_load && (waiting_write == 3'(slot))) begin
+        slot_judgement_next[slot] = incoming_judgement;
+      end else begin
+        slot_judgement_next[slot] = judge(waiting[slot].frame, waiting[slot].start, bounds_next);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int slot = 0; slot < WAITING_DEPTH; slot++) begin
+        slot_judgement[slot] <= WAITS;
+      end
+    end else begin
+      for (int slot = 0; slot < WAITING_DEPTH; slot++) begin
+        slot_judgement[slot] <= slot_judgement_next[slot];
+      end
+    end
+  end
 
   // head of the waiting list and the two entries after it
   assign head             = waiting[waiting_read];
   assign second           = waiting[waiting_read + 3'd1];
   assign third            = waiting[waiting_read + 3'd2];
-  assign head_stale       = head_judgement.stale;
+  assign head_judgement   = slot_judgement[waiting_read];
+  assign second_judgement = slot_judgement[waiting_read + 3'd1];
+  assign third_judgement  = slot_judgement[waiting_read + 3'd2];
+  assign head_stale       = head_judgement == STALE;
   assign waiting_two      = waiting_count > 4'd1;
   assign waiting_three    = waiting_count > 4'd2;
-
-  // called in a process, since Icarus would not re-evaluate a continuous
-  // assignment when the bounds that the function reads change
-  always_comb begin
-    head_judgement   = judge(head);
-    second_judgement = judge(second);
-    third_judgement  = judge(third);
-  end
 
   // A window takes the first of the three that fits, or else the first that
   // matches. The entries ahead of the one taken had no burst.
   always_comb begin
     choice       = 2'd0;
     choice_valid = 1'b1;
-    if (head_judgement.fits) begin
+    if (head_judgement == FITS) begin
       choice = 2'd0;
-    end else if (waiting_two && second_judgement.fits) begin
+    end else if (waiting_two && (second_judgement == FITS)) begin
       choice = 2'd1;
-    end else if (waiting_three && third_judgement.fits) begin
+    end else if (waiting_three && (third_judgement == FITS)) begin
       choice = 2'd2;
-    end else if (head_judgement.match) begin
+    end else if (head_judgement == MATCHES) begin
       choice = 2'd0;
-    end else if (waiting_two && second_judgement.match) begin
+    end else if (waiting_two && (second_judgement == MATCHES)) begin
       choice = 2'd1;
     end else begin
       choice_valid = 1'b0;
@@ -199,14 +243,22 @@ module usrx_desc_queue (
   assign push          = push_valid && push_ready && !push_discard;
   assign desc_valid    = waiting_any && choice_valid;
   assign take          = desc_take && desc_valid;
-  assign skip          = take ? choice : 2'd0;
   assign remove        = waiting_any && head_stale;
-  assign head_leave    = take || remove;
   assign event_discard = push_valid && push_discard;
   assign event_stale   = take ? choice : 2'(remove);
 
-  // skipped entries and the taken one leave together
-  assign waiting_count_next = waiting_count + 4'(push) - 4'(head_leave) - 4'(skip);
+  // Skipped entries and the taken one leave together. The pointer and count
+  // after each number of leaving entries are formed ahead of the choice.
+  assign leaving = take ? choice + 2'd1 : 2'(remove);
+
+  // The intake's push comes late from the inputs, so it selects last.
+  always_comb begin
+    for (int count = 0; count < 4; count++) begin
+      read_after[count]     = waiting_read + 3'(count);
+      count_after[0][count] = waiting_count - 4'(count);
+      count_after[1][count] = waiting_count + 4'd1 - 4'(count);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -221,9 +273,9 @@ module usrx_desc_queue (
       waiting_any   <= 1'b0;
     end else begin
       waiting_write <= waiting_write + 3'(push);
-      waiting_read  <= waiting_read + 3'(head_leave) + 3'(skip);
-      waiting_count <= waiting_count_next;
-      waiting_any   <= waiting_count_next != 4'd0;
+      waiting_read  <= read_after[leaving];
+      waiting_count <= count_after[push][leaving];
+      waiting_any   <= count_after[push][leaving] != 4'd0;
     end
   end
 

@@ -11,6 +11,11 @@ module usrx_frame (
   output logic [17:0] late_floor,
   output logic [16:0] reach,
   output logic [17:0] wrap_reach,
+  output logic        up_next,
+  output logic [3:0]  frame_next,
+  output logic [17:0] late_floor_next,
+  output logic [16:0] reach_next,
+  output logic [17:0] wrap_reach_next,
   output logic        event_slip
 );
 
@@ -33,6 +38,11 @@ module usrx_frame (
   logic        realign;
   logic [5:0]  idle_count;
   logic        idle;
+
+  logic [15:0] late_floor_value;
+  logic [14:0] reach_value;
+  logic [11:0] wrap_reach_high;
+  logic [15:0] wrap_reach_sum;
 
   // input register
   always_ff @(posedge clk or negedge rst_n) begin
@@ -59,8 +69,7 @@ module usrx_frame (
   assign idle          = !line_valid && (idle_count == IDLE_LIMIT);
   assign event_slip    = line_pulse && up && !expected;
 
-  // The window bounds around the position are registered from the next index, so
-  // that the descriptor queue compares a start with them and adds nothing.
+  // next index
   always_comb begin
     if (idle) begin
       index_next = index;
@@ -75,10 +84,38 @@ module usrx_frame (
 
   assign position_next = {index_next, 1'b0};
 
+  // The bounds of the next cycle go to the descriptor queue, which judges its
+  // entries a cycle ahead. Each bound is held in as many bits as its range
+  // needs, so that no register repeats another. The low four bits of the
+  // wrapped reach equal those of the reach, since 19,440 is a multiple of 16,
+  // and come from it.
+  assign wrap_reach_sum  = {1'b0, position_next} + {8'd0, cfg_match_range} - FRAME_BYTES[15:0];
+  assign late_floor_next = 18'($signed({1'b0, position_next} - {8'd0, cfg_late_margin}));
+  assign reach_next      = {2'b00, position_next + {7'd0, cfg_match_range}};
+  assign wrap_reach_next = 18'($signed(wrap_reach_sum));
+
   always_ff @(posedge clk) begin
-    late_floor <= {3'b000, position_next} - {10'd0, cfg_late_margin};
-    reach      <= {2'b00, position_next} + {9'd0, cfg_match_range};
-    wrap_reach <= {3'b000, position_next} + {10'd0, cfg_match_range} - FRAME_BYTES;
+    late_floor_value <= late_floor_next[15:0];
+    reach_value      <= reach_next[14:0];
+    wrap_reach_high  <= wrap_reach_sum[15:4];
+  end
+
+  assign late_floor = {{2{late_floor_value[15]}}, late_floor_value};
+  assign reach      = {2'b00, reach_value};
+  assign wrap_reach = {{2{wrap_reach_high[11]}}, wrap_reach_high, reach_value[3:0]};
+
+  // port state of the next cycle
+  always_comb begin
+    up_next    = up;
+    frame_next = frame;
+    if (idle) begin
+      up_next = 1'b0;
+    end else if (realign) begin
+      up_next    = 1'b1;
+      frame_next = line_number;
+    end else if (line_valid && up && expected) begin
+      frame_next = frame + 4'd1;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -95,19 +132,15 @@ module usrx_frame (
         idle_count <= idle_count + 6'd1;
       end
 
+      up    <= up_next;
+      frame <= frame_next;
       if (idle) begin
-        up        <= 1'b0;
         candidate <= 1'b0;
       end else if (realign) begin
-        up        <= 1'b1;
         index     <= index_next;
-        frame     <= line_number;
         candidate <= 1'b0;
       end else if (line_valid && up) begin
         index <= index_next;
-        if (expected) begin
-          frame <= frame + 4'd1;
-        end
         if (line_pulse) begin
           candidate <= 1'b1;
         end else if (candidate_due) begin

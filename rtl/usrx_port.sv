@@ -64,6 +64,11 @@ module usrx_port (
   logic [17:0]  late_floor;
   logic [16:0]  reach;
   logic [17:0]  wrap_reach;
+  logic         frame_up_next;
+  logic [3:0]   frame_number_next;
+  logic [17:0]  late_floor_next;
+  logic [16:0]  reach_next;
+  logic [17:0]  wrap_reach_next;
   logic         event_slip;
 
   // descriptor handshake
@@ -203,44 +208,54 @@ module usrx_port (
     .late_floor       (late_floor),
     .reach            (reach),
     .wrap_reach       (wrap_reach),
+    .up_next          (frame_up_next),
+    .frame_next       (frame_number_next),
+    .late_floor_next  (late_floor_next),
+    .reach_next       (reach_next),
+    .wrap_reach_next  (wrap_reach_next),
     .event_slip       (event_slip)
   );
 
   usrx_desc_queue u_desc_queue (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .scan_en         (scan_en),
-    .clear           (clear),
-    .push_valid      (push_valid),
-    .push_ready      (push_ready),
-    .push_full       (push_full),
-    .push_spare      (push_spare),
-    .push_onu        (push_onu),
-    .push_alloc      (push_alloc),
-    .push_frame      (push_frame),
-    .push_start      (push_start),
-    .push_length     (push_length),
-    .push_flags      (push_flags),
-    .frame_up        (frame_up),
-    .frame_number    (frame_number),
-    .late_floor      (late_floor),
-    .reach           (reach),
-    .wrap_reach      (wrap_reach),
-    .event_discard   (event_discard),
-    .event_stale     (event_stale),
-    .desc_valid      (desc_valid),
-    .desc_take       (desc_take),
-    .desc_idle       (desc_idle),
-    .current_length  (current_length),
-    .current_flags   (current_flags),
-    .current_onu     (current_onu),
-    .desc_commit     (desc_commit),
-    .desc_drop       (desc_drop),
-    .out_valid       (out_valid),
-    .out_onu         (out_onu),
-    .out_alloc       (out_alloc),
-    .out_flags       (out_flags),
-    .out_pop         (out_pop)
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .scan_en           (scan_en),
+    .clear             (clear),
+    .push_valid        (push_valid),
+    .push_ready        (push_ready),
+    .push_full         (push_full),
+    .push_spare        (push_spare),
+    .push_onu          (push_onu),
+    .push_alloc        (push_alloc),
+    .push_frame        (push_frame),
+    .push_start        (push_start),
+    .push_length       (push_length),
+    .push_flags        (push_flags),
+    .frame_up          (frame_up),
+    .frame_number      (frame_number),
+    .late_floor        (late_floor),
+    .reach             (reach),
+    .wrap_reach        (wrap_reach),
+    .frame_up_next     (frame_up_next),
+    .frame_number_next (frame_number_next),
+    .late_floor_next   (late_floor_next),
+    .reach_next        (reach_next),
+    .wrap_reach_next   (wrap_reach_next),
+    .event_discard     (event_discard),
+    .event_stale       (event_stale),
+    .desc_valid        (desc_valid),
+    .desc_take         (desc_take),
+    .desc_idle         (desc_idle),
+    .current_length    (current_length),
+    .current_flags     (current_flags),
+    .current_onu       (current_onu),
+    .desc_commit       (desc_commit),
+    .desc_drop         (desc_drop),
+    .out_valid         (out_valid),
+    .out_onu           (out_onu),
+    .out_alloc         (out_alloc),
+    .out_flags         (out_flags),
+    .out_pop           (out_pop)
   );
 
   usrx_align u_align (
