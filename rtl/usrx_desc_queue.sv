@@ -97,8 +97,8 @@ module usrx_desc_queue (
   waiting_t                     third;
   bounds_t                      bounds_next;
   judgement_t                   incoming_judgement;
-  judgement_t                   slot_judgement [WAITING_DEPTH];
   judgement_t                   slot_judgement_next [WAITING_DEPTH];
+  logic [2:0]                   read_next;
   judgement_t                   head_judgement;
   judgement_t                   second_judgement;
   judgement_t                   third_judgement;
@@ -150,9 +150,12 @@ module usrx_desc_queue (
     burst_wrap_floor = bounds.late_floor + ON_TIME_LEAD - FRAME_BYTES;
     late_ok          = at_or_above(start, bounds.late_floor);
     near             = {1'b0, start} <= bounds.reach;
-    wrap_near        = !bounds.wrap_reach[17] && ({1'b0, start} <= bounds.wrap_reach[16:0]);
+    // The wrapped bounds are at most 253 and 15 when not negative, so their
+    // compares need only the low bits of the start.
+    wrap_near        = !bounds.wrap_reach[17] && (start[15:8] == 8'd0) && (start[7:0] <= bounds.wrap_reach[7:0]);
     fits             = ((difference == 4'd0) && near && at_or_above(start, burst_floor))
-                       || ((difference == 4'd1) && wrap_near && at_or_above(start, burst_wrap_floor));
+                       || ((difference == 4'd1) && wrap_near
+                           && (burst_wrap_floor[17] || (start[15:4] != 12'd0) || (start[3:0] >= burst_wrap_floor[3:0])));
     if (!bounds.up || difference[3] || ((difference == 4'd0) && !late_ok)) begin
       return STALE;
     end else if (fits) begin
@@ -163,9 +166,10 @@ module usrx_desc_queue (
     return WAITS;
   endfunction
 
-  // Each slot is judged a cycle ahead, with the bounds of the next cycle and
-  // the entry it will hold then, so that the choice starts from registers.
-  // A slot written in this cycle is judged from the intake's entry.
+  // The head and the two entries after it are judged a cycle ahead, with the
+  // bounds of the next cycle and the entries they will hold then, so that the
+  // choice starts from registers. A slot written in this cycle is judged from
+  // the intake's entry.
   assign bounds_next = {frame_up_next, frame_number_next, late_floor_next, reach_next, wrap_reach_next};
 
   always_comb begin
@@ -179,15 +183,17 @@ module usrx_desc_queue (
     end
   end
 
+  assign read_next = clear ? 3'd0 : read_after[leaving];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int slot = 0; slot < WAITING_DEPTH; slot++) begin
-        slot_judgement[slot] <= WAITS;
-      end
+      head_judgement   <= WAITS;
+      second_judgement <= WAITS;
+      third_judgement  <= WAITS;
     end else begin
-      for (int slot = 0; slot < WAITING_DEPTH; slot++) begin
-        slot_judgement[slot] <= slot_judgement_next[slot];
-      end
+      head_judgement   <= slot_judgement_next[read_next];
+      second_judgement <= slot_judgement_next[read_next + 3'd1];
+      third_judgement  <= slot_judgement_next[read_next + 3'd2];
     end
   end
 
@@ -195,9 +201,6 @@ module usrx_desc_queue (
   assign head             = waiting[waiting_read];
   assign second           = waiting[waiting_read + 3'd1];
   assign third            = waiting[waiting_read + 3'd2];
-  assign head_judgement   = slot_judgement[waiting_read];
-  assign second_judgement = slot_judgement[waiting_read + 3'd1];
-  assign third_judgement  = slot_judgement[waiting_read + 3'd2];
   assign head_stale       = head_judgement == STALE;
   assign waiting_two      = waiting_count > 4'd1;
   assign waiting_three    = waiting_count > 4'd2;
@@ -273,7 +276,7 @@ module usrx_desc_queue (
       waiting_any   <= 1'b0;
     end else begin
       waiting_write <= waiting_write + 3'(push);
-      waiting_read  <= read_after[leaving];
+      waiting_read  <= read_next;
       waiting_count <= count_after[push][leaving];
       waiting_any   <= count_after[push][leaving] != 4'd0;
     end
