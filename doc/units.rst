@@ -369,7 +369,11 @@ Eight descriptors wait for a window, one is current between a window's rise
 and its lock, and twelve are in flight between a lock and the output side.
 The head and the two entries after it are compared with the port's bounds,
 and while the aligner is idle the current descriptor loads the entry that a
-rising window would take.
+rising window would take. The comparison is made a cycle ahead: every slot is
+judged with the bounds that ``usrx_frame`` will hold in the next cycle and the
+entry the slot will hold then, and the judgements of the next head and the two
+entries after it are registered, so that a window's choice starts from
+registers. ``usrx_frame`` keeps each bound in the bits its range needs.
 
 .. list-table::
    :header-rows: 1

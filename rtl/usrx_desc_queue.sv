@@ -70,6 +70,7 @@ module usrx_desc_queue (
   logic [3:0]                   waiting_count;
   logic [2:0]                   read_after [4];
   logic [3:0]                   count_after [2][4];
+  logic [1:0]                   any_after;
   logic                         waiting_any;
   logic                         push;
   logic                         take;
@@ -261,6 +262,9 @@ module usrx_desc_queue (
       count_after[0][count] = waiting_count - 4'(count);
       count_after[1][count] = waiting_count + 4'd1 - 4'(count);
     end
+    for (int pushed = 0; pushed < 2; pushed++) begin
+      any_after[pushed] = count_after[pushed][leaving] != 4'd0;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -277,8 +281,8 @@ module usrx_desc_queue (
     end else begin
       waiting_write <= waiting_write + 3'(push);
       waiting_read  <= read_next;
-      waiting_count <= count_after[push][leaving];
-      waiting_any   <= count_after[push][leaving] != 4'd0;
+      waiting_count <= push ? count_after[1][leaving] : count_after[0][leaving];
+      waiting_any   <= push ? any_after[1] : any_after[0];
     end
   end
 

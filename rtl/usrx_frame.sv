@@ -30,7 +30,6 @@ module usrx_frame (
   logic [13:0] index;
   logic [13:0] index_step;
   logic [13:0] index_next;
-  logic [14:0] position_next;
   logic        expected;
   logic        candidate;
   logic [13:0] candidate_mark;
@@ -82,18 +81,44 @@ module usrx_frame (
     end
   end
 
-  assign position_next = {index_next, 1'b0};
-
   // The bounds of the next cycle go to the descriptor queue, which judges its
-  // entries a cycle ahead. Each bound is held in as many bits as its range
-  // needs, so that no register repeats another. The low four bits of the
-  // wrapped reach equal those of the reach, since 19,440 is a multiple of 16,
-  // and come from it.
-  assign wrap_reach_sum  = {1'b0, position_next} + {8'd0, cfg_match_range} - FRAME_BYTES[15:0];
-  assign late_floor_next = 18'($signed({1'b0, position_next} - {8'd0, cfg_late_margin}));
-  assign reach_next      = {2'b00, position_next + {7'd0, cfg_match_range}};
-  assign wrap_reach_next = 18'($signed(wrap_reach_sum));
+  // entries a cycle ahead. They are formed for the held, the stepped and the
+  // first position in parallel and selected last, since the selection waits
+  // for the frame pulse and the valid flag.
+  always_comb begin
+    logic [14:0] position_hold;
+    logic [14:0] position_step;
+    logic [15:0] wrap_hold;
+    logic [15:0] wrap_step;
+    logic [15:0] wrap_first;
+    logic        first;
+    logic        step;
+    position_hold = {index, 1'b0};
+    position_step = {index + 14'd1, 1'b0};
+    wrap_hold     = {1'b0, position_hold} + {8'd0, cfg_match_range} - FRAME_BYTES[15:0];
+    wrap_step     = {1'b0, position_step} + {8'd0, cfg_match_range} - FRAME_BYTES[15:0];
+    wrap_first    = {8'd0, cfg_match_range} - FRAME_BYTES[15:0];
+    first         = !idle && (realign || (line_valid && up && expected));
+    step          = !idle && !realign && line_valid && up && !expected;
+    if (first) begin
+      late_floor_next = 18'($signed(16'd0 - {8'd0, cfg_late_margin}));
+      reach_next      = {9'd0, cfg_match_range};
+      wrap_reach_sum  = wrap_first;
+    end else if (step) begin
+      late_floor_next = 18'($signed({1'b0, position_step} - {8'd0, cfg_late_margin}));
+      reach_next      = {2'b00, position_step + {7'd0, cfg_match_range}};
+      wrap_reach_sum  = wrap_step;
+    end else begin
+      late_floor_next = 18'($signed({1'b0, position_hold} - {8'd0, cfg_late_margin}));
+      reach_next      = {2'b00, position_hold + {7'd0, cfg_match_range}};
+      wrap_reach_sum  = wrap_hold;
+    end
+    wrap_reach_next = 18'($signed(wrap_reach_sum));
+  end
 
+  // Each bound is held in as many bits as its range needs, so that no
+  // register repeats another. The low four bits of the wrapped reach equal
+  // those of the reach, since 19,440 is a multiple of 16, and come from it.
   always_ff @(posedge clk) begin
     late_floor_value <= late_floor_next[15:0];
     reach_value      <= reach_next[14:0];
