@@ -99,6 +99,7 @@ module usrx_desc_queue (
   bounds_t                      bounds_next;
   judgement_t                   incoming_judgement;
   judgement_t                   slot_judgement_next [WAITING_DEPTH];
+  judgement_t                   ahead_judgement [6];
   logic [2:0]                   read_next;
   judgement_t                   head_judgement;
   judgement_t                   second_judgement;
@@ -184,6 +185,14 @@ module usrx_desc_queue (
     end
   end
 
+  // The read pointer selects the six slots from the head on first, and the
+  // number of leaving entries, which comes late from the choice, selects last.
+  always_comb begin
+    for (int offset = 0; offset < 6; offset++) begin
+      ahead_judgement[offset] = slot_judgement_next[clear ? 3'(offset) : waiting_read + 3'(offset)];
+    end
+  end
+
   assign read_next = clear ? 3'd0 : read_after[leaving];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -191,10 +200,14 @@ module usrx_desc_queue (
       head_judgement   <= WAITS;
       second_judgement <= WAITS;
       third_judgement  <= WAITS;
+    end else if (clear) begin
+      head_judgement   <= ahead_judgement[0];
+      second_judgement <= ahead_judgement[1];
+      third_judgement  <= ahead_judgement[2];
     end else begin
-      head_judgement   <= slot_judgement_next[read_next];
-      second_judgement <= slot_judgement_next[read_next + 3'd1];
-      third_judgement  <= slot_judgement_next[read_next + 3'd2];
+      head_judgement   <= ahead_judgement[leaving];
+      second_judgement <= ahead_judgement[3'(leaving) + 3'd1];
+      third_judgement  <= ahead_judgement[3'(leaving) + 3'd2];
     end
   end
 

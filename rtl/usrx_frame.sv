@@ -83,34 +83,32 @@ module usrx_frame (
 
   // The bounds of the next cycle go to the descriptor queue, which judges its
   // entries a cycle ahead. They are formed for the held, the stepped and the
-  // first position in parallel and selected last, since the selection waits
-  // for the frame pulse and the valid flag.
+  // first position beside each other and selected last, since the selection
+  // waits for the frame pulse and the valid flag. The stepped bounds add 2 to
+  // the held ones, so that synthesis does not share one adder behind a
+  // multiplexer.
   always_comb begin
-    logic [14:0] position_hold;
-    logic [14:0] position_step;
+    logic [15:0] late_hold;
+    logic [14:0] reach_hold;
     logic [15:0] wrap_hold;
-    logic [15:0] wrap_step;
-    logic [15:0] wrap_first;
     logic        first;
     logic        step;
-    position_hold = {index, 1'b0};
-    position_step = {index + 14'd1, 1'b0};
-    wrap_hold     = {1'b0, position_hold} + {8'd0, cfg_match_range} - FRAME_BYTES[15:0];
-    wrap_step     = {1'b0, position_step} + {8'd0, cfg_match_range} - FRAME_BYTES[15:0];
-    wrap_first    = {8'd0, cfg_match_range} - FRAME_BYTES[15:0];
-    first         = !idle && (realign || (line_valid && up && expected));
-    step          = !idle && !realign && line_valid && up && !expected;
+    late_hold  = {1'b0, index, 1'b0} - {8'd0, cfg_late_margin};
+    reach_hold = {index, 1'b0} + {7'd0, cfg_match_range};
+    wrap_hold  = {1'b0, index, 1'b0} + {8'd0, cfg_match_range} - FRAME_BYTES[15:0];
+    first      = !idle && (realign || (line_valid && up && expected));
+    step       = !idle && !realign && line_valid && up && !expected;
     if (first) begin
       late_floor_next = 18'($signed(16'd0 - {8'd0, cfg_late_margin}));
       reach_next      = {9'd0, cfg_match_range};
-      wrap_reach_sum  = wrap_first;
+      wrap_reach_sum  = {8'd0, cfg_match_range} - FRAME_BYTES[15:0];
     end else if (step) begin
-      late_floor_next = 18'($signed({1'b0, position_step} - {8'd0, cfg_late_margin}));
-      reach_next      = {2'b00, position_step + {7'd0, cfg_match_range}};
-      wrap_reach_sum  = wrap_step;
+      late_floor_next = 18'($signed(late_hold + 16'd2));
+      reach_next      = {2'b00, reach_hold + 15'd2};
+      wrap_reach_sum  = wrap_hold + 16'd2;
     end else begin
-      late_floor_next = 18'($signed({1'b0, position_hold} - {8'd0, cfg_late_margin}));
-      reach_next      = {2'b00, position_hold + {7'd0, cfg_match_range}};
+      late_floor_next = 18'($signed(late_hold));
+      reach_next      = {2'b00, reach_hold};
       wrap_reach_sum  = wrap_hold;
     end
     wrap_reach_next = 18'($signed(wrap_reach_sum));
