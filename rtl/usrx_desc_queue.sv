@@ -100,6 +100,8 @@ module usrx_desc_queue (
   judgement_t                   incoming_judgement;
   judgement_t                   slot_judgement_next [WAITING_DEPTH];
   judgement_t                   ahead_judgement [6];
+  logic [5:0]                   ahead_written;
+  judgement_t                   next_judgement [3];
   logic [2:0]                   read_next;
   judgement_t                   head_judgement;
   judgement_t                   second_judgement;
@@ -170,26 +172,32 @@ module usrx_desc_queue (
 
   // The head and the two entries after it are judged a cycle ahead, with the
   // bounds of the next cycle and the entries they will hold then, so that the
-  // choice starts from registers. A slot written in this cycle is judged from
-  // the intake's entry.
+  // choice starts from registers.
   assign bounds_next = {frame_up_next, frame_number_next, late_floor_next, reach_next, wrap_reach_next};
 
   always_comb begin
-    incoming_judgement = judge(push_frame, push_start, bounds_next);
     for (int slot = 0; slot < WAITING_DEPTH; slot++) begin
-      if (waiting_load && (waiting_write == 3'(slot))) begin
-        slot_judgement_next[slot] = incoming_judgement;
-      end else begin
-        slot_judgement_next[slot] = judge(waiting[slot].frame, waiting[slot].start, bounds_next);
-      end
+      slot_judgement_next[slot] = judge(waiting[slot].frame, waiting[slot].start, bounds_next);
     end
   end
 
-  // The read pointer selects the six slots from the head on first, and the
-  // number of leaving entries, which comes late from the choice, selects last.
+  // The read pointer selects the six slots from the head first, and the
+  // number of leaving entries, which comes from the choice, selects next. The
+  // judgement of the intake's entry, which comes late from the inputs, takes
+  // the place of the slot it writes last.
+  assign incoming_judgement = judge(push_frame, push_start, bounds_next);
+
   always_comb begin
     for (int offset = 0; offset < 6; offset++) begin
-      ahead_judgement[offset] = slot_judgement_next[clear ? 3'(offset) : waiting_read + 3'(offset)];
+      logic [2:0] slot;
+      slot                    = clear ? 3'(offset) : waiting_read + 3'(offset);
+      ahead_judgement[offset] = slot_judgement_next[slot];
+      ahead_written[offset]   = waiting_load && (waiting_write == slot);
+    end
+    for (int position = 0; position < 3; position++) begin
+      logic [2:0] offset;
+      offset                   = clear ? 3'(position) : 3'(leaving) + 3'(position);
+      next_judgement[position] = judgement_t'(ahead_written[offset] ? incoming_judgement : ahead_judgement[offset]);
     end
   end
 
@@ -200,14 +208,10 @@ module usrx_desc_queue (
       head_judgement   <= WAITS;
       second_judgement <= WAITS;
       third_judgement  <= WAITS;
-    end else if (clear) begin
-      head_judgement   <= ahead_judgement[0];
-      second_judgement <= ahead_judgement[1];
-      third_judgement  <= ahead_judgement[2];
     end else begin
-      head_judgement   <= ahead_judgement[leaving];
-      second_judgement <= ahead_judgement[3'(leaving) + 3'd1];
-      third_judgement  <= ahead_judgement[3'(leaving) + 3'd2];
+      head_judgement   <= next_judgement[0];
+      second_judgement <= next_judgement[1];
+      third_judgement  <= next_judgement[2];
     end
   end
 

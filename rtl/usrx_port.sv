@@ -150,6 +150,7 @@ module usrx_port (
   logic         event_discard;
   logic [1:0]   event_stale;
   logic [2:0]   lost_sources;
+  logic [2:0]   lost_early;
   logic [3:0]   lost_total;
   logic [3:0]   lost_pending;
   logic         event_lost_descriptor;
@@ -171,13 +172,16 @@ module usrx_port (
   // holds at most ten uncounted descriptors (eight waiting, the current one
   // and the one in the intake buffer), each is counted once, and a port takes
   // at most one a cycle.
+  // the intake's discard comes late from the inputs and is added last
+  assign lost_early = 3'(event_no_burst) + 3'(push_dropped) + 3'(event_stale);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lost_sources <= 3'd0;
     end else if (clear) begin
       lost_sources <= 3'd0;
     end else begin
-      lost_sources <= 3'(event_no_burst) + 3'(push_dropped) + 3'(event_discard) + 3'(event_stale);
+      lost_sources <= lost_early + 3'(event_discard);
     end
   end
 
