@@ -109,6 +109,9 @@ module usrx (
   logic [1:0]   push_full;
   logic [1:0]   push_spare;
   logic [1:0]   push_dropped;
+  logic [1:0]   push_from_inputs;
+  logic [3:0]   buffer_frame;
+  logic [15:0]  buffer_start;
   logic [7:0]   push_onu [2];
   logic [11:0]  push_alloc [2];
   logic [3:0]   push_frame [2];
@@ -212,7 +215,10 @@ module usrx (
     .push_start     (push_start),
     .push_length    (push_length),
     .push_flags     (push_flags),
-    .push_dropped   (push_dropped)
+    .push_dropped   (push_dropped),
+    .push_from_inputs (push_from_inputs),
+    .buffer_frame   (buffer_frame),
+    .buffer_start   (buffer_start)
   );
 
   usrx_mbist u_mbist (
@@ -257,6 +263,11 @@ module usrx (
     .push_full        (push_full[0]),
     .push_spare       (push_spare[0]),
     .push_dropped     (push_dropped[0]),
+    .push_from_inputs (push_from_inputs[0]),
+    .input_frame      (bwmap_frame),
+    .input_start      (bwmap_start),
+    .buffer_frame     (buffer_frame),
+    .buffer_start     (buffer_start),
     .push_onu         (push_onu[0]),
     .push_alloc       (push_alloc[0]),
     .push_frame       (push_frame[0]),
@@ -311,6 +322,11 @@ module usrx (
     .push_full        (push_full[1]),
     .push_spare       (push_spare[1]),
     .push_dropped     (push_dropped[1]),
+    .push_from_inputs (push_from_inputs[1]),
+    .input_frame      (bwmap_frame),
+    .input_start      (bwmap_start),
+    .buffer_frame     (buffer_frame),
+    .buffer_start     (buffer_start),
     .push_onu         (push_onu[1]),
     .push_alloc       (push_alloc[1]),
     .push_frame       (push_frame[1]),

@@ -21,7 +21,10 @@ module usrx_bwmap (
   output logic [15:0] push_start [2],
   output logic [15:0] push_length [2],
   output logic [4:0]  push_flags [2],
-  output logic [1:0]  push_dropped
+  output logic [1:0]  push_dropped,
+  output logic [1:0]  push_from_inputs,
+  output logic [3:0]  buffer_frame,
+  output logic [15:0] buffer_start
 );
 
   logic        accept;
@@ -36,8 +39,6 @@ module usrx_bwmap (
 
   logic [7:0]  buffer_onu;
   logic [11:0] buffer_alloc;
-  logic [3:0]  buffer_frame;
-  logic [15:0] buffer_start;
   logic [15:0] buffer_length;
   logic [4:0]  buffer_flags;
 
@@ -91,6 +92,7 @@ module usrx_bwmap (
   // A port takes the inputs whenever the other port's queue holds the buffer,
   // so the select comes from registers and the inputs meet one multiplexer.
   for (genvar port = 0; port < 2; port++) begin : g_push
+    assign push_from_inputs[port] = blocked[1 - port];
     assign push_onu[port]    = blocked[1 - port] ? bwmap_onu_id : buffer_onu;
     assign push_alloc[port]  = blocked[1 - port] ? bwmap_alloc_id : buffer_alloc;
     assign push_frame[port]  = blocked[1 - port] ? bwmap_frame : buffer_frame;

@@ -11,6 +11,11 @@ module usrx_desc_queue (
   input  logic [11:0] push_alloc,
   input  logic [3:0]  push_frame,
   input  logic [15:0] push_start,
+  input  logic        push_from_inputs,
+  input  logic [3:0]  input_frame,
+  input  logic [15:0] input_start,
+  input  logic [3:0]  buffer_frame,
+  input  logic [15:0] buffer_start,
   input  logic [15:0] push_length,
   input  logic [4:0]  push_flags,
   input  logic        frame_up,
@@ -112,8 +117,6 @@ module usrx_desc_queue (
   logic [1:0]                   choice;
   logic                         choice_valid;
   waiting_t                     chosen;
-  logic [3:0]                   push_difference;
-  logic                         push_late_ok;
   logic                         push_discard;
 
   logic [11:0]                  current_alloc;
@@ -185,7 +188,8 @@ module usrx_desc_queue (
   // number of leaving entries, which comes from the choice, selects next. The
   // judgement of the intake's entry, which comes late from the inputs, takes
   // the place of the slot it writes last.
-  assign incoming_judgement = judge(push_frame, push_start, bounds_next);
+  assign incoming_judgement = judgement_t'(push_from_inputs ? judge(input_frame, input_start, bounds_next)
+                                                           : judge(buffer_frame, buffer_start, bounds_next));
 
   always_comb begin
     for (int offset = 0; offset < 6; offset++) begin
@@ -252,9 +256,17 @@ module usrx_desc_queue (
   end
 
   // intake
-  assign push_difference = push_frame - frame_number;
-  assign push_late_ok    = late_floor[17] || ({1'b0, push_start} >= late_floor[16:0]);
-  assign push_discard    = !frame_up || push_difference[3] || ((push_difference == 4'd0) && !push_late_ok);
+  // The intake's entry is the inputs or the buffer. Each is judged apart and
+  // the source selects last, since the inputs arrive late in the cycle.
+  function automatic logic stale_at_intake(input logic [3:0] frame, input logic [15:0] start,
+                                           input logic up, input logic [3:0] number, input logic [17:0] floor);
+    logic [3:0] difference;
+    difference = frame - number;
+    return !up || difference[3] || ((difference == 4'd0) && !at_or_above(start, floor));
+  endfunction
+
+  assign push_discard = push_from_inputs ? stale_at_intake(input_frame, input_start, frame_up, frame_number, late_floor)
+                                         : stale_at_intake(buffer_frame, buffer_start, frame_up, frame_number, late_floor);
 
   // waiting list
   // a stale descriptor is taken at once and discarded, even into a full list

@@ -28,6 +28,11 @@ module usrx_port (
   input  logic [11:0]  push_alloc,
   input  logic [3:0]   push_frame,
   input  logic [15:0]  push_start,
+  input  logic         push_from_inputs,
+  input  logic [3:0]   input_frame,
+  input  logic [15:0]  input_start,
+  input  logic [3:0]   buffer_frame,
+  input  logic [15:0]  buffer_start,
   input  logic [15:0]  push_length,
   input  logic [4:0]   push_flags,
 
@@ -181,7 +186,7 @@ module usrx_port (
     end else if (clear) begin
       lost_sources <= 3'd0;
     end else begin
-      lost_sources <= lost_early + 3'(event_discard);
+      lost_sources <= event_discard ? lost_early + 3'd1 : lost_early;
     end
   end
 
@@ -233,6 +238,11 @@ module usrx_port (
     .push_alloc        (push_alloc),
     .push_frame        (push_frame),
     .push_start        (push_start),
+    .push_from_inputs  (push_from_inputs),
+    .input_frame       (input_frame),
+    .input_start       (input_start),
+    .buffer_frame      (buffer_frame),
+    .buffer_start      (buffer_start),
     .push_length       (push_length),
     .push_flags        (push_flags),
     .frame_up          (frame_up),
