@@ -224,3 +224,45 @@ before the tree). Area is standard-cell area after placement.
      - 0 (router), DRC and LVS pass
      - 1.554 (placed)
      - repair layout
+   * - ``rtlfix``, ``rtlexp``, ``choicefp``, ``choicepl``: synthesis and
+       floorplan for sign-off's ``rtl`` check alone
+     - d5d3a22, its tracker changed, 1445279, 70acb9f
+     - floorplan or placement
+     - not judged
+     - not judged
+     - not judged
+     - not run
+     - not run
+     - not measured
+     - descriptor choice
+   * - ``choice``, first start
+     - d5d3a22
+     - tree step (stopped)
+     - -0.86 after the tree's repair
+     - -15.7
+     - +0.03 (flow)
+     - not run
+     - not run
+     - not measured
+     - descriptor choice
+   * - ``choice``, five more starts
+     - 1445279 to 70acb9f
+     - placement, and for 70acb9f global route (stopped)
+     - -1.30 to -0.80 at placement; -0.41 at global route (70acb9f)
+     - -1.2 at global route
+     - +0.030 at global route
+     - 0
+     - not run
+     - not measured
+     - descriptor choice
+   * - ``choice``
+     - c1782c0
+     - global route (detailed route running when the record was written)
+     - -1.55 at placement, -0.361 after the tree's repair, -0.440 at global
+       route
+     - -2.0 at global route
+     - +0.030 at global route
+     - 0
+     - not run
+     - not measured
+     - descriptor choice

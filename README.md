@@ -11,50 +11,63 @@ SG13G2 at 117.5 MHz with ten SRAM macros and a peak-load power grid.
 
 ![routed layout](runs/usrx_routed.png)
 
-The routed layout `repair_final` of the repaired RTL: context memories on the
+The routed layout `repair_final` (RTL of commit 1c1a78b): context memories on the
 north and south edges, delay-line and counter memories along the center line,
 standard cells shaded by density, the red edge of each macro facing its logic.
 
-## Repaired RTL
+## RTL of record
 
-Seven faults of the RTL of fa111c9 are repaired in commits f49ee94,
-1fbd95f, 3cb4744 and 1c1a78b, each with a bench case that fails on that RTL:
+Commit c1782c0. Seven faults of the RTL of fa111c9 are repaired, and the
+descriptor choice is mended, each with a bench case that fails on the RTL
+before it:
 
 | Repair | Case |
 |---|---|
 | A descriptor waiting for its own port's full queue no longer holds the other port's intake | `intake_ports` |
-| A window takes the descriptor after the head when that one matches too, so a grant whose burst never came keeps its own descriptor | `missing_burst` |
+| A window takes the first of the head and the two entries after it whose burst, at most L bytes late, can have raised it, else the first of two that matches; the entries ahead of it are counted as grants without a burst | `missing_burst`, `window_choice` |
 | A core write caught by `rst_n` ends with `apb_pslverr` within four `pclk` cycles | `core_reset_apb` |
 | The APB handshake holds under a lone reset of either domain | `preset_handshake` and the crossing entries' reasons |
 | An MBIST start clears both ports, so nothing of a burst in flight leaves | `mbist_traffic` |
 | MAX_FRAME at the window's take travels with each burst | `max_frame_burst` |
 | A fragment left open in a codeword that fails later passes the failure to its frame | `fragment_codeword` |
 
-The specification, the interface document and the design review (rows S2,
-S6 to S10) state the repaired behaviour. One limit stays: the GEM unit holds
-one fragment per codeword, so where fragments of two or more frames end open
-in one failing codeword, only the last of them passes the failure on
-(specification, section Limitations; review row S10). One case changed its
-expected outputs: in `descriptors` the ninth grant now waits instead of being
-dropped after a frame. The synthesized netlist holds 12,427 flip-flops and
-71,151 logic cells, against 12,400 and 68,815 for fa111c9.
+The choice is exact while a burst arrives at most L bytes late and its window
+lies at most 4 bytes ahead of the latest legal point, with L and those early
+bytes together at most 13; FRAME_MATCH's reset values (R 24, L 8) meet this
+(specification, section Descriptor matching; interface, section PHY). The
+queue judges the head and the two entries after it a cycle ahead, from the
+frame tracker's bounds of the next cycle, so that the choice starts from
+registers. The frame tracker keeps each bound in the bits its range needs:
+its copies of sign bits, which synthesis merged and the RTL kept, had made
+sign-off's `rtl` check fail on `repair_final` (`runs/2026-12-22-choice.rst`).
+One limit stays: the GEM unit holds one fragment per codeword, so where
+fragments of two or more frames end open in one failing codeword, only the
+last of them passes the failure on (specification, section Limitations;
+review row S10). One case changed its expected outputs in the repairs: in
+`descriptors` the ninth grant waits instead of being dropped after a frame.
 
-## Layout of record
+## Layouts
 
-RTL: commit 1c1a78b. Layout: run `repair`, built by `make layout` (12
-threads) with the flow of commit c156ed9, mended by two ECO rounds and the
-final ECO stage into `repair_final`, each on sign-off's extraction of the
-layout before it (`runs/2026-12-22-repair-layout.rst`). The whole sign-off run
-`full_repair` (`signoff run signoff/usrx.toml --record`, on commit 54e399c)
-passes 29 checks and fails one, `rtl`, which is now listed in
-`signoff/pending` (run `rtl_pending`, `--only rtl`, reads it as open), so the
-layout is not signed off. The
-hand-off views in `views/` and the integration tables were built from this
-layout. The figures below come from run `full_repair` on commit 54e399c
-unless they say otherwise; those of `gate_eco2` (RTL of fa111c9, flow of
-453c2cf, run `full_tree`) stand beside them. The routed layout `gate_eco2` is
-rebuilt by `make layout VARIANT=gate` at commit f9be2e7; no ECO script or
-patch was specific to it.
+The RTL of record has no signed-off layout yet. `make layout` builds it as
+run `choice` (12 threads), mended by two ECO rounds and the final ECO stage
+into `choice_final`, which `signoff/usrx.toml` names; how far that run got,
+and its timing, are in `runs/2026-12-22-choice.rst` and under Status below.
+Sign-off's `rtl` check, which failed on `repair_final`, passes on the placed
+database of run `choice` of the RTL of record (run `choicepl2`, 7 of 7
+items; 104 of 39,610 points rest on random cycles).
+
+The last complete layout, `repair_final`, is of the RTL of commit 1c1a78b:
+run `repair` with the flow of commit c156ed9, two ECO rounds and the final
+ECO stage, each on sign-off's extraction of the layout before it
+(`runs/2026-12-22-repair-layout.rst`). Its whole sign-off run `full_repair`
+(commit 54e399c) passed 29 checks and failed `rtl`, for the cause that the
+RTL of record removes. The hand-off views in `views/` and the integration
+tables are of this layout, and `make layout VARIANT=repair` at commit
+e6dd7ec rebuilds it. The figures below come from run `full_repair` unless
+they say otherwise; those of `gate_eco2` (RTL of fa111c9, flow of 453c2cf,
+run `full_tree`) stand beside them. The routed layout `gate_eco2` is rebuilt
+by `make layout VARIANT=gate` at commit f9be2e7; no ECO script or patch was
+specific to either.
 
 | Figure | Specification | `repair_final` (`full_repair`) | `gate_eco2` (`full_tree`) |
 |---|---|---|---|
@@ -77,7 +90,7 @@ patch was specific to it.
 | MBIST | a fault in any memory is named | pass (`make mbist-fault`) | pass |
 | Four-state reset check | no unknown control output | 17 of 17 (`make four-state`) | 17 of 17 |
 | Coverage, mutants | 90%; 26 of 30, 14 of 20 | 99.5% / 98.7%; 27 of 30, 19 of 20 | 99.3% / 98.3%; 27 of 30, 18 of 20 |
-| RTL against the final netlist (sign-off's `rtl`) | every register matched | open: 119 registers of the descriptor path not matched (Status, below) | pass |
+| RTL against the final netlist (sign-off's `rtl`) | every register matched | fails: 119 registers of the descriptor path (cause removed in the RTL of record) | pass |
 | Routing, DRC, LVS | clean | 0 router violations, 0 antenna; DRC (main deck) and LVS pass | the same |
 | Hand-off views | agree with flat timing | within 1.8 ps (`make handoff-check`) | within 2.2 ps |
 
@@ -88,8 +101,8 @@ Release 1.1 brings the starting utilization under the specification's
 (`runs/2026-12-21-clock-gates.rst`). 64 clock gates replace the hold
 multiplexers of register groups that load on one enable (specification,
 section Clocks, resets and modes; design review, rows C1 to C5), and every
-gate takes `scan_en` as its test enable. Its RTL is now the repaired RTL,
-whose starting utilization of 53.1% misses that bar, so release 1.1 is not
+gate takes `scan_en` as its test enable. Its RTL is now the RTL of record,
+whose starting utilization of 54.9% misses that bar, so release 1.1 is not
 signed off: sign-off's release run `release_1_1` has not been made, and no
 tag is set.
 
@@ -104,62 +117,73 @@ specification's at most 53.0%. Its record gives its figures.
 
 ## Status
 
-RTL of record: commit 1c1a78b, the RTL of fa111c9 (declared frozen in
-`runs/2026-12-21-clock-gates.rst`) with the seven repairs. Release 1.0 was
-built from the RTL of commit 356331e.
+RTL of record: commit c1782c0, the RTL of fa111c9 (declared frozen in
+`runs/2026-12-21-clock-gates.rst`) with the seven repairs and the descriptor
+choice. Release 1.0 was built from the RTL of commit 356331e.
 
-Closed: the seven repairs, each with its case, and their documents; on the
-layout `repair_final`, setup and hold in every mode and corner, clock slew
-and port skew, power, IR drop and current density, routing, DRC and LVS, the
+Closed: the seven repairs and the descriptor choice, each with its case,
+and their documents; the cause of the `rtl` check's failure on
+`repair_final`, removed in the RTL (run `choicepl2` passes); on the layout
+`repair_final`, setup and hold in every mode and corner, clock slew and port
+skew, power, IR drop and current density, routing, DRC and LVS, the
 project's port-register bound, scan shift, four-state, MBIST with a planted
-fault, the latency of the final netlist and the hand-off views; the gating plan, its review rows C1 to C5 and
-findings E1 to E5; the scan chain bound of 800 with balanced `clk` chains and
-the capture test (review rows R13 and C4); review cases S1 to S9 and findings
-A1 to A5.
+fault, the latency of the final netlist and the hand-off views; the gating
+plan, its review rows C1 to C5 and findings E1 to E5; the scan chain bound
+of 800 with balanced `clk` chains and the capture test (review rows R13 and
+C4); review cases S1 to S9 and findings A1 to A5.
 
 Open:
-- Sign-off's `rtl` check (run `full_repair`) does not match 119 of the
-  12,369 registers of `repair_final` to the RTL, every one in the descriptor
-  path: `u_align.state` of both ports, which synthesis recoded from 2 to 4
-  flip-flops, and the queue, intake and lost-descriptor registers that its
-  idle state loads. The cause is not established. `equiv` (synthesis to final
-  netlist) passes, `gatesim` passes 24 of 24, and the nine extra bench runs
-  that drive this path pass on the final netlist. The item stands in
-  `signoff/pending` under `usrx:rtl:registers`, so the whole run is not
-  SIGNOFF PASS.
-- Starting utilization of the repaired RTL: 53.1% (1,444,258 um2 of cells,
-  run `repair`), against the specification's at most 53.0%. The CI floorplan
-  check prints it as a miss listed in `signoff/pending`
-  (`project:starting-utilization`) and fails on any other; `make
-  port-registers`, which holds the same bar, fails on it, and so does `make
-  checks`. Area recovery is still to come.
-- One fragment is held per codeword (review row S10, above).
-- Descriptor look-ahead is exact only while R + L is at most 29; the reset
-  values give 32 (specification, section Descriptor matching).
-- At a release only the design's own twelve bench runs count for mutants:
-  they catch 25 of the 30 drawn over the whole design, against 26; the extra
-  runs catch one more (run `ci4`; verification document, section Mutants).
+- No layout of the RTL of record is signed off. Run `choice` misses setup
+  at slow by 0.361 ns after the tree step's repair and by 0.440 ns at global
+  route (9 endpoints, TNS -2.0 ns; no overflow), on the descriptor queue's
+  judgement registers: paths from the configuration and the frame tracker's
+  index through the bound adders and a compare, and from `bwmap_start`
+  through the intake's compare (`runs/2026-12-22-choice.rst`, which names
+  the next steps). The run did not reach the ECO rounds, so the routed
+  figures, the whole sign-off run and the hand-off views of this RTL are
+  still to come.
+- Starting utilization: 54.9% of the free core for the RTL of record
+  (run `choice`, floorplan generator), against the specification's at most
+  53.0%; the repaired RTL of 1c1a78b started at 53.1%. The compares of every
+  waiting slot, which keep the descriptor choice within the clock, are most
+  of the growth. The CI floorplan check prints it as a miss listed in
+  `signoff/pending` (`project:starting-utilization`) and fails on any other;
+  `make port-registers`, which holds the same bar, fails on it, and so does
+  `make checks`. Area recovery is still to come.
+- One fragment is held per codeword (review row S10): where fragments of two
+  or more frames end open in one failing codeword, only the last frame
+  carries `gem<p>_error`. Holding every such fragment needs a list of up to
+  40 Port-IDs a port, or a pass over the context memory, and the flip-flop
+  budget of the chains (at most 800 each) leaves room for about 20 more.
+- Mutants on the RTL of record (run `ci6`, with the extra runs): 26 of 30
+  and 19 of 20, at the bars of 85% and 70%. At a release only the design's
+  own twelve bench runs count; on the repaired RTL of 1c1a78b they caught 25
+  of 30, against 26 (run `ci4`; verification document, section Mutants), and
+  they have not been counted alone on the RTL of record.
 - The ECO rounds move a port register more than 0.25 ns late one tree stage
   up, which can take an upper clock net over the fanout limit; the final
   ECO stage splits such a net. `flow/eco_final.tcl` repeats the set-up and
   finishing of `flow/eco.tcl` so that the rounds keep their checksums
   (`duplicates` lists the pair).
 - Fill, the kit's extra DRC rules and density rules: as in release 1.0 (run
-  once on the earlier `frame_eco2`, not on `repair_final`).
+  once on the earlier `frame_eco2`, not on a later layout).
 - Listed weaknesses: the port-register check uses the sign-off tool's
   internal `clock_arrival::measure`; the main bench does not run under Icarus
   because `apb_prdata` has no reset; the functional side of the `bist_hold`
   rule is held by an assertion that mutants cannot see; the flow's own final
   report reads its extraction unscaled; descriptors exactly at the
-  match-range and late-margin boundaries are not tested; the capture test
-  covers one gated group (port 0's syndrome results);
+  match-range and late-margin boundaries are not tested, beyond the fit
+  bound that `window_choice` reaches with ONUs up to 8 bytes late; the
+  capture test covers one gated group (port 0's syndrome results);
   `scripts/group_slack.tcl` and the gate-placement figures are read in
   OpenSTA sessions of the project, whose worst slack differs from sign-off's
   by up to 0.05 ns; the tree step's chain shortening reads the flow's
   estimates, which put port 0's PHY registers early against sign-off's
   parasitics; the preset handshake case cannot show metastability, so the
   lone-reset repair rests on the crossing check, run on a synthesized
-  netlist.
+  netlist; the exactness of the descriptor choice rests on the condition in
+  the interface (L and a window's early bytes at most 13), which the bench
+  holds to and which the block cannot check.
 
 ## Use
 
@@ -181,7 +205,7 @@ input of each kind (verification, section Placed design).
 | `make port-registers`, `make latency-table` | port-register arrivals and utilization, and the latency of every gate-level run |
 | `make mbist-fault` | MBIST on the final netlist, clean and with a stuck-at cell planted in each memory in turn |
 | `make cases` | bench cases from the reference model |
-| `make synth`, `make place`, `make cts`, `make route`, `make final` | flow stages of run `repair`, each saved as a database and rebuilt when the checksum of an input changes |
+| `make synth`, `make place`, `make cts`, `make route`, `make final` | flow stages of run `choice`, each saved as a database and rebuilt when the checksum of an input changes |
 | `make layout` | the flow to GDS, two ECO rounds and the final ECO stage, each on sign-off's extraction of the layout before it, and the extraction of the last; each kept while its inputs' checksums are unchanged |
 | `make signoff` | `make layout`, the hand-off views, the whole sign-off run and the project's own checks (`make checks`) |
 | `make handoff`, `make handoff-check` | hand-off views of the layout of record and their checks |
