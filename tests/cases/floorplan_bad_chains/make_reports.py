@@ -4,6 +4,10 @@
 import argparse
 import os
 import re
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "..", "scripts"))
+from scan_shift_check import MAX_LENGTH  # noqa: E402
 
 HEADER = re.compile(r"^chain (\d+) clock (\S+) flops (\d+)(.*)$")
 
@@ -34,11 +38,14 @@ def copy(chains):
 
 
 def long(chains):
-    # four flops more in every clk chain, which stay balanced
+    # the same number of flops more in every clk chain, so that the longest
+    # holds one more than the bound and the chains stay balanced
     chains = copy(chains)
+    longest = max(len(chain["flops"]) for chain in chains if chain["clock"] == "clk")
+    extra = max(1, MAX_LENGTH + 1 - longest)
     for chain in chains:
         if chain["clock"] == "clk":
-            chain["flops"] += [f"extra_{chain['number']}_{index}" for index in range(4)]
+            chain["flops"] += [f"extra_{chain['number']}_{index}" for index in range(extra)]
     return chains
 
 
