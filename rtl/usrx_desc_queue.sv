@@ -28,6 +28,8 @@ module usrx_desc_queue (
   input  logic [17:0] late_floor_next,
   input  logic [16:0] reach_next,
   input  logic [17:0] wrap_reach_next,
+  input  logic [17:0] fit_floor_next,
+  input  logic [17:0] fit_wrap_floor_next,
   output logic        event_discard,
   output logic [1:0]  event_stale,
   output logic        desc_valid,
@@ -47,10 +49,6 @@ module usrx_desc_queue (
 
   localparam int WAITING_DEPTH = 8;
   localparam int RING_DEPTH    = 11;
-
-  // the latest window of a burst on time lies 17 bytes ahead of its start
-  localparam logic [17:0] ON_TIME_LEAD = 18'd17;
-  localparam logic [17:0] FRAME_BYTES  = 18'd19440;
 
   typedef struct packed {
     logic [3:0]  frame;
@@ -88,6 +86,8 @@ module usrx_desc_queue (
     logic [17:0] late_floor;
     logic [16:0] reach;
     logic [17:0] wrap_reach;
+    logic [17:0] fit_floor;
+    logic [17:0] fit_wrap_floor;
   } bounds_t;
 
   // an entry's standing against the port's frame and position
@@ -153,8 +153,8 @@ module usrx_desc_queue (
     logic        wrap_near;
     logic        fits;
     difference       = frame - bounds.frame;
-    burst_floor      = bounds.late_floor + ON_TIME_LEAD;
-    burst_wrap_floor = bounds.late_floor + ON_TIME_LEAD - FRAME_BYTES;
+    burst_floor      = bounds.fit_floor;
+    burst_wrap_floor = bounds.fit_wrap_floor;
     late_ok          = at_or_above(start, bounds.late_floor);
     near             = {1'b0, start} <= bounds.reach;
     // The wrapped bounds are at most 253 and 15 when not negative, so their
@@ -176,7 +176,8 @@ module usrx_desc_queue (
   // The head and the two entries after it are judged a cycle ahead, with the
   // bounds of the next cycle and the entries they will hold then, so that the
   // choice starts from registers.
-  assign bounds_next = {frame_up_next, frame_number_next, late_floor_next, reach_next, wrap_reach_next};
+  assign bounds_next = {frame_up_next, frame_number_next, late_floor_next, reach_next, wrap_reach_next,
+                        fit_floor_next, fit_wrap_floor_next};
 
   always_comb begin
     for (int slot = 0; slot < WAITING_DEPTH; slot++) begin

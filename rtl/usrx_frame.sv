@@ -16,12 +16,16 @@ module usrx_frame (
   output logic [17:0] late_floor_next,
   output logic [16:0] reach_next,
   output logic [17:0] wrap_reach_next,
+  output logic [17:0] fit_floor_next,
+  output logic [17:0] fit_wrap_floor_next,
   output logic        event_slip
 );
 
   localparam logic [13:0] LAST_WORD  = 14'd9719;
   localparam logic [5:0]  IDLE_LIMIT = 6'd63;
   localparam logic [17:0] FRAME_BYTES = 18'd19440;
+  // the latest window of a burst on time lies 17 bytes ahead of its start
+  localparam logic [15:0] ON_TIME_LEAD = 16'd17;
 
   logic        line_valid;
   logic        line_pulse;
@@ -91,25 +95,41 @@ module usrx_frame (
     logic [15:0] late_hold;
     logic [14:0] reach_hold;
     logic [15:0] wrap_hold;
+    logic [15:0] fit_offset;
+    logic [15:0] fit_wrap_offset;
+    logic [15:0] fit_hold;
+    logic [15:0] fit_wrap_hold;
     logic        first;
     logic        step;
+    // The fit bounds add an offset of the configuration alone to the
+    // position, so that each is one adder from registers.
+    fit_offset      = ON_TIME_LEAD - {8'd0, cfg_late_margin};
+    fit_wrap_offset = ON_TIME_LEAD - {8'd0, cfg_late_margin} - FRAME_BYTES[15:0];
+    fit_hold        = {1'b0, index, 1'b0} + fit_offset;
+    fit_wrap_hold   = {1'b0, index, 1'b0} + fit_wrap_offset;
     late_hold  = {1'b0, index, 1'b0} - {8'd0, cfg_late_margin};
     reach_hold = {index, 1'b0} + {7'd0, cfg_match_range};
     wrap_hold  = {1'b0, index, 1'b0} + {8'd0, cfg_match_range} - FRAME_BYTES[15:0];
     first      = !idle && (realign || (line_valid && up && expected));
     step       = !idle && !realign && line_valid && up && !expected;
     if (first) begin
-      late_floor_next = 18'($signed(16'd0 - {8'd0, cfg_late_margin}));
-      reach_next      = {9'd0, cfg_match_range};
-      wrap_reach_sum  = {8'd0, cfg_match_range} - FRAME_BYTES[15:0];
+      late_floor_next     = 18'($signed(16'd0 - {8'd0, cfg_late_margin}));
+      reach_next          = {9'd0, cfg_match_range};
+      wrap_reach_sum      = {8'd0, cfg_match_range} - FRAME_BYTES[15:0];
+      fit_floor_next      = 18'($signed(fit_offset));
+      fit_wrap_floor_next = 18'($signed(fit_wrap_offset));
     end else if (step) begin
-      late_floor_next = 18'($signed(late_hold + 16'd2));
-      reach_next      = {2'b00, reach_hold + 15'd2};
-      wrap_reach_sum  = wrap_hold + 16'd2;
+      late_floor_next     = 18'($signed(late_hold + 16'd2));
+      reach_next          = {2'b00, reach_hold + 15'd2};
+      wrap_reach_sum      = wrap_hold + 16'd2;
+      fit_floor_next      = 18'($signed(fit_hold + 16'd2));
+      fit_wrap_floor_next = 18'($signed(fit_wrap_hold + 16'd2));
     end else begin
-      late_floor_next = 18'($signed(late_hold));
-      reach_next      = {2'b00, reach_hold};
-      wrap_reach_sum  = wrap_hold;
+      late_floor_next     = 18'($signed(late_hold));
+      reach_next          = {2'b00, reach_hold};
+      wrap_reach_sum      = wrap_hold;
+      fit_floor_next      = 18'($signed(fit_hold));
+      fit_wrap_floor_next = 18'($signed(fit_wrap_hold));
     end
     wrap_reach_next = 18'($signed(wrap_reach_sum));
   end
