@@ -11,7 +11,7 @@ The views in ``views/``, the pin and clock tables and the supply table come
 from layout ``repair_final`` (RTL of commit 1c1a78b, flow of commit c156ed9):
 the views from the parasitics of its sign-off run ``extraction_final``, the
 supply table from its whole sign-off run ``full_repair``. The RTL of record,
-commit c1782c0, adds the descriptor choice among three entries and changes
+commit 46c13d3, adds the descriptor choice among three entries and changes
 no port, but its layout (run ``choice``) has not reached sign-off, so these
 views do not yet describe it. The rest of the text's measured figures are
 those of release 1.0 (layout ``frame_eco2``, release run ``release_1_0``)

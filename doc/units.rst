@@ -373,7 +373,9 @@ rising window would take. The comparison is made a cycle ahead: every slot is
 judged with the bounds that ``usrx_frame`` will hold in the next cycle and the
 entry the slot will hold then, and the judgements of the next head and the two
 entries after it are registered, so that a window's choice starts from
-registers. ``usrx_frame`` keeps each bound in the bits its range needs.
+registers. ``usrx_frame`` keeps each bound in the bits its range needs, and
+forms the fit bounds of the next cycle from the position and an offset of the
+configuration alone.
 
 .. list-table::
    :header-rows: 1

@@ -2,7 +2,7 @@ Descriptor choice and the rtl check
 ===================================
 
 This record covers the descriptor choice among the head and the two entries
-after it (commits d5d3a22 to c1782c0), the cause of sign-off's failing
+after it (commits d5d3a22 to 46c13d3), the cause of sign-off's failing
 ``rtl`` check on ``repair_final``, and the starts of ``make layout`` (12
 threads, run ``choice``) that judged the choice's timing. None of them
 reached the ECO rounds, so no layout of this RTL is signed off.
@@ -93,6 +93,11 @@ the tree):
        (Metal2 62.8%, Metal3 64.0%)
      - ``cfg_late_margin`` through the tracker's bound adders (3.7 ns) and a
        compare into ``second_judgement``
+   * - 46c13d3 (fit bounds from an offset of the configuration)
+     - met after the tree's repair (WNS 0.000 ns, TNS 0); -0.094 ns at global
+       route (2 endpoints, TNS -0.2 ns), no overflow (Metal2 62.8%, Metal3
+       64.0%)
+     - port 1's ``third_judgement``
 
 The judgement of each slot (waits, stale, matches, fits; two bits) is now
 formed from the next cycle's bounds and the entry the slot will hold, and
@@ -106,10 +111,12 @@ Area: the compares of every slot raised the starting utilization from 53.1%
 (run ``repair``) to 54.9% (run ``choice``); the CI floorplan check prints it
 as the listed miss.
 
-Checks of the RTL of record
----------------------------
+Checks of the RTL
+-----------------
 
-On commit c1782c0:
+On commit 46c13d3 the 21 bench cases pass in Verilator and ``make
+four-state`` passes 17 of 17. On commit c1782c0, which differs from it only
+in the adders of the fit bounds:
 
 - the 21 bench cases pass in Verilator (the twelve of the design's bench
   entry and the nine extra runs), and ``window_choice`` fails on the RTL of
@@ -125,14 +132,8 @@ On commit c1782c0:
 Open
 ----
 
-The choice's judgement path misses setup by 0.36 ns after the tree's repair
-and by 0.44 ns at global route.
-Its worst paths run from the configuration registers and the tracker's index
-through two or three adders in a row (the bound, the step of 2, the 17 of the
-fit) and a 17-bit compare into the judgement registers, and from
-``bwmap_start`` through the intake's compare. Forming the configuration's
-offsets (17 - L, 2 - L, R + 2) beside the index, so that each bound is one
-adder from registers, or comparing each start's distance from the position
-with the small configuration values, would shorten both. No layout of this
-RTL reached the ECO rounds, so the routed figures, the sign-off run and the
-hand-off views are still to come.
+After the fit bounds took one adder from registers, run ``choice`` met setup
+after the tree's repair and read -0.094 ns at global route on two endpoints.
+Detailed routing was running when this record was written, and no start of
+this RTL reached the ECO rounds, so the routed figures, the sign-off run and
+the hand-off views are still to come.

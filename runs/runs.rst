@@ -257,10 +257,20 @@ before the tree). Area is standard-cell area after placement.
      - descriptor choice
    * - ``choice``
      - c1782c0
-     - global route (detailed route running when the record was written)
+     - global route (stopped)
      - -1.55 at placement, -0.361 after the tree's repair, -0.440 at global
        route
      - -2.0 at global route
+     - +0.030 at global route
+     - 0
+     - not run
+     - not measured
+     - descriptor choice
+   * - ``choice``
+     - 46c13d3
+     - global route (detailed route running when the record was written)
+     - 0.000 after the tree's repair, -0.094 at global route
+     - -0.2 at global route
      - +0.030 at global route
      - 0
      - not run

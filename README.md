@@ -17,7 +17,7 @@ standard cells shaded by density, the red edge of each macro facing its logic.
 
 ## RTL of record
 
-Commit c1782c0. Seven faults of the RTL of fa111c9 are repaired, and the
+Commit 46c13d3. Seven faults of the RTL of fa111c9 are repaired, and the
 descriptor choice is mended, each with a bench case that fails on the RTL
 before it:
 
@@ -53,8 +53,10 @@ run `choice` (12 threads), mended by two ECO rounds and the final ECO stage
 into `choice_final`, which `signoff/usrx.toml` names; how far that run got,
 and its timing, are in `runs/2026-12-22-choice.rst` and under Status below.
 Sign-off's `rtl` check, which failed on `repair_final`, passes on the placed
-database of run `choice` of the RTL of record (run `choicepl2`, 7 of 7
-items; 104 of 39,610 points rest on random cycles).
+database of run `choice` of the RTL of commit c1782c0 (run `choicepl2`, 7 of
+7 items; 104 of 39,610 points rest on random cycles), which differs from the
+RTL of record only in adders of the fit bounds, with no register added; it
+has not been run on the RTL of record itself.
 
 The last complete layout, `repair_final`, is of the RTL of commit 1c1a78b:
 run `repair` with the flow of commit c156ed9, two ECO rounds and the final
@@ -117,13 +119,13 @@ specification's at most 53.0%. Its record gives its figures.
 
 ## Status
 
-RTL of record: commit c1782c0, the RTL of fa111c9 (declared frozen in
+RTL of record: commit 46c13d3, the RTL of fa111c9 (declared frozen in
 `runs/2026-12-21-clock-gates.rst`) with the seven repairs and the descriptor
 choice. Release 1.0 was built from the RTL of commit 356331e.
 
 Closed: the seven repairs and the descriptor choice, each with its case,
 and their documents; the cause of the `rtl` check's failure on
-`repair_final`, removed in the RTL (run `choicepl2` passes); on the layout
+`repair_final`, removed in the RTL (run `choicepl2` passes on c1782c0); on the layout
 `repair_final`, setup and hold in every mode and corner, clock slew and port
 skew, power, IR drop and current density, routing, DRC and LVS, the
 project's port-register bound, scan shift, four-state, MBIST with a planted
@@ -133,15 +135,13 @@ of 800 with balanced `clk` chains and the capture test (review rows R13 and
 C4); review cases S1 to S9 and findings A1 to A5.
 
 Open:
-- No layout of the RTL of record is signed off. Run `choice` misses setup
-  at slow by 0.361 ns after the tree step's repair and by 0.440 ns at global
-  route (9 endpoints, TNS -2.0 ns; no overflow), on the descriptor queue's
-  judgement registers: paths from the configuration and the frame tracker's
-  index through the bound adders and a compare, and from `bwmap_start`
-  through the intake's compare (`runs/2026-12-22-choice.rst`, which names
-  the next steps). The run did not reach the ECO rounds, so the routed
-  figures, the whole sign-off run and the hand-off views of this RTL are
-  still to come.
+- No layout of the RTL of record is signed off. Run `choice` meets setup
+  at slow after the tree step's repair (WNS 0.000 ns) and misses it by
+  0.094 ns at global route on 2 endpoints (TNS -0.2 ns; no overflow), at
+  port 1's descriptor judgement registers (`runs/2026-12-22-choice.rst`).
+  Detailed routing was running when this README was written, so the routed
+  figures, the ECO rounds, the whole sign-off run and the hand-off views of
+  this RTL are still to come.
 - Starting utilization: 54.9% of the free core for the RTL of record
   (run `choice`, floorplan generator), against the specification's at most
   53.0%; the repaired RTL of 1c1a78b started at 53.1%. The compares of every
@@ -155,8 +155,9 @@ Open:
   carries `gem<p>_error`. Holding every such fragment needs a list of up to
   40 Port-IDs a port, or a pass over the context memory, and the flip-flop
   budget of the chains (at most 800 each) leaves room for about 20 more.
-- Mutants on the RTL of record (run `ci6`, with the extra runs): 26 of 30
-  and 19 of 20, at the bars of 85% and 70%. At a release only the design's
+- Mutants on the RTL of c1782c0 (run `ci6`, with the extra runs): 26 of 30
+  and 19 of 20, at the bars of 85% and 70%; the CI run of the landing commit
+  draws them again on the RTL of record. At a release only the design's
   own twelve bench runs count; on the repaired RTL of 1c1a78b they caught 25
   of 30, against 26 (run `ci4`; verification document, section Mutants), and
   they have not been counted alone on the RTL of record.
