@@ -134,6 +134,6 @@ Open
 
 After the fit bounds took one adder from registers, run ``choice`` met setup
 after the tree's repair and read -0.094 ns at global route on two endpoints.
-Detailed routing was running when this record was written, and no start of
+The run was stopped in detailed routing at the end of the session, and no start of
 this RTL reached the ECO rounds, so the routed figures, the sign-off run and
 the hand-off views are still to come.

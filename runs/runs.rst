@@ -268,7 +268,7 @@ before the tree). Area is standard-cell area after placement.
      - descriptor choice
    * - ``choice``
      - 46c13d3
-     - global route (detailed route running when the record was written)
+     - detailed route (stopped at the end of the session)
      - 0.000 after the tree's repair, -0.094 at global route
      - -0.2 at global route
      - +0.030 at global route

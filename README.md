@@ -139,7 +139,7 @@ Open:
   at slow after the tree step's repair (WNS 0.000 ns) and misses it by
   0.094 ns at global route on 2 endpoints (TNS -0.2 ns; no overflow), at
   port 1's descriptor judgement registers (`runs/2026-12-22-choice.rst`).
-  Detailed routing was running when this README was written, so the routed
+  The run was stopped in detailed routing at the end of the session, so the routed
   figures, the ECO rounds, the whole sign-off run and the hand-off views of
   this RTL are still to come.
 - Starting utilization: 54.9% of the free core for the RTL of record
