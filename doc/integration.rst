@@ -257,9 +257,9 @@ port's queue whose frame and start match the port's frame and position,
 within the match range R and the late margin L of FRAME_MATCH (reset values
 24 and 8 bytes), and whose burst, at most L bytes late, can have raised it,
 or else the first of the two oldest that matches. Every burst takes its own
-descriptor while its window lies at most 4 bytes ahead of the latest point
-that the interface allows and it arrives at most L bytes late, with L and
-those early bytes together at most 13, which the reset values meet. A head
+descriptor while its window lies at most e bytes ahead of the latest point
+that the interface allows and it arrives at most L bytes late, with L + e at
+most 13 and R at least 18 + e. At the reset values e is 5 bytes. A head
 whose burst has passed, or any descriptor of a port that is down, is
 discarded and counted, so a down port never holds ``bwmap_ready``. The map
 source must keep to these rules:

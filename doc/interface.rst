@@ -210,12 +210,12 @@ queue by their frame and start, as given under Bandwidth map below and
 defined in the specification. A window that rises more than R bytes
 (FRAME_MATCH) ahead of its burst's start finds no descriptor.
 
-Every burst is received with its own descriptor while each window lies at
-most 4 bytes, two words, ahead of the latest point allowed above, whether the
-PHY raises it early or the ONU sends early, and each burst arrives at most L
-bytes late. L and those early bytes must together be at most 13, and R at
-least 18 more than the early bytes. The reset values of FRAME_MATCH meet
-this.
+Each window must lie at most e bytes ahead of the latest point allowed above,
+counting both an early rise by the PHY and an early send by the ONU, and each
+burst must arrive at most L bytes late, with L + e at most 13 and R at least
+18 + e. At the reset values of FRAME_MATCH, R = 24 and L = 8, this bound is
+e = 5 bytes. Every burst within these limits is received with its own
+descriptor.
 
 ``phy<p>_frame`` is high for one cycle, together with ``phy<p>_valid``, on the
 word that carries byte 0 of each upstream frame (every 9,720 words), and

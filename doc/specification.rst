@@ -314,11 +314,10 @@ R and L are the fields of FRAME_MATCH. A window rises 96 bits, 12 bytes,
 ahead of the delimiter's end (32 bits of guard time, and the preamble and
 delimiter of G.984.2 at 1.244 Gb/s). The PLOu adds 3 bytes, so S lies 15
 bytes after the rise, and up to 2 bytes more for the word in which the window
-rises. The reset value R = 24 leaves 7 bytes for a window raised early. R must
-also stay below the distance to the next burst's start, so that a window
-whose own descriptor was lost does not take the next one. The shortest burst
-carries its PLOu alone, so the next start lies at least 15 + 15 = 30 bytes
-after the rise, above R. The reset value L = 8 covers the ranging drift of an
+rises. R must stay below the distance to the next burst's start, so that a
+window whose own descriptor was lost does not take the next one. The shortest
+burst carries its PLOu alone, so the next start lies at least 15 + 15 = 30
+bytes after the rise. The reset value L = 8 covers the ranging drift of an
 ONU, since G.984.3 re-ranges an ONU before its drift reaches that size. The
 descriptor is needed only when the delimiter is found, at least six cycles
 after the window rises, so matching leaves the latency of 237 cycles unchanged.
@@ -342,11 +341,11 @@ of them, so three entries are enough. Under these conditions every burst
 that is sent takes its own descriptor, and a grant without a burst costs
 only its own descriptor.
 
-At the reset values R = 24 and L = 8 this holds for bursts up to 8 bytes late
-and for windows up to 4 bytes, two words, ahead of the latest point. A window
-further ahead, or a burst more than L bytes late, can take a neighbour's
-descriptor. The 7 bytes that R = 24 leaves for a window raised early still
-let a descriptor alone in the waiting list match such a window.
+At the reset value L = 8 the condition L + e <= 13 allows e up to 5 bytes,
+so R must be at least 18 + 5 = 23. The reset value R = 24 meets this and
+stays below the 30 bytes to the next start. At the reset values every burst
+therefore takes its own descriptor while it arrives at most 8 bytes late and
+its window lies at most 5 bytes ahead of the latest point.
 
 Decoder
 ~~~~~~~

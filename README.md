@@ -32,9 +32,9 @@ before it:
 | A fragment left open in a codeword that fails later passes the failure to its frame | `fragment_codeword` |
 
 The choice is exact while a burst arrives at most L bytes late and its window
-lies at most 4 bytes ahead of the latest legal point, with L and those early
-bytes together at most 13; FRAME_MATCH's reset values (R 24, L 8) meet this
-(specification, section Descriptor matching; interface, section PHY). The
+lies at most e bytes ahead of the latest legal point, with L + e at most 13
+and R at least 18 + e. At FRAME_MATCH's reset values (R 24, L 8) e is 5 bytes
+(specification, section Descriptor matching, and interface, section PHY). The
 queue judges the head and the two entries after it a cycle ahead, from the
 frame tracker's bounds of the next cycle, so that the choice starts from
 registers. The frame tracker keeps each bound in the bits its range needs:
@@ -174,8 +174,10 @@ Open:
   rule is held by an assertion that mutants cannot see; the flow's own final
   report reads its extraction unscaled; descriptors exactly at the
   match-range and late-margin boundaries are not tested, beyond the fit
-  bound that `window_choice` reaches with ONUs up to 8 bytes late; the
-  capture test covers one gated group (port 0's syndrome results);
+  bound that `window_choice` reaches with ONUs up to 8 bytes late, and that
+  case raises no window more than 4 bytes ahead of the latest point, one byte
+  short of the bound at the reset values; the capture test covers one gated
+  group (port 0's syndrome results);
   `scripts/group_slack.tcl` and the gate-placement figures are read in
   OpenSTA sessions of the project, whose worst slack differs from sign-off's
   by up to 0.05 ns; the tree step's chain shortening reads the flow's
@@ -183,8 +185,10 @@ Open:
   parasitics; the preset handshake case cannot show metastability, so the
   lone-reset repair rests on the crossing check, run on a synthesized
   netlist; the exactness of the descriptor choice rests on the condition in
-  the interface (L and a window's early bytes at most 13), which the bench
-  holds to and which the block cannot check.
+  the interface (windows at most e bytes early and bursts at most L bytes
+  late, with L + e at most 13 and R at least 18 + e, and e = 5 bytes at the
+  reset values), which the block cannot check. The bench keeps to it except
+  in `offsets`, whose early and late bursts lie outside it on purpose.
 
 ## Use
 
