@@ -1,6 +1,6 @@
 PYTHON ?= python3
 OPENROAD ?= openroad
-MBIST_VARIANT ?= choice_final
+MBIST_VARIANT ?= area_final
 SIGNOFF_RUN ?= build/signoff/usrx
 VERIFICATION_DIR ?= build/verification
 BENCH_TREE ?=

@@ -20,16 +20,14 @@ module usrx_desc_queue (
   input  logic [4:0]  push_flags,
   input  logic        frame_up,
   input  logic [3:0]  frame_number,
-  input  logic [17:0] late_floor,
-  input  logic [16:0] reach,
-  input  logic [17:0] wrap_reach,
+  input  logic [15:0] late_floor,
   input  logic        frame_up_next,
   input  logic [3:0]  frame_number_next,
-  input  logic [17:0] late_floor_next,
-  input  logic [16:0] reach_next,
-  input  logic [17:0] wrap_reach_next,
-  input  logic [17:0] fit_floor_next,
-  input  logic [17:0] fit_wrap_floor_next,
+  input  logic [15:0] late_floor_next,
+  input  logic [14:0] reach_next,
+  input  logic        wrap_reach_below,
+  input  logic [15:0] fit_floor_next,
+  input  logic        fit_wrap_below,
   output logic        event_discard,
   output logic [1:0]  event_stale,
   output logic        desc_valid,
@@ -80,14 +78,17 @@ module usrx_desc_queue (
   logic                         remove;
   logic [1:0]                   leaving;
 
+  // A bound that is not negative lies below 2**15. The bounds past the
+  // frame's end keep their sign and the low bits that their compares need.
   typedef struct packed {
     logic        up;
     logic [3:0]  frame;
-    logic [17:0] late_floor;
-    logic [16:0] reach;
-    logic [17:0] wrap_reach;
-    logic [17:0] fit_floor;
-    logic [17:0] fit_wrap_floor;
+    logic [15:0] late_floor;
+    logic [14:0] reach;
+    logic        wrap_reach_below;
+    logic [7:0]  wrap_reach;
+    logic [15:0] fit_floor;
+    logic        fit_wrap_below;
   } bounds_t;
 
   // an entry's standing against the port's frame and position
@@ -98,9 +99,6 @@ module usrx_desc_queue (
     FITS
   } judgement_t;
 
-  waiting_t                     head;
-  waiting_t                     second;
-  waiting_t                     third;
   bounds_t                      bounds_next;
   judgement_t                   incoming_judgement;
   judgement_t                   slot_judgement_next [WAITING_DEPTH];
@@ -137,8 +135,8 @@ module usrx_desc_queue (
     return (index == 4'(RING_DEPTH - 1)) ? 4'd0 : index + 4'd1;
   endfunction
 
-  function automatic logic at_or_above(input logic [15:0] start, input logic [17:0] floor);
-    return floor[17] || ({1'b0, start} >= floor[16:0]);
+  function automatic logic at_or_above(input logic [15:0] start, input logic [15:0] floor);
+    return floor[15] || start[15] || (start[14:0] >= floor[14:0]);
   endfunction
 
   // An entry matches inside its range, and fits when its burst, at most L
@@ -146,23 +144,19 @@ module usrx_desc_queue (
   // also matches.
   function automatic judgement_t judge(input logic [3:0] frame, input logic [15:0] start, input bounds_t bounds);
     logic [3:0]  difference;
-    logic [17:0] burst_floor;
-    logic [17:0] burst_wrap_floor;
     logic        late_ok;
     logic        near;
     logic        wrap_near;
     logic        fits;
-    difference       = frame - bounds.frame;
-    burst_floor      = bounds.fit_floor;
-    burst_wrap_floor = bounds.fit_wrap_floor;
-    late_ok          = at_or_above(start, bounds.late_floor);
-    near             = {1'b0, start} <= bounds.reach;
+    difference = frame - bounds.frame;
+    late_ok    = at_or_above(start, bounds.late_floor);
+    near       = !start[15] && (start[14:0] <= bounds.reach);
     // The wrapped bounds are at most 253 and 15 when not negative, so their
     // compares need only the low bits of the start.
-    wrap_near        = !bounds.wrap_reach[17] && (start[15:8] == 8'd0) && (start[7:0] <= bounds.wrap_reach[7:0]);
-    fits             = ((difference == 4'd0) && near && at_or_above(start, burst_floor))
-                       || ((difference == 4'd1) && wrap_near
-                           && (burst_wrap_floor[17] || (start[15:4] != 12'd0) || (start[3:0] >= burst_wrap_floor[3:0])));
+    wrap_near  = !bounds.wrap_reach_below && (start[15:8] == 8'd0) && (start[7:0] <= bounds.wrap_reach);
+    fits       = ((difference == 4'd0) && near && at_or_above(start, bounds.fit_floor))
+                 || ((difference == 4'd1) && wrap_near
+                     && (bounds.fit_wrap_below || (start[15:4] != 12'd0) || (start[3:0] >= bounds.fit_floor[3:0])));
     if (!bounds.up || difference[3] || ((difference == 4'd0) && !late_ok)) begin
       return STALE;
     end else if (fits) begin
@@ -176,8 +170,12 @@ module usrx_desc_queue (
   // The head and the two entries after it are judged a cycle ahead, with the
   // bounds of the next cycle and the entries they will hold then, so that the
   // choice starts from registers.
-  assign bounds_next = {frame_up_next, frame_number_next, late_floor_next, reach_next, wrap_reach_next,
-                        fit_floor_next, fit_wrap_floor_next};
+  //
+  // Past the frame's end the reach less 19,440 keeps the reach's low four
+  // bits and adds 1 to the next four, since 19,440 is 0xf0 modulo 256. The fit
+  // floor keeps its low four bits.
+  assign bounds_next = {frame_up_next, frame_number_next, late_floor_next, reach_next, wrap_reach_below,
+                        reach_next[7:4] + 4'd1, reach_next[3:0], fit_floor_next, fit_wrap_below};
 
   always_comb begin
     for (int slot = 0; slot < WAITING_DEPTH; slot++) begin
@@ -220,10 +218,6 @@ module usrx_desc_queue (
     end
   end
 
-  // head of the waiting list and the two entries after it
-  assign head             = waiting[waiting_read];
-  assign second           = waiting[waiting_read + 3'd1];
-  assign third            = waiting[waiting_read + 3'd2];
   assign head_stale       = head_judgement == STALE;
   assign waiting_two      = waiting_count > 4'd1;
   assign waiting_three    = waiting_count > 4'd2;
@@ -248,19 +242,13 @@ module usrx_desc_queue (
     end
   end
 
-  always_comb begin
-    case (choice)
-      2'd1:    chosen = second;
-      2'd2:    chosen = third;
-      default: chosen = head;
-    endcase
-  end
+  assign chosen = waiting[waiting_read + 3'(choice)];
 
   // intake
   // The intake's entry is the inputs or the buffer. Each is judged apart and
   // the source selects last, since the inputs arrive late in the cycle.
   function automatic logic stale_at_intake(input logic [3:0] frame, input logic [15:0] start,
-                                           input logic up, input logic [3:0] number, input logic [17:0] floor);
+                                           input logic up, input logic [3:0] number, input logic [15:0] floor);
     logic [3:0] difference;
     difference = frame - number;
     return !up || difference[3] || ((difference == 4'd0) && !at_or_above(start, floor));

@@ -8,16 +8,14 @@ module usrx_frame (
   input  logic [7:0]  cfg_late_margin,
   output logic        up,
   output logic [3:0]  frame,
-  output logic [17:0] late_floor,
-  output logic [16:0] reach,
-  output logic [17:0] wrap_reach,
+  output logic [15:0] late_floor,
   output logic        up_next,
   output logic [3:0]  frame_next,
-  output logic [17:0] late_floor_next,
-  output logic [16:0] reach_next,
-  output logic [17:0] wrap_reach_next,
-  output logic [17:0] fit_floor_next,
-  output logic [17:0] fit_wrap_floor_next,
+  output logic [15:0] late_floor_next,
+  output logic [14:0] reach_next,
+  output logic        wrap_reach_below,
+  output logic [15:0] fit_floor_next,
+  output logic        fit_wrap_below,
   output logic        event_slip
 );
 
@@ -41,11 +39,6 @@ module usrx_frame (
   logic        realign;
   logic [5:0]  idle_count;
   logic        idle;
-
-  logic [15:0] late_floor_value;
-  logic [14:0] reach_value;
-  logic [11:0] wrap_reach_high;
-  logic [15:0] wrap_reach_sum;
 
   // input register
   always_ff @(posedge clk or negedge rst_n) begin
@@ -90,62 +83,51 @@ module usrx_frame (
   // first position beside each other and selected last, since the selection
   // waits for the frame pulse and the valid flag. The stepped bounds add 2 to
   // the held ones, so that synthesis does not share one adder behind a
-  // multiplexer.
+  // multiplexer. A bound that is not negative lies below 2**15, so each is
+  // held in 15 bits and a sign.
+  //
+  // The bounds past the frame's end are the reach and the fit floor less
+  // 19,440. Since 19,440 is a multiple of 16, their low bits follow from the
+  // bounds themselves, and only whether each lies below 19,440 is formed here.
   always_comb begin
+    logic [15:0] fit_offset;
+    logic [15:0] fit_hold;
     logic [15:0] late_hold;
     logic [14:0] reach_hold;
-    logic [15:0] wrap_hold;
-    logic [15:0] fit_offset;
-    logic [15:0] fit_wrap_offset;
-    logic [15:0] fit_hold;
-    logic [15:0] fit_wrap_hold;
     logic        first;
     logic        step;
-    // The fit bounds add an offset of the configuration alone to the
-    // position, so that each is one adder from registers.
-    fit_offset      = ON_TIME_LEAD - {8'd0, cfg_late_margin};
-    fit_wrap_offset = ON_TIME_LEAD - {8'd0, cfg_late_margin} - FRAME_BYTES[15:0];
-    fit_hold        = {1'b0, index, 1'b0} + fit_offset;
-    fit_wrap_hold   = {1'b0, index, 1'b0} + fit_wrap_offset;
+    // The fit bound adds an offset of the configuration alone to the
+    // position, so that it is one adder from registers.
+    fit_offset = ON_TIME_LEAD - {8'd0, cfg_late_margin};
+    fit_hold   = {1'b0, index, 1'b0} + fit_offset;
     late_hold  = {1'b0, index, 1'b0} - {8'd0, cfg_late_margin};
     reach_hold = {index, 1'b0} + {7'd0, cfg_match_range};
-    wrap_hold  = {1'b0, index, 1'b0} + {8'd0, cfg_match_range} - FRAME_BYTES[15:0];
     first      = !idle && (realign || (line_valid && up && expected));
     step       = !idle && !realign && line_valid && up && !expected;
     if (first) begin
-      late_floor_next     = 18'($signed(16'd0 - {8'd0, cfg_late_margin}));
-      reach_next          = {9'd0, cfg_match_range};
-      wrap_reach_sum      = {8'd0, cfg_match_range} - FRAME_BYTES[15:0];
-      fit_floor_next      = 18'($signed(fit_offset));
-      fit_wrap_floor_next = 18'($signed(fit_wrap_offset));
+      late_floor_next  = 16'd0 - {8'd0, cfg_late_margin};
+      reach_next       = {7'd0, cfg_match_range};
+      wrap_reach_below = 1'b1;
+      fit_floor_next   = fit_offset;
+      fit_wrap_below   = 1'b1;
     end else if (step) begin
-      late_floor_next     = 18'($signed(late_hold + 16'd2));
-      reach_next          = {2'b00, reach_hold + 15'd2};
-      wrap_reach_sum      = wrap_hold + 16'd2;
-      fit_floor_next      = 18'($signed(fit_hold + 16'd2));
-      fit_wrap_floor_next = 18'($signed(fit_wrap_hold + 16'd2));
+      late_floor_next  = late_hold + 16'd2;
+      reach_next       = reach_hold + 15'd2;
+      wrap_reach_below = reach_hold < (FRAME_BYTES[14:0] - 15'd2);
+      fit_floor_next   = fit_hold + 16'd2;
+      fit_wrap_below   = $signed(fit_hold) < $signed(FRAME_BYTES[15:0] - 16'd2);
     end else begin
-      late_floor_next     = 18'($signed(late_hold));
-      reach_next          = {2'b00, reach_hold};
-      wrap_reach_sum      = wrap_hold;
-      fit_floor_next      = 18'($signed(fit_hold));
-      fit_wrap_floor_next = 18'($signed(fit_wrap_hold));
+      late_floor_next  = late_hold;
+      reach_next       = reach_hold;
+      wrap_reach_below = reach_hold < FRAME_BYTES[14:0];
+      fit_floor_next   = fit_hold;
+      fit_wrap_below   = $signed(fit_hold) < $signed(FRAME_BYTES[15:0]);
     end
-    wrap_reach_next = 18'($signed(wrap_reach_sum));
   end
 
-  // Each bound is held in as many bits as its range needs, so that no
-  // register repeats another. The low four bits of the wrapped reach equal
-  // those of the reach, since 19,440 is a multiple of 16, and come from it.
   always_ff @(posedge clk) begin
-    late_floor_value <= late_floor_next[15:0];
-    reach_value      <= reach_next[14:0];
-    wrap_reach_high  <= wrap_reach_sum[15:4];
+    late_floor <= late_floor_next;
   end
-
-  assign late_floor = {{2{late_floor_value[15]}}, late_floor_value};
-  assign reach      = {2'b00, reach_value};
-  assign wrap_reach = {{2{wrap_reach_high[11]}}, wrap_reach_high, reach_value[3:0]};
 
   // port state of the next cycle
   always_comb begin

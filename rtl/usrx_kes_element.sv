@@ -1,4 +1,6 @@
-module usrx_kes_element (
+module usrx_kes_element
+  import usrx_gf_pkg::*;
+(
   input  logic       clk,
   input  logic       load,
   input  logic       swap,
@@ -9,46 +11,25 @@ module usrx_kes_element (
   output logic [7:0] delta
 );
 
-  function automatic logic [7:0] times_alpha(input logic [7:0] value);
-    return {value[6:0], 1'b0} ^ ({8{value[7]}} & 8'h1D);
-  endfunction
+  logic [7:0]  theta;
+  logic [14:0] product;
+  logic [7:0]  update;
 
-  logic [7:0] theta;
-  logic [7:0] theta_power [8];
-  logic [7:0] next_power  [8];
-  logic [7:0] partial     [16];
-  logic [7:0] sum_eight   [8];
-  logic [7:0] sum_four    [4];
-  logic [7:0] sum_two     [2];
-  logic [7:0] update;
-
-  // local operands times alpha^j
+  // Both products are summed unreduced and share one reduction, which is
+  // smaller than reducing each multiple of the operands.
   always_comb begin
-    theta_power[0] = theta;
-    next_power[0]  = delta_next;
-    for (int j = 1; j < 8; j++) begin
-      theta_power[j] = times_alpha(theta_power[j-1]);
-      next_power[j]  = times_alpha(next_power[j-1]);
+    product = '0;
+    for (int i = 0; i < 8; i++) begin
+      for (int j = 0; j < 8; j++) begin
+        product[i+j] = product[i+j] ^ (discrepancy[i] & theta[j]) ^ (gamma[i] & delta_next[j]);
+      end
     end
-  end
-
-  // the reduction is folded into the multiples, so a broadcast bit passes
-  // one AND gate, four XOR levels and the load mux
-  always_comb begin
-    for (int j = 0; j < 8; j++) begin
-      partial[2*j]   = {8{discrepancy[j]}} & theta_power[j];
-      partial[2*j+1] = {8{gamma[j]}} & next_power[j];
+    for (int k = 14; k >= 8; k--) begin
+      if (product[k]) begin
+        product = product ^ (15'(POLYNOMIAL) << (k - 8));
+      end
     end
-    for (int j = 0; j < 8; j++) begin
-      sum_eight[j] = partial[2*j] ^ partial[2*j+1];
-    end
-    for (int j = 0; j < 4; j++) begin
-      sum_four[j] = sum_eight[2*j] ^ sum_eight[2*j+1];
-    end
-    for (int j = 0; j < 2; j++) begin
-      sum_two[j] = sum_four[2*j] ^ sum_four[2*j+1];
-    end
-    update = sum_two[0] ^ sum_two[1];
+    update = product[7:0];
   end
 
   always_ff @(posedge clk) begin

@@ -66,16 +66,14 @@ module usrx_port (
 
   // frame reference
   logic [3:0]   frame_number;
-  logic [17:0]  late_floor;
-  logic [16:0]  reach;
-  logic [17:0]  wrap_reach;
+  logic [15:0]  late_floor;
   logic         frame_up_next;
   logic [3:0]   frame_number_next;
-  logic [17:0]  late_floor_next;
-  logic [16:0]  reach_next;
-  logic [17:0]  wrap_reach_next;
-  logic [17:0]  fit_floor_next;
-  logic [17:0]  fit_wrap_floor_next;
+  logic [15:0]  late_floor_next;
+  logic [14:0]  reach_next;
+  logic         wrap_reach_below;
+  logic [15:0]  fit_floor_next;
+  logic         fit_wrap_below;
   logic         event_slip;
 
   // descriptor handshake
@@ -217,15 +215,13 @@ module usrx_port (
     .up                  (frame_up),
     .frame               (frame_number),
     .late_floor          (late_floor),
-    .reach               (reach),
-    .wrap_reach          (wrap_reach),
     .up_next             (frame_up_next),
     .frame_next          (frame_number_next),
     .late_floor_next     (late_floor_next),
     .reach_next          (reach_next),
-    .wrap_reach_next     (wrap_reach_next),
+    .wrap_reach_below    (wrap_reach_below),
     .fit_floor_next      (fit_floor_next),
-    .fit_wrap_floor_next (fit_wrap_floor_next),
+    .fit_wrap_below      (fit_wrap_below),
     .event_slip          (event_slip)
   );
 
@@ -252,15 +248,13 @@ module usrx_port (
     .frame_up            (frame_up),
     .frame_number        (frame_number),
     .late_floor          (late_floor),
-    .reach               (reach),
-    .wrap_reach          (wrap_reach),
     .frame_up_next       (frame_up_next),
     .frame_number_next   (frame_number_next),
     .late_floor_next     (late_floor_next),
     .reach_next          (reach_next),
-    .wrap_reach_next     (wrap_reach_next),
+    .wrap_reach_below    (wrap_reach_below),
     .fit_floor_next      (fit_floor_next),
-    .fit_wrap_floor_next (fit_wrap_floor_next),
+    .fit_wrap_below      (fit_wrap_below),
     .event_discard       (event_discard),
     .event_stale         (event_stale),
     .desc_valid          (desc_valid),
