@@ -373,9 +373,12 @@ rising window would take. The comparison is made a cycle ahead: every slot is
 judged with the bounds that ``usrx_frame`` will hold in the next cycle and the
 entry the slot will hold then, and the judgements of the next head and the two
 entries after it are registered, so that a window's choice starts from
-registers. ``usrx_frame`` keeps each bound in the bits its range needs, and
-forms the fit bounds of the next cycle from the position and an offset of the
-configuration alone.
+registers. ``usrx_frame`` hands each bound over in 15 bits and a sign, and of
+the bounds past the frame's end only whether each lies below 19,440, since
+their low bits follow from the reach and the fit floor. It forms the fit bound
+of the next cycle from the position and an offset of the configuration alone.
+The entry that a window takes comes through one multiplexer, addressed by the
+read pointer plus the choice.
 
 .. list-table::
    :header-rows: 1

@@ -425,6 +425,16 @@ coverage and mutant checks, and not in the bench check of a release run.
        grants counted in EVENT0, a late burst that takes its own grant and
        not the next one, S1. The case fails on the RTL without this
        choice.
+   * - ``window_lead``
+     - On port 0 at the reset FRAME_MATCH, 42-byte bursts of ONU 32 whose
+       windows lie exactly 5 bytes ahead of the latest point, split in every
+       way between an early rise of the PHY and an early send of the ONU,
+       follow none, one or two grants without a burst at the least distance,
+       bursts of ONU 20 come 8 bytes late ahead of a grant without a burst,
+       and a few of each cross the end of a frame.
+     - every burst taken with its own grant at the bound of e = 5 bytes, the
+       skipped and stale grants counted in EVENT0, S1. The case fails on the
+       RTL without the choice.
 
 The new cases of the frame reference are held by these runs.
 

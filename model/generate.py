@@ -1,4 +1,5 @@
 import argparse
+import itertools
 import os
 import random
 import sys
@@ -1382,69 +1383,131 @@ def missing_burst(case):
     case.build()
 
 
-def window_choice(case):
-    rng = case.rng
-    case.idle_until(START)
-    index, position = case.frame_at(0, START + 100)
-    slot = [index, position + 400]
+class Grants:
+    # grants on port 0 at the reset FRAME_MATCH, each group in a span of its own
+    def __init__(self, case):
+        self.case = case
+        case.idle_until(START)
+        index, position = case.frame_at(0, START + 100)
+        self.slot = [index, position + 400]
+        self.ahead = []
+        self.behind = []
 
-    # starts of both parities, since a position is even
-    def next_start(span):
-        if slot[1] + span > 19440 - 200:
-            slot[0] += 1
-            slot[1] = 300
-        start = slot[1]
-        slot[1] += span + 1
-        return slot[0], start
+    def next_start(self, span):
+        # starts of both parities, since a position is even
+        if self.slot[1] + span > 19440 - 200:
+            self.slot[0] += 1
+            self.slot[1] = 300
+        start = self.slot[1]
+        self.slot[1] += span + 1
+        return self.slot[0], start
 
-    def short_burst(onu, length):
+    def frame_end(self):
+        frame = self.slot[0]
+        self.slot = [frame + 1, 300]
+        return frame
+
+    def short_burst(self, onu, length):
         # the PLOu alone, with a DBRu of mode 1, or with one frame
+        rng = self.case.rng
         burst = make_burst(rng, onu, length, fec=False, dbru=int(length == 5), fill=False)
         if length > 5:
             burst.frames = [gpon.Frame(rng.randint(0, 1023), payload(rng, burst.gem_room() - 5), 1)]
         return burst
 
-    def sent(frame, start, burst, late=0, lead=96):
+    def sent(self, frame, start, burst, late=0, lead=96):
         # two guard words more, so that the window can rise up to two words early
-        return case.send_at(0, frame, start + late - 4, burst, gap=128, lead=lead, shift=late)
+        return self.case.send_at(0, frame, start + late - 4, burst, gap=128, lead=lead, shift=late)
+
+    def silent(self, frame, start, onu, length, expect):
+        frame, start = frame + start // 19440, start % 19440
+        return self.case.descriptor_only(0, onu, 0, frame, start, length=length, flags=0, expect=expect)
+
+    def finish(self, onus):
+        case = self.case
+        earliest = case.after_traffic()
+        case.counters(0, onus, earliest)
+        case.build()
+
+        # each grant without a burst offered one or two cycles from the burst's grant beside it, in order of start
+        for plan, entries in self.ahead:
+            for number, entry in enumerate(entries):
+                entry.earliest = plan.descriptor.earliest - len(entries) + number
+        for plan, entry in self.behind:
+            entry.earliest = plan.descriptor.earliest + 1
+        case.build()
+
+
+def window_choice(case):
+    grants = Grants(case)
 
     # two grants without a burst, then the next ONU at the least distance, its window on time
     # or up to two words early
-    silent = []
     for first_length in (3, 5):
         for second_length in (3, 5):
             for lead in (96, 112, 128):
-                frame, first = next_start(700)
+                frame, first = grants.next_start(700)
                 second = first + first_length + 12
                 # the first one may turn stale before the window rises
-                case.descriptor_only(0, 30, 0, frame, first, length=first_length, flags=0,
-                                     expect=("removed", "skipped"))
-                case.descriptor_only(0, 31, 0, frame, second, length=second_length, flags=0, expect="skipped")
-                plan = sent(frame, second + second_length + 12, short_burst(32, 42), lead=lead)
-                silent.append(plan)
+                entries = [grants.silent(frame, first, 30, first_length, ("removed", "skipped")),
+                           grants.silent(frame, second, 31, second_length, "skipped")]
+                plan = grants.sent(frame, second + second_length + 12, grants.short_burst(32, 42), lead=lead)
+                grants.ahead.append((plan, entries))
 
     # an ONU up to L bytes late, the next grant without a burst
-    late = []
     for length in (3, 5):
         for drift in range(9):
             for lead in ((96, 128) if drift in (0, 4, 8) else (96,)):
-                frame, start = next_start(700)
-                plan = sent(frame, start, short_burst(20, length), late=drift, lead=lead)
-                late.append((plan, case.descriptor_only(0, 21, 0, frame, start + length + 12, length=42,
-                                                        flags=0, expect="removed")))
+                frame, start = grants.next_start(700)
+                plan = grants.sent(frame, start, grants.short_burst(20, length), late=drift, lead=lead)
+                grants.behind.append((plan, grants.silent(frame, start + length + 12, 21, 42, "removed")))
 
-    earliest = case.after_traffic()
-    case.counters(0, [20, 21, 30, 31, 32], earliest)
-    case.build()
+    grants.finish([20, 21, 30, 31, 32])
 
-    # each silent grant offered just ahead of the grant after it, in order of start
-    entries = [entry for entry, _ in case.unpaired]
-    for number, plan in enumerate(silent):
-        entries[2 * number].earliest = plan.descriptor.earliest - 2
-        entries[2 * number + 1].earliest = plan.descriptor.earliest - 1
-    for plan, entry in late:
-        entry.earliest = plan.descriptor.earliest + 1
-    case.build()
+
+def window_lead(case):
+    grants = Grants(case)
+
+    def early(frame, start, lengths, rise):
+        # the window e = 5 bytes ahead of the latest point, the PHY rising early by whole words
+        # and the ONU sending early by the rest
+        entries = []
+        place = start
+        for number, length in enumerate(reversed(lengths)):
+            place -= length + 12
+            # the grant two ahead of the burst may turn stale before the window rises
+            expect = "skipped" if number == 0 else ("removed", "skipped")
+            entries.insert(0, grants.silent(frame, place, 31 - number, length, expect))
+        plan = grants.sent(frame, start, grants.short_burst(32, 42), late=rise - 5, lead=96 + 8 * rise)
+        grants.ahead.append((plan, entries))
+
+    def late(frame, start, length, rise):
+        plan = grants.sent(frame, start, grants.short_burst(20, length), late=8, lead=96 + 8 * rise)
+        grants.behind.append((plan, grants.silent(frame, start + length + 12, 21, 42, "removed")))
+
+    # none, one or two grants without a burst at the least distance ahead of each early window
+    for count in range(3):
+        for lengths in itertools.product((3, 5), repeat=count):
+            for rise in (0, 2, 4):
+                for parity in range(2):
+                    frame, first = grants.next_start(700)
+                    start = first + sum(length + 12 for length in lengths)
+                    early(frame, start + (start - parity) % 2, lengths, rise)
+
+    # an ONU L = 8 bytes late, the next grant without a burst
+    for length in (3, 5):
+        for rise in (0, 2, 4):
+            for parity in range(2):
+                frame, start = grants.next_start(700)
+                late(frame, start + (start - parity) % 2, length, rise)
+
+    # the same across the end of a frame
+    for lengths, rise, start in (((3, 5), 0, 1), ((5,), 4, 0), ((5, 3), 2, 26)):
+        early(grants.frame_end() + 1, start, lengths, rise)
+    late(grants.frame_end(), 19440 - 2, 3, 0)
+    late(grants.frame_end(), 19440 - 9, 5, 4)
+
+    grants.finish([20, 21, 30, 31, 32])
 
 
 def core_reset_apb(case):
@@ -1558,6 +1621,7 @@ BUILDERS = {
     "max_frame_burst": (max_frame_burst, 15, {}),
     "fragment_codeword": (fragment_codeword, 16, {}),
     "window_choice": (window_choice, 17, {}),
+    "window_lead": (window_lead, 18, {}),
 }
 
 

@@ -24,7 +24,7 @@ before it:
 | Repair | Case |
 |---|---|
 | A descriptor waiting for its own port's full queue no longer holds the other port's intake | `intake_ports` |
-| A window takes the first of the head and the two entries after it whose burst, at most L bytes late, can have raised it, else the first of two that matches; the entries ahead of it are counted as grants without a burst | `missing_burst`, `window_choice` |
+| A window takes the first of the head and the two entries after it whose burst, at most L bytes late, can have raised it, else the first of two that matches; the entries ahead of it are counted as grants without a burst | `missing_burst`, `window_choice`, `window_lead` |
 | A core write caught by `rst_n` ends with `apb_pslverr` within four `pclk` cycles | `core_reset_apb` |
 | The APB handshake holds under a lone reset of either domain | `preset_handshake` and the crossing entries' reasons |
 | An MBIST start clears both ports, so nothing of a burst in flight leaves | `mbist_traffic` |
@@ -174,10 +174,8 @@ Open:
   rule is held by an assertion that mutants cannot see; the flow's own final
   report reads its extraction unscaled; descriptors exactly at the
   match-range and late-margin boundaries are not tested, beyond the fit
-  bound that `window_choice` reaches with ONUs up to 8 bytes late, and that
-  case raises no window more than 4 bytes ahead of the latest point, one byte
-  short of the bound at the reset values; the capture test covers one gated
-  group (port 0's syndrome results);
+  bound that `window_choice` reaches with ONUs up to 8 bytes late; the
+  capture test covers one gated group (port 0's syndrome results);
   `scripts/group_slack.tcl` and the gate-placement figures are read in
   OpenSTA sessions of the project, whose worst slack differs from sign-off's
   by up to 0.05 ns; the tree step's chain shortening reads the flow's
