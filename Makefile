@@ -99,10 +99,11 @@ floorplan-bad:
 # the routed layout of record
 # Two ECO rounds repair the routed layout on sign-off's own parasitics. The second
 # round reads the extraction of the first round's layout and mends the few nets
-# that the first round's rerouting left over a limit. The final stage
+# that the first round's rerouting left over a limit. The third stage
 # (eco_final.tcl) mends what the second round leaves: clock nets that its port
 # register moves took over the fanout limit, and clock pins that its rerouting
-# slowed.
+# slowed. The closing stage (eco_close.tcl) only sizes cells on the setup
+# endpoints that the third stage's extraction puts within a margin.
 ECO_VARS = FLOORPLAN_DIR=$(CURDIR)/build/flow/floorplan/$(VARIANT)
 RESULTS_OF = build/flow/results/ihp-sg13g2/usrx/$(1)
 
@@ -132,9 +133,13 @@ layout: final
 	  ECO_SPEF_SLOW=$(CURDIR)/build/signoff/extraction_eco/parasitics/slow_1p08V_125C.spef \
 	  ECO_SPEF_FAST=$(CURDIR)/build/signoff/extraction_eco/parasitics/fast_1p32V_m40C.spef
 	$(call extraction,$(VARIANT)_eco2,extraction_eco2)
-	$(FLOW) eco $(ECO_VARS) VARIANT=$(VARIANT)_eco2 ECO_VARIANT=$(FINAL_VARIANT) ECO_SCRIPT=eco_final.tcl \
+	$(FLOW) eco $(ECO_VARS) VARIANT=$(VARIANT)_eco2 ECO_VARIANT=$(VARIANT)_eco3 ECO_SCRIPT=eco_final.tcl \
 	  ECO_SPEF_SLOW=$(CURDIR)/build/signoff/extraction_eco2/parasitics/slow_1p08V_125C.spef \
 	  ECO_SPEF_FAST=$(CURDIR)/build/signoff/extraction_eco2/parasitics/fast_1p32V_m40C.spef
+	$(call extraction,$(VARIANT)_eco3,extraction_eco3)
+	$(FLOW) eco $(ECO_VARS) VARIANT=$(VARIANT)_eco3 ECO_VARIANT=$(FINAL_VARIANT) ECO_SCRIPT=eco_close.tcl \
+	  ECO_SPEF_SLOW=$(CURDIR)/build/signoff/extraction_eco3/parasitics/slow_1p08V_125C.spef \
+	  ECO_SPEF_FAST=$(CURDIR)/build/signoff/extraction_eco3/parasitics/fast_1p32V_m40C.spef
 	$(call extraction,$(FINAL_VARIANT),extraction_final)
 
 # the project's own checks on the layout of record; each runs, and any failure fails the target

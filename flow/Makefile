@@ -217,14 +217,19 @@ ECO_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/usrx/$(ECO_VARIANT)
 ECO_SPEF_SLOW ?= $(RESULTS)/6_final.spef
 ECO_SPEF_FAST ?= $(RESULTS)/6_final.spef
 ECO_HOLD_MARGIN ?= 0.06
+ECO_SETUP_MARGIN ?= 0.1
 ECO_SCRIPT ?= eco.tcl
 ECO_ORFS = mkdir -p $(WORK_HOME) && cd $(WORK_HOME) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   $(filter-out FLOW_VARIANT=%,$(ORFS_VARS)) FLOW_VARIANT=$(ECO_VARIANT)
 
 # The round is kept while the checksums of its inputs are those it was built from:
 # the layout before it, both parasitics files, this script and the flow's files.
-ECO_SETTINGS = hold_margin $(ECO_HOLD_MARGIN) threads $(NUM_CORES) dont_use $(DONT_USE)
+# The closing stage also counts its setup margin and the shared ECO file it sources.
+ECO_CLOSING = $(filter eco_close.tcl,$(ECO_SCRIPT))
+ECO_SETTINGS = $(strip hold_margin $(ECO_HOLD_MARGIN) threads $(NUM_CORES) dont_use $(DONT_USE) \
+  $(if $(ECO_CLOSING),setup_margin $(ECO_SETUP_MARGIN)))
 ECO_INPUTS = $(RESULTS)/6_final.odb $(abspath $(ECO_SPEF_SLOW)) $(abspath $(ECO_SPEF_FAST)) $(FLOW_DIR)/$(ECO_SCRIPT) \
+  $(if $(ECO_CLOSING),$(FLOW_DIR)/eco_common.tcl) \
   $(sort $(foreach stage,$(STAGES.final),$(call stage_inputs,$(stage))))
 
 eco:
@@ -239,7 +244,7 @@ eco:
 	  cp $(RESULTS)/1_2_yosys.v $(RESULTS)/scan_chains.txt $(ECO_RESULTS)/ && \
 	  $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_0_eco USRX_ECO_SOURCE=$(RESULTS) \
 	    USRX_ECO_SPEF_slow=$(abspath $(ECO_SPEF_SLOW)) USRX_ECO_SPEF_fast=$(abspath $(ECO_SPEF_FAST)) \
-	    USRX_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) && \
+	    USRX_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) USRX_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) && \
 	  test -e $(ECO_RESULTS)/6_1_fill.odb && \
 	  $(ECO_ORFS) do-6_report do-gds && \
 	  mv $(ECO_RESULTS)/eco.md5.new $(ECO_RESULTS)/eco.md5; \
