@@ -8,16 +8,14 @@ place, connect, time and test it. The function, ports and registers are given
 in the specification and the interface document.
 
 The views in ``views/``, the pin and clock tables and the supply table come
-from layout ``repair_final`` (RTL of commit 1c1a78b, flow of commit c156ed9):
-the views from the parasitics of its sign-off run ``extraction_final``, the
-supply table from its whole sign-off run ``full_repair``. The RTL of record,
-commit 46c13d3, adds the descriptor choice among three entries and changes
-no port, but its layout (run ``choice``) has not reached sign-off, so these
-views do not yet describe it. The rest of the text's measured figures are
+from layout ``area_final`` (RTL of commit 1e00f8d, the RTL of record, flow of
+commit af08f46): the views from the parasitics of its sign-off run
+``extraction_final``, the supply table from its whole sign-off run
+``full_area``, which passes. The rest of the text's measured figures are
 those of release 1.0 (layout ``frame_eco2``, release run ``release_1_0``)
 unless they name another layout. The generated tables name the layout and
-run they were written from. On ``repair_final`` the harness read the LEF and
-Liberty within 1.8 ps of flat timing at every corner (tolerance 10 ps), and
+run they were written from. On ``area_final`` the harness read the LEF and
+Liberty within 2.2 ps of flat timing at every corner (tolerance 10 ps), and
 the GDS matched the LEF's outline and its 495 pins (``make handoff-check``).
 
 Outline and pins
@@ -275,10 +273,10 @@ Test
 ----
 
 Every flip-flop is a scan flip-flop on one of 16 chains, from ``scan_in[i]``
-to ``scan_out[i]``. In run ``choice`` of the RTL of record, chain 0 holds the
-401 ``pclk`` flip-flops and chains 1 to 15 hold 795 or 796 ``clk`` flip-flops
-each, 12,337 in all, as stitched at placement. On ``repair_final`` the chains
-held 401, and 798 or 799, and ``make scan-shift`` shifted through every one.
+to ``scan_out[i]``. On ``area_final``, chain 0 holds the 401 ``pclk``
+flip-flops and chains 1 to 15 hold 795 or 796 ``clk`` flip-flops each, 12,337
+in all, as stitched at placement, and ``make scan-shift`` shifts through
+every one.
 No chain mixes the clocks or ends on the first stage of a synchronizer.
 
 The chains are within the specification's bound of 800 flip-flops a chain,

@@ -276,3 +276,27 @@ before the tree). Area is standard-cell area after placement.
      - not run
      - not measured
      - descriptor choice
+   * - ``areaA``, ``areaB``, ``areaC``: synthesis and floorplan generator
+       for the area recovery
+     - queue and tracker alone, with the solver's elements (1e00f8d), and
+       with two savings not taken
+     - floorplan files
+     - not judged
+     - not judged
+     - not judged
+     - not run
+     - not run
+     - starting utilization 54.3%, 52.5%, 51.9%
+     - area recovery
+   * - ``area``, two ECO rounds, third stage ``area_eco3``, closing stage
+       ``area_final`` (sign-off run ``full_area``)
+     - 1e00f8d
+     - signed off (SIGNOFF PASS, 30 checks)
+     - -0.50 at placement, -0.063 after the tree's repair, -0.099 at global
+       route, -0.039 on ``area_eco3``, +0.035 on ``area_final``
+     - 0
+     - +0.046 at fast
+     - 0
+     - 0 (router), DRC and LVS pass
+     - 1.548 (placed)
+     - area recovery

@@ -11,13 +11,13 @@ SG13G2 at 117.5 MHz with ten SRAM macros and a peak-load power grid.
 
 ![routed layout](runs/usrx_routed.png)
 
-The routed layout `repair_final` (RTL of commit 1c1a78b): context memories on the
+The routed layout `area_final` (RTL of commit 1e00f8d): context memories on the
 north and south edges, delay-line and counter memories along the center line,
 standard cells shaded by density, the red edge of each macro facing its logic.
 
 ## RTL of record
 
-Commit 46c13d3. Seven faults of the RTL of fa111c9 are repaired, and the
+Commit 1e00f8d. Seven faults of the RTL of fa111c9 are repaired, and the
 descriptor choice is mended, each with a bench case that fails on the RTL
 before it:
 
@@ -37,9 +37,11 @@ and R at least 18 + e. At FRAME_MATCH's reset values (R 24, L 8) e is 5 bytes
 (specification, section Descriptor matching, and interface, section PHY). The
 queue judges the head and the two entries after it a cycle ahead, from the
 frame tracker's bounds of the next cycle, so that the choice starts from
-registers. The frame tracker keeps each bound in the bits its range needs:
-its copies of sign bits, which synthesis merged and the RTL kept, had made
-sign-off's `rtl` check fail on `repair_final` (`runs/2026-12-22-choice.rst`).
+registers. The tracker hands each bound over in 15 bits and a sign, and the
+entry taken comes through one multiplexer. With that, and with the solver's
+elements summing both products before one reduction, the RTL of record
+starts at 52.5% of the free core, against 54.9% before and the
+specification's at most 53.0% (`runs/2026-12-23-area.rst`).
 One limit stays: the GEM unit holds one fragment per codeword, so where
 fragments of two or more frames end open in one failing codeword, only the
 last of them passes the failure on (specification, section Limitations;
@@ -48,53 +50,48 @@ review row S10). One case changed its expected outputs in the repairs: in
 
 ## Layouts
 
-The RTL of record has no signed-off layout yet. `make layout` builds it as
-run `choice` (12 threads), mended by two ECO rounds and the final ECO stage
-into `choice_final`, which `signoff/usrx.toml` names; how far that run got,
-and its timing, are in `runs/2026-12-22-choice.rst` and under Status below.
-Sign-off's `rtl` check, which failed on `repair_final`, passes on the placed
-database of run `choice` of the RTL of commit c1782c0 (run `choicepl2`, 7 of
-7 items; 104 of 39,610 points rest on random cycles), which differs from the
-RTL of record only in adders of the fit bounds, with no register added; it
-has not been run on the RTL of record itself.
+The layout of record is `area_final`, of the RTL of record: run `area` of
+`make layout` (12 threads) with the flow of commit af08f46, two ECO rounds,
+the third stage and the closing stage, each on sign-off's extraction of the
+layout before it (`runs/2026-12-23-area.rst`). Its whole sign-off run
+`full_area` (`--record`, on the tree of commit af08f46) ends SIGNOFF PASS
+with 30 checks passed and nothing pending. The hand-off views in `views/`
+and the integration tables are of this layout. The figures below come from
+run `full_area` and the project's checks on `area_final` unless they say
+otherwise.
 
-The last complete layout, `repair_final`, is of the RTL of commit 1c1a78b:
-run `repair` with the flow of commit c156ed9, two ECO rounds and the final
-ECO stage, each on sign-off's extraction of the layout before it
-(`runs/2026-12-22-repair-layout.rst`). Its whole sign-off run `full_repair`
-(commit 54e399c) passed 29 checks and failed `rtl`, for the cause that the
-RTL of record removes. The hand-off views in `views/` and the integration
-tables are of this layout, and `make layout VARIANT=repair` at commit
-e6dd7ec rebuilds it. The figures below come from run `full_repair` unless
-they say otherwise; those of `gate_eco2` (RTL of fa111c9, flow of 453c2cf,
-run `full_tree`) stand beside them. The routed layout `gate_eco2` is rebuilt
-by `make layout VARIANT=gate` at commit f9be2e7; no ECO script or patch was
-specific to either.
+The last layout before it, `repair_final` (RTL of commit 1c1a78b), had
+passed 29 checks in run `full_repair` and failed `rtl`, for a cause that the
+RTL of record removes (`runs/2026-12-22-repair-layout.rst`,
+`runs/2026-12-22-choice.rst`). `make layout VARIANT=repair` at commit e6dd7ec
+rebuilds it, and `make layout VARIANT=gate` at commit f9be2e7 rebuilds
+`gate_eco2`. The closing stage is new with `area_final`; no other ECO script
+or patch was specific to a layout.
 
-| Figure | Specification | `repair_final` (`full_repair`) | `gate_eco2` (`full_tree`) |
+| Figure | Specification | `area_final` (`full_area`) | `repair_final` (`full_repair`) |
 |---|---|---|---|
-| Starting utilization (floorplan generator) | at most 53.0% | 53.1%, missed (listed) | 52.1%, met |
-| Routed utilization of the free core | | 64.8% (buffers and delay cells 10.8 points, ties 0.5; `make port-registers`) | 63.9% (10.9 points, ties 0.5) |
-| Logic cells, flip-flops (synthesis) | ceiling 93,000 logic cells | 71,151, 12,427 | 68,815, 12,400 |
-| Hold multiplexers, clock gates, gated flip-flops (synthesis) | | 1,424, 73, 8,356 | 1,284, 73, 8,328 |
-| Setup WNS, `func` slow / typical / fast | at least 0 | +0.034 / +1.761 / +2.561 ns | +0.174 / +1.646 / +2.499 ns |
-| Setup WNS, `shift` slow / typical / fast | at least 0 | +4.219 / +5.910 / +6.848 ns | +3.730 / +5.623 / +6.707 ns |
-| Hold WNS, `func` slow / typical / fast | at least 0 | +0.068 / +0.077 / +0.060 ns; `shift` the same within 1 ps | +0.080 / +0.091 / +0.060 ns |
-| Clock slew at the typical corner | at most 150 ps | 130.3 ps | 88.7 ps |
-| Port skew of `clk` at slow (sign-off) | at most 0.5 ns | 0.482 ns | 0.476 ns |
-| Clock insertion, routed, slow: mean at registers (range) | | 2.697 ns (2.215 to 3.317; `make handoff`) | 2.772 ns (2.155 to 3.476) |
-| Power on the workload | | 108.7 mW | 107.8 mW |
-| Static IR drop at the workload | 1.6% per rail | 0.44% (5.32 mV on VDD) | 0.45% (5.43 mV on VDD) |
-| Supply current density, 1.25 times the workload | under 70% of the DC limit | worst 83% of the target, on a Metal1 rail of VSS (`make power-report`) | worst 96% of the target |
-| Port registers (project) | within 300 ps of the clock's mean arrival | met; worst 254 ps, PHY at slow (`make port-registers`) | missed; 355 ps |
+| Starting utilization (floorplan generator) | at most 53.0% | 52.5%, met | 53.1%, missed |
+| Routed utilization of the free core | | 64.9% (buffers and delay cells 11.4 points, ties 0.5; `make port-registers`) | 64.8% (10.8 points, ties 0.5) |
+| Logic cells, flip-flops (synthesis) | ceiling 93,000 logic cells | 71,111, 12,379 | 71,151, 12,427 |
+| Hold multiplexers, clock gates, gated flip-flops (synthesis) | | 1,316, 73, 8,356 | 1,424, 73, 8,356 |
+| Setup WNS, `func` slow / typical / fast | at least 0 | +0.035 / +1.825 / +2.679 ns | +0.034 / +1.761 / +2.561 ns |
+| Setup WNS, `shift` slow / typical / fast | at least 0 | +4.363 / +5.983 / +6.880 ns | +4.219 / +5.910 / +6.848 ns |
+| Hold WNS, `func` slow / typical / fast | at least 0 | +0.178 / +0.104 / +0.046 ns; `shift` the same within 1 ps | +0.068 / +0.077 / +0.060 ns |
+| Clock slew at the typical corner | at most 150 ps | 134.7 ps | 130.3 ps |
+| Port skew of `clk` at slow (sign-off) | at most 0.5 ns | 0.371 ns | 0.482 ns |
+| Clock insertion, routed, slow: mean at registers (range) | | 2.695 ns (2.170 to 3.005; `make handoff`) | 2.697 ns (2.215 to 3.317) |
+| Power on the workload | | 109.3 mW | 108.7 mW |
+| Static IR drop at the workload | 1.6% per rail | 0.40% (4.84 mV on VDD) | 0.44% (5.32 mV on VDD) |
+| Supply current density, 1.25 times the workload | under 70% of the DC limit | worst 56% of the target, on a Metal1 rail of VSS (`make power-report`) | worst 83% of the target |
+| Port registers (project) | within 300 ps of the clock's mean arrival | met; worst 201 ps, PHY at slow (`make port-registers`) | met; worst 254 ps |
 | Latency on the final netlist | at most 240 cycles, fixed | 237 in 48 runs (`make latency-table`) | 237 in 48 runs |
-| Scan | 16 chains of at most 800, `clk` chains within one | 401 and 798 or 799; capture test passes (`make scan-shift`, 26 of 26) | 392 and 797 or 798 |
+| Scan | 16 chains of at most 800, `clk` chains within one | 401 and 795 or 796; capture test passes (`make scan-shift`, 26 of 26) | 401 and 798 or 799 |
 | MBIST | a fault in any memory is named | pass (`make mbist-fault`) | pass |
 | Four-state reset check | no unknown control output | 17 of 17 (`make four-state`) | 17 of 17 |
-| Coverage, mutants | 90%; 26 of 30, 14 of 20 | 99.5% / 98.7%; 27 of 30, 19 of 20 | 99.3% / 98.3%; 27 of 30, 18 of 20 |
-| RTL against the final netlist (sign-off's `rtl`) | every register matched | fails: 119 registers of the descriptor path (cause removed in the RTL of record) | pass |
+| Coverage, mutants | 90%; 26 of 30, 14 of 20 | 99.5% / 98.8%; 26 of 30, 19 of 20 | 99.5% / 98.7%; 27 of 30, 19 of 20 |
+| RTL against the final netlist (sign-off's `rtl`) | every register matched | pass, 7 of 7 items; 73 of 39,610 points rest on random cycles | fails: 119 registers of the descriptor path |
 | Routing, DRC, LVS | clean | 0 router violations, 0 antenna; DRC (main deck) and LVS pass | the same |
-| Hand-off views | agree with flat timing | within 1.8 ps (`make handoff-check`) | within 2.2 ps |
+| Hand-off views | agree with flat timing | within 2.2 ps (`make handoff-check`) | within 1.8 ps |
 
 ## Release 1.1 (in progress)
 
@@ -104,9 +101,10 @@ Release 1.1 brings the starting utilization under the specification's
 multiplexers of register groups that load on one enable (specification,
 section Clocks, resets and modes; design review, rows C1 to C5), and every
 gate takes `scan_en` as its test enable. Its RTL is now the RTL of record,
-whose starting utilization of 54.9% misses that bar, so release 1.1 is not
-signed off: sign-off's release run `release_1_1` has not been made, and no
-tag is set.
+which starts at 52.5%, and its layout `area_final` is signed off. Sign-off's
+release run `release_1_1` has not been made and no tag is set: the
+fragment limit under Status is open, and the release bar on mutants, which
+counts the design's own bench alone, reads 25 of 30 (83.3%) against 85%.
 
 ## Release 1.0
 
@@ -119,55 +117,45 @@ specification's at most 53.0%. Its record gives its figures.
 
 ## Status
 
-RTL of record: commit 46c13d3, the RTL of fa111c9 (declared frozen in
-`runs/2026-12-21-clock-gates.rst`) with the seven repairs and the descriptor
-choice. Release 1.0 was built from the RTL of commit 356331e.
+RTL of record: commit 1e00f8d, the RTL of fa111c9 (declared frozen in
+`runs/2026-12-21-clock-gates.rst`) with the seven repairs, the descriptor
+choice and its area recovery. Release 1.0 was built from the RTL of commit
+356331e.
 
 Closed: the seven repairs and the descriptor choice, each with its case,
-and their documents; the cause of the `rtl` check's failure on
-`repair_final`, removed in the RTL (run `choicepl2` passes on c1782c0); on the layout
-`repair_final`, setup and hold in every mode and corner, clock slew and port
-skew, power, IR drop and current density, routing, DRC and LVS, the
-project's port-register bound, scan shift, four-state, MBIST with a planted
-fault, the latency of the final netlist and the hand-off views; the gating
-plan, its review rows C1 to C5 and findings E1 to E5; the scan chain bound
-of 800 with balanced `clk` chains and the capture test (review rows R13 and
-C4); review cases S1 to S9 and findings A1 to A5.
+and their documents; the starting utilization (52.5%; the CI floorplan
+check holds it with nothing pending); the layout `area_final` of the RTL of
+record, whose whole sign-off run `full_area` passes, with setup and hold in
+every mode and corner, clock slew and port skew, power, IR drop, routing,
+DRC, LVS and sign-off's `rtl`; on `area_final`, current density, the
+project's port-register bound, scan shift, MBIST with a planted fault, the
+latency of the final netlist and the hand-off views; four-state on the RTL
+of record; the gating plan, its review rows C1 to C5 and findings E1 to E5;
+the scan chain bound of 800 with balanced `clk` chains and the capture test
+(review rows R13 and C4); review cases S1 to S9 and findings A1 to A5.
 
 Open:
-- No layout of the RTL of record is signed off. Run `choice` meets setup
-  at slow after the tree step's repair (WNS 0.000 ns) and misses it by
-  0.094 ns at global route on 2 endpoints (TNS -0.2 ns; no overflow), at
-  port 1's descriptor judgement registers (`runs/2026-12-22-choice.rst`).
-  The run was stopped in detailed routing at the end of the session, so the routed
-  figures, the ECO rounds, the whole sign-off run and the hand-off views of
-  this RTL are still to come.
-- Starting utilization: 54.9% of the free core for the RTL of record
-  (run `choice`, floorplan generator), against the specification's at most
-  53.0%; the repaired RTL of 1c1a78b started at 53.1%. The compares of every
-  waiting slot, which keep the descriptor choice within the clock, are most
-  of the growth. The CI floorplan check prints it as a miss listed in
-  `signoff/pending` (`project:starting-utilization`) and fails on any other;
-  `make port-registers`, which holds the same bar, fails on it, and so does
-  `make checks`. Area recovery is still to come.
 - One fragment is held per codeword (review row S10): where fragments of two
   or more frames end open in one failing codeword, only the last frame
   carries `gem<p>_error`. Holding every such fragment needs a list of up to
   40 Port-IDs a port, or a pass over the context memory, and the flip-flop
-  budget of the chains (at most 800 each) leaves room for about 20 more.
-- Mutants on the RTL of c1782c0 (run `ci6`, with the extra runs): 26 of 30
-  and 19 of 20, at the bars of 85% and 70%; the CI run of the landing commit
-  draws them again on the RTL of record. At a release only the design's
-  own twelve bench runs count; on the repaired RTL of 1c1a78b they caught 25
-  of 30, against 26 (run `ci4`; verification document, section Mutants), and
-  they have not been counted alone on the RTL of record.
-- The ECO rounds move a port register more than 0.25 ns late one tree stage
-  up, which can take an upper clock net over the fanout limit; the final
-  ECO stage splits such a net. `flow/eco_final.tcl` repeats the set-up and
-  finishing of `flow/eco.tcl` so that the rounds keep their checksums
-  (`duplicates` lists the pair).
+  budget of the chains (at most 800 each) leaves room for about 60 more.
+- Mutants: run `full_area` catches 26 of 30 and 19 of 20 with the extra
+  runs, at the bars of 85% and 70%. At a release only the design's own
+  twelve bench runs count, and they catch 25 of 30 (83.3%) and 16 of 20
+  (80.0%), so the first bar would fail there. The first draw's survivors
+  take away the reset of a counter unit's staging register, clear a
+  syndrome-queue pointer that only an overflow beyond the queue's depth
+  reads, drop the functional side of `bist_hold`, and corrupt the push count
+  of port 1's descriptor queue; the second draw's survivor drops a DBRu byte
+  of port 1.
+- `flow/eco_final.tcl` repeats the set-up and finishing of `flow/eco.tcl`,
+  and `flow/eco_common.tcl` holds them once more as procedures for the
+  closing stage (`duplicates` lists the pairs). Moving the rounds onto the
+  shared file changes their checksums, so it waits for the next layout.
 - Fill, the kit's extra DRC rules and density rules: as in release 1.0 (run
-  once on the earlier `frame_eco2`, not on a later layout).
+  once on the earlier `frame_eco2`, not on a later layout; `make drc-extra`
+  takes about four hours).
 - Listed weaknesses: the port-register check uses the sign-off tool's
   internal `clock_arrival::measure`; the main bench does not run under Icarus
   because `apb_prdata` has no reset; the functional side of the `bist_hold`
@@ -208,8 +196,8 @@ input of each kind (verification, section Placed design).
 | `make port-registers`, `make latency-table` | port-register arrivals and utilization, and the latency of every gate-level run |
 | `make mbist-fault` | MBIST on the final netlist, clean and with a stuck-at cell planted in each memory in turn |
 | `make cases` | bench cases from the reference model |
-| `make synth`, `make place`, `make cts`, `make route`, `make final` | flow stages of run `choice`, each saved as a database and rebuilt when the checksum of an input changes |
-| `make layout` | the flow to GDS, two ECO rounds and the final ECO stage, each on sign-off's extraction of the layout before it, and the extraction of the last; each kept while its inputs' checksums are unchanged |
+| `make synth`, `make place`, `make cts`, `make route`, `make final` | flow stages of run `area`, each saved as a database and rebuilt when the checksum of an input changes |
+| `make layout` | the flow to GDS, two ECO rounds, the third stage and the closing stage, each on sign-off's extraction of the layout before it, and the extraction of the last; each kept while its inputs' checksums are unchanged |
 | `make signoff` | `make layout`, the hand-off views, the whole sign-off run and the project's own checks (`make checks`) |
 | `make handoff`, `make handoff-check` | hand-off views of the layout of record and their checks |
 | `make views`, `make handoff-doc`, `make power-doc` | copy the LEF and Liberty views to `views/`, and write the integration notes' pin, clock and supply tables |
@@ -230,7 +218,7 @@ committed.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/`, `tests/` | bench, four-state and scan benches, case files written by `model/generate.py` |
 | `model/` | Python reference model and case generator |
-| `flow/` | ORFS configuration, constraints, floorplan generator, power grid, scan stitching, hooks, ECO stage |
+| `flow/` | ORFS configuration, constraints, floorplan generator, power grid, scan stitching, hooks, ECO stages |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `scripts/` | cell report, floorplan, four-state, scan shift, current density, power, latency, MBIST-fault and port-register checks, RC correlation, layout picture; `scripts/handoff/` builds and checks the hand-off views |
 | `mk/` | make rules for the hand-off views and the project's verification scripts |
