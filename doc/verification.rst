@@ -650,9 +650,9 @@ missing or cannot be read.
 
 The placed cell area is printed as a note only. Until detailed placement
 every tied pin has a tie cell of its own, which adds about 3 points. On run
-``ci`` of the current RTL the starting utilization is 52.1% and the placed
-cells take 55.2% (tie cells 3.1 points). Chain 0 holds 392 flip-flops and
-chains 1 to 15 hold 797 or 798, which leaves room for 34 more ``clk``
+``ci`` of the RTL of record the starting utilization is 52.5% and the placed
+cells take 55.6% (tie cells 3.0 points). Chain 0 holds 401 flip-flops and
+chains 1 to 15 hold 795 or 796, which leaves room for 64 more ``clk``
 flip-flops.
 
 ``make floorplan-bad``, which ``make ci`` runs after the flow, runs the script
