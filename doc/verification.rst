@@ -426,7 +426,7 @@ coverage and mutant checks, and not in the bench check of a release run.
        not the next one, S1. The case fails on the RTL without this
        choice.
    * - ``window_lead``
-     - On port 0 at the reset FRAME_MATCH, 42-byte bursts of ONU 32 whose
+     - On port 1 at the reset FRAME_MATCH, 42-byte bursts of ONU 32 whose
        windows lie exactly 5 bytes ahead of the latest point, split in every
        way between an early rise of the PHY and an early send of the ONU,
        follow none, one or two grants without a burst at the least distance,
@@ -527,11 +527,12 @@ the whole design and from its control logic and runs the bench against each.
 A mutant that no run catches is given a test where an input allowed by the
 specification can show it. The mutants below change no output that the
 specification defines, for the reasons given. Numbers and places are those of
-the check's draw on the repaired RTL (run ``ci4``). Of its 30 mutants over the
-whole design, the design's own 12 runs catch 25 and the extra runs one more;
-of the 20 in control logic they catch 15 and the extra runs four more. A
-release counts the design's own runs alone, where the whole design's draw
-needs 26.
+the check's draw on the RTL of record (run ``full_area``). Of its 30 mutants
+over the whole design, the design's own 12 runs catch 25 and the extra runs
+one more; of the 20 in control logic they catch 16 and the extra runs three
+more. A release counts the design's own runs alone, where the whole design's
+draw needs 26. Mutant 31 of that draw is not among the rows below, since
+an allowed input can show it. It is described after them.
 
 .. list-table::
    :header-rows: 1
@@ -566,12 +567,20 @@ needs 26.
        MBIST start, which the interface declares lost, and what it writes is
        overwritten by the march or by the sweep after it. The hold serves a
        timing rule of the macro that its behavioral model does not check.
-   * - 92
+   * - 91
      - in port 1's burst unit, a DBRu byte in lane 1 is never written at
        message position 10 (``usrx_burst.sv`` line 221)
      - A DBRu byte takes its offset in the report as its position, which is 0
        to 3, so the term is always zero at position 10. The mutant is
        equivalent.
+
+Mutant 31 holds bit 1 of port 1's waiting count at 1 in the count formed
+for a push while three entries leave (``usrx_desc_queue.sv`` line 281). A
+push in the cycle in which a window takes the third entry, with 4 or 5
+entries waiting, then counts two entries too many. No case makes that
+coincidence, on either port, and a case for it is still to come.
+``window_lead`` runs on port 1, whose choice no other case drives, and does
+not catch it.
 
 Scan chains
 -----------

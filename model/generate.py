@@ -1384,11 +1384,12 @@ def missing_burst(case):
 
 
 class Grants:
-    # grants on port 0 at the reset FRAME_MATCH, each group in a span of its own
-    def __init__(self, case):
+    # grants on one port at the reset FRAME_MATCH, each group in a span of its own
+    def __init__(self, case, port=0):
         self.case = case
+        self.port = port
         case.idle_until(START)
-        index, position = case.frame_at(0, START + 100)
+        index, position = case.frame_at(port, START + 100)
         self.slot = [index, position + 400]
         self.ahead = []
         self.behind = []
@@ -1417,16 +1418,16 @@ class Grants:
 
     def sent(self, frame, start, burst, late=0, lead=96):
         # two guard words more, so that the window can rise up to two words early
-        return self.case.send_at(0, frame, start + late - 4, burst, gap=128, lead=lead, shift=late)
+        return self.case.send_at(self.port, frame, start + late - 4, burst, gap=128, lead=lead, shift=late)
 
     def silent(self, frame, start, onu, length, expect):
         frame, start = frame + start // 19440, start % 19440
-        return self.case.descriptor_only(0, onu, 0, frame, start, length=length, flags=0, expect=expect)
+        return self.case.descriptor_only(self.port, onu, 0, frame, start, length=length, flags=0, expect=expect)
 
     def finish(self, onus):
         case = self.case
         earliest = case.after_traffic()
-        case.counters(0, onus, earliest)
+        case.counters(self.port, onus, earliest)
         case.build()
 
         # each grant without a burst offered one or two cycles from the burst's grant beside it, in order of start
@@ -1466,7 +1467,8 @@ def window_choice(case):
 
 
 def window_lead(case):
-    grants = Grants(case)
+    # on port 1, whose queue the other choice cases leave alone
+    grants = Grants(case, port=1)
 
     def early(frame, start, lengths, rise):
         # the window e = 5 bytes ahead of the latest point, the PHY rising early by whole words

@@ -175,5 +175,17 @@ handoff-check`` pass (within 2.2 ps of flat timing).
 Open
 ----
 
+Mutant 31 of run ``full_area`` survived every run. It holds bit 1 of port
+1's waiting count at 1 in the count formed for a push while three entries
+leave, so it shows only when a window takes the third of 4 or 5 waiting
+entries in the cycle of a push. ``window_lead`` was moved to port 1, whose
+choice no other case drives. On the RTL of record it passes and on the RTL
+of e6dd7ec it ends with 21 errors (Verilator, one run each). It does not
+catch mutant 31: the CI run of commit 25b32bd lists it again, and the
+mutated bench of that run passes ``window_lead`` and ``window_choice`` with
+it selected. A hand-made mutant that raised the count after every push did
+fail ``window_lead`` (21 errors), which is a stronger change than mutant 31.
+A case for the coincidence is still to come.
+
 The fragment limit (review row S10) and the release bar on mutants by the
 design's own bench (25 of 30, 83.3%, against 85%) stand, as the README lists.
