@@ -431,7 +431,8 @@ coverage and mutant checks, and not in the bench check of a release run.
        way between an early rise of the PHY and an early send of the ONU,
        follow none, one or two grants without a burst at the least distance,
        bursts of ONU 20 come 8 bytes late ahead of a grant without a burst,
-       and a few of each cross the end of a frame.
+       and a few of each cross the end of a frame. Twelve windows then take
+       the third of five waiting entries while a later grant is pushed.
      - every burst taken with its own grant at the bound of e = 5 bytes, the
        skipped and stale grants counted in EVENT0, S1. The case fails on the
        RTL without the choice.
@@ -532,7 +533,7 @@ over the whole design, the design's own 12 runs catch 25 and the extra runs
 one more; of the 20 in control logic they catch 16 and the extra runs three
 more. A release counts the design's own runs alone, where the whole design's
 draw needs 26. Mutant 31 of that draw is not among the rows below, since
-an allowed input can show it. It is described after them.
+an allowed input shows it. Its test is described after them.
 
 .. list-table::
    :header-rows: 1
@@ -577,10 +578,12 @@ an allowed input can show it. It is described after them.
 Mutant 31 holds bit 1 of port 1's waiting count at 1 in the count formed
 for a push while three entries leave (``usrx_desc_queue.sv`` line 281). A
 push in the cycle in which a window takes the third entry, with 4 or 5
-entries waiting, then counts two entries too many. No case makes that
-coincidence, on either port, and a case for it is still to come.
-``window_lead`` runs on port 1, whose choice no other case drives, and does
-not catch it.
+entries waiting, then counts two entries too many. ``window_lead`` runs on
+port 1, whose choice no other case drives, and ends with twelve windows that
+each take the third of five waiting entries while a later grant is offered 0
+to 11 cycles after the rise, so that one offer meets the take. With the
+mutant selected in sign-off's mutated bench the case fails (a wrong EVENT
+read and 193 GEM words missing), and without it the case passes.
 
 Scan chains
 -----------

@@ -1509,7 +1509,26 @@ def window_lead(case):
     late(grants.frame_end(), 19440 - 2, 3, 0)
     late(grants.frame_end(), 19440 - 9, 5, 4)
 
-    grants.finish([20, 21, 30, 31, 32])
+    # A window takes the third of five waiting entries while a later grant is pushed. The
+    # later grant is offered 0 to 11 cycles after the window rises, so that one offer
+    # meets the take in the same cycle.
+    for delay in range(12):
+        frame, first = grants.next_start(700)
+        start = first + 30
+        early(frame, start, (3, 3), 0)
+        plan, entries = grants.ahead[-1]
+        rise = case.lines[grants.port].cycle_of_bit(plan.placement.first_bit)
+        # provisional offers within the frame limit, until finish places them beside their burst's
+        for entry in entries:
+            entry.earliest = rise - 110
+        following = start + 42 + 30
+        for onu in (33, 34):
+            grants.sent(frame, following, grants.short_burst(onu, 3))
+            following += 3 + 30
+        case.send_at(grants.port, frame, following - 4, grants.short_burst(35, 3), gap=128,
+                     earliest=rise + delay)
+
+    grants.finish([20, 21, 30, 31, 32, 33, 34, 35])
 
 
 def core_reset_apb(case):

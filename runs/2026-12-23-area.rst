@@ -185,7 +185,12 @@ catch mutant 31: the CI run of commit 25b32bd lists it again, and the
 mutated bench of that run passes ``window_lead`` and ``window_choice`` with
 it selected. A hand-made mutant that raised the count after every push did
 fail ``window_lead`` (21 errors), which is a stronger change than mutant 31.
-A case for the coincidence is still to come.
+``window_lead`` then gained twelve windows that each take the third of five
+waiting entries while a later grant is offered 0 to 11 cycles after the
+rise. In the mutated bench of that CI run, with mutant 31 selected, the case
+fails (an EVENT read differs and 193 of 997 GEM words are missing of port 1),
+and with no mutant selected it passes; in Verilator on the RTL of record it
+passes too.
 
 The fragment limit (review row S10) and the release bar on mutants by the
 design's own bench (25 of 30, 83.3%, against 85%) stand, as the README lists.

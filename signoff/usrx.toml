@@ -98,8 +98,9 @@ plusargs = ["+test=window_choice"]
 
 # on port 1, windows exactly 5 bytes ahead of the latest point, split between an early rise by
 # the PHY and an early send by the ONU, behind none, one or two grants whose bursts do
-# not come, ONUs 8 bytes late whose next grant has no burst, and a few of each across
-# the end of a frame
+# not come, ONUs 8 bytes late whose next grant has no burst, a few of each across
+# the end of a frame, and windows that take the third of five waiting entries while a
+# later grant is pushed
 [[extra_bench]]
 top = "usrx_tb"
 files = ["tb/usrx_tb.sv"]

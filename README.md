@@ -148,10 +148,11 @@ Open:
   syndrome-queue pointer that only an overflow beyond the queue's depth
   reads, drop the functional side of `bist_hold`, and corrupt the push count
   of port 1's descriptor queue; the second draw's survivor drops a DBRu byte
-  of port 1. The push-count mutant needs a push in the cycle in which a
-  window takes the third entry while 4 or 5 wait, which no case makes yet;
-  the other survivors are explained in the verification document, section
-  Mutants.
+  of port 1. `window_lead` now ends with windows that take the third of five
+  waiting entries while a later grant is pushed, which catches the
+  push-count mutant in sign-off's mutated bench; the other survivors are
+  explained in the verification document, section Mutants. The design's own
+  twelve runs still do not drive that case.
 - `flow/eco_final.tcl` repeats the set-up and finishing of `flow/eco.tcl`,
   and `flow/eco_common.tcl` holds them once more as procedures for the
   closing stage (`duplicates` lists the pairs). Moving the rounds onto the
