@@ -150,7 +150,8 @@ Open:
   of port 1's descriptor queue; the second draw's survivor drops a DBRu byte
   of port 1. `window_lead` now ends with windows that take the third of five
   waiting entries while a later grant is pushed, which catches the
-  push-count mutant in sign-off's mutated bench; the other survivors are
+  push-count mutant (the CI run of commit 13c5185 catches 27 of 30 with the
+  extra runs, and still 25 with the design's own); the other survivors are
   explained in the verification document, section Mutants. The design's own
   twelve runs still do not drive that case.
 - `flow/eco_final.tcl` repeats the set-up and finishing of `flow/eco.tcl`,
