@@ -228,12 +228,11 @@ Second review
        without ``gem<p>_error``, because the failure is marked on the
        codeword's last data byte, after the fragment's context was written.
      - serious
-     - The last fragment to end in a codeword is held, and its context's error
-       bit is set when the codeword fails. Not fully closed, since one
-       fragment is held per codeword. Where fragments of two or more frames
-       end so in one codeword, the earlier frames still leave without the
-       flag, which the specification lists as a limitation.
-     - extra bench run ``fragment_codeword``
+     - Every fragment that ends so leaves its context pending on the
+       codeword's verdict point, each point's verdict is kept in a bitmap in
+       the context memory, and the next header of the Port-ID, or a scrub,
+       resolves the context by it.
+     - extra bench runs ``fragment_codeword`` and ``fragment_frames``
 
 Review of the frame reference
 -----------------------------

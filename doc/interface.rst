@@ -288,10 +288,7 @@ whose last valid byte is one of these:
 A frame that ended earlier inside an uncorrectable codeword has already left
 without the flag. A frame whose fragment ends inside an uncorrectable codeword
 without ending the frame carries the flag on its last byte, in a later
-fragment. Where fragments of two or more frames end in one uncorrectable
-codeword without ending their frames, each before the PHY word that completes
-the codeword's last data byte, only the frame of the last of them carries the
-flag. The earlier frames leave without the flag for that codeword. Fewer than
+fragment, however many frames' fragments end so in one codeword. Fewer than
 5 bytes left after a burst's last frame are ignored. Every byte leaves exactly
 237 cycles after the PHY word that carries its last bit.
 

@@ -456,8 +456,8 @@ write-back lands before the next read, and a header of the same Port-ID reads
 the state that the previous one wrote. Frames with a Port-ID above 1023 are
 delineated by PLI and discarded without a context access. A header that the
 HEC cannot correct ends the delineation for the rest of the burst, and is
-counted. The context holds whether a frame is open, its length so far and a
-sticky error.
+counted. The context holds whether a frame is open, its length so far, a
+sticky error, and whether the frame waits for a codeword's verdict.
 
 MAX_FRAME travels with each burst. The delay line writes it into the data
 field of every word without a valid byte, sampled while the aligner is idle
@@ -473,14 +473,27 @@ burst in flight.
 A codeword's failure is known only on its last data byte, after the contexts
 of fragments that ended earlier in it have been written. A fragment that ends
 inside a codeword without ending its frame (bit 0 of its PTI clear), in a word
-before the one that completes the codeword's last data byte, is therefore held
-until the codeword ends. If the codeword fails, the error bit of the held
-Port-ID's context is set in a free memory cycle, or merged into the write-back
-of a header of the same Port-ID that has already read it, and the frame's last
-byte, in a later fragment, carries ``gem<p>_error``. A fragment that ends in
-the word of the last data byte takes the failure with its own context update,
-as it takes an error in its payload. One fragment is held per codeword, the
-last one to end (section Limitations).
+before the one that completes the codeword's last data byte, therefore leaves
+its context pending on that codeword: a pending bit and the serial number of
+the codeword's verdict point. The verdict points are the end of each codeword,
+and the end of a burst without FEC in which a fragment was left pending, whose
+verdict is a pass. Each point's verdict is written into a bitmap of the last
+4,095 points, held in bits 39 to 32 of the context rows once in each bank.
+The next header of the same Port-ID resolves a pending context: it takes the
+last point's verdict from a register, and reads an older verdict in the cycle
+of its write-back, from the bank that does not hold the context. A context
+whose point has not come needs no verdict then, since the header's own
+fragment ends open before the point again, holds the codeword's last data
+byte, or ends its frame inside the codeword. A verdict so read is known two cycles
+later. It is applied to the frame's last byte when the frame ends in that
+fragment, and its error bit is otherwise merged into the next access of the
+same Port-ID or written alone. A scrub visits one context at each point, in a
+stretch of five cycles without another access, and resolves a context that
+no header has read since it became pending. Every frame with a fragment that
+ended so in a failing codeword therefore carries ``gem<p>_error`` on its last
+byte, in a later fragment, however many fragments end in that codeword. A
+fragment that ends in the word of the last data byte takes the failure with
+its own context update, as it takes an error in its payload.
 
 ``usrx_counters`` keeps, per ONU, the stored BIP-8 and the counts below. A
 burst belongs to its descriptor's ONU-ID for the stored BIP-8, the counters
@@ -731,13 +744,17 @@ confirms it is matched against the old frame time. After a real move of the
 frame, the descriptors of that one frame can therefore go stale and their
 bursts be ignored and counted.
 
-The GEM unit holds one fragment per codeword for a failure that is known only
-at the codeword's end. Where fragments of two or more frames end inside one
-uncorrectable codeword without ending their frames, each in a word before the
-one that completes the codeword's last data byte, only the last of them passes
-the failure to its frame. The earlier frames leave without ``gem<p>_error``
-for that codeword, as does a frame that ends inside an uncorrectable codeword
-before its last data byte.
+A frame that ends inside an uncorrectable codeword, before the codeword's last
+data byte, leaves without ``gem<p>_error`` for that codeword, since the
+failure is known only at that byte. A pending context is judged by the bitmap
+of the last 4,095 verdict points. The scrub resolves a context at the latest
+one pass after it became pending, a pass taking 1,024 points when the scrub
+runs at each point; the codewords' parity and the gaps between bursts give it
+its quiet cycles. A frame left open and unread for longer than 4,095 points of
+its port (about 6.7 ms of FEC bursts at the line rate) would be judged by a
+later point's verdict only if the scrub were kept from running at three of
+every four points. No input is known to do so, but the bound is argued, not
+proven.
 
 Floorplan
 ---------

@@ -298,23 +298,38 @@ are at least seven cycles apart, so the last header of the previous burst has
 been judged before ``limit`` loads.
 
 A codeword's failure shows as ``p_error`` on its last data byte, in the P
-cycle after ``y_cw_end`` (``codeword_end``). ``held_set`` marks a fragment
-that ends without ending its frame and without a cut, outside the word that
-holds a codeword's last data byte or the burst's last byte. Its Port-ID and
-frame-end flag, ``ending_port`` and ``ending_end``, come from the header being
-decoded when its last byte is the deferred byte, and from the current header
-otherwise. ``held_port`` takes the Port-ID and ``held_valid`` is set, and a
-later fragment of the same codeword replaces it. At ``codeword_end``
-``held_fail`` takes the codeword's failure and ``held_valid`` is cleared.
-``held_merge`` folds the failure into the write-back when the context of
-``held_port`` is being read, and ``held_write`` otherwise sets its error bit
-alone under the bit mask, in a cycle without a read, write-back or fix-up.
-Either clears ``held_fail`` within a few cycles, well before a fragment of the
-next codeword can end, since that codeword's data follows its parity. An
-assertion in the unit holds this: no fragment to be held ends while
-``held_fail`` is set. A fragment that ends in the word of the last data byte
-takes the failure with its own fix-up (``fix_error``). A burst without FEC
-drops its held fragment at its last byte.
+cycle after ``y_cw_end`` (``codeword_end``). ``hold_candidate`` marks a
+fragment that ends without ending its frame and without a cut, outside the
+word that holds a codeword's last data byte or the burst's last byte; its
+frame-end flag, ``ending_end``, comes from the header being decoded when its
+last byte is the deferred byte, and from the current header otherwise. Its
+fix-up (``fix_hold``) leaves the context pending: bit 16 set and the serial
+of the coming verdict point in bits 28 to 17. A ``point`` is each
+``codeword_end``, and each last byte of a burst after a hold since the last
+point (``hold_since_point``), whose verdict is a pass. At a point ``serial``
+counts on, ``last_fail`` takes the verdict, and ``verdict_pending`` writes it
+into bit 32 + s[2:0] of row s[11:3] of each bank, in a cycle in which that
+bank is free; an assertion holds that this is done before the next point. A
+hold whose point comes before its write-back takes the verdict into
+``merge_error`` instead (``merge_hold``).
+
+At the write-back a pending context whose tag is the last point takes
+``last_fail`` (``resolved_now``), and an older one starts a read of the
+verdict in the other bank (``late_read``), on that bank's own address. One
+whose tag is ``serial`` is cleared: the header's fragment ends open again
+before the point and is held again, holds the codeword's last data byte and
+takes its failure as a payload error, or ends its frame inside the codeword. Two cycles later
+``late_fail`` picks the bit by the tag's low bits, which the context bank's
+read data still holds. It sets ``record_error`` and reaches the output stage's
+frame error in the same cycle, and when the frame stays open
+(``late_row``) its error bit goes into a header of the same Port-ID in
+flight (``late_merge``), or is written alone, one cycle later
+(``late_defer``) when another Port-ID reads that bank. The scrub uses
+``sweep_address`` and ``scrub_bank`` as its context, and takes one credit
+(``scrub_credit``) a point: in cycles in which nothing else accesses the
+memory (``quiet``) it reads the context, and a pending one with an older tag
+is resolved by ``last_fail`` or by a read of the verdict, then written with
+the pending bit cleared. Any other access aborts it, and it tries again.
 
 usrx_counters
 -------------

@@ -410,8 +410,21 @@ coverage and mutant checks, and not in the bench check of a release run.
        the later one on the deferred byte. On port 1, twelve bursts of random
        fragments over Port-IDs 600 to 605, in which about two codewords in
        five fail.
-     - a codeword's failure passed to the frame of a fragment held in it, one
-       held fragment per codeword, S10
+     - a codeword's failure passed to the frame of each fragment left
+       pending in it, S10
+   * - ``fragment_frames``
+     - On port 0, bursts whose first codeword fails after two, three or 39
+       frames have ended open in it (the 39 on both banks, then on bank 0
+       alone), each followed by a burst without FEC that closes them; frames
+       left open in a burst's last codeword; frames read again two points
+       later, where a fragment of one byte is followed by its own Port-ID or
+       by another Port-ID on the same bank; and Port-IDs 0, 2 and 5 left
+       pending at the first points after reset and closed after eight more
+       bursts with codewords, so that the scrub resolves them first. On
+       port 1, sixteen bursts of random fragments over Port-IDs 600 to 603.
+     - every frame with a fragment left open in a failing codeword flagged,
+       verdicts by the last-point register, by a read of the bitmap, merged
+       into a header in flight, written a cycle late, and by the scrub, S10
    * - ``window_choice``
      - Port 0 at the reset FRAME_MATCH. Two grants without a burst, of 3 or 5
        bytes each and at the least distance, ahead of a 42-byte burst of

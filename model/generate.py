@@ -967,6 +967,119 @@ def fragment_codeword(case):
     case.build()
 
 
+def fragment_frames(case):
+    rng = case.rng
+    F = gpon.Frame
+    case.idle_until(START)
+    parity_only = {"parity"}
+
+    def closing(onu, port_ids, size=10):
+        frames = [F(port_id, payload(rng, size), 1) for port_id in port_ids]
+        return make_burst(rng, onu, 3 + len(frames) * (5 + size), fec=False, frames=frames, fill=False)
+
+    # Port-IDs 0, 2 and 5 end open in failing codeword 0, the first verdict point after reset, so that the
+    # scrub, which visits Port-ID k at about the k-th point, resolves them before their frames go on
+    first = [F(0, payload(rng, 40), 0), F(2, payload(rng, 40), 0), F(5, payload(rng, 40), 0),
+             F(9, payload(rng, 116), 1)]
+    case.send(0, make_burst(rng, 90, 255 + 36, frames=first, fill=False), errors=lambda index: 10 * (index == 0),
+              roles=parity_only)
+
+    # two frames end open in failing codeword 0, and the third frame runs on into codeword 1
+    second = [F(700, payload(rng, 60), 0), F(701, payload(rng, 60), 0), F(702, payload(rng, 121), 1)]
+    case.send(0, make_burst(rng, 91, 255 + 36, frames=second, fill=False), errors=lambda index: 10 * (index == 0),
+              roles=parity_only)
+    case.send(0, closing(91, (700, 701)))
+
+    # three frames end open in failing codeword 0
+    third = [F(703, payload(rng, 40), 0), F(704, payload(rng, 40), 0), F(705, payload(rng, 40), 0),
+             F(706, payload(rng, 116), 1)]
+    case.send(0, make_burst(rng, 92, 255 + 36, frames=third, fill=False), errors=lambda index: 10 * (index == 0),
+              roles=parity_only)
+    case.send(0, closing(92, (703, 704, 705)))
+
+    # 39 frames of one payload byte each end open in failing codeword 0, on both banks, then on bank 0 alone
+    for onu, port_ids in ((93, range(710, 749)), (94, range(800, 878, 2))):
+        dense = [F(port_id, payload(rng, 1), 0) for port_id in port_ids] + [F(750, payload(rng, 17), 1)]
+        case.send(0, make_burst(rng, onu, 255 + 36, frames=dense, fill=False),
+                  errors=lambda index: 10 * (index == 0), roles=parity_only)
+        case.send(0, closing(onu, port_ids, size=4))
+
+    # frames left open in the last codeword of a burst, which fails: the next burst reads the last verdict
+    fourth = [F(900, payload(rng, 50), 0), F(901, payload(rng, 50), 0), F(902, payload(rng, 50), 0),
+              F(903, payload(rng, 40), 1)]
+    case.send(0, make_burst(rng, 95, 3 + 3 * 55 + 45 + 16, frames=fourth, fill=False),
+              errors=lambda index: 10 * (index == 0), roles=parity_only)
+    case.send(0, closing(95, (900, 901, 902)))
+
+    # frames left open in a codeword that fails, then read again after later points: a fragment of one
+    # payload byte is followed by its own Port-ID, or by a header of another Port-ID on the same bank at
+    # each phase of the PHY's words
+    waiting = (910, 912, 920, 926, 932, 938, 944, 950)
+    fifth = [F(port_id, payload(rng, 24), 0) for port_id in waiting] + [F(922, payload(rng, 19), 1)]
+    case.send(0, make_burst(rng, 96, 255 + 36, frames=fifth, fill=False), errors=lambda index: 10 * (index == 0),
+              roles=parity_only)
+    case.send(0, make_burst(rng, 97, 255 + 36, frames=[F(930, payload(rng, 251), 1)], fill=False))
+    sixth = [F(910, payload(rng, 1), 0), F(910, payload(rng, 12), 1), F(912, payload(rng, 3), 1),
+             F(914, payload(rng, 20), 1)]
+    for port_id in waiting[2:-1]:
+        sixth += [F(port_id, payload(rng, 1), 0), F(port_id + 4, payload(rng, 4), 1)]
+    # Port-ID 950 ends its frame in one byte, and a new frame of 950 follows at once
+    sixth += [F(950, payload(rng, 1), 1), F(950, payload(rng, 8), 1)]
+    case.send(0, make_burst(rng, 96, 3 + sum(5 + len(frame.payload) for frame in sixth), fec=False,
+                            frames=sixth, fill=False))
+    case.send(0, closing(96, waiting[2:-1]))
+
+    # frames left open in a failing codeword end two points later in one byte, each followed at once by a
+    # new frame of its Port-ID, which must not take the old frame's failure
+    ending = (1006, 1008, 1010, 1012, 1014, 1016)
+    opened = [F(port_id, payload(rng, 20), 0) for port_id in ending] + [F(1018, payload(rng, 101), 1)]
+    case.send(0, make_burst(rng, 102, 255 + 36, frames=opened, fill=False),
+              errors=lambda index: 10 * (index == 0), roles=parity_only)
+    case.send(0, make_burst(rng, 97, 255 + 36, frames=[F(930, payload(rng, 251), 1)], fill=False))
+    pairs = []
+    for port_id in ending:
+        pairs += [F(port_id, payload(rng, 1), 1), F(port_id, payload(rng, 8), 1)]
+    case.send(0, make_burst(rng, 102, 3 + sum(5 + len(frame.payload) for frame in pairs), fec=False,
+                            frames=pairs, fill=False))
+
+    # a frame left open in a burst without FEC takes that burst's end as its point, not a later codeword
+    case.send(0, make_burst(rng, 99, 3 + 35 + 35, fec=False, frames=[F(980, payload(rng, 30), 0),
+                                                                     F(981, payload(rng, 30), 1)], fill=False))
+    case.send(0, make_burst(rng, 97, 2 * 255, frames=[F(982, payload(rng, 470), 1)], fill=False),
+              errors=lambda index: 10 * (index == 0), roles=parity_only)
+    case.send(0, closing(99, (980,)))
+
+    # codeword 0 passes and codeword 1 fails: a fragment on the deferred byte 237, and fragments of one
+    # payload byte ending at bytes 232 to 236, whose headers write back after codeword 0's end
+    # (twice, since each pair of bursts shifts the lanes by one byte)
+    for port_id in (985, 987):
+        deferred = [F(984, payload(rng, 224), 1), F(port_id, payload(rng, 1), 0), F(986, payload(rng, 20), 1)]
+        case.send(0, make_burst(rng, 100, 255 + 40, frames=deferred, fill=False),
+                  errors=lambda index: 10 * (index == 1), roles=parity_only)
+        case.send(0, closing(100, (port_id,)))
+    for index, size in enumerate(range(219, 224)):
+        late = [F(990, payload(rng, size), 1), F(1000 + index, payload(rng, 1), 0),
+                F(991, payload(rng, 240 - size), 1)]
+        case.send(0, make_burst(rng, 101, 255 + 36, frames=late, fill=False),
+                  errors=lambda position: 10 * (position == 1), roles=parity_only)
+        case.send(0, closing(101, (1000 + index,)))
+
+    # bursts with codewords on other Port-IDs, then Port-IDs 0, 2 and 5 close their frames
+    for index in range(8):
+        case.send(0, make_burst(rng, 98, 2 * 255, frames=[F(960 + index, payload(rng, 470), 1)], fill=False),
+                  errors=lambda position: 10 * (position == index % 2), roles=parity_only)
+    case.send(0, closing(90, (0, 2, 5)))
+
+    # port 1: random fragments over a few Port-IDs, some codewords failing
+    case.idle_until(START + 25, ports=(1,))
+    for index in range(16):
+        burst = random_burst(rng, 80 + index % 2, port_ids=(600, 603), largest=40, end_chance=0.3,
+                             idle_chance=0.02)
+        failing = [rng.random() < 0.5 for _ in range(40)]
+        case.send(1, burst, errors=lambda position: 10 if failing[position] else 2, roles={"payload", "parity"})
+    case.build()
+
+
 def fragments(case):
     rng = case.rng
     maximum = 120
@@ -1643,6 +1756,7 @@ BUILDERS = {
     "fragment_codeword": (fragment_codeword, 16, {}),
     "window_choice": (window_choice, 17, {}),
     "window_lead": (window_lead, 18, {}),
+    "fragment_frames": (fragment_frames, 19, {}),
 }
 
 

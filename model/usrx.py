@@ -449,17 +449,17 @@ class Backend:
         skip = 0
         outputs = []
         # A fragment that ends inside a codeword without ending its frame takes the codeword's failure from its
-        # last data byte. The core holds one such fragment, the last, except that every fragment ending in the
-        # word of the codeword's last data byte takes it directly.
+        # last data byte: every such fragment, and directly each one that ends in the word of that byte.
         ends = {item.t for item in data if item.last}
         failures = {item.t for item in data if item.mark}
-        held = None
+        held = set()
         for item in data:
             if item.last:
-                context = self.contexts.get(held)
-                if item.mark and context is not None and context.open:
-                    context.error = True
-                held = None
+                for port_id in held:
+                    context = self.contexts.get(port_id)
+                    if item.mark and context is not None and context.open:
+                        context.error = True
+                held = set()
             if state == "dead":
                 continue
             if state == "header":
@@ -506,7 +506,7 @@ class Backend:
                     error = fragment.error or item.t in failures
                     self.contexts[fragment.port_id] = Context(True, fragment.length, error)
                     if item.t not in ends and item.t != data[-1].t:
-                        held = fragment.port_id
+                        held.add(fragment.port_id)
                 state = "header"
             outputs.append(output)
 

@@ -34,8 +34,14 @@ module usrx_gem (
   localparam logic [1:0] PAYLOAD = 2'd2;
   localparam logic [1:0] DECODE  = 2'd3;
 
-  localparam int OPEN_BIT  = 15;
-  localparam int ERROR_BIT = 14;
+  // context row: open, error and length in [15:0], pending and tag in
+  // [28:16], verdicts of points in [39:32]
+  localparam int OPEN_BIT    = 15;
+  localparam int ERROR_BIT   = 14;
+  localparam int PENDING_BIT = 16;
+  localparam int TAG_LOW     = 17;
+  localparam int TAG_BITS    = 12;
+  localparam int VERDICT_LOW = 32;
 
   logic gated_clk;
   logic clock_enable;
@@ -75,20 +81,31 @@ module usrx_gem (
   logic        merge_error;
   logic [8:0]  sweep_address;
 
-  // fragment left open inside the codeword in flight
+  // fragments left pending on a codeword's verdict
   logic        codeword_end;
   logic        previous_end;
   logic        codeword_fail;
   logic        word_closing;
-  logic        held_valid;
-  logic        held_fail;
-  logic [9:0]  held_port;
-  logic [9:0]  ending_port;
   logic        ending_end;
-  logic        held_set;
   logic        hold_candidate;
-  logic        held_merge;
-  logic        held_write;
+  logic        fix_hold;
+  logic        merge_hold;
+  logic        point;
+  logic        point_fail;
+  logic [11:0] serial;
+  logic [11:0] previous_serial;
+  logic [11:0] next_serial;
+  logic        last_fail;
+  logic [1:0]  verdict_pending;
+  logic        hold_since_point;
+  logic        late_read;
+  logic        late_wait;
+  logic        late_valid;
+  logic        late_row;
+  logic        late_defer;
+  logic [2:0]  scrub_state;
+  logic        scrub_bank;
+  logic        scrub_credit;
 
   // frame state for the output stage
   logic [9:0]  record_port;
@@ -393,53 +410,77 @@ module usrx_gem (
   // write back in t + 4. Headers that access a context end at least three
   // cycles apart (five header bytes and one payload byte), so every write-back
   // lands before the next read, and a header of the same Port-ID reads the
-  // state that the previous one wrote from the memory itself.
+  // state that the previous one wrote from the memory itself. The two banks
+  // have their own address, so one can read a verdict while the other writes.
   logic        sweeping;
   logic        fix_need;
   logic        fix_alone;
   logic        bank;
   logic [1:0]  ram_enable;
-  logic        ram_write;
-  logic [8:0]  ram_address;
+  logic [1:0]  ram_write;
+  logic [8:0]  ram_address    [2];
   logic [63:0] ram_write_data;
   logic [63:0] ram_write_mask;
-  logic [63:0] ram_read_data [2];
+  logic [63:0] ram_read_data  [2];
 
-  // A fragment that continues in a later burst but saw a payload error, or
-  // was cut by the end of its burst, is fixed up in its context one cycle
-  // after its last byte. Before the write-back the fix-up is merged into it,
-  // after it the fix-up is written alone, still ahead of the next read.
+  // A fragment that continues in a later burst but saw a payload error, was
+  // cut by the end of its burst, or waits for its codeword's verdict, is fixed
+  // up in its context one cycle after its last byte. Before the write-back the
+  // fix-up is merged into it, after it the fix-up is written alone, still
+  // ahead of the next read.
   assign sweeping  = ~sweep_done;
-  assign fix_need  = fix_valid & ~info_end & (fix_cut | fix_error);
+  assign fix_need  = fix_valid & ~info_end & (fix_cut | fix_error | fix_hold);
   assign fix_alone = fix_need & ~access_read & ~access_wait & ~access_write;
   assign bank      = info_port[0];
 
-  // A codeword's failure is marked on its last data byte, so a fragment that
-  // ended earlier in it without ending its frame is held until the codeword
-  // ends. One fragment is held, the last to end: a fragment that ends while
-  // another is held replaces it. The last data byte's word holds no byte of
-  // the next codeword, so a fragment that ends in that word takes the mark
-  // with its own fix-up. A fragment whose last byte is the deferred byte
-  // belongs to the header being decoded, and its word is the one before p.
-  // The error bit of a held fragment is set in a free memory cycle, or merged
-  // into the write-back of its own Port-ID when that context has been read
-  // already. That takes a few cycles, and the next codeword's data follows
-  // its parity, so no fragment of it has ended by then (asserted below).
+  // A codeword's failure is marked on its last data byte, after the contexts
+  // of fragments that ended earlier in it without ending their frames. Each
+  // such fragment leaves its context pending on the codeword: the pending bit
+  // and the codeword's serial number. A verdict point is a codeword's end, or
+  // the end of a burst without FEC in which a fragment was left pending; the
+  // serial counts the points, and each point's verdict (failed or not) is
+  // written into both banks, bit 32 + s[2:0] of row s[11:3]. A header that
+  // reads a pending context resolves it by the last verdict register if its
+  // point was the last one, and by a read of the verdict in the other bank in
+  // the cycle of the write-back if it was older. If its point has not come,
+  // the write-back clears it: the header's fragment then ends open before the
+  // point and is held again, holds the codeword's last data byte, or ends its
+  // frame inside the codeword, which leaves without the failure.
+  // That verdict is known two cycles later: it is applied to the frame's end
+  // at the output, and its error bit is merged into the next access of the
+  // same Port-ID or written alone. A fragment that ends in the word of the
+  // last data byte, or of the burst's last byte, takes the failure with its
+  // own fix-up. A fragment whose last byte is the deferred byte belongs to the
+  // header being decoded, and its word is the one before p.
   assign codeword_fail  = |p_error;
-  assign ending_port    = decoding ? decode_port[9:0] : info_port;
   assign ending_end     = decoding ? decode_frame_end : info_end;
   assign word_closing   = byte_last[0] ? (previous_end | deferred_last) : (codeword_end | (|p_last));
   assign hold_candidate = end_event & ~end_cut & ~ending_end & ~word_closing;
-  assign held_set       = hold_candidate & ~held_fail;
-  assign held_merge     = held_fail & (access_read | access_wait) & (info_port == held_port);
-  assign held_write     = held_fail & ~held_merge & ~access_read & ~access_write & ~fix_alone;
+  assign point          = sweep_done & (codeword_end | ((|p_last) & hold_since_point));
+  assign point_fail     = codeword_end & codeword_fail;
+  // The serial steps as a 12-bit LFSR (x^12 + x^6 + x^4 + x + 1, period
+  // 4,095, never zero), so that the point before it follows by a shift.
+  assign next_serial     = {serial[10:0], serial[11] ^ serial[5] ^ serial[3] ^ serial[0]};
+  assign previous_serial = {serial[0] ^ serial[6] ^ serial[4] ^ serial[1], serial[11:1]};
 
-  always_ff @(posedge clk) begin
-    if (rst_n && !clear) begin
-      assert (!(hold_candidate && held_fail))
-      else $error("%m: a fragment to hold ended while a held failure waits for its write");
-    end
-  end
+  // The row under examination: the context at its write-back, the context
+  // whose late verdict arrives, or the scrub's context. The tag checks and the
+  // verdict pick are shared by the three, which never meet in one cycle.
+  logic        exam_bank;
+  logic [31:0] exam_row;
+  logic [11:0] exam_tag;
+  logic        tag_current;
+  logic        tag_previous;
+  logic [7:0]  verdicts;
+  logic        verdict_bit;
+
+  assign exam_bank    = access_write ? bank : (late_valid ? record_port[0] : scrub_bank);
+  assign exam_row     = exam_bank ? ram_read_data[1][31:0] : ram_read_data[0][31:0];
+  assign exam_tag     = exam_row[TAG_LOW +: TAG_BITS];
+  assign tag_current  = exam_tag == serial;
+  assign tag_previous = exam_tag == previous_serial;
+  assign verdicts     = exam_bank ? ram_read_data[0][VERDICT_LOW +: 8] : ram_read_data[1][VERDICT_LOW +: 8];
+  assign verdict_bit  = verdicts[exam_tag[2:0]];
 
   logic [15:0] context_word;
   logic        context_open;
@@ -448,48 +489,205 @@ module usrx_gem (
   logic [14:0] total_length;
   logic        close;
   logic        sticky_error;
-  logic [15:0] writeback_word;
+  logic [31:0] writeback_word;
+  logic        row_pending;
+  logic        resolved_now;
+  logic        new_pending;
 
-  assign context_word = bank ? ram_read_data[1][15:0] : ram_read_data[0][15:0];
+  assign context_word = exam_row[15:0];
   assign context_open = context_word[OPEN_BIT];
   assign base_length  = context_open ? context_word[13:0] : 14'd0;
   assign base_error   = context_open & context_word[ERROR_BIT];
   assign total_length = {1'b0, base_length} + {3'd0, info_pli};
   assign close        = info_end | merge_cut | (fix_need & fix_cut);
-  assign sticky_error = base_error | info_error | merge_error | (fix_need & fix_error);
+  assign row_pending  = context_open & exam_row[PENDING_BIT];
+  assign resolved_now = row_pending & tag_previous & last_fail;
+  assign late_read    = access_write & row_pending & ~tag_current & ~tag_previous;
+  assign new_pending  = merge_hold | (fix_need & fix_hold);
+  assign sticky_error = base_error | info_error | merge_error | (fix_need & fix_error) | resolved_now;
 
   always_comb begin
-    writeback_word = 16'd0;
+    writeback_word = 32'd0;
     if (!close) begin
-      writeback_word[OPEN_BIT]  = 1'b1;
-      writeback_word[ERROR_BIT] = sticky_error;
-      writeback_word[13:0]      = total_length[14] ? 14'h3FFF : total_length[13:0];
+      writeback_word[OPEN_BIT]             = 1'b1;
+      writeback_word[ERROR_BIT]            = sticky_error;
+      writeback_word[13:0]                 = total_length[14] ? 14'h3FFF : total_length[13:0];
+      writeback_word[PENDING_BIT]          = new_pending;
+      writeback_word[TAG_LOW +: TAG_BITS]  = serial;
     end
   end
 
+  // Verdict read for the header in its write-back, seen in t + 6. The bank
+  // that holds the context is not read again before t + 7, so its read data
+  // still gives the tag. The error bit goes into a header of the same Port-ID
+  // that has read its context already, or is written in t + 6, or in t + 7
+  // when a header of another Port-ID reads the same bank in t + 6.
+  logic       late_bank;
+  logic       late_fail;
+  logic       late_set;
+  logic       late_merge;
+  logic       late_conflict;
+  logic       late_write;
+
+  assign late_bank     = record_port[0];
+  assign late_fail     = late_valid & verdict_bit;
+  assign late_set      = late_fail & late_row;
+  assign late_merge    = late_set & (access_read | access_wait) & (info_port == record_port);
+  assign late_conflict = access_read & (bank == late_bank);
+  assign late_write    = (late_set & ~late_merge & ~late_conflict) | late_defer;
+
+  always_ff @(posedge clk) begin
+    if (rst_n && !clear) begin
+      assert (!(late_write && (access_write || (fix_alone && info_port != record_port))))
+      else $error("%m: a late verdict's write meets another access");
+      assert (!(point && (verdict_pending != 2'b00)))
+      else $error("%m: a verdict point comes before the last one's verdict is written");
+    end
+  end
+
+  // The scrub visits one context a verdict point, in a quiet stretch: it
+  // resolves a context left pending by a Port-ID that has not been read since,
+  // long before the serial comes round again. Any other access aborts it.
+  localparam logic [2:0] SCRUB_IDLE    = 3'd0;
+  localparam logic [2:0] SCRUB_READ    = 3'd1;
+  localparam logic [2:0] SCRUB_LOOK    = 3'd2;
+  localparam logic [2:0] SCRUB_VERDICT = 3'd3;
+  localparam logic [2:0] SCRUB_WRITE   = 3'd4;
+
+  logic       quiet;
+  logic [2:0] scrub_next;
+  logic       scrub_advance;
+  logic [1:0] verdict_go;
+  logic [1:0] verdict_select;
+  logic       sweep_select;
+
+  assign quiet = sweep_done & ~access_start & ~access_read & ~access_wait & ~access_write & ~fix_valid &
+                 ~late_wait & ~late_valid & ~late_defer & (verdict_pending == 2'b00) & ~point;
+
+  // One write-data bus and one mask serve both banks: a write goes to one bank
+  // at a time, except the sweep and a verdict written into both at once. The
+  // verdict bits always carry the last verdict, and the mask picks the bit.
   always_comb begin
     ram_enable     = 2'b00;
-    ram_write      = 1'b0;
-    ram_address    = info_port[9:1];
-    ram_write_data = 64'd0;
-    ram_write_mask = {64{1'b1}};
+    ram_write      = 2'b00;
+    ram_write_data = {24'd0, {8{last_fail}}, 32'd0};
+    ram_write_mask = 64'd0;
+    verdict_go     = 2'b00;
+    verdict_select = 2'b00;
+    sweep_select   = sweeping;
+    scrub_next     = SCRUB_IDLE;
+    scrub_advance  = 1'b0;
+    ram_write_data[PENDING_BIT]         = fix_hold;
+    ram_write_data[TAG_LOW +: TAG_BITS] = serial;
+    ram_write_data[ERROR_BIT]           = ~fix_cut;
     if (sweeping) begin
-      ram_enable  = 2'b11;
-      ram_write   = 1'b1;
-      ram_address = sweep_address;
+      ram_enable     = 2'b11;
+      ram_write      = 2'b11;
+      ram_write_data = 64'd0;
+      ram_write_mask = {64{1'b1}};
     end else begin
-      ram_enable[bank] = access_read | access_write | fix_alone;
-      ram_write        = access_write | fix_alone;
-      if (access_write) begin
-        ram_write_data[15:0] = writeback_word;
-      end else if (!fix_cut || held_write) begin
-        ram_write_data[ERROR_BIT] = 1'b1;
-        ram_write_mask            = 64'd1 << ERROR_BIT;
+      // header read and write-back, and the verdict read in the other bank
+      if (access_read || access_write) begin
+        ram_enable[bank] = 1'b1;
+        ram_write[bank]  = access_write;
       end
-      if (held_write) begin
-        ram_enable[held_port[0]] = 1'b1;
-        ram_write                = 1'b1;
-        ram_address              = held_port[9:1];
+      if (access_write) begin
+        ram_write_data[31:0] = writeback_word;
+        ram_write_mask[31:0] = 32'hFFFF_FFFF;
+      end
+      if (late_read) begin
+        ram_enable[~bank]     = 1'b1;
+        verdict_select[~bank] = 1'b1;
+      end
+      // fix-up alone, on the context of the header of its fragment
+      if (fix_alone) begin
+        ram_enable[bank] = 1'b1;
+        ram_write[bank]  = 1'b1;
+        if (fix_cut) begin
+          ram_write_mask[31:0] = 32'hFFFF_FFFF;
+        end else begin
+          ram_write_mask[ERROR_BIT]           = fix_error;
+          ram_write_mask[PENDING_BIT]         = fix_hold;
+          ram_write_mask[TAG_LOW +: TAG_BITS] = {TAG_BITS{fix_hold}};
+        end
+      end
+      // late verdict's error bit, with a fix-up of the same context
+      if (late_write) begin
+        ram_enable[late_bank]     = 1'b1;
+        ram_write[late_bank]      = 1'b1;
+        ram_write_data[ERROR_BIT] = 1'b1;
+        ram_write_mask[ERROR_BIT] = 1'b1;
+      end
+      // verdict of the last point, in the free banks of a cycle without another write
+      if (ram_write == 2'b00) begin
+        for (int k = 0; k < 2; k++) begin
+          if (verdict_pending[k] && !ram_enable[k]) begin
+            verdict_go[k]     = 1'b1;
+            verdict_select[k] = 1'b1;
+            ram_enable[k]     = 1'b1;
+            ram_write[k]      = 1'b1;
+          end
+        end
+        if (verdict_go != 2'b00) begin
+          ram_write_mask[VERDICT_LOW + 32'(previous_serial[2:0])] = 1'b1;
+        end
+      end
+      // scrub
+      if (quiet) begin
+        case (scrub_state)
+          SCRUB_IDLE: begin
+            if (scrub_credit) begin
+              ram_enable[scrub_bank]  = 1'b1;
+              sweep_select            = 1'b1;
+              scrub_next              = SCRUB_READ;
+            end
+          end
+          SCRUB_READ: begin
+            scrub_next = SCRUB_LOOK;
+          end
+          SCRUB_LOOK: begin
+            if (!exam_row[PENDING_BIT] || tag_current || tag_previous) begin
+              scrub_advance = 1'b1;
+            end else begin
+              ram_enable[~scrub_bank]     = 1'b1;
+              verdict_select[~scrub_bank] = 1'b1;
+              scrub_next                  = SCRUB_VERDICT;
+            end
+          end
+          SCRUB_VERDICT: begin
+            scrub_next = SCRUB_WRITE;
+          end
+          default: begin
+            ram_enable[scrub_bank]      = 1'b1;
+            ram_write[scrub_bank]       = 1'b1;
+            sweep_select                = 1'b1;
+            ram_write_mask[ERROR_BIT]   = verdict_bit;
+            ram_write_mask[PENDING_BIT] = 1'b1;
+            scrub_advance               = 1'b1;
+          end
+        endcase
+      end
+    end
+  end
+
+
+  // Addresses: a bank takes a bitmap row for a verdict read or write, the row
+  // of the late verdict's context, or else the sweep's and scrub's row or the
+  // current header's row.
+  logic [8:0] own_address;
+  logic [8:0] verdict_address;
+
+  assign own_address     = sweep_select ? sweep_address : info_port[9:1];
+  assign verdict_address = (verdict_go != 2'b00) ? previous_serial[11:3] : exam_tag[11:3];
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      if (verdict_select[k]) begin
+        ram_address[k] = verdict_address;
+      end else if (late_write && late_bank == k[0]) begin
+        ram_address[k] = record_port[9:1];
+      end else begin
+        ram_address[k] = own_address;
       end
     end
   end
@@ -498,8 +696,8 @@ module usrx_gem (
     .clk          (clk),
     .rst_n        (rst_n),
     .enable       (ram_enable[0]),
-    .write        (ram_write),
-    .address      (ram_address),
+    .write        (ram_write[0]),
+    .address      (ram_address[0]),
     .write_data   (ram_write_data),
     .write_mask   (ram_write_mask),
     .read_data    (ram_read_data[0]),
@@ -517,8 +715,8 @@ module usrx_gem (
     .clk          (clk),
     .rst_n        (rst_n),
     .enable       (ram_enable[1]),
-    .write        (ram_write),
-    .address      (ram_address),
+    .write        (ram_write[1]),
+    .address      (ram_address[1]),
     .write_data   (ram_write_data),
     .write_mask   (ram_write_mask),
     .read_data    (ram_read_data[1]),
@@ -532,7 +730,7 @@ module usrx_gem (
     .bist_fail    (bist_fail[1])
   );
 
-  // access sequence, fix-ups and sweep
+  // access sequence, fix-ups, verdict points, scrub and sweep
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       access_read      <= 1'b0;
@@ -541,12 +739,23 @@ module usrx_gem (
       fix_valid        <= 1'b0;
       fix_cut          <= 1'b0;
       fix_error        <= 1'b0;
+      fix_hold         <= 1'b0;
       merge_cut        <= 1'b0;
       merge_error      <= 1'b0;
+      merge_hold       <= 1'b0;
       codeword_end     <= 1'b0;
       previous_end     <= 1'b0;
-      held_valid       <= 1'b0;
-      held_fail        <= 1'b0;
+      serial           <= 12'd1;
+      last_fail        <= 1'b0;
+      verdict_pending  <= 2'b00;
+      hold_since_point <= 1'b0;
+      late_wait        <= 1'b0;
+      late_valid       <= 1'b0;
+      late_row         <= 1'b0;
+      late_defer       <= 1'b0;
+      scrub_state      <= SCRUB_IDLE;
+      scrub_bank       <= 1'b0;
+      scrub_credit     <= 1'b0;
       sweep_address    <= 9'd0;
       sweep_done       <= 1'b0;
       event_hec        <= 1'b0;
@@ -558,12 +767,23 @@ module usrx_gem (
       fix_valid        <= 1'b0;
       fix_cut          <= 1'b0;
       fix_error        <= 1'b0;
+      fix_hold         <= 1'b0;
       merge_cut        <= 1'b0;
       merge_error      <= 1'b0;
+      merge_hold       <= 1'b0;
       codeword_end     <= 1'b0;
       previous_end     <= 1'b0;
-      held_valid       <= 1'b0;
-      held_fail        <= 1'b0;
+      serial           <= 12'd1;
+      last_fail        <= 1'b0;
+      verdict_pending  <= 2'b00;
+      hold_since_point <= 1'b0;
+      late_wait        <= 1'b0;
+      late_valid       <= 1'b0;
+      late_row         <= 1'b0;
+      late_defer       <= 1'b0;
+      scrub_state      <= SCRUB_IDLE;
+      scrub_bank       <= 1'b0;
+      scrub_credit     <= 1'b0;
       sweep_address    <= 9'd0;
       sweep_done       <= 1'b0;
       event_hec        <= 1'b0;
@@ -575,29 +795,53 @@ module usrx_gem (
       fix_valid    <= end_event;
       fix_cut      <= end_cut;
       fix_error    <= end_error | (codeword_fail & ~(byte_last[0] & previous_end));
+      fix_hold     <= hold_candidate & ~point;
+
+      // fix-ups and verdicts merged into the write-back; a fragment left
+      // pending whose point comes before the write-back takes its verdict
       if (access_write) begin
         merge_cut   <= 1'b0;
         merge_error <= 1'b0;
-      end else if (fix_need && (access_read || access_wait)) begin
-        merge_cut   <= merge_cut | fix_cut;
-        merge_error <= merge_error | fix_error | held_merge;
-      end else if (held_merge) begin
-        merge_error <= 1'b1;
+        merge_hold  <= 1'b0;
+      end else begin
+        if (fix_need && (access_read || access_wait)) begin
+          merge_cut   <= merge_cut | fix_cut;
+          merge_error <= merge_error | fix_error | late_merge |
+                         ((merge_hold | fix_hold) & point & codeword_fail);
+          merge_hold  <= (merge_hold | fix_hold) & ~point;
+        end else begin
+          merge_error <= merge_error | late_merge | (merge_hold & point & codeword_fail);
+          merge_hold  <= merge_hold & ~point;
+        end
       end
 
-      // held fragment
+      // verdict points
       codeword_end <= y_cw_end;
       previous_end <= codeword_end;
-      if (held_merge || held_write) begin
-        held_fail <= 1'b0;
+      verdict_pending <= verdict_pending & ~verdict_go;
+      if (point) begin
+        serial           <= next_serial;
+        last_fail        <= point_fail;
+        verdict_pending  <= 2'b11;
+        hold_since_point <= 1'b0;
+        scrub_credit     <= 1'b1;
+      end else if (hold_candidate) begin
+        hold_since_point <= 1'b1;
       end
-      if ((held_valid || held_set) && codeword_end) begin
-        held_valid <= 1'b0;
-        held_fail  <= codeword_fail;
-      end else if (held_valid && (|p_last)) begin
-        held_valid <= 1'b0;
-      end else if (held_set) begin
-        held_valid <= 1'b1;
+
+      // late verdict
+      late_wait  <= late_read;
+      late_valid <= late_wait;
+      if (late_read) begin
+        late_row <= ~close;
+      end
+      late_defer <= late_set & ~late_merge & late_conflict;
+
+      // scrub
+      scrub_state <= scrub_next;
+      if (scrub_advance) begin
+        {sweep_address, scrub_bank} <= {sweep_address, scrub_bank} + 10'd1;
+        scrub_credit                <= 1'b0;
       end
       if (sweeping) begin
         sweep_address <= sweep_address + 9'd1;
@@ -619,20 +863,16 @@ module usrx_gem (
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (held_set) begin
-      held_port <= ending_port;
-    end
-  end
-
   // frame state, taken with the context
   always_ff @(posedge gated_clk) begin
     if (access_write) begin
       record_port  <= info_port;
       record_new   <= ~context_open;
-      record_error <= base_error | info_error;
+      record_error <= base_error | info_error | merge_error | resolved_now;
       record_over  <= total_length > {1'b0, limit};
       record_end   <= info_end;
+    end else if (late_fail) begin
+      record_error <= 1'b1;
     end
   end
 
@@ -710,7 +950,7 @@ module usrx_gem (
   assign word         = |stage_valid[6];
   assign last_error   = stage_valid[6][1] ? stage_error[6][1] : stage_error[6][0];
   assign any_error    = |stage_error[6];
-  assign frame_error  = record_error | (accumulated_error & ~stage_first[6]) | any_error;
+  assign frame_error  = record_error | late_fail | (accumulated_error & ~stage_first[6]) | any_error;
   assign end_of_frame = stage_last[6] & (record_end | stage_cut[6]);
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
@@ -749,7 +989,8 @@ module usrx_gem (
                         (|stage_valid[4]) | (|stage_valid[5]) | (|stage_valid[6]) |
                         (|gem_valid) | access_read | access_wait | access_write |
                         fix_valid | event_hec | event_port_range | (|y_burst_first) |
-                        y_cw_end | codeword_end | held_fail;
+                        y_cw_end | codeword_end | (|verdict_pending) | late_wait | late_valid |
+                        late_defer | scrub_credit | (scrub_state != SCRUB_IDLE);
 
   usrx_clock_gate u_clock_gate (
     .clk         (clk),

@@ -106,6 +106,14 @@ top = "usrx_tb"
 files = ["tb/usrx_tb.sv"]
 plusargs = ["+test=window_lead"]
 
+# two, three and 39 frames left open in one failing codeword, frames left open in a
+# burst's last codeword, pending contexts read again after later points with the
+# next header on the same Port-ID or on the same bank, and contexts resolved by the scrub
+[[extra_bench]]
+top = "usrx_tb"
+files = ["tb/usrx_tb.sv"]
+plusargs = ["+test=fragment_frames"]
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
