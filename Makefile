@@ -5,7 +5,7 @@ CONFIG := signoff/usrx.toml
 # The layout of record is run VARIANT, mended by two ECO rounds and the final ECO
 # stage into VARIANT_final, which signoff/usrx.toml names. Runs repeat exactly only
 # at one thread count.
-VARIANT ?= area
+VARIANT ?= verdict
 NUM_CORES ?= 12
 FLOW := $(MAKE) -C flow VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES)
 PLACED_ODB := build/flow/results/ihp-sg13g2/usrx/ci/3_3_place_gp.odb

@@ -3,19 +3,27 @@
 proc usrx_eco_open {} {
   log_cmd read_db $::env(USRX_ECO_SOURCE)/6_final.odb
 
-  # constraints on the built tree
+  # Parasitics of the routed layout, one file for each corner, then the constraints
+  # on the built tree. The port budgets count from the register nearest the mean
+  # clock arrival, which the SDC finds when it is sourced, so the parasitics are
+  # read first; sourced before them, it finds another register and times the
+  # ports against that one. The files are read again after the SDC, since a load
+  # that it sets is timed only from the next read.
+  usrx_eco_read_spef
   set ::clock_tree_built 1
   source $::env(USRX_FLOW_SDC)
   source $::env(LAYER_PARASITICS_FILE)
   set_propagated_clock [all_clocks]
   set_dont_use $::env(DONT_USE_CELLS)
+  usrx_eco_read_spef
+  usrx_eco_report
+  return [ord::get_db_block]
+}
 
-  # parasitics of the routed layout, one file for each corner
+proc usrx_eco_read_spef {} {
   foreach corner $::env(CORNERS) {
     log_cmd read_spef -corner $corner $::env(USRX_ECO_SPEF_$corner)
   }
-  usrx_eco_report
-  return [ord::get_db_block]
 }
 
 proc usrx_eco_report {} {

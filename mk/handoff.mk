@@ -4,7 +4,7 @@ FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
 
 # the signed-off layout, and the sign-off run whose extraction goes with it
-HANDOFF_VARIANT ?= area_final
+HANDOFF_VARIANT ?= verdict_final
 HANDOFF_SPEF ?= build/signoff/extraction_final/parasitics
 HANDOFF_OUT ?= build/handoff
 HANDOFF_THREADS ?= 1

@@ -1,6 +1,6 @@
 PYTHON ?= python3
 OPENROAD ?= openroad
-MBIST_VARIANT ?= area_final
+MBIST_VARIANT ?= verdict_final
 SIGNOFF_RUN ?= build/signoff/usrx
 VERIFICATION_DIR ?= build/verification
 BENCH_TREE ?=

@@ -5,7 +5,7 @@ patience = 4
 # the routed layout of record after two ECO rounds and the final ECO stage, each on
 # sign-off's extraction of the layout before it
 [vars]
-variant = "area_final"
+variant = "verdict_final"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/usrx/$variant/1_2_yosys.v"
