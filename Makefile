@@ -102,8 +102,9 @@ floorplan-bad:
 # that the first round's rerouting left over a limit. The third stage
 # (eco_final.tcl) mends what the second round leaves: clock nets that its port
 # register moves took over the fanout limit, and clock pins that its rerouting
-# slowed. The closing stage (eco_close.tcl) only sizes cells on the setup
-# endpoints that the third stage's extraction puts within a margin.
+# slowed. The closing stage (eco_close.tcl) clones clock drivers over the fanout
+# limit and sizes cells on the setup endpoints that the third stage's extraction
+# puts within a margin.
 ECO_VARS = FLOORPLAN_DIR=$(CURDIR)/build/flow/floorplan/$(VARIANT)
 RESULTS_OF = build/flow/results/ihp-sg13g2/usrx/$(1)
 
