@@ -8,14 +8,14 @@ place, connect, time and test it. The function, ports and registers are given
 in the specification and the interface document.
 
 The views in ``views/``, the pin and clock tables and the supply table come
-from layout ``area_final`` (RTL of commit 1e00f8d, the RTL of record, flow of
-commit af08f46): the views from the parasitics of its sign-off run
+from layout ``verdict_final`` (RTL of commit 375b72c, the RTL of record, flow
+of commit ada4c1b): the views from the parasitics of its sign-off run
 ``extraction_final``, the supply table from its whole sign-off run
-``full_area``, which passes. The rest of the text's measured figures are
+``full_verdict``. The rest of the text's measured figures are
 those of release 1.0 (layout ``frame_eco2``, release run ``release_1_0``)
 unless they name another layout. The generated tables name the layout and
-run they were written from. On ``area_final`` the harness read the LEF and
-Liberty within 2.2 ps of flat timing at every corner (tolerance 10 ps), and
+run they were written from. On ``verdict_final`` the harness read the LEF and
+Liberty within 1.6 ps of flat timing at every corner (tolerance 10 ps), and
 the GDS matched the LEF's outline and its 495 pins (``make handoff-check``).
 
 Outline and pins
@@ -273,8 +273,8 @@ Test
 ----
 
 Every flip-flop is a scan flip-flop on one of 16 chains, from ``scan_in[i]``
-to ``scan_out[i]``. On ``area_final``, chain 0 holds the 401 ``pclk``
-flip-flops and chains 1 to 15 hold 795 or 796 ``clk`` flip-flops each, 12,337
+to ``scan_out[i]``. On ``verdict_final``, chain 0 holds the 401 ``pclk``
+flip-flops and chains 1 to 15 hold 797 or 798 ``clk`` flip-flops each, 12,367
 in all, as stitched at placement, and ``make scan-shift`` shifts through
 every one.
 No chain mixes the clocks or ends on the first stage of a synchronizer.
@@ -362,7 +362,7 @@ optimistic by that much. ``make handoff-check`` does not measure this.
 
 The port budgets in the hand-off SDCs count from one reference register of
 each clock, chosen as in sign-off with every corner loaded and named in the
-SDCs by ``-reference_pin``. Its arrival lies within 2.6 ps of its
+SDCs by ``-reference_pin``. Its arrival lies within 2.1 ps of its
 clock's mean arrival at every corner.
 
 Checks

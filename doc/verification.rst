@@ -541,12 +541,13 @@ the whole design and from its control logic and runs the bench against each.
 A mutant that no run catches is given a test where an input allowed by the
 specification can show it. The mutants below change no output that the
 specification defines, for the reasons given. Numbers and places are those of
-the check's draw on the RTL of record (run ``full_area``). Of its 30 mutants
-over the whole design, the design's own 12 runs catch 25 and the extra runs
-one more; of the 20 in control logic they catch 16 and the extra runs three
-more. A release counts the design's own runs alone, where the whole design's
-draw needs 26. Mutant 31 of that draw is not among the rows below, since
-an allowed input shows it. Its test is described after them.
+the check's draw on the RTL of record (run ``full_verdict``). Of its 30
+mutants over the whole design, the design's own 12 runs catch 26 and the
+extra runs one more; of the 20 in control logic they catch 17 and the extra
+runs two more. A release counts the
+design's own runs alone, where the whole design's draw needs 26. Mutant 31
+of that draw is not among the rows below, since an allowed input shows it.
+Its test is described after them.
 
 .. list-table::
    :header-rows: 1
@@ -555,7 +556,7 @@ an allowed input shows it. Its test is described after them.
    * - Mutant
      - Change
      - Reason
-   * - 4
+   * - 3
      - ``staged_event_no_burst`` of port 0's counter unit loses its reset
        (``usrx_counters.sv`` line 114)
      - The register loads the lost-descriptor pulse on every ``clk`` edge.
@@ -581,7 +582,7 @@ an allowed input shows it. Its test is described after them.
        MBIST start, which the interface declares lost, and what it writes is
        overwritten by the march or by the sweep after it. The hold serves a
        timing rule of the macro that its behavioral model does not check.
-   * - 91
+   * - 90
      - in port 1's burst unit, a DBRu byte in lane 1 is never written at
        message position 10 (``usrx_burst.sv`` line 221)
      - A DBRu byte takes its offset in the report as its position, which is 0
@@ -675,9 +676,9 @@ missing or cannot be read.
 
 The placed cell area is printed as a note only. Until detailed placement
 every tied pin has a tie cell of its own, which adds about 3 points. On run
-``ci`` of the RTL of record the starting utilization is 52.5% and the placed
-cells take 55.6% (tie cells 3.0 points). Chain 0 holds 401 flip-flops and
-chains 1 to 15 hold 795 or 796, which leaves room for 64 more ``clk``
+``ci`` of the RTL of record the starting utilization is 52.9% and the placed
+cells take 55.9% (tie cells 3.0 points). Chain 0 holds 401 flip-flops and
+chains 1 to 15 hold 797 or 798, which leaves room for 34 more ``clk``
 flip-flops.
 
 ``make floorplan-bad``, which ``make ci`` runs after the flow, runs the script

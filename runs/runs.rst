@@ -300,3 +300,16 @@ before the tree). Area is standard-cell area after placement.
      - 0 (router), DRC and LVS pass
      - 1.548 (placed)
      - area recovery
+   * - ``verdict``, two ECO rounds, third stage ``verdict_eco3``, closing
+       stage ``verdict_final`` (sign-off run ``full_verdict``)
+     - 375b72c
+     - signed off (SIGNOFF PASS, 30 checks)
+     - -0.06 at placement, 0.00 after the tree's repair, -0.05 at global
+       route, -0.015 on the first ``verdict_final``, +0.074 on
+       ``verdict_final``
+     - 0
+     - +0.0001 at fast
+     - 0
+     - 0 (router), DRC and LVS pass
+     - 1.560 (placed)
+     - fragment verdicts
